@@ -35,7 +35,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan macros pins scan pdn place cts route final gds views skew ci-flow signoff clean
+.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco final gds views skew ci-flow signoff clean
 
 all: gds views skew
 
@@ -61,17 +61,25 @@ pdn: scan
 
 # PLACEMENT AND CLOCK TREE
 place: pdn
-	$(call stage,place,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(BUILD)/5_pdn.odb,6_place.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,place,flow/common.tcl flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(BUILD)/5_pdn.odb,6_place.odb,$(OPENROAD) flow/place.tcl)
 
 cts: place
 	$(call stage,cts,flow/common.tcl flow/cts.tcl $(FLOW_SDC) $(BUILD)/6_place.odb,7_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 # ROUTING
-route: cts
-	$(call stage,route,flow/common.tcl flow/route.tcl $(FLOW_SDC) $(BUILD)/7_cts.odb,9_route.odb,$(OPENROAD) flow/route.tcl)
+grt: cts
+	$(call stage,grt,flow/common.tcl flow/grt.tcl $(FLOW_SDC) $(BUILD)/7_cts.odb,8_grt.odb,$(OPENROAD) flow/grt.tcl)
 
-final: route
-	$(call stage,final,flow/common.tcl flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_route.odb,final.odb,$(OPENROAD) flow/finish.tcl)
+route: grt
+	$(call stage,route,flow/common.tcl flow/route.tcl $(FLOW_SDC) $(BUILD)/8_grt.odb,9_route.odb,$(OPENROAD) flow/route.tcl)
+
+# The routed database's last setup and hold misses are repaired by an ECO on its extracted parasitics.
+eco: route
+	$(call stage,eco,flow/common.tcl flow/extract.tcl flow/eco.tcl $(FLOW_SDC) $(BUILD)/9_route.odb,9_eco.odb,\
+	  $(OPENROAD) flow/extract.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,final,flow/common.tcl flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco.odb,final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: final
 	$(call stage,gds,flow/gds.py $(BUILD)/final.def,final.gds,$(PYTHON_EXE) flow/gds.py)
@@ -91,8 +99,11 @@ ci-flow: place
 	@if grep -H '^FAIL' $(BUILD)/reports/place_checks.txt; then exit 1; fi
 	@cat $(BUILD)/reports/place_checks.txt
 
-signoff: all
-	signoff run $(SIGNOFF_CONFIG)
+# Sign-off: the whole flow, the own checks, then the sign-off command, whose figures go to runs/signoff.csv.
+SIGNOFF_THREADS ?= 4
+signoff: all check-scan check-reset-x check-loop-latency check-switch check-floorplan
+	cat $(BUILD)/reports/skew.txt
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --record
 
 clean:
 	rm -rf $(BUILD)

@@ -164,3 +164,20 @@ proc write_stage_report {stage} {
   close $handle
   puts [exec cat $::build/reports/$stage.txt]
 }
+
+# Extraction with the kit's rules into PREFIX_typ.spef; the slow and fast files scale its capacitance by
+# 1.12 and 0.88, the spread of the rules around nominal. Extraction drops the router's patches from the
+# database, so a database to be kept is written before this is called.
+proc write_corner_spef {prefix} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef ${prefix}_typ.spef
+  set handle [open ${prefix}_typ.spef]
+  set nominal [read $handle]
+  close $handle
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set handle [open ${prefix}_$corner.spef w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    close $handle
+  }
+}

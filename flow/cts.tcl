@@ -49,6 +49,26 @@ foreach inst [$block getInsts] {
   $inst setLocation {*}$root($tree)
   lappend held $inst
 }
+# The clock-switch flops run on the falling edges, through inverters that synthesis put on their clock
+# pins, and their request logic feeds the gates. Those cells follow the switch to the root, so that
+# neither the inverted clocks nor the enables cross the block (run R1: 1.3 ns through one inverter).
+foreach inst $held {
+  if {![string match u_clock_switch.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  foreach pin {CLK D} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    set cell [$driver getInst]
+    if {$cell in $held || [$cell findITerm CLK] ne "NULL" || [$cell findITerm GATE] ne "NULL"} {
+      continue
+    }
+    $cell setLocation {*}$root(core)
+    lappend held $cell
+  }
+}
 detailed_placement
 
 # CLOCK PORT BUFFERS
@@ -122,6 +142,51 @@ clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf sg13g2_buf_16 -buf_l
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# FANOUT AT THE BRANCH ROOTS
+# On small gated branches the tree builder lets its first buffer drive 16 or 32 leaf buffers, over the
+# Liberty fanout limit of 8 (run R1). Such a net's loads are halved along their longer spread until
+# each group has at most 8, and each group gets a strong buffer at its centroid.
+proc split_groups {pins} {
+  if {[llength $pins] <= 8} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                   ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $index $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
+}
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $pins] <= 8} {
+    continue
+  }
+  incr split_nets
+  foreach group [split_groups $pins] {
+    set loads [lmap pin $group {sta::find_pin "[[[lindex $pin 0] getInst] getName]/[[[lindex $pin 0] getMTerm] getName]"}]
+    set x [expr {round([tcl::mathfunc::double [expr [join [lmap pin $group {lindex $pin 1}] +]]] / [llength $group])}]
+    set y [expr {round([tcl::mathfunc::double [expr [join [lmap pin $group {lindex $pin 2}] +]]] / [llength $group])}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -buffer_name clock_split
+    set new_net [[lindex $group 0 0] getNet]
+    $new_net setSigType CLOCK
+    [[$new_net getFirstOutput] getInst] setLocation $x $y
+  }
+}
+puts "clock nets split under the fanout limit: $split_nets"
+detailed_placement
 
 # Each SRAM clock pin joins the nearest leaf buffer of the free branch that has room under the fanout limit of 8.
 set leaves {}

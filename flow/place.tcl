@@ -2,8 +2,15 @@ source flow/common.tcl
 load_stage 5_pdn.odb
 set block [ord::get_db_block]
 
-# GLOBAL PLACEMENT
+# GLOBAL PLACEMENT AND TAP CELLS
+# Each tap's cells are packed over their macro half after global placement (flow/regions.tcl).
+source flow/regions.tcl
+find_tap_cells
 global_placement -density 0.62 -timing_driven -routability_driven
+adopt_tap_buffers
+pack_tap_cells
+clear_tap_regions
+report_tap_spread $build/reports/tap_spread.txt
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
@@ -18,7 +25,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # DETAILED PLACEMENT
+# The packed tap cells keep only their order, so the detailed placer's improvement pass shortens their
+# wires afterwards (run R3's placement: setup -2.63 ns and TNS -1,164 ns before it, -1.76 and -299 after).
 detailed_placement
+improve_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

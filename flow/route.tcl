@@ -1,112 +1,7 @@
 source flow/common.tcl
-load_stage 7_cts.odb 1
+load_stage 8_grt.odb 1
 set block [ord::get_db_block]
-
-# GLOBAL ROUTE
-# Metal2 and Metal3 carry the pin access, so they keep most of their tracks free for the detailed router.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-utl::teeStringBegin
-global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
-set route_log [utl::teeStringEnd]
-
-# CONGESTION BEFORE DETAILED ROUTING
-# Nets across each macro row, counted on the global route guides at the row's middle, in each gap
-# between the row's macros (the spine) and past its ends.
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
-  }
-}
-set merged {}
-foreach row [lsort -integer -index 0 $rows] {
-  lassign $row bottom top left right
-  if {[llength $merged] && $bottom <= [lindex $merged end 1]} {
-    lset merged end 1 [expr {max([lindex $merged end 1], $top)}]
-    lset merged end 2 [concat [lindex $merged end 2] [list [list $left $right]]]
-  } else {
-    lappend merged [list $bottom $top [list [list $left $right]]]
-  }
-}
-set core [$block getCoreArea]
-set handle [open $build/reports/congestion.txt w]
-foreach line [split $route_log \n] {
-  if {[regexp {^(Layer|-{5,}|Metal|TopMetal|Total)} $line]} {
-    puts $handle $line
-  }
-}
-puts $handle "\nnets across each macro row (global route guides at the row's middle)"
-foreach row $merged {
-  lassign $row bottom top macros
-  set middle [expr {($bottom + $top) / 2}]
-  set gaps {}
-  set x [$core xMin]
-  foreach macro [lsort -integer -index 0 $macros] {
-    if {[lindex $macro 0] - $x > 1000} {
-      lappend gaps [list $x [lindex $macro 0]]
-    }
-    set x [expr {max($x, [lindex $macro 1])}]
-  }
-  if {[$core xMax] - $x > 1000} {
-    lappend gaps [list $x [$core xMax]]
-  }
-  set counts [lrepeat [llength $gaps] 0]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set seen {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      if {[$box yMin] >= $middle || [$box yMax] <= $middle} {
-        continue
-      }
-      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      for {set gap 0} {$gap < [llength $gaps]} {incr gap} {
-        if {$centre >= [lindex $gaps $gap 0] && $centre <= [lindex $gaps $gap 1] && $gap ni $seen} {
-          lappend seen $gap
-          lset counts $gap [expr {[lindex $counts $gap] + 1}]
-        }
-      }
-    }
-  }
-  puts $handle [format "row y %.1f to %.1f um" [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top]]
-  foreach gap $gaps count $counts {
-    puts $handle [format "  x %7.1f to %7.1f um (%5.1f um wide): %d nets" [ord::dbu_to_microns [lindex $gap 0]] \
-      [ord::dbu_to_microns [lindex $gap 1]] [ord::dbu_to_microns [expr {[lindex $gap 1] - [lindex $gap 0]}]] $count]
-  }
-}
-close $handle
-puts [exec cat $build/reports/congestion.txt]
-
-# The detailed router is not started on an overflowing global route.
-if {[regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow] && $overflow > 0} {
-  error "global route overflow $overflow, see $build/reports/congestion.txt"
-}
-
-# ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-
-# HOLD AT GLOBAL ROUTE
-# Setup was repaired after the tree. It reads worse here than it will once extracted, and its repair
-# on global-route parasitics is slow, so only slew, capacitance and hold are repaired before the
-# detailed route.
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 0.05 -max_utilization 90
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
-check_placement -verbose
-global_connect
-
-write_db $build/8_grt.odb
-estimate_parasitics -global_routing
-write_stage_report grt
 
 # FILL CELLS
 # Plain fill only, since decap cells beside some cells break the M1.b spacing rule.
@@ -115,7 +10,7 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-detailed_route -droute_end_iter 64 \
+detailed_route -droute_end_iter 64 -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # Diodes against what the router left, then the changed nets are routed again.
@@ -125,7 +20,7 @@ for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/ant
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -droute_end_iter 64 \
+  detailed_route -droute_end_iter 64 -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $build/reports/route_drc.rpt -verbose 1
 }
 

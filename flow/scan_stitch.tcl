@@ -254,7 +254,8 @@ for {set chain 0} {$chain < $count} {incr chain} {
     set previous $inst
   }
 
-  # The RTL ANDs each scan output with test_mode, so the port holds low in functional modes.
+  # The RTL ANDs each scan output with test_mode, so the port holds low in functional modes. The new gate
+  # has no brackets in its name, which a parasitics reader takes for a bus index.
   set scan_out [$block findBTerm "scan_out\[$pair\]"]
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
@@ -274,7 +275,7 @@ for {set chain 0} {$chain < $count} {incr chain} {
       }
     }
   }
-  set gate [odb::dbInst_create $block $and_master "scan_out_gate\[$pair\]"]
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$pair"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode
   [$gate findITerm X] connect $out_net

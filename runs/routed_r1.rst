@@ -1,10 +1,11 @@
 Routed run R1
 =============
 
-Run R1 (``build/kholm_demod``, the frozen RTL ``5cd9daa``, the stages of ``3b6f2e4``) went from synthesis
+Run R1 (``build/kholm_demod``, the stages of ``3b6f2e4``) went from synthesis
 through detailed routing, fill, GDS, the hand-off views and the skew table. Route, finish, GDS, views and
-the skew table were started by hand, one stage after the other, with the committed scripts. The sign-off
-command has not been run on it.
+the skew table were started by hand, one stage after the other, with the committed scripts. Its netlist
+was synthesized from ``9841bf9``, the commit before the RTL freeze, which lacks the phase detector's
+registered sum (``runs/signoff_r1.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -89,7 +89,7 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 1,305,697
      - global_route
    * - R1
-     - ``5cd9daa``
+     - ``9841bf9``
      - clock tree
      - -0.184
      - -0.667
@@ -99,7 +99,7 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 
      - global_route
    * - R1
-     - ``5cd9daa``
+     - ``9841bf9``
      - global route
      - 
      - 
@@ -109,7 +109,7 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 
      - global_route
    * - R1
-     - ``5cd9daa``
+     - ``9841bf9``
      - detailed route, extracted
      - -2.619
      - -658.1
@@ -118,6 +118,9 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router)
      - 1,298,838
      - routed_r1
+
+Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
+run's rtl check showed (``runs/signoff_r1.rst``).
 
 Hold before the clock tree is read with ideal clocks and is repaired only after the tree, so it is no
 figure of merit there.

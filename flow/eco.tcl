@@ -1,0 +1,83 @@
+# ECO ON THE ROUTED DATABASE
+# Slew and capacitance, then setup and hold, are repaired at slow, typical and fast together on the
+# extracted parasitics of the routed database. Only new and resized cells move, and only the nets on them are routed again.
+source flow/common.tcl
+load_stage 9_route.odb 1
+set block [ord::get_db_block]
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_$corner.spef
+}
+write_stage_report eco_before
+
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 95
+repair_timing -hold -hold_margin 0.02 -max_utilization 95
+
+# Unchanged cells are locked while the new and resized ones are legalized around them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every net on a new, resized or moved cell are taken out and routed again.
+set dirty [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $dirty] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: $changed new, resized or moved cells, [dict size $dirty] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+check_placement -verbose
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -droute_end_iter 64 -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -output_drc $build/reports/eco_drc.rpt -verbose 1
+for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/eco_antenna_$round.rpt]} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -droute_end_iter 64 -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $build/reports/eco_drc.rpt -verbose 1
+}
+
+write_db $build/9_eco.odb
+set handle [open $build/reports/eco.txt w]
+puts $handle "cells changed $changed  nets routed again [dict size $dirty]"
+puts $handle "antenna violations [check_antennas]"
+puts $handle "router violations [llength [lsearch -all [split [exec cat $build/reports/eco_drc.rpt] \n] violation*]]"
+close $handle

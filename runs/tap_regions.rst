@@ -1,0 +1,46 @@
+Tap cell placement
+==================
+
+Run R1 tore tap cells across Row B: tap 4's cells lay at y 302 to 355 um in E1 and 536 to 578 um in E2,
+and from x 48 to 683 um, so its stages ran around the macros through the spine (1.65 ns on one
+``and2_1``). The plan places tap cell k over its macro half by a region script. These runs, all from the
+frozen RTL ``5cd9daa`` with the same synthesis, floorplan and grid, tried to do that with the tools at
+hand. The group of a tap is found by ``flow/regions.tcl``: its 147 named registers, about 2,600
+combinational cells whose output reaches only that tap's registers, and the buffers that timing-driven
+placement put between them (about 410 a tap). 171 combinational cells reach more than one tap and stay
+free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Run
+     - What was tried
+     - Result
+   * - R2a
+     - The placer's region mode: each tap a region of 392 x 140 um on its macro's pin side (62 % filled).
+     - GPL-0305: diverged after 1,700 iterations; neither the overflow (2.1 in every region) nor the
+       wirelength moved from the first iteration.
+   * - R2b
+     - One pass without regions, the tap cells packed into their boxes and held, a second pass for the
+       rest.
+     - GPL-0305 again; the second pass crashed earlier in its timing-driven buffering (RSZ-2008), and
+       without it the overflow stayed at 0.43 until the step length diverged.
+   * - R2c
+     - One pass, tap cells packed, regions given to the detailed placer as groups.
+     - Boxes too full at first (DPL-0017, 4,955 buffers joined the groups). With boxes over the whole
+       band and into the spine (40 to 60 % filled) the detailed placer had not finished after 40 minutes,
+       and the run was stopped.
+   * - R2d
+     - No regions, target density 0.70 instead of 0.62, so that E1 could hold taps 4 to 11.
+     - Taps still straddle Row B (tap 4 at y 287 to 650 um, tap 8 at 126 to 514 um, 5th to 95th
+       percentile; ``reports/tap_spread.txt``).
+   * - R3
+     - One pass, each tap's cells packed into their box in the order of their x and of their y, every
+       other cell moved past the box's nearest edge (5,747 cells), then legalized.
+     - Every tap cell in its box. Setup at placement -2.630 ns, TNS -1,164 ns (R1: -0.455 / -15.3);
+       after the clock tree and its repair -1.817 / -969 ns (R1: -0.184 / -0.67). The packing keeps
+       only the order, and the wires inside a tap grow.
+   * - R3, improved
+     - The same placement after the detailed placer's improvement pass (``improve_placement``, 156 s).
+     - Setup at placement -1.758 ns, TNS -299 ns.
