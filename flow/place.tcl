@@ -3,13 +3,12 @@ load_stage 5_pdn.odb
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT AND TAP CELLS
-# Each tap's cells are packed over their macro half after global placement (flow/regions.tcl).
+# Tap cells outside their strip's rows are pulled into them after global placement (flow/regions.tcl).
 source flow/regions.tcl
 find_tap_cells
 global_placement -density 0.62 -timing_driven -routability_driven
 adopt_tap_buffers
-pack_tap_cells
-clear_tap_regions
+pull_tap_cells
 report_tap_spread $build/reports/tap_spread.txt
 
 # SCAN CHAINS
@@ -25,8 +24,8 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # DETAILED PLACEMENT
-# The packed tap cells keep only their order, so the detailed placer's improvement pass shortens their
-# wires afterwards (run R3's placement: setup -2.63 ns and TNS -1,164 ns before it, -1.76 and -299 after).
+# The detailed placer's improvement pass shortens the wires of the pulled tap cells (on run R3's packed
+# placement it took setup from -2.63 ns and TNS -1,164 ns to -1.76 and -299).
 detailed_placement
 improve_placement
 optimize_mirroring

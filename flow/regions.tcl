@@ -1,21 +1,21 @@
-# TAP CELL REGIONS
-# Each equalizer tap cell k is placed over its half of tap macro T(k/2), on the macro's pin side: taps
-# 0 to 3 in E2 over T0 and T1, taps 4 to 7 in the upper strip of E1 under T2 and T3, taps 8 to 11 in
-# the lower strip over T4 and T5. Without this the placer tore single tap cells across Row B, and their
-# stages took 1 to 1.6 ns of wire each around the macros (run R1, runs/routed_r1.rst); a higher target
-# density did not keep them together either (run R2, runs/routed_r2.rst).
+# TAP CELL BANDS
+# Each equalizer tap cell k belongs over its half of tap macro T(k/2), on the macro's pin side: taps 0
+# to 3 in E2 over T0 and T1, taps 4 to 7 in the upper strip of E1 under T2 and T3, taps 8 to 11 in the
+# lower strip over T4 and T5. Without help the placer tore single tap cells across Row B, and their
+# stages took 1 to 1.6 ns of wire each around the macros (run R1, runs/routed_r1.rst).
 #
 # Synthesis flattens the design, so only registers keep the tap's name. A tap's cells are its named
 # registers and every combinational cell whose output reaches the D pins of that tap's registers and of
 # no other tap's, found backwards through combinational cells up to the next register, macro or port,
 # plus the buffers that timing-driven placement put between them.
 #
-# The placer's own regions do not serve here: its region mode diverged (GPL-0305, nothing moved in
-# 1,700 iterations), a second pass around the packed tap cells held in place diverged too (overflow stuck
-# near 0.4), and the detailed placer with the regions as groups had not legalized after 40 minutes (run
-# R2's attempts, runs/routed_r2.rst). So place.tcl places the block once; pack_tap_cells then moves each
-# tap's cells into its box, keeping their order in x and in y, clear_tap_regions moves every other cell
-# just past the nearest edge of the box it lies in, and the detailed placer legalizes the whole.
+# The placer's own regions do not serve here (runs/tap_regions.rst): its region mode diverged, a second
+# pass around tap cells held in place diverged too, the detailed placer did not finish with the regions
+# as groups, and tap cells packed into their boxes lost 1.6 ns of setup inside the taps. So place.tcl
+# places the block once and pull_tap_cells moves each tap cell that lies outside its strip's rows
+# straight into them, keeping x. The detailed placer then legalizes and shortens the wires. The box of
+# each tap (its macro half, on the pin side, beyond the pin halo) is also what report_tap_spread
+# measures against.
 
 set region_halo 10.0       ;# um in front of the pins, the macro's pin halo, left out of the region
 set region_depth_e2 180.0  ;# um of E2 taken by the regions over T0 and T1; E1 is split between its two strips
@@ -237,82 +237,6 @@ proc is_neutral {inst} {
                 || [string match sg13g2_dlygate* $name])}]
 }
 
-# Each tap's cells go into its region box at evenly spread ranks of their x and of their y.
-proc pack_tap_cells {} {
-  foreach tap [lsort -integer [array names ::tap_members]] {
-    lassign $::tap_box($tap) x1 y1 x2 y2
-    set cells $::tap_members($tap)
-    set count [llength $cells]
-    set by_x [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 0]}]]
-    set by_y [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 1]}]]
-    set rank 0
-    foreach item $by_x {
-      set new_x([lindex $item 0]) [expr {round($x1 + ($rank + 0.5) * ($x2 - $x1) / $count)}]
-      incr rank
-    }
-    set rank 0
-    foreach item $by_y {
-      set new_y([lindex $item 0]) [expr {round($y1 + ($rank + 0.5) * ($y2 - $y1) / $count)}]
-      incr rank
-    }
-    foreach inst $cells {
-      set master [$inst getMaster]
-      set x [expr {min(max($new_x($inst) - [$master getWidth] / 2, $x1), $x2 - [$master getWidth])}]
-      set y [expr {min(max($new_y($inst) - [$master getHeight] / 2, $y1), $y2 - [$master getHeight])}]
-      $inst setLocation $x $y
-    }
-  }
-}
-
-# Every cell outside the tap groups that lies in a region box moves just past the box's nearest edge,
-proc tap_box_at {x y} {
-  foreach tap [array names ::tap_box] {
-    lassign $::tap_box($tap) x1 y1 x2 y2
-    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-      return $::tap_box($tap)
-    }
-  }
-  return ""
-}
-
-proc clear_tap_regions {} {
-  set members [dict create]
-  foreach tap [array names ::tap_members] {
-    foreach inst $::tap_members($tap) {
-      dict set members $inst 1
-    }
-  }
-  set block [ord::get_db_block]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $members $inst] || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set box [tap_box_at $x $y]
-    if {$box eq ""} {
-      continue
-    }
-    lassign $box x1 y1 x2 y2
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set moves [lsort -integer -index 0 [list \
-      [list [expr {$x - $x1 + $width}] [expr {$x1 - $width - 1000}] $y] \
-      [list [expr {$x2 - $x}] [expr {$x2 + 1000}] $y] \
-      [list [expr {$y - $y1 + $height}] $x [expr {$y1 - $height - 1000}]] \
-      [list [expr {$y2 - $y}] $x [expr {$y2 + 1000}]]]]
-    foreach move $moves {
-      lassign $move distance new_x new_y
-      if {[tap_box_at $new_x $new_y] eq ""} {
-        break
-      }
-    }
-    $inst setLocation $new_x $new_y
-    incr moved
-  }
-  puts "cells moved out of the tap regions: $moved"
-}
-
 # Share of each tap's cells inside its region box, as placed.
 proc report_tap_spread {file} {
   set handle [open $file w]
@@ -341,4 +265,21 @@ proc report_tap_spread {file} {
   puts $handle "ranges are the 5th to 95th percentile of the cells' positions"
   close $handle
   puts [exec cat $file]
+}
+
+# Tap cells that lie outside their box's rows (its y range) move straight into them; x is kept.
+proc pull_tap_cells {} {
+  set moved 0
+  foreach tap [array names ::tap_members] {
+    lassign $::tap_box($tap) x1 y1 x2 y2
+    foreach inst $::tap_members($tap) {
+      lassign [$inst getLocation] x y
+      set height [[$inst getMaster] getHeight]
+      if {$y < $y1 || $y > $y2 - $height} {
+        $inst setLocation $x [expr {min(max($y, $y1), $y2 - $height)}]
+        incr moved
+      }
+    }
+  }
+  puts "tap cells pulled into their strip: $moved"
 }

@@ -44,3 +44,16 @@ free.
    * - R3, improved
      - The same placement after the detailed placer's improvement pass (``improve_placement``, 156 s).
      - Setup at placement -1.758 ns, TNS -299 ns.
+   * - R4
+     - R3 with the improvement pass in the placement stage (``build/r4``, 7 threads).
+     - Setup at placement -1.709 ns, TNS -338 ns; the clock-tree stage was stopped in its setup repair
+       once R5 had done better.
+   * - R5
+     - One pass; each tap cell outside its strip's rows moved straight into them, x kept (10,470 cells);
+       legalized, improvement pass (``build/r3``, placement at 7 threads, later stages at 8).
+     - Every tap within its strip's rows (tap 4 at y 256 to 372 um, tap 8 at 125 to 227 um), spread
+       along x over 400 to 800 um. Setup at placement -1.367 ns, TNS -151 ns; after the clock tree and
+       its repair -0.878 / -29.6 ns at slow, hold met (+0.072 slow, +0.039 fast). R5 went on to routing.
+
+The figures are the flow's own timing at the slow corner (placement parasitics, ideal clocks before
+the tree, propagated after it). ``reports/tap_spread.txt`` in each build gives every tap's spread.
