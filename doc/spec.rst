@@ -792,7 +792,11 @@ continue from E2.
 - The delay line runs from the buffer read port (Row C) through taps 0 to 3 in E2, down the spine to
   taps 4 to 7 and on to 8 to 11. The group sums of taps 4 to 7 and 8 to 11 run back up to the final
   adder in E2.
-- Tap cells are not fenced. Timing- and routability-driven global placement places them.
+- Tap cell k belongs over its half of macro T(k/2), on the macro's pin side: taps 0 to 3 in E2, taps 4 to
+  7 in the upper strip of E1 and 8 to 11 in the lower strip. After timing- and routability-driven global
+  placement, every cell of a tap that lies outside its strip's rows is moved straight into them, and the
+  detailed placer legalizes and shortens the wires. The placer's own regions could not be used
+  (``runs/tap_regions.rst``), so the taps are held to their strips, not fenced to their macro halves.
 - Rows are cut 5 um around every macro, and a hard blockage keeps the first 10 um in front of the pins
   free for their Metal2 escapes.
 

@@ -2,13 +2,14 @@ source flow/common.tcl
 load_stage 5_pdn.odb
 set block [ord::get_db_block]
 
-# GLOBAL PLACEMENT AND TAP CELLS
-# Tap cells outside their strip's rows are pulled into them after global placement (flow/regions.tcl).
+# GLOBAL PLACEMENT
+# Held to their strips, the tap cells sent more nets across Row B than its spine carries, and global
+# routing did not converge (run R5, runs/tap_regions.rst). The placer places them freely again, and
+# reports/tap_spread.txt shows where each tap went (flow/regions.tcl).
 source flow/regions.tcl
 find_tap_cells
 global_placement -density 0.62 -timing_driven -routability_driven
 adopt_tap_buffers
-pull_tap_cells
 report_tap_spread $build/reports/tap_spread.txt
 
 # SCAN CHAINS
@@ -24,8 +25,8 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # DETAILED PLACEMENT
-# The detailed placer's improvement pass shortens the wires of the pulled tap cells (on run R3's packed
-# placement it took setup from -2.63 ns and TNS -1,164 ns to -1.76 and -299).
+# The detailed placer's improvement pass shortens wires by local moves (on run R3's placement it took
+# setup from -2.63 ns and TNS -1,164 ns to -1.76 and -299).
 detailed_placement
 improve_placement
 optimize_mirroring

@@ -1,21 +1,18 @@
-# TAP CELL BANDS
+# TAP CELLS
 # Each equalizer tap cell k belongs over its half of tap macro T(k/2), on the macro's pin side: taps 0
 # to 3 in E2 over T0 and T1, taps 4 to 7 in the upper strip of E1 under T2 and T3, taps 8 to 11 in the
-# lower strip over T4 and T5. Without help the placer tore single tap cells across Row B, and their
-# stages took 1 to 1.6 ns of wire each around the macros (run R1, runs/routed_r1.rst).
+# lower strip over T4 and T5. This file finds each tap's cells and its box, and reports where the
+# placer put them (reports/tap_spread.txt).
 #
 # Synthesis flattens the design, so only registers keep the tap's name. A tap's cells are its named
 # registers and every combinational cell whose output reaches the D pins of that tap's registers and of
 # no other tap's, found backwards through combinational cells up to the next register, macro or port,
 # plus the buffers that timing-driven placement put between them.
 #
-# The placer's own regions do not serve here (runs/tap_regions.rst): its region mode diverged, a second
-# pass around tap cells held in place diverged too, the detailed placer did not finish with the regions
-# as groups, and tap cells packed into their boxes lost 1.6 ns of setup inside the taps. So place.tcl
-# places the block once and pull_tap_cells moves each tap cell that lies outside its strip's rows
-# straight into them, keeping x. The detailed placer then legalizes and shortens the wires. The box of
-# each tap (its macro half, on the pin side, beyond the pin halo) is also what report_tap_spread
-# measures against.
+# Holding the taps in their boxes or strips did not serve (runs/tap_regions.rst): the placer's own
+# regions diverged or did not finish, packed taps lost 1.6 ns inside themselves, and taps pulled into
+# their strips (commit ace0adb) sent more nets across Row B than its spine carries, so that global
+# routing did not converge.
 
 set region_halo 10.0       ;# um in front of the pins, the macro's pin halo, left out of the region
 set region_depth_e2 180.0  ;# um of E2 taken by the regions over T0 and T1; E1 is split between its two strips
@@ -265,21 +262,4 @@ proc report_tap_spread {file} {
   puts $handle "ranges are the 5th to 95th percentile of the cells' positions"
   close $handle
   puts [exec cat $file]
-}
-
-# Tap cells that lie outside their box's rows (its y range) move straight into them; x is kept.
-proc pull_tap_cells {} {
-  set moved 0
-  foreach tap [array names ::tap_members] {
-    lassign $::tap_box($tap) x1 y1 x2 y2
-    foreach inst $::tap_members($tap) {
-      lassign [$inst getLocation] x y
-      set height [[$inst getMaster] getHeight]
-      if {$y < $y1 || $y > $y2 - $height} {
-        $inst setLocation $x [expr {min(max($y, $y1), $y2 - $height)}]
-        incr moved
-      }
-    }
-  }
-  puts "tap cells pulled into their strip: $moved"
 }

@@ -118,6 +118,66 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router)
      - 1,298,838
      - routed_r1
+   * - R1
+     - ``9841bf9``
+     - sign-off command, three modes
+     - -2.619
+     - -658
+     - -0.181
+     - 
+     - 0 (routing, drc and lvs pass)
+     - 1,299,453
+     - signoff_r1
+   * - R3
+     - ``65ad9f6`` less the improvement pass
+     - placement, tap cells packed
+     - -2.630
+     - -1,164
+     - -0.675
+     - 
+     - 
+     - 1,215,263
+     - tap_regions
+   * - R3
+     - ``65ad9f6`` less the improvement pass
+     - clock tree
+     - -1.817
+     - -969
+     - 
+     - 
+     - 
+     - 
+     - tap_regions
+   * - R4
+     - ``65ad9f6``
+     - placement, packed and improved
+     - -1.709
+     - -338
+     - -0.683
+     - 
+     - 
+     - 1,215,185
+     - tap_regions
+   * - R5
+     - ``ace0adb``
+     - placement, tap cells pulled into their strips
+     - -1.367
+     - -151
+     - -0.683
+     - 
+     - 
+     - 1,215,185
+     - tap_regions
+   * - R5
+     - ``ace0adb``
+     - clock tree
+     - -0.878
+     - -29.6
+     - +0.039
+     - 
+     - 
+     - 1,308,411
+     - tap_regions
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).

@@ -53,7 +53,17 @@ free.
        legalized, improvement pass (``build/r3``, placement at 7 threads, later stages at 8).
      - Every tap within its strip's rows (tap 4 at y 256 to 372 um, tap 8 at 125 to 227 um), spread
        along x over 400 to 800 um. Setup at placement -1.367 ns, TNS -151 ns; after the clock tree and
-       its repair -0.878 / -29.6 ns at slow, hold met (+0.072 slow, +0.039 fast). R5 went on to routing.
+       its repair -0.878 / -29.6 ns at slow, hold met (+0.072 slow, +0.039 fast). Global routing did not
+       converge: after 50 extra iterations (37 minutes) it gave up one clock net's double rule and
+       started over, and was stopped. A five-iteration probe of the same database read 11,188
+       overflows, 9,183 of them vertical on Metal4, nearly all over Row B (y 300 to 500 um) along its
+       whole width: held in E1, the taps' nets to E2 (tap load data, delay line, product sums) need
+       more crossings than the spine gives. R1, with the taps free, converged with 762 and 797 nets in
+       the spine.
+
+The taps are placed freely again from run R6 on. Holding them to their macro halves needs fewer nets
+across Row B first, for example the group sums of taps 4 to 11 added in E1 before they cross, as the
+plan has it (about 44 nets); that is an RTL change after freeze, and its reason is this record.
 
 The figures are the flow's own timing at the slow corner (placement parasitics, ideal clocks before
 the tree, propagated after it). ``reports/tap_spread.txt`` in each build gives every tap's spread.

@@ -14,33 +14,36 @@ The picture shows the routed final database of run R1, drawn by `scripts/layout_
 macros blue with their pin edge dark, registers coloured by unit (equalizer green, carrier loop and slicer
 blue, front end orange, header decoder violet, burst control red, AHB side olive), other gates grey.
 
-**The block is not signed off.** The open items stand in `signoff/pending` with their figures.
+**The block is not signed off.** The sign-off command has been run once on a routed database, run R1,
+in all three modes: SIGNOFF FAIL (`runs/signoff_r1.rst`, figures in `runs/signoff.csv`). The open items
+stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
-Physical figures are from the frozen RTL (commit `5cd9daa`): run R1 routed and extracted
-(`runs/routed_r1.rst`), and run P4 after the clock tree where R1 has no figure. They come from the flow's
-own timing, not from the sign-off command, which has not yet been run on a routed database (see
-`signoff/pending`).
+Routed figures are from run R1, judged by the sign-off command (`runs/signoff_r1.rst`). R1's netlist was
+synthesized from `9841bf9`, the commit before the RTL freeze. Run R5 (frozen RTL, tap cells held to their
+strips) has been taken through the clock tree (`runs/tap_regions.rst`); its later stages are in
+`runs/runs.rst` as far as they have run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup WNS -2.619 ns, TNS -658 ns after routing and extraction (-0.184 ns after the clock tree) | run R1 |
-| Hold, slow and fast | 0 ns or more | -0.024 ns slow, -0.181 ns fast after routing | run R1 |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup -2.619 ns in func_a (1,028 endpoints), -0.855 ns in func_b, -0.300 ns in shift after routing; R5 -0.878 ns after the clock tree | sign-off run R1; run R5 |
+| Hold, every corner | 0 ns or more | -0.024 ns slow, -0.076 ns typical, -0.181 ns fast after routing | sign-off run R1 |
 | Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload` |
 | Lost payload symbols | 0 | 0 | bench run `workload` |
 | Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` |
 | Switch output pulse, high and low | at least 3.3 ns | 3.636 ns, 400 switches at random phase | `scripts/clock_switch_sim.py` |
 | Longest clock switch | at most 8 `clk_b` cycles | 4.0 | `scripts/clock_switch_sim.py` |
-| Clock insertion delay | at most 2.7 ns | 3.26 ns on the core tree (median 2.51 ns), 1.14 ns on the AHB tree | run R1, `make skew` |
+| Clock insertion delay | at most 2.7 ns | 3.26 ns on the core tree (median 2.51 ns), 1.14 ns on the AHB tree; the sign-off command's clock check passes insertion and skew | run R1, `make skew`; sign-off run R1 |
 | Clock skew per functional mode | at most 0.6 ns | 1.03 ns on the core tree in `func_a` and `func_b`, 0.12 ns on the AHB tree | run R1, `make skew` |
+| Clock slew | at most 150 ps at typical | 1,185 ps on the clock switch's falling-edge flops (7 pins) | sign-off run R1 |
 | Outline | rectangle 1.4:1, 56 % starting utilization | core 1,918.08 x 1,372.14 um, 55.9 % at the floorplan, 68.2 % routed | runs P4, R1 |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routed with 0 router and 0 antenna violations, no sign-off DRC or LVS yet | run R1 |
-| Static IR drop | at most 3 % per rail | 1.1 % (est., placement, 189 mW default activity) | floorplan stage estimate |
-| Bench | every run passes | 11 of 11 | `signoff run ... --only bench` |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, DRC and LVS checks pass | sign-off run R1 |
+| Static IR drop | at most 3 % per rail | not judged: the power run stopped on bracket-named scan gates (fixed in the flow); 1.1 % (est., placement) | sign-off run R1 |
+| Bench | every run passes | 11 of 11 (17 of 17 sign-off items) | sign-off run R1 |
 | Coverage | 90 % of lines and branches | 98.6 % lines, 96.6 % branches | `signoff run ... --only coverage` |
 | Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 16 of 20 | `signoff run ... --only mutants` |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | 69,985 synthesized (trial); 92,719 placed after the tree | `runs/trial_synthesis.rst`, run P4 |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | 72,930 synthesized; 92,806 after the tree (R5) | sign-off run R1; run R5 |
 
 RTL freeze is at commit `5cd9daa` (`TAPS` = 12), with the outline fixed in `flow/floorplan.tcl`. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
@@ -55,18 +58,19 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
   integrator wound up across bursts; terminals are assumed locked to the hub clock.
 - The AHB tree's scan chain holds 259 flops against about 1,037 on each core-tree chain; the 10 % balance
   holds for the seven core-tree chains.
-- The tap cells are not fenced over their macro halves, so about 800 nets cross the spine at Row B instead
-  of the planned 150 (`runs/global_route.rst`).
+- The tap cells are held to their strips' rows, not fenced over their macro halves: the placer's own
+  regions diverged or did not finish (`runs/tap_regions.rst`). In run R1, without either, about 800 nets
+  crossed the spine at Row B instead of the planned 150 (`runs/global_route.rst`).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the own checks with their failing cases, the flow through global placement and sign-off's early check on the placed database |
-| `make place`, `make cts`, `make route`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `make BUILD=build/NAME ...` builds in another folder |
 | `make views` | Hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make skew` | Per-mode clock skew and insertion table over every sink of the routed database |
-| `make signoff` | Every stage from a clean checkout, then `signoff run signoff/kholm_demod.toml` |
+| `make signoff` | Every stage from a clean checkout, the own checks and the skew table, then `signoff run signoff/kholm_demod.toml --record` on that build |
 | `make check-switch`, `check-reset-x`, `check-loop-latency`, `check-scan`, `check-floorplan` | The own checks one by one |
 
 `build/` is expected to be a link to a folder outside the checkout (for example under `/var/cache`).
