@@ -61,9 +61,12 @@ free.
        more crossings than the spine gives. R1, with the taps free, converged with 762 and 797 nets in
        the spine.
 
-The taps are placed freely again from run R6 on. Holding them to their macro halves needs fewer nets
-across Row B first, for example the group sums of taps 4 to 11 added in E1 before they cross, as the
-plan has it (about 44 nets); that is an RTL change after freeze, and its reason is this record.
+The taps are placed freely again from run R6 on. Holding them to their macro halves needs the logic
+that serves only E1's taps held there with them: the pair and group adders of taps 4 to 11 (the RTL
+registers their group sums, so about 44 nets would cross), and each tap macro's capture and write
+registers in ``tap_store``. The overflow report names ``tap_load_data``, the delay line and the tap
+products among the nets over Row B, so those cells were left in E2 by the placer. This is not yet
+done.
 
 The figures are the flow's own timing at the slow corner (placement parasitics, ideal clocks before
 the tree, propagated after it). ``reports/tap_spread.txt`` in each build gives every tap's spread.
