@@ -5,8 +5,8 @@ The plan of Kholm-DEMOD was reviewed before any design work, from the requiremen
 Every finding was shown with a concrete failing case, and the plan was changed as stated below
 (DR-1 to DR-14). A second reading of the changed plan found five more cases (SR-1 to SR-5), which were
 fixed in the same way. The column Covered by names the bench run or check that covers each case. Status
-gives the result of those runs on the current RTL where one of them has passed. An empty status means
-that no covering run has passed yet.
+gives the result of those runs on the current RTL where one of them has passed, or "open" with the
+figure of the run that missed. An empty status means that no covering run has been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ that no covering run has passed yet.
      - About 0.8 ns of delay per input at slow, some 1,200 cells in a 15 um strip along each pin edge, or
        a falling-edge launch. Hold is repaired at both corners.
      - sign-off timing, floorplan check in CI
-     - 
+     - open: sign-off run R1 misses hold by 0.076 ns at typical and 0.181 ns at fast, on tap-macro inputs among others
    * - DR-12
      - medium
      - Row B's 71 um spine, about 296 tracks raw, had to carry 225 to 370 nets, including south test pins
@@ -113,7 +113,7 @@ that no covering run has passed yet.
      - Test pins moved to the west edge, the E1 chains end at west pins, the AHB tap path is 16 bits each
        way, and the spine nets are tabled and held to about 150.
      - floorplan check in CI, spine congestion after global route
-     - 
+     - floorplan check passes in CI; the spine carried 762 and 797 nets in run R1 against about 150, and taps held to their strips overflowed it (run R5)
    * - DR-13
      - medium
      - Bands of 64 um could not hold 64.36 um macros with halos, and B0 and B1 placed from the west edge
@@ -121,7 +121,7 @@ that no covering run has passed yet.
      - Rows are sized from the LEF plus halos (10 um on pin edges, 5 um elsewhere), and B1 sits east of
        the spine.
      - floorplan check in CI
-     - 
+     - floorplan check passes in CI
    * - DR-14
      - low
      - The insertion budget of 2.55 ns became 2.68 ns with the 5 % late derate, against 2.7 ns. A clock
@@ -129,7 +129,7 @@ that no covering run has passed yet.
      - A budget of 2.45 ns before derate, clock pins in the south spine beside the root, switch and test
        mux at 0.50 ns from Liberty, and one strong buffer per gate.
      - per-mode skew table
-     - 
+     - open: core tree 3.26 ns and 1.03 ns of skew in run R1 (skew table); the sign-off clock check passes insertion and skew
    * - SR-1
      - high
      - The decision-directed detector cannot tell quarter turns apart. With a restored phase half a turn

@@ -926,28 +926,35 @@ reason from a report, a review or a failing test.
 Layout status
 -------------
 
-Run P4 has been taken through placement and the clock tree with its timing repair (Placement timing,
-After the clock tree). Timing is at the slow corner with propagated clocks.
+Run R1 was routed and judged by the sign-off command in all three modes (``runs/signoff_r1.rst``); its
+netlist came from the commit before the freeze. Runs R3 to R5 held the tap cells near their macros
+(``runs/tap_regions.rst``), and run R6 places them freely again with the later flow fixes. Timing is at
+the slow corner with propagated clocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20
+   :widths: 40 20 20
 
-   * - Result after the clock tree, run P4
-     - Value
-   * - setup WNS at slow
-     - -0.256 ns
-   * - setup TNS at slow
-     - -6.29 ns
-   * - hold, slow and fast
-     - met
+   * - Result
+     - Run R1, sign-off command
+     - Run R5, after the clock tree
+   * - setup WNS at slow, func_a
+     - -2.619 ns
+     - -0.878 ns (flow timing)
+   * - hold, worst corner
+     - -0.181 ns (fast)
+     - met (flow timing)
+   * - routing, antenna, DRC, LVS
+     - pass
+     - global route did not converge
+   * - clock slew at the switch's flops
+     - 1,185 ps (limit 150)
+     - 
    * - cells
-     - 92,719
-   * - utilization with the macros
-     - 68.4 %
+     - 92,095
+     - 92,806
 
-Setup is not yet closed. Routing, extraction and the sign-off checks of a routed database have not been
-run, so the block has no routed timing, DRC, LVS or IR-drop figures.
+Setup is not closed, and the power and IR-drop checks have not run to the end on a routed database.
 
 
 SRAM hold strip

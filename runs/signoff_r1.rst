@@ -17,11 +17,13 @@ items passed, so those rows were taken out. The checks that found something:
      - What it found
    * - structure
      - ``htrans[0]`` and ``smp_data[40]`` are not read. Both are so by the interface, and are now listed
-       under ``[[allow]]``; a later ``--only rtl,structure`` run on the same database then passed structure.
+       under ``[[allow]]``; a later run on the same database then passed structure.
    * - crossings
      - 2,095 crossings in func_a and in func_b with no ``[[crossing]]`` entry. The entries were written
        from the run's drafts: the synchronizers, the reset, the configuration copy, the AHB handshake's
-       held address, data and read data, and the clock switch (scheme ``other``).
+       held address, data and read data, and the clock switch (scheme ``other``, which the command
+       takes on its reason and does not verify). A later ``--only crossings,structure`` run on the same
+       database passed both (``build/signoff/r1_cross``).
    * - rtl
      - 152 of 7,527 registers differ from the RTL, all behind the phase detector's registered sum, which
        the netlist lacks. R1's synthesis ran from the RTL one commit before the freeze commit ``5cd9daa``
