@@ -92,14 +92,13 @@ if {[regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow] && $overflow >
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 
 # REPAIR AT GLOBAL ROUTE
-# Slew and capacitance on the routed lengths, then setup and hold. Setup reads worse here than it will
-# once extracted, so it is repaired without margin; what is left goes to the ECO stage on the routed
-# database.
+# Slew, capacitance and hold are repaired on the routed lengths. Setup reads worse here than it will
+# once extracted, and its repair on global-route parasitics had not finished after 14 minutes in run
+# R1, so setup is left to the ECO stage on the extracted routed database.
 global_route -start_incremental
 estimate_parasitics -global_routing
 write_stage_report grt_before_repair
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 20 -max_utilization 90
 repair_timing -hold -hold_margin 0.05 -max_utilization 90
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
