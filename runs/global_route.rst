@@ -70,11 +70,34 @@ The spine between the macro halves is 348.3 um wide. The global-route guides cro
 The plan's net table expected about 150 nets in the spine at Row B. The measured 800 come from tap cells
 that are not fenced over their macro halves, so the 384-bit tap load, the delay line and the partial
 sums all cross the row. The spine carries them on Metal2 and Metal4 at 62 % and 18 % overall usage, so
-this is room the design uses, not an overflow. A region script for the tap cells, as the plan has it,
-would give most of that room back.
+this is room the design uses, not an overflow. Holding the tap cells to their strips did not give that
+room back: it raised the demand across Row B until the router could not converge (run R5,
+``runs/tap_regions.rst``).
 
 Not reached
 -----------
 
 Detailed routing of R1 was still in its timing repair at global route when this record was written.
 Antenna repair, fill, GDS, the skew table and the sign-off run in the three modes were not reached.
+
+
+Run R6
+------
+
+Run R6 (``build/r6``, the frozen RTL, stages of ``2d398fa`` and the global-route stage of the commit after
+it: taps placed freely, the detailed placer's improvement pass, the clock-switch and fanout fixes of the
+tree) reached -0.208 ns and TNS -6.13 ns after the clock tree, hold met. Global routing ran its 50 extra
+iterations in 22 minutes and ended with 141 overflows, so the stage stopped before detailed routing:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          194630        112565           57.84%             0 /  1 /  9
+   Metal3          341394        211530           61.96%             1 /  0 /  3
+   Metal4          483110        105614           21.86%             0 /  1 / 127
+   Metal5          557992        185628           33.27%             1 /  0 /  2
+   Total          1577126        615337           39.02%             2 /  2 / 141
+
+108 of the 141 are vertical, at x 7 to 86 um over T0 and T2 (y 380 to 512 um): single nets through
+cells of no capacity, where the west macros touch the core edge and leave no way round but the spine,
+800 um away. The spine carried 864 and 853 nets at Row B (R1: 762 and 797), 197 at Row A, 430 at Row C.

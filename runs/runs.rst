@@ -178,6 +178,46 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 
      - 1,308,411
      - tap_regions
+   * - R5
+     - ``ace0adb``
+     - global route
+     - 
+     - 
+     - 
+     - not converged (11,188 in a five-iteration probe)
+     - 
+     - 
+     - tap_regions
+   * - R6
+     - ``2d398fa``
+     - placement
+     - -0.775
+     - -90.1
+     - -0.681
+     - 
+     - 
+     - 
+     - global_route
+   * - R6
+     - ``2d398fa``
+     - clock tree
+     - -0.208
+     - -6.13
+     - +0.050
+     - 
+     - 
+     - 1,306,450
+     - global_route
+   * - R6
+     - ``2d398fa``, global route of the next commit
+     - global route
+     - 
+     - 
+     - 
+     - 141
+     - 
+     - 
+     - global_route
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).

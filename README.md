@@ -21,13 +21,15 @@ stand in `signoff/pending` with their figures.
 ## Targets and results
 
 Routed figures are from run R1, judged by the sign-off command (`runs/signoff_r1.rst`). R1's netlist was
-synthesized from `9841bf9`, the commit before the RTL freeze. Run R5 (frozen RTL, tap cells held to their
-strips) has been taken through the clock tree (`runs/tap_regions.rst`); its later stages are in
-`runs/runs.rst` as far as they have run.
+synthesized from `9841bf9`, the commit before the RTL freeze, with the stages of `3b6f2e4`. The current
+stages have not yet produced a routed database: run R6 (frozen RTL, current flow) met hold and reached
+-0.208 ns after the clock tree, but its global route ended with 141 overflows at the west end of Row B
+and stopped before detailed routing (`runs/global_route.rst`); run R5, with the tap cells held to their
+strips, did not converge at global route at all (`runs/tap_regions.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup -2.619 ns in func_a (1,028 endpoints), -0.855 ns in func_b, -0.300 ns in shift after routing; R5 -0.878 ns after the clock tree | sign-off run R1; run R5 |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup -2.619 ns in func_a (1,028 endpoints), -0.855 ns in func_b, -0.300 ns in shift after routing; R6 -0.208 ns (TNS -6.13 ns) after the clock tree | sign-off run R1; run R6 |
 | Hold, every corner | 0 ns or more | -0.024 ns slow, -0.076 ns typical, -0.181 ns fast after routing | sign-off run R1 |
 | Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload` |
 | Lost payload symbols | 0 | 0 | bench run `workload` |
@@ -43,7 +45,7 @@ strips) has been taken through the clock tree (`runs/tap_regions.rst`); its late
 | Bench | every run passes | 11 of 11 (17 of 17 sign-off items) | sign-off run R1 |
 | Coverage | 90 % of lines and branches | 98.6 % lines, 96.6 % branches | `signoff run ... --only coverage` |
 | Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 16 of 20 | `signoff run ... --only mutants` |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | 72,930 synthesized; 92,806 after the tree (R5) | sign-off run R1; run R5 |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | 72,930 synthesized (R1); 92,752 after the tree (R6) | sign-off run R1; run R6 |
 
 RTL freeze is at commit `5cd9daa` (`TAPS` = 12), with the outline fixed in `flow/floorplan.tcl`. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
