@@ -928,8 +928,9 @@ Layout status
 
 Run R1 was routed and judged by the sign-off command in all three modes (``runs/signoff_r1.rst``); its
 netlist came from the commit before the freeze. Runs R3 to R5 held the tap cells near their macros
-(``runs/tap_regions.rst``), and run R6 places them freely again with the later flow fixes. Timing is at
-the slow corner with propagated clocks.
+(``runs/tap_regions.rst``). Run R6 places them freely again with the later flow fixes; its global route
+ended with 141 overflows and it was not routed (``runs/global_route.rst``). Timing is at the slow corner
+with propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -937,22 +938,22 @@ the slow corner with propagated clocks.
 
    * - Result
      - Run R1, sign-off command
-     - Run R5, after the clock tree
+     - Run R6, after the clock tree
    * - setup WNS at slow, func_a
      - -2.619 ns
-     - -0.878 ns (flow timing)
+     - -0.208 ns (flow timing)
    * - hold, worst corner
      - -0.181 ns (fast)
      - met (flow timing)
    * - routing, antenna, DRC, LVS
      - pass
-     - global route did not converge
+     - global route: 141 overflows
    * - clock slew at the switch's flops
      - 1,185 ps (limit 150)
      - 
    * - cells
      - 92,095
-     - 92,806
+     - 92,752
 
 Setup is not closed, and the power and IR-drop checks have not run to the end on a routed database.
 
