@@ -70,3 +70,7 @@ done.
 
 The figures are the flow's own timing at the slow corner (placement parasitics, ideal clocks before
 the tree, propagated after it). ``reports/tap_spread.txt`` in each build gives every tap's spread.
+
+``doc/layout_r5_cts.png`` shows run R5 after the clock tree, drawn by ``scripts/layout_picture.py --odb
+build/r3/7_cts.odb --out doc/layout_r5_cts.png`` (colours as in the README): the equalizer's registers
+(green) fill E1 below Row B, and the spine column of Row B is full of cells.
