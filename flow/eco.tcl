@@ -63,7 +63,7 @@ check_placement -verbose
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -droute_end_iter 64 -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+detailed_route -droute_end_iter 64 \
   -output_drc $build/reports/eco_drc.rpt -verbose 1
 for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/eco_antenna_$round.rpt]} {incr round} {
   remove_fillers
@@ -71,7 +71,7 @@ for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/eco
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -droute_end_iter 64 -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  detailed_route -droute_end_iter 64 \
     -output_drc $build/reports/eco_drc.rpt -verbose 1
 }
 

@@ -10,7 +10,7 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-detailed_route -droute_end_iter 64 -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+detailed_route -droute_end_iter 64 \
   -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # Diodes against what the router left, then the changed nets are routed again.
@@ -20,7 +20,7 @@ for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/ant
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -droute_end_iter 64 -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  detailed_route -droute_end_iter 64 \
     -output_drc $build/reports/route_drc.rpt -verbose 1
 }
 
