@@ -101,3 +101,14 @@ iterations in 22 minutes and ended with 141 overflows, so the stage stopped befo
 108 of the 141 are vertical, at x 7 to 86 um over T0 and T2 (y 380 to 512 um): single nets through
 cells of no capacity, where the west macros touch the core edge and leave no way round but the spine,
 800 um away. The spine carried 864 and 853 nets at Row B (R1: 762 and 797), 197 at Row A, 430 at Row C.
+
+Run R7
+------
+
+Run R7 (``build/r7``) was R6 without the detailed placer's improvement pass, to see whether that pass
+had crowded the west end. Placement -0.844 ns / TNS -94.0 ns, after the tree -0.238 / -5.69 ns with hold
+met. Global routing gave up the double rule of one clock net in its extra iterations, started over, and
+ended after 36 minutes with 131 overflows (111 on Metal4), again vertical over Row B, most at the west
+end (x under 200 um) and the rest over T0 and T2 further east (x 600 to 800 um). The spine carried 874
+and 858 nets at Row B. The improvement pass is therefore not the cause, and it stays in the flow. The
+cause is the tap cells that straddle Row B (``runs/tap_regions.rst``).

@@ -218,6 +218,26 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 
      - 
      - global_route
+   * - R7
+     - ``2d398fa`` less the improvement pass
+     - clock tree
+     - -0.238
+     - -5.69
+     - +0.057
+     - 
+     - 
+     - 1,306,288
+     - global_route
+   * - R7
+     - same
+     - global route
+     - 
+     - 
+     - 
+     - 131
+     - 
+     - 
+     - global_route
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).
