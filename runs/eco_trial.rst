@@ -29,4 +29,15 @@ Flow timing on the extracted parasitics of R1, before and after the stage's repa
      - +0.020 at the worst corner
 
 The stage then moved 396 new, resized or moved cells, rerouted their 935 nets, and routed them with 0
-router violations; the antenna rounds found 15 and then 2 net violations.
+router violations; the antenna rounds found 15 and then 2 net violations and ended with none (0 router
+and 0 antenna violations in ``reports/eco.txt``). ``flow/finish.tcl`` on the result, extracted again:
+
+.. code-block:: text
+
+   stage final
+   slow  setup_wns   -0.484 ns  setup_tns     -5.063 ns  hold_wns    0.000 ns
+   fast  setup_wns    0.000 ns  setup_tns      0.000 ns  hold_wns   -0.054 ns
+   cells 92180  cell_area 1301772 um2
+
+Setup after rerouting is 0.28 ns worse than the repair's own estimate, and fast-corner hold misses by
+0.054 ns. The sign-off command has not been run on this database.

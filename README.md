@@ -25,7 +25,9 @@ synthesized from `9841bf9`, the commit before the RTL freeze, with the stages of
 stages have not yet produced a routed database: run R6 (frozen RTL, current flow) met hold and reached
 -0.208 ns after the clock tree, but its global route ended with 141 overflows at the west end of Row B
 and stopped before detailed routing (`runs/global_route.rst`); run R5, with the tap cells held to their
-strips, did not converge at global route at all (`runs/tap_regions.rst`).
+strips, did not converge at global route at all (`runs/tap_regions.rst`). The ECO stage, tried on
+R1's routed database, took its setup from -2.619 ns to -0.484 ns (TNS -658 to -5.06 ns) and fast hold from
+-0.181 to -0.054 ns after rerouting and extraction, flow timing (`runs/eco_trial.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
