@@ -238,6 +238,16 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 
      - 
      - global_route
+   * - R1 ECO
+     - ``04d6fb9``, on R1's routed database
+     - ECO, rerouted, extracted
+     - -0.484
+     - -5.06
+     - -0.054
+     - 
+     - 0 (router), 0 antenna
+     - 1,301,772
+     - eco_trial
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).
