@@ -176,8 +176,16 @@ figure of the run that missed. An empty status means that no covering run has be
        burst of the same terminal that starts before that result starts from the pending value. If the
        header is then refused, the pending value is discarded, but that burst has already used it. This
        remains a known limitation.
-     - errors, terminals, short_bursts
-     - open: run short_bursts fails on two terminals at the 3-symbol guard, where the first stores the
-       second's AGC gain (0x0B74 for 0x16DB). In the same run a 4-symbol empty slot leaves S and T3 as
-       written, the next burst at the 32-symbol guard counts one burst in ``S[1:0]``, and a burst that
-       starts behind a pending short burst of its terminal counts both. Errors and terminals pass.
+
+       Run short_bursts then failed on the frozen RTL at the 3-symbol guard, where the first terminal
+       stored the second's AGC gain (0x0B74 for 0x16DB). The next burst loads its gain and delay before
+       the last steps of the burst before have left the loops, and the save four clocks after the last
+       symbol read the loaded state. The front end now keeps a saved copy of each loop's state, which
+       takes the finishing burst's last steps at that burst's loop gain while the loaded state serves the
+       new burst. The write side saves the copy (an RTL change after freeze).
+     - errors, terminals, short_bursts, front-end unit bench
+     - all pass, with the saved copy. In run short_bursts each terminal at the 3-symbol guard stores its
+       own gain, a 4-symbol empty slot leaves S and T3 as written, the next burst at the 32-symbol guard
+       counts one burst in ``S[1:0]``, and a burst that starts behind a pending short burst of its
+       terminal counts both. The unit bench saves exactly the same states for two bursts back to back as
+       for each alone, and fails on the frozen RTL.

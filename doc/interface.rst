@@ -766,7 +766,9 @@ ends.
 - Taps and the carrier half are written when the burst ends with an accepted header and is not aborted
   (length 0 included).
 - The front-end half is written when the header is accepted and the write side has finished the
-  burst. It is not written for a refused header.
+  burst. It is not written for a refused header. It is the gain, delay and burst count that the
+  burst's own symbols leave, at every guard from 3 symbol periods up, and the next burst's restored
+  state is not changed by the burst before.
 - When the same terminal's next burst starts before the earlier burst's header is judged, the next
   burst starts from the earlier burst's pending front-end half, not from the stored word. If that
   header is then refused, the pending value is discarded, but the burst that had already started

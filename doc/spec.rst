@@ -346,6 +346,15 @@ Front end
   AGC and the timing loop adapt only on beats inside a burst. Between bursts they hold.
 - The write side loads the terminal's front-end half on header symbol 0 and can save it four clocks
   after the burst's last written symbol.
+- At guards of 3 to 6 symbol periods the next burst loads its delay before the last timing steps of the
+  burst before have left the loop, and at a guard of 3 it also loads its gain before the last gain step.
+  Both loops therefore keep a saved copy of their state, which is what the write side reads. From a
+  burst's load until its first symbol leaves the AGC, the steps still in the pipeline belong to the burst
+  before. They take that burst's loop gain and go to the saved copy, while the loaded state serves the
+  new burst untouched. Outside that window the copy follows the loop. The save comes at the latest in
+  the clock of the next burst's first symbol, when the copy still holds the finishing burst's state, so
+  every burst saves the same state at any accepted guard (front-end unit bench, bench run
+  ``short_bursts``).
 
 
 Equalizer
@@ -1117,6 +1126,10 @@ that on the current RTL.
      - two terminals with different gain, phase and frequency back to back under full FEC hold, and one
        terminal twice in a row
      - passes
+   * - short_bursts
+     - a 4-symbol empty slot, a burst behind a pending short burst of its terminal, and two terminals of
+       different gain at the 3-symbol guard, each storing its own front-end half
+     - passes
    * - quadrant
      - bursts whose restored carrier phase is off by each quarter turn, the soft metrics of clean
        symbols of every modulation against the definition of the Interface document, and the stored
@@ -1128,17 +1141,8 @@ that on the current RTL.
    * - scan
      - test mode, a shift with the clock gates open, then traffic on ``scan_clk``
      - passes
-   * - short_bursts
-     - an empty slot of 4 payload symbols followed by the same terminal's next burst at the 32-symbol
-       guard, the same terminal again while its header is pending, and two terminals of different gain
-       at the 3-symbol guard
-     - fails: at the 3-symbol guard the first terminal stores the second one's AGC gain (0x0B74 for
-       about 0x16DB), since the front-end state is written back about 21 clocks after the last beat
 
-Eleven of the twelve runs pass. The failing run is an RTL fault against the shortest guard, found after
-RTL freeze, and stays in as a listed miss until the RTL is changed. The sign-off command measures
-coverage and mutants only when every run passes, so the figures below were taken on the same bench
-with short_bursts left out:
+All twelve runs pass. The same command measures coverage and mutants:
 
 .. list-table::
    :header-rows: 1
@@ -1148,20 +1152,18 @@ with short_bursts left out:
      - Result
      - Verdict
    * - line and branch coverage of the bench
-     - 98.6 % of lines, 96.7 % of branches
+     - 98.7 % of lines, 96.8 % of branches
      - passes
    * - mutants over all modules
-     - 27 of 30 caught
+     - 26 of 30 caught, 1 of the others proved equivalent
      - passes
    * - mutants in the control logic
-     - 17 of 20 caught
+     - 18 of 20 caught
      - passes
 
-Three control mutants survive. Mutant 92 changes only which of two equal correlation peaks the header
-decoder takes, and the Interface document gives no rule for a tie, so no test written from it can
-require either. Mutants 95 and 110 behave as the design at every port (a read request already blocked
-by a registered flag, and a frame tag compared only for equality), but their equivalence proof did not
-finish, so they are counted as survivors.
+Mutant 12, the lost reset of the timing loop's saved burst count, survives although it cannot change
+an output. The register takes the loop's count in the first clock after every reset, before the write
+side or the loop can read it, and the proof does not finish on the whole design.
 
 The top-level bench does not yet cover these cases:
 

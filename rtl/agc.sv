@@ -18,13 +18,14 @@ module agc (
   output logic               sym_window,
   output logic               sym_first,
   output logic               sym_last,
-  output logic [15:0]        gain
+  output logic [15:0]        saved_gain
 );
 
   // GAIN PER JOB
   // Every sample of a job uses the gain held when its first sample arrives; a state load
   // applies from the first sample of the burst's first beat.
   logic [15:0] job_gain;
+  logic [15:0] gain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -175,27 +176,60 @@ module agc (
   // equalizer's cursor tap follows. Ten fraction bits below the saved gain keep small errors
   // from being lost.
   logic               adapt;
+  logic               gain_load;
+  logic               first_done;
+  logic               finishing;
+  logic [25:0]        saved_accumulator;
   logic signed [20:0] error_scaled;
   logic [25:0]        accumulator;
+  logic [25:0]        accumulator_base;
   logic signed [27:0] accumulator_next;
+  logic [25:0]        accumulator_stepped;
 
   assign adapt            = sym_valid & sym_window;
+  assign gain_load        = y_ahead & y_ahead_first;
   assign error_scaled     = error >>> 6;
-  assign accumulator_next = $signed({2'b00, accumulator}) + 28'(error_scaled);
+  assign accumulator_base = finishing ? saved_accumulator : accumulator;
+  assign accumulator_next = $signed({2'b00, accumulator_base}) + 28'(error_scaled);
   assign gain             = accumulator[25:10];
+  assign saved_gain       = saved_accumulator[25:10];
+
+  always_comb begin
+    if (accumulator_next[27])
+      accumulator_stepped = '0;
+    else if (accumulator_next[26])
+      accumulator_stepped = '1;
+    else
+      accumulator_stepped = accumulator_next[25:0];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       accumulator <= {16'h1000, 10'd0};
-    else if (y_ahead & y_ahead_first)
+    else if (gain_load)
       accumulator <= {load_gain, 10'd0};
-    else if (adapt) begin
-      if (accumulator_next[27])
-        accumulator <= '0;
-      else if (accumulator_next[26])
-        accumulator <= '1;
-      else
-        accumulator <= accumulator_next[25:0];
+    else if (adapt & ~finishing)
+      accumulator <= accumulator_stepped;
+  end
+
+  // SAVED GAIN
+  // From a burst's gain load until its first symbol word is formed, the symbols still in the
+  // loop belong to the burst before. Their steps go to the saved copy that the write side reads,
+  // while the loaded gain serves the new burst. Outside that window the copy follows the
+  // accumulator.
+  assign first_done = sample_valid & (sample_index == 2'd3) & sample_tags[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finishing         <= 1'b0;
+      saved_accumulator <= {16'h1000, 10'd0};
+    end else begin
+      if (gain_load)
+        finishing <= 1'b1;
+      else if (first_done)
+        finishing <= 1'b0;
+
+      saved_accumulator <= adapt ? accumulator_stepped : accumulator_base;
     end
   end
 

@@ -94,7 +94,7 @@ module front_end (
   logic               sample_valid;
   logic [1:0]         sample_index;
   logic signed [11:0] sample;
-  logic [15:0]        gain;
+  logic [15:0]        saved_gain;
 
   agc u_agc (
     .clk            (clk),
@@ -115,7 +115,7 @@ module front_end (
     .sym_window     (sym_window),
     .sym_first      (sym_first),
     .sym_last       (sym_last),
-    .gain           (gain)
+    .saved_gain     (saved_gain)
   );
 
   // TIMING RECOVERY
@@ -137,6 +137,6 @@ module front_end (
     .timing_state    (timing_state)
   );
 
-  assign fe_state = {gain, timing_state};
+  assign fe_state = {saved_gain, timing_state};
 
 endmodule

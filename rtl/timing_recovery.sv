@@ -67,28 +67,60 @@ module timing_recovery (
     end
   end
 
+  // SAVED STATE
+  // From a burst's first beat until its first symbol leaves, the steps still in the loop belong to
+  // the burst before. They take that burst's loop gain and go to the saved copy that the write side
+  // reads, while the loaded delay serves the new burst. Outside that window the copy follows the
+  // delay.
+  logic               finishing;
+  logic signed [21:0] saved_delay;
+  logic [1:0]         saved_bursts;
+  logic [1:0]         bursts_counted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      finishing <= 1'b0;
+    else if (beat_load)
+      finishing <= 1'b1;
+    else if (sym_valid & sym_first)
+      finishing <= 1'b0;
+  end
+
+  assign bursts_counted = (saved_bursts == 2'd3) ? 2'd3 : saved_bursts + 2'd1;
+  assign timing_state   = {saved_delay[20:7], bursts_counted};
+
   // LOOP GAIN
   // The delay is the terminal's state, so the loop needs no integral path. Its gain starts at
   // 2^-20 T/2 per unit of error and halves with each of the terminal's first three bursts.
   // The fast gain acquires an offset of half a symbol within a first QPSK burst of 200
   // symbols, and the slow one keeps the detector's self-noise off dense QAM.
   logic [1:0]         bursts;
-  logic [1:0]         bursts_saved;
+  logic [1:0]         loop_bursts;
   logic signed [19:0] rounding;
   logic signed [20:0] error_rounded;
 
-  assign bursts_saved  = (bursts == 2'd3) ? 2'd3 : bursts + 2'd1;
-  assign rounding      = (bursts == 2'd0) ? 20'sd0 : 20'sd1 <<< (bursts - 2'd1);
-  assign error_rounded = (21'(error) + 21'(rounding)) >>> bursts;
+  assign loop_bursts   = finishing ? saved_bursts : bursts;
+  assign rounding      = (loop_bursts == 2'd0) ? 20'sd0 : 20'sd1 <<< (loop_bursts - 2'd1);
+  assign error_rounded = (21'(error) + 21'(rounding)) >>> loop_bursts;
 
   // LOOP FILTER
-  logic        adapt;
-  logic        step_valid;
-  logic [20:0] step;
-  logic [22:0] delay_next;
+  logic               adapt;
+  logic               step_valid;
+  logic [20:0]        step;
+  logic signed [21:0] delay_base;
+  logic [22:0]        delay_next;
+  logic signed [21:0] delay_stepped;
 
   assign adapt      = sym_valid & sym_window & ~sym_first;
-  assign delay_next = 23'(delay) + 23'($signed(step));
+  assign delay_base = finishing ? saved_delay : delay;
+  assign delay_next = 23'(delay_base) + 23'($signed(step));
+
+  always_comb begin
+    if (delay_next[22:20] == {3{delay_next[22]}})
+      delay_stepped = 22'(delay_next);
+    else
+      delay_stepped = {{2{delay_next[22]}}, {20{~delay_next[22]}}};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,14 +139,20 @@ module timing_recovery (
     end else if (beat_load) begin
       bursts <= load_state[1:0];
       delay  <= {load_state[15], load_state[15:2], 7'd0};
-    end else if (step_valid) begin
-      if (delay_next[22:20] == {3{delay_next[22]}})
-        delay <= 22'(delay_next);
-      else
-        delay <= {{2{delay_next[22]}}, {20{~delay_next[22]}}};
+    end else if (step_valid & ~finishing) begin
+      delay <= delay_stepped;
     end
   end
 
-  assign timing_state = {delay[20:7], bursts_saved};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saved_delay  <= '0;
+      saved_bursts <= 2'd0;
+    end else begin
+      saved_delay <= step_valid ? delay_stepped : delay_base;
+      if (!finishing)
+        saved_bursts <= bursts;
+    end
+  end
 
 endmodule

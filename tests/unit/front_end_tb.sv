@@ -48,17 +48,39 @@ module front_end_tb;
   );
 
   // BURST CONTROL MODEL
-  // Beats are counted from reset; the window covers [window_start, window_end].
+  // Beats are counted from reset; the window covers [window_start, window_end]. A second window
+  // with its own state word can follow it directly.
   int          cycle = 0;
   int          accepted = 0;
   int          window_start = -1;
   int          window_end = -1;
   logic [31:0] load_word = 32'h1000_0000;
+  int          second_start = -1;
+  int          second_end = -1;
+  logic [31:0] second_word = 32'h1000_0000;
+  logic        in_first;
+  logic        in_second;
 
-  assign beat_window   = beat_valid && (accepted >= window_start) && (accepted <= window_end);
-  assign beat_first    = beat_valid && (accepted == window_start);
-  assign beat_last     = beat_valid && (accepted == window_end);
-  assign fe_load_state = load_word;
+  assign in_first      = (accepted >= window_start) && (accepted <= window_end);
+  assign in_second     = (accepted >= second_start) && (accepted <= second_end);
+  assign beat_window   = beat_valid && (in_first || in_second);
+  assign beat_first    = beat_valid && (accepted == window_start || accepted == second_start);
+  assign beat_last     = beat_valid && (accepted == window_end || accepted == second_end);
+  assign fe_load_state = in_second ? second_word : load_word;
+
+  // SAVE POINTS
+  // fe_state as the write side samples it, four clocks after a burst's last symbol.
+  logic [31:0] saved_states[$];
+  int          save_wait = 0;
+
+  always @(posedge clk) begin
+    if (save_wait == 1)
+      saved_states.push_back(fe_state);
+    if (sym_valid && sym_last)
+      save_wait <= 4;
+    else if (save_wait != 0)
+      save_wait <= save_wait - 1;
+  end
 
   // SCOREBOARD
   typedef struct {
@@ -283,6 +305,35 @@ module front_end_tb;
   real rms_end;
   int  state_at_save;
 
+  // Sends the same shaped stream with either burst of a back-to-back pair, or both, and returns the
+  // state saved for each burst that was on. The second burst's first beat follows the first's last.
+  task automatic burst_pair(input logic first_on, input logic second_on, output logic [31:0] first_state,
+                            output logic [31:0] second_state);
+    int base;
+    int saves;
+    int expected;
+    base         = accepted + 4;
+    window_start = first_on ? base : -1;
+    window_end   = first_on ? base + 39 : -1;
+    load_word    = 32'h1800_0004;
+    second_start = second_on ? base + 40 : -1;
+    second_end   = second_on ? base + 79 : -1;
+    second_word  = 32'h0C00_0106;
+    saves        = saved_states.size();
+    void'($urandom(11));
+    send_shaped(90, 0.3, 0.0);
+    settle();
+    expected = (first_on ? 1 : 0) + (second_on ? 1 : 0);
+    expect_true(saved_states.size() == saves + expected,
+                $sformatf("%0d save points, expected %0d", saved_states.size() - saves, expected));
+    first_state  = first_on ? saved_states[saves] : '0;
+    second_state = second_on ? saved_states[saves + expected - 1] : '0;
+    window_start = -1;
+    window_end   = -1;
+    second_start = -1;
+    second_end   = -1;
+  endtask
+
   // SEQUENCE
   initial begin
     void'($urandom(7));
@@ -449,6 +500,25 @@ module front_end_tb;
     settle();
     $display("input at half level: gain %h after 12000 symbols", fe_state[31:16]);
     expect_true(fe_state[31:16] > 16'h1A00 && fe_state[31:16] < 16'h2080, "AGC did not move towards twice the gain");
+
+    // Back-to-back bursts save exactly the states that each saves alone, although the second has
+    // loaded its own before the first's last steps leave the loops.
+    begin
+      logic [31:0] first_alone;
+      logic [31:0] second_alone;
+      logic [31:0] first_paired;
+      logic [31:0] second_paired;
+      logic [31:0] unused;
+      burst_pair(1'b1, 1'b0, first_alone, unused);
+      burst_pair(1'b0, 1'b1, unused, second_alone);
+      burst_pair(1'b1, 1'b1, first_paired, second_paired);
+      $display("back to back: first saves %h (alone %h), second saves %h (alone %h)", first_paired,
+               first_alone, second_paired, second_alone);
+      expect_true(first_alone[31:16] != 16'h1800 && first_alone[15:2] != 14'd1,
+                  "first burst's state did not adapt, so the pair tests nothing");
+      expect_true(first_paired == first_alone, "first burst of a back-to-back pair saves another state");
+      expect_true(second_paired == second_alone, "second burst of a back-to-back pair saves another state");
+    end
 
     $display("outputs %0d, accepted beats %0d, drops %0d", outputs, accepted, drops);
     expect_true(outputs == accepted, "outputs differ from accepted beats");

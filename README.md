@@ -49,9 +49,9 @@ Routed figures are from run R11 (`runs/routed_r11.rst`) as the sign-off command 
 | Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,494 um2), core 1,918.08 x 1,372.14 um, 55.9 % at the floorplan, 68.9 % routed | run R11 |
 | Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (862 rules, 0 markers) pass | sign-off run R11 |
 | Static IR drop | at most 3 % per rail | 0.120 % on VDD, 0.130 % on VSS at 98.9 mW on the workload run | sign-off run R11 |
-| Bench | every run passes | 17 of 18 sign-off items; `short_bursts` fails (RTL fault at the 3-symbol guard); gate-level simulation 22 of 24, the same run on both netlists | sign-off run R11 |
-| Coverage | 90 % of lines and branches | 98.6 % lines, 96.7 % branches on the bench without `short_bursts`; not measured by sign-off while a run fails | `signoff run ... --only coverage` |
-| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 17 of 20 on the bench without `short_bursts` | `signoff run ... --only mutants` |
+| Bench | every run passes | all twelve runs pass on the RTL with the saved front-end copy (`guard-fix`); R11's netlists, from the RTL before it, fail `short_bursts` in gate-level simulation | `signoff run ... --only bench`; sign-off run R11 |
+| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches | `signoff run ... --only coverage` |
+| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 18 of 20 | `signoff run ... --only mutants` |
 | Cells | 64,000 planned (at most 1.5 times synthesized) | 72,690 synthesized; 93,303 routed | run R11 (`runs/cell_count.rst` for where they come from) |
 
 RTL freeze is at commit `5cd9daa` (`TAPS` = 12), with the outline fixed in `flow/floorplan.tcl`. After
@@ -59,6 +59,12 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Departures from the plan
 
+- The RTL changed after freeze. Bench run `short_bursts` failed at the 3-symbol guard that the
+  specification allows: the first of two terminals stored the second terminal's AGC gain, because the
+  next burst loads its gain and delay before the last steps of the burst before have left the loops. The
+  front end now keeps a saved copy of its AGC and timing state, which takes those last steps and is what
+  the write side saves (design review, SR-5). The stated latencies are unchanged. Every flow run so far
+  used the RTL before this change, so the routed figures above do too.
 - `TAPS` stays 12 although 8 would come nearer the estimated 32,000 cells: the six tap macros hold 384 bits
   per terminal, and eight taps would leave two of them empty (`runs/trial_synthesis.rst`).
 - `hresetn` resets the AHB slave without a release synchronizer, so the fabric must release it on `hclk`
