@@ -55,11 +55,15 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
 # one clk_a period, and in shift it reaches every register through test_mode's bypass, bounded at half a
 # scan_clk period as the shift constraints bound it. With test_mode free here, one clk_a period on the
 # bypass made the ECO stages speed up the whole reset tree, and rst_n then missed removal in shift (run
-# R10), so the flow keeps the shift bound. The removal checks of shift are repaired in a session with
-# the shift constraints (flow/cts_shift.tcl). hresetn is released on hclk by the fabric and is timed with
-# the AHB inputs.
+# R10), so the flow keeps the shift bound. The tester drives rst_n on scan_clk, as the shift constraints
+# say, so its removal checks on the core tree are timed here at every stage: with a false hold path they
+# were repaired only after the tree, and routing moved the synchronizer's clock 0.42 ns later (run R11,
+# -0.108 ns at fast). In both plans rst_n has no hold check, since scan_clk and the plan clocks never run
+# together. hresetn is released on hclk by the fabric and is timed with the AHB inputs.
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 10.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
 # The core and hclk meet only in the handshake, configuration and drain synchronizers, and the clock
