@@ -5,6 +5,7 @@
 # such net with a weak driver gets one strong buffer beside that driver, to drive the long wire.
 # Setup and hold are then repaired again as in the ECO stage, and the changed nets are routed again.
 source flow/common.tcl
+source flow/eco_procs.tcl
 load_stage 9_eco.odb 1
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -61,6 +62,41 @@ proc microns {point} {
   return [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
 }
 
+# Two groups of loads by place: seeded with the two loads farthest apart, then each load to the nearer
+# centroid, four times. Each load is {x y iterm}.
+proc load_groups {loads} {
+  set best -1
+  foreach a $loads {
+    foreach b $loads {
+      set distance [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      if {$distance > $best} {
+        set best $distance
+        set centers [list [lrange $a 0 1] [lrange $b 0 1]]
+      }
+    }
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set groups [list {} {}]
+    foreach load $loads {
+      set distances [lmap center $centers {
+        expr {abs([lindex $load 0] - [lindex $center 0]) + abs([lindex $load 1] - [lindex $center 1])}
+      }]
+      set index [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+      lset groups $index [concat [lindex $groups $index] [list $load]]
+    }
+    set centers [lmap group $groups center $centers {
+      if {![llength $group]} {
+        set center
+      } else {
+        set sum_x [tcl::mathop::+ 0 {*}[lmap load $group {lindex $load 0}]]
+        set sum_y [tcl::mathop::+ 0 {*}[lmap load $group {lindex $load 1}]]
+        list [expr {round(double($sum_x) / [llength $group])}] [expr {round(double($sum_y) / [llength $group])}]
+      }
+    }]
+  }
+  return $groups
+}
+
 # The buffers go in inside the incremental global route, so that their new input nets get guides: put
 # in before it (R9, c0e7e4a), six of them were never routed.
 remove_fillers
@@ -80,6 +116,27 @@ foreach name [dict keys $misses] {
     insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [microns [[$driver getInst] getLocation]] \
       -buffer_name eco_drive_buf
     lappend fixes "$name: buffer beside the $driver_master driver"
+  } elseif {"capacitance" in [dict get $misses $name] && ![regexp {buf_(4|8|16)$} $driver_master]} {
+    # A capacitance miss on a weak driver. Run R11's split put a buffer at the far loads and left an
+    # inv_1 driving the wire to it (327.4 fF at sign-off), so here the loads are parted by place into
+    # two groups, and each group gets a buffer beside the driver, which then drives only their inputs.
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        lappend loads [list $load_x $load_y $iterm]
+      }
+    }
+    set location [microns [[$driver getInst] getLocation]]
+    set groups [lmap group [load_groups $loads] {
+      if {![llength $group]} continue
+      set group
+    }]
+    foreach group $groups {
+      set pins [lmap load $group {sta::find_pin "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name eco_group_buf -location $location
+    }
+    lappend fixes "$name: [llength $loads] loads in [llength $groups] groups, each behind a buffer beside the $driver_master driver"
   } else {
     # A capacitance miss, or a strong driver that is slow: the half of the loads farthest from the
     # driver gets a buffer of its own at their centroid.
@@ -110,8 +167,9 @@ puts [join $fixes \n]
 # REPAIR AND REROUTE, AS IN THE ECO STAGE
 # No repair_design here: on R9's first pass it answered the fanout limit, which counts the antenna
 # diodes, with buf_1 strings on nets across Row B, and they cost 2.7 ns once routed.
+set long_stages [strengthen_long_stages 0.1 0.4]
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 95
-repair_timing -hold -hold_margin 0.02 -max_utilization 95
+repair_timing -hold -hold_margin 0.05 -max_utilization 95
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -198,6 +256,7 @@ set notches [repair_metal2_notches]
 write_db $build/9_eco_nets.odb
 set handle [open $build/reports/eco_nets.txt w]
 puts $handle [join $fixes \n]
+puts $handle [join $long_stages \n]
 puts $handle "cells changed $changed  nets routed again [dict size $dirty]"
 puts $handle "metal2 notches patched $notches"
 puts $handle "antenna violations [check_antennas]"
