@@ -1161,9 +1161,20 @@ All twelve runs pass. The same command measures coverage and mutants:
      - 18 of 20 caught
      - passes
 
-Mutant 12, the lost reset of the timing loop's saved burst count, survives although it cannot change
-an output. The register takes the loop's count in the first clock after every reset, before the write
-side or the loop can read it, and the proof does not finish on the whole design.
+Six mutants survive on the current RTL (``signoff run ... --only lock,design,bench,coverage,mutants`` at
+commit ``0690f12``), and each stays listed until a test catches it:
+
+- Mutant 12, the lost reset of the timing loop's saved burst count, cannot change an output. The register
+  takes the loop's count in the first clock after every reset, before the write side or the loop can
+  read it, and the proof does not finish on the whole design.
+- Mutant 2, bit 12 of a carry term stuck at 0 in the first compressor level of tap 0's product, mutant
+  7, bit 0 of the burst queue's head stuck at 0 in its age lookup, and mutant 15, the lost reset of the
+  interpolator's ``s1_square`` stage: the twelve runs do not catch them, and no test for them has been
+  written yet.
+- Control mutant 92 changes only which of two equal correlation peaks the header decoder takes, and the
+  Interface document gives no rule for a tie, so no test written from it can require either.
+- Control mutant 95 leaves the burst reader's ``fetched`` flag out of its read request, which a
+  registered flag already blocks; its equivalence proof did not finish.
 
 The top-level bench does not yet cover these cases:
 
