@@ -77,12 +77,12 @@ route: grt
 
 # The routed database's last setup and hold misses are repaired by an ECO on its extracted parasitics.
 eco: route
-	$(call stage,eco,$(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl $(FLOW_SDC) $(BUILD)/9_route.odb,9_eco.odb,\
+	$(call stage,eco,$(FLOW_COMMON) flow/extract.tcl flow/eco.tcl $(FLOW_SDC) $(BUILD)/9_route.odb,9_eco.odb,\
 	  $(OPENROAD) flow/extract.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco.tcl)
 
 # Nets across a macro row that repair_design cannot buffer get one strong buffer each, then a second ECO.
 eco_nets: eco
-	$(call stage,eco_nets,$(FLOW_COMMON) flow/extract_nets.tcl flow/eco_nets.tcl flow/eco_procs.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco.odb,9_eco_nets.odb,\
+	$(call stage,eco_nets,$(FLOW_COMMON) flow/extract_nets.tcl flow/eco_nets.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco.odb,9_eco_nets.odb,\
 	  $(OPENROAD) flow/extract_nets.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_nets.tcl)
 
 final: eco_nets

@@ -2,7 +2,6 @@
 # Slew and capacitance, then setup and hold, are repaired at slow, typical and fast together on the
 # extracted parasitics of the routed database. Only new and resized cells move, and only the nets on them are routed again.
 source flow/common.tcl
-source flow/eco_procs.tcl
 load_stage 9_route.odb 1
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -19,7 +18,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-set long_stages [strengthen_long_stages 0.1 0.4]
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 95
 # Hold gets 0.05 ns of margin: the reroute after the long-net ECO took up to 0.05 ns from 0.02 (run R11,
 # six scan inputs at -0.031 ns at fast).
@@ -82,7 +80,6 @@ for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/eco
 write_db $build/9_eco.odb
 set handle [open $build/reports/eco.txt w]
 puts $handle "cells changed $changed  nets routed again [dict size $dirty]"
-puts $handle [join $long_stages \n]
 puts $handle "antenna violations [check_antennas]"
 puts $handle "router violations [llength [lsearch -all [split [exec cat $build/reports/eco_drc.rpt] \n] violation*]]"
 close $handle

@@ -5,7 +5,6 @@
 # such net with a weak driver gets one strong buffer beside that driver, to drive the long wire.
 # Setup and hold are then repaired again as in the ECO stage, and the changed nets are routed again.
 source flow/common.tcl
-source flow/eco_procs.tcl
 load_stage 9_eco.odb 1
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -167,7 +166,6 @@ puts [join $fixes \n]
 # REPAIR AND REROUTE, AS IN THE ECO STAGE
 # No repair_design here: on R9's first pass it answered the fanout limit, which counts the antenna
 # diodes, with buf_1 strings on nets across Row B, and they cost 2.7 ns once routed.
-set long_stages [strengthen_long_stages 0.1 0.4]
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 95
 repair_timing -hold -hold_margin 0.05 -max_utilization 95
 
@@ -256,7 +254,6 @@ set notches [repair_metal2_notches]
 write_db $build/9_eco_nets.odb
 set handle [open $build/reports/eco_nets.txt w]
 puts $handle [join $fixes \n]
-puts $handle [join $long_stages \n]
 puts $handle "cells changed $changed  nets routed again [dict size $dirty]"
 puts $handle "metal2 notches patched $notches"
 puts $handle "antenna violations [check_antennas]"
