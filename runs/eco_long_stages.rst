@@ -47,3 +47,20 @@ taken out of both ECO stages again (commit ``1c6c7cf``). They belong before deta
 the router places the crossing with the buffer in it; that is not done yet. The hold margin of
 0.05 ns and the grouped split of weak drivers' capacitance misses, which came in the same commit,
 stay in the flow.
+
+Row crossings kept as routed, trial R12z
+----------------------------------------
+
+Run R12's ECO stage, on the RTL with the saved front-end copy, reached +0.020 ns in repair_timing's
+own view after resizing 374 cells, and -1.664 ns (TNS -191.3) on extraction once its 828 changed nets
+were routed again (``runs/routed_r12.rst``): the same detours as in R11e. Trial R12z (branch
+``eco-rows``, commit ``abc6026``, 6 threads, on a copy of R12's routed database) made every net with
+pins on both sides of a macro row or inside its band, and every cell on such a net, dont_touch during
+the ECO's repairs, so that none of them would be routed again: 2,700 nets and 9,004 cells.
+
+- repair_timing then reached only -1.412 ns (TNS -132.0, 237 endpoints) in its own view, after 947
+  resizes and 720 pin swaps: the slow stages of the worst paths are the crossings themselves.
+- Hold repair stopped the stage (RSZ-3009 on ``scan_in[3]``, whose loads were all dont_touch).
+
+The trial was stopped there and the branch was not merged. Neither form closes setup in an ECO: the
+crossings need their strong drivers before detailed routing.
