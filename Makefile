@@ -36,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets final gds views skew ci-flow signoff clean
+.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix final gds views skew ci-flow signoff clean
 
 all: gds views skew
 
@@ -85,8 +85,13 @@ eco_nets: eco
 	$(call stage,eco_nets,$(FLOW_COMMON) flow/extract_nets.tcl flow/eco_nets.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco.odb,9_eco_nets.odb,\
 	  $(OPENROAD) flow/extract_nets.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_nets.tcl)
 
-final: eco_nets
-	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_nets.odb,final.odb,$(OPENROAD) flow/finish.tcl)
+# The last antenna and hold misses after the long-net ECO's reroute are repaired on its database.
+eco_fix: eco_nets
+	$(call stage,eco_fix,$(FLOW_COMMON) flow/extract_fix.tcl flow/eco_fix.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_nets.odb,9_eco_fix.odb,\
+	  $(OPENROAD) flow/extract_fix.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_fix.tcl)
+
+final: eco_fix
+	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_fix.odb,final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: final
 	$(call stage,gds,flow/gds.py $(BUILD)/final.def,final.gds,$(PYTHON_EXE) flow/gds.py)

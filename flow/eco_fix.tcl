@@ -1,0 +1,120 @@
+# LAST-VIOLATION ECO ON THE ROUTED DATABASE
+# After the long-net ECO's reroute, run R12 kept one antenna net that the flow's checker flags at one
+# gate and the sign-off deck at another (net27659: Metal3 at 282.7 against 200 at _103109_/A1), and hold
+# at fast read -0.026 ns. Here every gate input on a net that the checker flags gets a diode beside it,
+# hold is repaired once more on the extracted parasitics, and only the changed nets are routed again.
+source flow/common.tcl
+load_stage 9_eco_nets.odb 1
+set block [ord::get_db_block]
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_fix_$corner.spef
+}
+write_stage_report eco_fix_before
+
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ANTENNA NETS
+# The checker's report names each net on a line of its own ("Net: NAME").
+check_antennas -report_file $build/reports/eco_fix_antenna_before.rpt
+set antenna_nets {}
+foreach line [split [exec cat $build/reports/eco_fix_antenna_before.rpt] \n] {
+  if {[regexp {^Net: (\S+)} $line -> name]} {
+    lappend antenna_nets $name
+  }
+}
+remove_fillers
+global_route -start_incremental
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach name [lsort -unique $antenna_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "last-violation ECO: antenna net $name not found"
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [odb::dbInst_create $block $diode eco_fix_diode_$diodes]
+    lassign [$inst getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr diodes
+  }
+}
+puts "last-violation ECO: [llength [lsort -unique $antenna_nets]] antenna nets, $diodes diodes"
+
+repair_timing -hold -hold_margin 0.05 -max_utilization 95
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets on changed cells are routed again, with every net on a non-default rule, as in the long-net ECO.
+set dirty [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set dirty [$net getName] $net
+  }
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $dirty] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "last-violation ECO: $changed new, resized or moved cells, [dict size $dirty] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_fix.rpt
+check_placement -verbose
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -droute_end_iter 64 -output_drc $build/reports/eco_fix_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas -report_file $build/reports/eco_fix_antenna_$round.rpt]} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -droute_end_iter 64 -output_drc $build/reports/eco_fix_drc.rpt -verbose 1
+}
+source flow/route_notch.tcl
+set notches [repair_metal2_notches]
+
+write_db $build/9_eco_fix.odb
+set handle [open $build/reports/eco_fix.txt w]
+puts $handle "antenna nets [llength [lsort -unique $antenna_nets]]  diodes $diodes"
+puts $handle "cells changed $changed  nets routed again [dict size $dirty]"
+puts $handle "metal2 notches patched $notches"
+puts $handle "antenna violations [check_antennas]"
+puts $handle "router violations [llength [lsearch -all [split [exec cat $build/reports/eco_fix_drc.rpt] \n] violation*]]"
+close $handle
