@@ -57,6 +57,96 @@ switches were made, and no switch timed out and no edge was foreign, mixed, miss
 status is 0 then and 1 otherwise, also when an input is missing or a tool fails. A run takes about 35 s,
 nearly all of it in the two OpenROAD sessions.
 
+Results of run R12a
+-------------------
+
+``make signoff`` on run R12a, the release database, ran the check on its final database with seed 1
+and 400 switches at each corner. The extract holds 45 cells. Every switch completed, and no edge was
+foreign, mixed, missing or unknown; the select changes and the source offsets fell in all ten tenths of
+their periods. The check passes at both corners. The shortest pulse is the low pulse at the first tree
+buffer at slow, 3.532 ns, 0.232 ns above the limit, and the longest switch 4.405 ``clk_b`` cycles at
+fast.
+
+.. list-table:: Slow corner, run R12a, seed 1, 400 switches
+   :header-rows: 1
+   :widths: 26 16 10 10 12 12 14
+
+   * - Point
+     - Net
+     - Delay from ``clk_a`` (ns)
+     - Delay from ``clk_b`` (ns)
+     - Shortest high (ns)
+     - Shortest low (ns)
+     - Longest switch (``clk_b`` cycles)
+   * - switch output (``u_clock_switch.u_or``)
+     - ``clk_core_func``
+     - 0.523
+     - 0.601
+     - 3.670
+     - 3.602
+     - 4.297
+   * - test mux output (``u_core_clock_mux.u_mux``)
+     - ``clk``
+     - 0.804
+     - 0.882
+     - 3.730
+     - 3.542
+     - 4.328
+   * - root buffer (``core_clock_free35154``)
+     - ``net35152``
+     - 0.985
+     - 1.063
+     - 3.730
+     - 3.542
+     - 4.347
+   * - first tree buffer (``clkbuf_0_net35152``)
+     - ``clknet_0_net35152``
+     - 1.109
+     - 1.187
+     - 3.740
+     - 3.532
+     - 4.361
+
+.. list-table:: Fast corner, run R12a, seed 1, 400 switches
+   :header-rows: 1
+   :widths: 26 16 10 10 12 12 14
+
+   * - Point
+     - Net
+     - Delay from ``clk_a`` (ns)
+     - Delay from ``clk_b`` (ns)
+     - Shortest high (ns)
+     - Shortest low (ns)
+     - Longest switch (``clk_b`` cycles)
+   * - switch output (``u_clock_switch.u_or``)
+     - ``clk_core_func``
+     - 0.240
+     - 0.278
+     - 3.642
+     - 3.630
+     - 4.377
+   * - test mux output (``u_core_clock_mux.u_mux``)
+     - ``clk``
+     - 0.361
+     - 0.399
+     - 3.662
+     - 3.610
+     - 4.391
+   * - root buffer (``core_clock_free35154``)
+     - ``net35152``
+     - 0.432
+     - 0.470
+     - 3.662
+     - 3.610
+     - 4.399
+   * - first tree buffer (``clkbuf_0_net35152``)
+     - ``clknet_0_net35152``
+     - 0.486
+     - 0.524
+     - 3.662
+     - 3.610
+     - 4.405
+
 Results of run R11
 ------------------
 

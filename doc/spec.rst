@@ -894,65 +894,77 @@ the wire in front of its cells. ``make skew`` writes the same levels for the lat
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 13 13 14
+   :widths: 16 36 12 12 12 12
 
    * - Level
      - Cells
      - Budget (ns)
      - Run R10 (ns)
      - Run R11 (ns)
+     - Run R12a (ns)
    * - pin
      - port buffer and the wire to the root
      - 0.30
      - 0.191
      - 0.189
+     - 0.188
    * - switch
      - ``lgcp_1`` and ``or2_1`` of the clock switch
      - 0.40
      - 0.395
      - 0.471
+     - 0.369
    * - test mux
      - ``mux2_2``
      - 0.35
      - 0.324
      - 0.325
+     - 0.298
    * - root
      - buf_8 of the ungated branch, or a gate's drive and balance buffers
      - 0.20
      - 0.197
      - 0.198
+     - 0.185
    * - trunk
      - the tree builder's first three levels (buf_16)
      - 0.50
      - 0.821
      - 0.460
+     - 0.475
    * - branch
      - its lower levels, down to the leaf buffer's input
      - 0.45
      - 0.411
      - 0.833
+     - 0.841
    * - leaf
      - leaf buffer and its cluster's wire
      - 0.30
      - 0.541
      - 0.248
+     - 0.436
    * - total
      -
      - 2.50
      - 2.879
      - 2.724
+     - 2.792
 
-Run R10's trunk holds the two buf_16 levels that the tree builder put on the clk_a pin's net at the
-root (0.35 ns), and its leaf is the one behind a branch buffer across Row B from its loads. Run R11
-drives the switch without those levels and moves such branch buffers to their loads, so its trunk and
-leaf fell by 0.36 and 0.29 ns; but the level above them then crosses Row B instead, and its branch
-grew by 0.42 ns, so the latest sink is 2.724 ns and the skew 0.674 ns (its earliest sink gained
-0.27 ns). The switch level grew by 0.08 ns with the longer wire from the clk_a pin. The budget
-leaves 0.2 ns against the 2.7 ns limit. A routed tree came out about 0.3 ns above its clock-tree
-estimate in run R1, so the tree stage's own estimate must stay near 2.4 ns. Skew must stay within
-0.6 ns in each functional mode, and clock-pin slew under 150 ps at typical. All sinks share the tree
-behind the switch, so only the legs differ between ``func_a`` and ``func_b``, and hold closes in both
-modes on one tree. The paths of the clock-switch flops are crossings.
+Run R10's trunk holds the two buf_16 levels that the tree builder put on the clk_a pin's net at the root
+(0.35 ns), and its leaf is the one behind a branch buffer across Row B from its loads. Run R11 drives
+the switch without those levels and moves such branch buffers to their loads, so its trunk and leaf fell
+by 0.36 and 0.29 ns; but the level above them then crosses Row B instead, and its branch grew by 0.42
+ns, so the latest sink is 2.724 ns and the skew 0.674 ns (its earliest sink gained 0.27 ns). The switch
+level grew by 0.08 ns with the longer wire from the clk_a pin. The budget leaves 0.2 ns against the 2.7
+ns limit. A routed tree came out about 0.3 ns above its clock-tree estimate in run R1, so the tree
+stage's own estimate must stay near 2.4 ns. Skew must stay within 0.6 ns in each functional mode, and
+clock-pin slew under 150 ps at typical. Run R12a, on the new RTL and placement, reads 2.792 ns with the
+same branch level (0.841 ns) and a leaf of 0.436 ns at the latest sink, a read register of the tap
+store's ``g_macro[0]``, and a skew of 0.904 ns, with its earliest sinks (the interpolator's and decision
+output's registers) at 1.89 ns. All sinks share the tree behind the switch, so only the legs differ
+between ``func_a`` and ``func_b``, and hold closes in both modes on one tree. The paths of the clock-
+switch flops are crossings.
 
 
 RTL freeze
@@ -972,9 +984,10 @@ netlist came from the commit before the freeze. Runs R3 to R5 held the tap cells
 (``runs/tap_regions.rst``). From run R6 the taps are placed freely; R6's global route overflowed at the
 west end of Row B, which the edge channels of R8 cured (``runs/global_route.rst``). R8 was routed with
 the ECO stage, R9 and R10 add the long-net ECO (``runs/routed_r8.rst``), and R11 the fitted wire model,
-the clock-tree and reset changes and the Metal2 notch patch (``runs/routed_r11.rst``). The sign-off
-command judged R8 to R11 (``runs/signoff_r8.rst`` to ``runs/signoff_r11.rst``). Timing is at the slow
-corner with propagated clocks and extracted parasitics.
+the clock-tree and reset changes and the Metal2 notch patch (``runs/routed_r11.rst``). R12 is the first
+run on the RTL with the saved front-end copy, and R12a, the release database, adds the last-violation
+ECO to it (``runs/routed_r12.rst``). The sign-off command judged R8 to R12a (``runs/signoff_r8.rst`` to
+``runs/signoff_r12.rst``). Timing is at the slow corner with propagated clocks and extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -982,36 +995,39 @@ corner with propagated clocks and extracted parasitics.
 
    * - Result
      - Run R1, sign-off command
-     - Run R10, sign-off command
      - Run R11, sign-off command
+     - Run R12a, sign-off command
    * - setup WNS at slow, func_a
      - -2.619 ns
-     - -0.734 ns (74 endpoints)
      - -0.663 ns (102 endpoints)
+     - -0.877 ns (210 endpoints)
    * - setup, func_b and shift
      - -0.855 ns, -0.300 ns
      - met
      - met
    * - hold, worst corner
      - -0.181 ns (fast)
-     - met; removal of ``rst_n`` in shift -0.059 ns
      - -0.031 ns at fast on 6 scan inputs; removal of ``rst_n`` in shift -0.108 ns
+     - met, removal of ``rst_n`` included
    * - routing, antenna, LVS
      - pass
      - pass
-     - pass
+     - pass, DRC 0 markers
    * - clock slew at typical (limit 150 ps)
      - 1,185 ps
-     - 388.7 ps on 2 pins
-     - passes
+     - passes (125.9 ps)
+     - 154.25 ps on 2 pins
    * - cells
      - 92,095
-     - 92,603
      - 93,303
+     - 93,627
 
-Setup is not closed. Row B's spine carries 736 nets against the plan's 150, mostly the equalizer's
-delay line, error broadcast and sums, because the taps' cells lie on both sides of the row; held to
-their sides alone, the taps sent more nets across it (run R11b, ``runs/tap_regions.rst``).
+Setup is not closed. Row B's spine carries 752 nets (run R12) against the plan's 150, mostly the
+equalizer's delay line, error broadcast and sums, because the taps' cells lie on both sides of the row;
+held to their sides alone, the taps sent more nets across it (run R11b, ``runs/tap_regions.rst``). The
+ECO stages reach setup in their own view but lose it once they route the nets across the row again,
+which then go round the full spine (``runs/eco_long_stages.rst``), so the crossings need their strong
+drivers before detailed routing.
 
 
 SRAM hold strip

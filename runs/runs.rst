@@ -358,6 +358,46 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,318,651
      - routed_r11, rc_calibration, signoff_r11
+   * - R11e
+     - ``005d7d9``, R11's databases through the ECO stages with long-stage drivers, 3 threads
+     - ECO, extracted (stopped there)
+     - -2.638
+     - -91.55
+     - -0.063
+     - 
+     - 
+     - 1,318,234
+     - eco_long_stages
+   * - R12
+     - ``ef9faf2`` to route, ``1c6c7cf`` for the ECO stages; RTL with the saved front-end copy, clean checkout, 8 threads
+     - long-net ECO, extracted (sign-off: FAIL on antenna and clock slew; partial)
+     - -0.835
+     - -42.56
+     - -0.026
+     - 0
+     - 0 (router), 1 antenna
+     - 1,325,666
+     - routed_r12, signoff_r12
+   * - R12z
+     - ``abc6026`` (branch ``eco-rows``), R12's routed database, nets across the rows kept, 6 threads
+     - ECO (stopped in hold repair, RSZ-3009)
+     - -1.412 (repair_timing's view)
+     - -132.0
+     - 
+     - 
+     - 
+     - 
+     - eco_long_stages
+   * - R12a
+     - ``a37f254``, R12 through the last-violation ECO, clean checkout, 4 threads
+     - last-violation ECO, extracted
+     - -0.877
+     - -45.41
+     - +0.051
+     - 0
+     - 0 (router), 0 antenna
+     - 1,325,862
+     - routed_r12, signoff_r12
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).

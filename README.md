@@ -10,49 +10,48 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the final database of run R11, drawn by `scripts/layout_picture.py --odb
+The picture shows the final database of run R12a, drawn by `scripts/layout_picture.py --odb
 build/kholm_demod/final.odb`: macros blue with their pin edge dark, registers coloured by unit (equalizer
 green, carrier loop and slicer blue, front end orange, header decoder violet, burst control red, AHB side
 olive), other gates grey. The white strips beside the macro rows at the west and east edges are the 20 um
 routing channels.
 
-**The block is not signed off.** Run R11 is the hand-off database: `make signoff` from a clean checkout
-of `ca87dbf` at 8 threads, the frozen RTL `5cd9daa` through every stage (`runs/routed_r11.rst`), judged
-by the sign-off command in all three modes (`runs/signoff_r11.rst`, figures in `runs/signoff.csv`). It
-reads SIGNOFF FAIL with 20 checks passed. drc (0 markers) and clocks (clock-pin slew 125.9 ps) failed
-only because their pending rows, written for R10's misses, had nothing left under them; both rows are
-gone now. Closed since R10: the clock-pin slew, the Metal2 notch and the scan balance rule. Open, each
-on `signoff/pending` with its figure and cause: setup in func_a (-0.663 ns), hold on six scan inputs and
-the removal of `rst_n` in shift at fast, one capacitance pin, the core tree's insertion (down from 2.879
-to 2.724 ns, against 2.7) and skew (0.674 ns), and bench run `short_bursts`, which found an RTL fault at
-the shortest guard after RTL freeze (the fix waits on branch `guard-fix` for the next flow run). Within
-`make signoff`, the timed switch check failed on a testbench artifact that stopped make before the
-sign-off command, which was then run as make would have; the bench is fixed and the check passes on R11.
+**Release 1.0 is not signed off.** Run R12a is the release database: the RTL with the front end's saved
+state copy (`0690f12`), routed in a clean checkout at 8 threads (run R12, `runs/routed_r12.rst`) and
+taken through the last-violation ECO stage at `a37f254`, then judged by `make signoff` from a clean
+checkout of `325b251` (`runs/signoff_r12.rst`, figures in `runs/signoff.csv`). The sign-off command
+reads SIGNOFF OPEN with 26 checks passed and slack and clocks open; the release run
+(`signoff run ... --release`) reads SIGNOFF FAIL on the same two, since a release allows nothing open. Closed since R11: the hold misses on six scan inputs, the removal of `rst_n` in
+shift, the capacitance pin, the antenna net of R12, and the `short_bursts` bench run with its
+gate-level runs (RTL fix after freeze). Open, each on `signoff/pending` with its figure and cause:
+setup in func_a (-0.877 ns, the equalizer's error broadcast and group adders across Row B), clock-pin
+slew on the clk_b reset synchronizer (154.2 ps against 150), and the core tree's insertion (2.792 ns
+in func_a, 2.866 ns in func_b, against 2.7) and skew (0.904 ns against 0.6) on the own skew table.
 
 ## Targets and results
 
-Routed figures are from run R11 (`runs/routed_r11.rst`) as the sign-off command judged them
-(`runs/signoff_r11.rst`).
+Routed figures are from run R12a (`runs/routed_r12.rst`) as the sign-off command judged them
+(`runs/signoff_r12.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup -0.663 ns in func_a (102 endpoints, TNS -11.83 ns), `pair_sums[3]` through a group adder across Row B; func_b and shift met | sign-off run R11 |
-| Hold, every corner | 0 ns or more | -0.031 ns at fast in every mode on 6 scan inputs (`tap_q` to `tap_store` `data_q` SCD); removal of `rst_n` at the core reset synchronizer -0.108 ns in shift at fast; met at slow | sign-off run R11 |
-| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R11 |
-| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R11 |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup -0.877 ns in func_a (210 endpoints, TNS -45.4 ns), `error_first[6]` through the error broadcast and a tap's product adder; func_b and shift met | sign-off run R12a |
+| Hold, every corner | 0 ns or more | met in every mode and corner, removal of `rst_n` in shift included | sign-off run R12a |
+| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R12a |
+| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R12a |
 | Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` |
-| Switch output pulse, high and low | at least 3.3 ns | 3.572 ns behind the test mux at slow, 400 switches at random phase on the routed switch with SDF delays (3.636 ns without delays) | `scripts/clock_switch_timed_sim.py` on run R11 (`doc/clock_switch.rst`) |
-| Longest clock switch | at most 8 `clk_b` cycles | 4.43 at slow, 4.08 at fast | `scripts/clock_switch_timed_sim.py` on run R11 |
-| Clock insertion delay | at most 2.7 ns | 2.724 ns on the core tree in func_a, 2.713 ns in func_b, 1.211 ns on the AHB tree | run R11, `make skew` (`doc/clock_skew.rst`) |
-| Clock skew per functional mode | at most 0.6 ns | 0.674 ns on the core tree, 0.083 ns on the AHB tree | run R11, `make skew` |
-| Clock slew | at most 150 ps at typical | 125.9 ps, worst of 7,527 clock pins | sign-off run R11 |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,494 um2), core 1,918.08 x 1,372.14 um, 55.9 % at the floorplan, 68.9 % routed | run R11 |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (862 rules, 0 markers) pass | sign-off run R11 |
-| Static IR drop | at most 3 % per rail | 0.120 % on VDD, 0.130 % on VSS at 98.9 mW on the workload run | sign-off run R11 |
-| Bench | every run passes | all twelve runs pass on the RTL with the saved front-end copy (`guard-fix`); R11's netlists, from the RTL before it, fail `short_bursts` in gate-level simulation | `signoff run ... --only bench`; sign-off run R11 |
-| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches | `signoff run ... --only coverage` |
-| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 18 of 20 | `signoff run ... --only mutants` |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | 72,690 synthesized; 93,303 routed | run R11 (`runs/cell_count.rst` for where they come from) |
+| Switch output pulse, high and low | at least 3.3 ns | 3.532 ns (low, at the first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.636 ns without delays) | `scripts/clock_switch_timed_sim.py` on run R12a (`doc/clock_switch.rst`) |
+| Longest clock switch | at most 8 `clk_b` cycles | 4.361 at slow, 4.405 at fast | `scripts/clock_switch_timed_sim.py` on run R12a |
+| Clock insertion delay | at most 2.7 ns | 2.792 ns on the core tree in func_a, 2.866 ns in func_b, 1.257 ns on the AHB tree | run R12a, `make skew` (`doc/clock_skew.rst`) |
+| Clock skew per functional mode | at most 0.6 ns | 0.904 ns on the core tree, 0.101 ns on the AHB tree | run R12a, `make skew` |
+| Clock slew | at most 150 ps at typical | 154.25 ps on 2 of 7,579 clock pins, the clk_b reset synchronizer of the clock switch | sign-off run R12a |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.1 % at the floorplan, 69.2 % routed | run R12a, sign-off run R12a |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R12a |
+| Static IR drop | at most 3 % per rail | 0.128 % on VDD, 0.127 % on VSS at 99.5 mW on the workload run | sign-off run R12a |
+| Bench | every run passes | 18 of 18 sign-off items; gate-level simulation 24 of 24 | sign-off run R12a |
+| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches | sign-off run R12a |
+| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 18 of 20 | sign-off run R12a |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,089 synthesized; 93,627 routed | run R12a (`runs/cell_count.rst` for where they come from, run R10) |
 
 RTL freeze is at commit `5cd9daa` (`TAPS` = 12), with the outline fixed in `flow/floorplan.tcl`. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
@@ -63,8 +62,8 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
   specification allows: the first of two terminals stored the second terminal's AGC gain, because the
   next burst loads its gain and delay before the last steps of the burst before have left the loops. The
   front end now keeps a saved copy of its AGC and timing state, which takes those last steps and is what
-  the write side saves (design review, SR-5). The stated latencies are unchanged. Every flow run so far
-  used the RTL before this change, so the routed figures above do too.
+  the write side saves (design review, SR-5). The stated latencies are unchanged. Runs R12 and R12a are
+  the first flow runs on it.
 - `TAPS` stays 12 although 8 would come nearer the estimated 32,000 cells: the six tap macros hold 384 bits
   per terminal, and eight taps would leave two of them empty (`runs/trial_synthesis.rst`).
 - `hresetn` resets the AHB slave without a release synchronizer, so the fabric must release it on `hclk`
