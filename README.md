@@ -16,7 +16,8 @@ green, carrier loop and slicer blue, front end orange, header decoder violet, bu
 olive), other gates grey. The white strips beside the macro rows at the west and east edges are the 20 um
 routing channels.
 
-**Release 1.0 is not signed off.** Run R12a is the release database: the RTL with the front end's saved
+**Release 1.0 (commit `145160d`, tag `release-1.0`) is not signed off.** Run R12a is the release
+database: the RTL with the front end's saved
 state copy (`0690f12`), routed in a clean checkout at 8 threads (run R12, `runs/routed_r12.rst`) and
 taken through the last-violation ECO stage at `a37f254`, then judged by `make signoff` from a clean
 checkout of `325b251` (`runs/signoff_r12.rst`, figures in `runs/signoff.csv`). The sign-off command
@@ -85,7 +86,7 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the own checks with their failing cases, the flow through global placement and sign-off's early check on the placed database; independent checks run side by side (`CHECK_THREADS` for the sign-off command's cores) |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `make BUILD=build/NAME ...` builds in another folder |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make eco_fix`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `make BUILD=build/NAME ...` builds in another folder |
 | `make views` | Hand-off views: GDS, LEF, Liberty for each mode at each corner (nine files), netlist, SPEF per corner, SDC per mode; `make check-views` reads each back with the tool that uses it |
 | `make skew` | Per-mode clock skew and insertion table over every sink of the routed database |
 | `make signoff` | Every stage from a clean checkout, the own checks and the skew table, then `signoff run signoff/kholm_demod.toml --record` on that build (`SIGNOFF_OUT=folder` for a run beside another, `SIGNOFF_THREADS` for its cores) |
