@@ -17,17 +17,17 @@ olive), other gates grey. The white strips beside the macro rows at the west and
 routing channels.
 
 **Release 1.0 (commit `145160d`, tag `release-1.0`) is not signed off.** Run R12a is the release
-database: the RTL with the front end's saved
-state copy (`0690f12`), routed in a clean checkout at 8 threads (run R12, `runs/routed_r12.rst`) and
-taken through the last-violation ECO stage at `a37f254`, then judged by `make signoff` from a clean
-checkout of `325b251` (`runs/signoff_r12.rst`, figures in `runs/signoff.csv`). The sign-off command
-reads SIGNOFF OPEN with 26 checks passed and slack and clocks open; the release run
-(`signoff run ... --release`) reads SIGNOFF FAIL on the same two, since a release allows nothing open. Closed since R11: the hold misses on six scan inputs, the removal of `rst_n` in
-shift, the capacitance pin, the antenna net of R12, and the `short_bursts` bench run with its
-gate-level runs (RTL fix after freeze). Open, each on `signoff/pending` with its figure and cause:
-setup in func_a (-0.877 ns, the equalizer's error broadcast and group adders across Row B), clock-pin
-slew on the clk_b reset synchronizer (154.2 ps against 150), and the core tree's insertion (2.792 ns
-in func_a, 2.866 ns in func_b, against 2.7) and skew (0.904 ns against 0.6) on the own skew table.
+database: the RTL with the front end's saved state copy (`0690f12`), routed in a clean checkout at 8
+threads (run R12, `runs/routed_r12.rst`) and taken through the last-violation ECO stage at `a37f254`,
+then judged by `make signoff` from a clean checkout of `325b251` (`runs/signoff_r12.rst`, figures in
+`runs/signoff.csv`). The sign-off command reads SIGNOFF OPEN with 26 checks passed and slack and clocks
+open; the release run (`signoff run ... --release`) reads SIGNOFF FAIL on the same two, since a release
+allows nothing open. Closed since R11: the hold misses on six scan inputs, the removal of `rst_n` in
+shift, the capacitance pin, the antenna net of R12, and the `short_bursts` bench run with its gate-level
+runs (RTL fix after freeze). Open, each on `signoff/pending` with its figure and cause: setup in func_a
+(-0.877 ns, the equalizer's error broadcast and group adders across Row B), clock-pin slew on the clk_b
+reset synchronizer (154.2 ps against 150), and the core tree's insertion (2.792 ns in func_a, 2.866 ns
+in func_b, against 2.7) and skew (0.904 ns against 0.6) on the own skew table.
 
 ## Targets and results
 
