@@ -26,7 +26,7 @@ allows nothing open. Closed since R11: the hold misses on six scan inputs, the r
 shift, the capacitance pin, the antenna net of R12, and the `short_bursts` bench run with its gate-level
 runs (RTL fix after freeze). Open, each on `signoff/pending` with its figure and cause: setup in func_a
 (-0.877 ns, the equalizer's error broadcast and group adders across Row B), clock-pin slew on the clk_b
-reset synchronizer (154.2 ps against 150), and the core tree's insertion (2.792 ns in func_a, 2.866 ns
+reset synchronizer (154.25 ps against 150), and the core tree's insertion (2.792 ns in func_a, 2.866 ns
 in func_b, against 2.7) and skew (0.904 ns against 0.6) on the own skew table.
 
 ## Targets and results
