@@ -64,3 +64,8 @@ the ECO's repairs, so that none of them would be routed again: 2,700 nets and 9,
 
 The trial was stopped there and the branch was not merged. Neither form closes setup in an ECO: the
 crossings need their strong drivers before detailed routing.
+
+A probe of the same long-stage drivers on R12's global-route database, with global-route parasitics,
+stopped OpenROAD with signal 8 inside insert_buffer's legalization (``dpl::Opendp::pointOffMacro``)
+after reading -2.540 ns; it was not pursued. Placing the strong drivers before detailed routing stays
+open.
