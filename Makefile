@@ -36,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix final gds views skew ci-flow signoff clean
+.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock final gds views skew ci-flow signoff clean
 
 all: gds views skew
 
@@ -90,8 +90,13 @@ eco_fix: eco_nets
 	$(call stage,eco_fix,$(FLOW_COMMON) flow/extract_fix.tcl flow/eco_fix.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_nets.odb,9_eco_fix.odb,\
 	  $(OPENROAD) flow/extract_fix.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_fix.tcl)
 
-final: eco_fix
-	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_fix.odb,final.odb,$(OPENROAD) flow/finish.tcl)
+# The clk_a and clk_b wires to the clock switch get a repeater halfway on the routed database.
+eco_clock: eco_fix
+	$(call stage,eco_clock,$(FLOW_COMMON) flow/eco_clock.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_fix.odb,9_eco_clock.odb,\
+	  $(OPENROAD) flow/eco_clock.tcl)
+
+final: eco_clock
+	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_clock.odb,final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: final
 	$(call stage,gds,flow/gds.py $(BUILD)/final.def,final.gds,$(PYTHON_EXE) flow/gds.py)
