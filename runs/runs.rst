@@ -398,6 +398,36 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,325,862
      - routed_r12, signoff_r12
+   * - R13
+     - ``fff55ee`` (branch ``bands``), repeaters at the row crossings and one clock branch per band, clean checkout, 8 threads
+     - ECO, extracted (stopped in the long-net ECO)
+     - -1.755
+     - -124.1
+     - -0.023
+     - 0
+     - 0 (router)
+     - 1,341,903
+     - crossings
+   * - R14
+     - ``56262fb`` (branch ``bands``), R13 with the taps mirrored home, 6 threads
+     - clock tree (global route stopped, not converging)
+     - -1.025
+     - -24.2
+     - +0.046
+     - 
+     - 
+     - 1,340,600
+     - crossings
+   * - R15
+     - ``8f23c29`` (branch ``bands``), R14 at twice the mirror distance, Metal2 and Metal3 reserves 0.45 and 0.4; 8 threads to the tree, 12 after
+     - extracted before the ECO (ECO stopped, GRT-0183)
+     - -2.623
+     - -352.2
+     - +0.032
+     - 0
+     - 
+     - 1,343,708
+     - crossings
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).
