@@ -2,7 +2,8 @@
 # The clk_a and clk_b port buffers at the south edge drive the clock switch about 760 um away through the
 # spines of Rows A and B with no repeater. Sign-off on run R12a read 154.25 ps of clock-pin slew at
 # typical on the switch's clk_b reset synchronizer (limit 150 ps). Each of the two wires gets a second
-# buf_16 halfway, on the double rule like the wire itself, and only these nets are routed again.
+# buf_16 halfway, on the double rule like the wire itself, and only these nets and the other nets on
+# the double rule are routed again.
 source flow/common.tcl
 load_stage 9_eco_fix.odb 1
 set block [ord::get_db_block]
@@ -74,6 +75,13 @@ foreach inst [$block getInsts] {
 }
 if {[llength $moved]} {
   error "clock ECO: legalization moved [llength $moved] old cells: [lrange $moved 0 9]"
+}
+# Every net on the double rule is routed again as well: the incremental global route takes them up, and
+# a first run of this stage left 38 of them cut short (check-views found them without parasitics).
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && $net ni $dirty} {
+    lappend dirty $net
+  }
 }
 foreach net $dirty {
   if {[$net getWire] ne "NULL"} {
