@@ -87,7 +87,7 @@ puts $handle "insertion = latest late arrival, skew = latest minus earliest late
 # is charged to the level that the cell belongs to.
 proc clock_level {name} {
   switch -glob -- $name {
-    *_input* { return pin }
+    *_input* - clk_a_repeat* - clk_b_repeat* { return pin }
     u_clock_switch.* { return switch }
     u_*_clock_mux.* { return test_mux }
     *_clock_free* - gate_drive* - gate_delay* { return root }
