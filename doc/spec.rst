@@ -882,8 +882,10 @@ buffer beside them drives the ungated branch, leaf clusters stay at 8 (the Liber
 trunk nets get double width and double spacing. The SRAM clock pins join the nearest ungated leaf
 buffer, because a shallow tree of their own clocked the SRAMs about 0.9 ns before the flops.
 
-The clk_a and clk_b pins drive the switch through one buf_16 each, on the double rule, without a tree
-of their own. The tree builder's trunk starts at the root buffer, and its branch buffers stand in the
+The clk_a and clk_b pins drive the switch through two buf_16 each, on the double rule, without a tree
+of their own: the port buffer at the pin and a repeater halfway up the spine, which the clock ECO puts
+in on the routed database (one buffer over the whole 760 um gave 154.25 ps of clock-pin slew at the
+switch's clk_b synchronizer in run R12a, against 150 ps). The tree builder's trunk starts at the root buffer, and its branch buffers stand in the
 band of the sinks they drive: a branch buffer that the builder legalized across a macro row from its
 loads is moved to their centroid, so that only the trunk and branch nets above it cross a macro row.
 
@@ -894,7 +896,7 @@ the wire in front of its cells. ``make skew`` writes the same levels for the lat
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 36 12 12 12 12
+   :widths: 14 32 11 11 11 11 10
 
    * - Level
      - Cells
@@ -902,29 +904,34 @@ the wire in front of its cells. ``make skew`` writes the same levels for the lat
      - Run R10 (ns)
      - Run R11 (ns)
      - Run R12a (ns)
+     - Run R12b (ns)
    * - pin
-     - port buffer and the wire to the root
+     - port buffer, the clock ECO's repeater (from R12b) and the wire to the root
      - 0.30
      - 0.191
      - 0.189
      - 0.188
+     - 0.325
    * - switch
      - ``lgcp_1`` and ``or2_1`` of the clock switch
      - 0.40
      - 0.395
      - 0.471
      - 0.369
+     - 0.346
    * - test mux
      - ``mux2_2``
      - 0.35
      - 0.324
      - 0.325
      - 0.298
+     - 0.297
    * - root
      - buf_8 of the ungated branch, or a gate's drive and balance buffers
      - 0.20
      - 0.197
      - 0.198
+     - 0.185
      - 0.185
    * - trunk
      - the tree builder's first three levels (buf_16)
@@ -932,11 +939,13 @@ the wire in front of its cells. ``make skew`` writes the same levels for the lat
      - 0.821
      - 0.460
      - 0.475
+     - 0.475
    * - branch
      - its lower levels, down to the leaf buffer's input
      - 0.45
      - 0.411
      - 0.833
+     - 0.841
      - 0.841
    * - leaf
      - leaf buffer and its cluster's wire
@@ -944,12 +953,14 @@ the wire in front of its cells. ``make skew`` writes the same levels for the lat
      - 0.541
      - 0.248
      - 0.436
+     - 0.436
    * - total
      -
      - 2.50
      - 2.879
      - 2.724
      - 2.792
+     - 2.905
 
 Run R10's trunk holds the two buf_16 levels that the tree builder put on the clk_a pin's net at the root
 (0.35 ns), and its leaf is the one behind a branch buffer across Row B from its loads. Run R11 drives
@@ -962,7 +973,12 @@ stage's own estimate must stay near 2.4 ns. Skew must stay within 0.6 ns in each
 clock-pin slew under 150 ps at typical. Run R12a, on the new RTL and placement, reads 2.792 ns with the
 same branch level (0.841 ns) and a leaf of 0.436 ns at the latest sink, a read register of the tap
 store's ``g_macro[0]``, and a skew of 0.904 ns, with its earliest sinks (the interpolator's and decision
-output's registers) at 1.89 ns. All sinks share the tree behind the switch, so only the legs differ
+output's registers) at 1.89 ns. A tree with one branch per band between macro rows, built from a
+buffer per band in the spine, met both limits on two routed trial databases (runs R13 and R15, 2.532 to
+2.696 ns and 0.364 to 0.487 ns, ``runs/crossings.rst``); it is not in the flow yet, since those runs
+missed setup by more. Run R12b, R12a with the clock ECO's repeaters, reads 2.905 ns in func_a: the
+repeater adds 0.137 ns at the pin and the shorter wire takes 0.023 ns off the switch level. All sinks
+share the tree behind the switch, so only the legs differ
 between ``func_a`` and ``func_b``, and hold closes in both modes on one tree. The paths of the clock-
 switch flops are crossings.
 

@@ -128,3 +128,42 @@ clock nets on the double rule again (45 nets).
      - 2.792 / 2.866, 0.904
 
 Setup lost 0.042 ns in the stage, where the clock nets were routed again.
+
+Clock ECO, run R12b
+-------------------
+
+Sign-off on R12a read 154.25 ps of clock-pin slew at typical on the clock switch's ``clk_b`` reset
+synchronizer: the ``clk_b`` port buffer at the south edge drives the switch about 760 um away with no
+repeater. Run R12b is R12a's database through a new stage after the last-violation ECO
+(``flow/eco_clock.tcl``, ``make eco_clock``, 4 threads, in a clean checkout whose build folder holds
+R12a's stages under their content stamps, commit ``cc6e61b``): each of the ``clk_a`` and ``clk_b``
+wires gets a second ``buf_16`` halfway, at (931.7, 386.5) and (1,006.6, 393.1) um in the spine of Row B,
+on the double rule like the wire. Every other cell stays where it was. The stage routes the two wires
+and every other net on the double rule again (22 nets, 792 s), with no router violation, antenna or
+Metal2 notch. A first version routed only the four changed nets; the incremental global route then
+took up the other nets on the double rule and left 38 of their pins without wire, which ``make
+check-views`` found as nets without parasitics in the views' SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure (flow extraction)
+     - R12a
+     - R12b
+   * - setup WNS / TNS at slow (ns)
+     - -0.877 / -45.4
+     - -0.877 / -45.4
+   * - hold at fast (ns)
+     - +0.051
+     - +0.051
+   * - cells
+     - 93,627
+     - 93,629
+   * - core insertion func_a / func_b, skew (ns, ``make skew``)
+     - 2.792 / 2.866, 0.904
+     - 2.905 / 2.927, 0.903
+
+The repeater moves every core sink 0.11 ns later in func_a (0.06 ns in func_b), since the wire's own
+delay was small and the buffer adds its own; launch and capture move together, so setup and hold are
+unchanged to the picosecond.
