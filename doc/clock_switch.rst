@@ -57,6 +57,103 @@ switches were made, and no switch timed out and no edge was foreign, mixed, miss
 status is 0 then and 1 otherwise, also when an input is missing or a tool fails. A run takes about 35 s,
 nearly all of it in the two OpenROAD sessions.
 
+Results of run R12b
+-------------------
+
+Run R12b is the release database R12a with a ``sg13g2_buf_16`` repeater placed halfway along each of the
+``clk_a`` and ``clk_b`` wires from the south pins to the switch. ``make signoff`` on run R12b, the
+database of the current main branch, ran the check on its final database with seed 1 and 400 switches at
+each corner. The extract holds 47 cells, the two repeaters (``clk_a_repeat37225`` and
+``clk_b_repeat37226``) besides the 45 of run R12a. Every switch completed, and no edge was foreign,
+mixed, missing or unknown. The select changes and the source offsets fell in all ten tenths of their
+periods. The check passes at both corners.
+
+The repeaters add 0.115 ns from ``clk_a`` and 0.059 ns from ``clk_b`` to the delay at the switch output
+at slow. The pulse widths at the root buffer and the first tree buffer are those of run R12a, and at the
+switch and test mux outputs they moved by 10 ps, the rounding step of the cell models. The shortest
+pulse is still the low pulse at the first tree buffer at slow, 3.532 ns, 0.232 ns above the limit. The
+longest switch is 4.412 ``clk_b`` cycles at slow.
+
+.. list-table:: Slow corner, run R12b, seed 1, 400 switches
+   :header-rows: 1
+   :widths: 26 16 10 10 12 12 14
+
+   * - Point
+     - Net
+     - Delay from ``clk_a`` (ns)
+     - Delay from ``clk_b`` (ns)
+     - Shortest high (ns)
+     - Shortest low (ns)
+     - Longest switch (``clk_b`` cycles)
+   * - switch output (``u_clock_switch.u_or``)
+     - ``clk_core_func``
+     - 0.638
+     - 0.660
+     - 3.660
+     - 3.612
+     - 4.349
+   * - test mux output (``u_core_clock_mux.u_mux``)
+     - ``clk``
+     - 0.919
+     - 0.941
+     - 3.720
+     - 3.552
+     - 4.380
+   * - root buffer (``core_clock_free35154``)
+     - ``net35152``
+     - 1.090
+     - 1.112
+     - 3.730
+     - 3.542
+     - 4.398
+   * - first tree buffer (``clkbuf_0_net35152``)
+     - ``clknet_0_net35152``
+     - 1.214
+     - 1.236
+     - 3.740
+     - 3.532
+     - 4.412
+
+.. list-table:: Fast corner, run R12b, seed 1, 400 switches
+   :header-rows: 1
+   :widths: 26 16 10 10 12 12 14
+
+   * - Point
+     - Net
+     - Delay from ``clk_a`` (ns)
+     - Delay from ``clk_b`` (ns)
+     - Shortest high (ns)
+     - Shortest low (ns)
+     - Longest switch (``clk_b`` cycles)
+   * - switch output (``u_clock_switch.u_or``)
+     - ``clk_core_func``
+     - 0.286
+     - 0.298
+     - 3.641
+     - 3.631
+     - 4.123
+   * - test mux output (``u_core_clock_mux.u_mux``)
+     - ``clk``
+     - 0.407
+     - 0.419
+     - 3.661
+     - 3.611
+     - 4.136
+   * - root buffer (``core_clock_free35154``)
+     - ``net35152``
+     - 0.478
+     - 0.490
+     - 3.661
+     - 3.611
+     - 4.144
+   * - first tree buffer (``clkbuf_0_net35152``)
+     - ``clknet_0_net35152``
+     - 0.532
+     - 0.544
+     - 3.661
+     - 3.611
+     - 4.150
+
 Results of run R12a
 -------------------
 

@@ -1038,7 +1038,9 @@ ECO to it (``runs/routed_r12.rst``). The sign-off command judged R8 to R12a (``r
      - 93,303
      - 93,627
 
-Setup is not closed. Row B's spine carries 752 nets (run R12) against the plan's 150, mostly the
+Run R12b is R12a through the clock ECO; its sign-off reads SIGNOFF OPEN with 27 checks passed and only
+slack open: setup as in R12a, clock-pin slew 128.5 ps at worst (``runs/signoff_r12.rst``). Setup is not
+closed. Row B's spine carries 752 nets (run R12) against the plan's 150, mostly the
 equalizer's delay line, error broadcast and sums, because the taps' cells lie on both sides of the row;
 held to their sides alone, the taps sent more nets across it (run R11b, ``runs/tap_regions.rst``). The
 ECO stages reach setup in their own view but lose it once they route the nets across the row again,

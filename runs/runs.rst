@@ -398,6 +398,16 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,325,862
      - routed_r12, signoff_r12
+   * - R12b
+     - ``cc6e61b``, R12a through the clock ECO, clean checkout, 4 threads
+     - clock ECO, extracted (sign-off: OPEN, see record)
+     - -0.877
+     - -45.41
+     - +0.051
+     - 0
+     - 0 (router), 0 antenna
+     - 1,325,953
+     - routed_r12, signoff_r12
    * - R13
      - ``fff55ee`` (branch ``bands``), repeaters at the row crossings and one clock branch per band, clean checkout, 8 threads
      - ECO, extracted (stopped in the long-net ECO)

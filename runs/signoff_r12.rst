@@ -86,3 +86,38 @@ clocks failed: a release run allows nothing open, and the items are the same.
 
 The own skew table on the same database fails: core-tree insertion 2.792 ns (func_a) and 2.866 ns
 (func_b) against 2.7, skew 0.904 ns against 0.6; the AHB tree passes (``doc/clock_skew.rst``).
+
+Sign-off run R12b
+-----------------
+
+``make signoff FLOW_THREADS=4 SIGNOFF_THREADS=14`` in a clean checkout of ``ae66e53``, whose build folder
+held R12a's stages under their content stamps; only the clock ECO (``cc6e61b``), the final stages, the
+views and the skew table ran. The own checks passed: scan shift, four-state reset, carrier-loop latency,
+the zero-delay and timed switch simulations (shortest pulse 3.532 ns, longest switch 4.412 ``clk_b``
+cycles at slow, ``doc/clock_switch.rst``), the floorplan rules and the views' read-back. A first
+``make signoff`` at ``cc6e61b`` stopped at the views' read-back, which found 38 clock-net pins without
+wire in the first version of the clock ECO (``runs/routed_r12.rst``); a second, at ``ae66e53`` before
+the pending list lost its clocks row, was stopped once its clock check had passed.
+
+Verdict: SIGNOFF OPEN, 27 checks passed, slack open on the pending list, 2,426 s for the longest check
+(drc). Figures in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Check
+     - What it found
+   * - slack
+     - Setup at slow in func_a -0.877 ns, the same path as R12a; func_b +0.887 ns, shift +2.750 ns at
+       slow; hold met everywhere (worst +0.051 ns at fast). Open on the pending list.
+   * - clocks
+     - 21 of 21 items pass; worst clock-pin slew 128.5 ps (R12a: 154.25 ps).
+   * - pass
+     - design, size, placement, structure, grid, antenna, bench (18 of 18), equiv, macros, coverage
+       (98.7 % of lines, 96.8 % of branches), constrained, clocks, exceptions, sdc, gatesim (24 of 24),
+       power (99.6 mW), routing, crossings, electrical, corners, parasitics, mutants (26 of 30, 18 of 20),
+       ir (0.128 %), rtl, lvs, drc (the kit's deck, no marker), goals.
+
+The own skew table on the same database fails: core-tree insertion 2.905 ns (func_a) and 2.927 ns
+(func_b) against 2.7, skew 0.903 ns against 0.6 (``doc/clock_skew.rst``).

@@ -10,49 +10,51 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the final database of run R12a, drawn by `scripts/layout_picture.py --odb
+The picture shows the final database of run R12b, drawn by `scripts/layout_picture.py --odb
 build/kholm_demod/final.odb`: macros blue with their pin edge dark, registers coloured by unit (equalizer
 green, carrier loop and slicer blue, front end orange, header decoder violet, burst control red, AHB side
 olive), other gates grey. The white strips beside the macro rows at the west and east edges are the 20 um
 routing channels.
 
-**Release 1.0 (commit `145160d`, tag `release-1.0`) is not signed off.** Run R12a is the release
-database: the RTL with the front end's saved state copy (`0690f12`), routed in a clean checkout at 8
-threads (run R12, `runs/routed_r12.rst`) and taken through the last-violation ECO stage at `a37f254`,
-then judged by `make signoff` from a clean checkout of `325b251` (`runs/signoff_r12.rst`, figures in
-`runs/signoff.csv`). The sign-off command reads SIGNOFF OPEN with 26 checks passed and slack and clocks
-open; the release run (`signoff run ... --release`) reads SIGNOFF FAIL on the same two, since a release
-allows nothing open. Closed since R11: the hold misses on six scan inputs, the removal of `rst_n` in
-shift, the capacitance pin, the antenna net of R12, and the `short_bursts` bench run with its gate-level
-runs (RTL fix after freeze). Open, each on `signoff/pending` with its figure and cause: setup in func_a
-(-0.877 ns, the equalizer's error broadcast and group adders across Row B), clock-pin slew on the clk_b
-reset synchronizer (154.25 ps against 150), and the core tree's insertion (2.792 ns in func_a, 2.866 ns
-in func_b, against 2.7) and skew (0.904 ns against 0.6) on the own skew table.
+**Not signed off.** The main branch builds run R12b: release 1.0's database R12a (commit `145160d`, tag
+`release-1.0`; the RTL with the front end's saved state copy, routed in a clean checkout at 8 threads, run
+R12, and taken through the last-violation ECO, `runs/routed_r12.rst`) taken through one more stage, the
+clock ECO (`make eco_clock`, commit `cc6e61b`), which puts a repeater halfway on the clk_a and clk_b
+wires to the clock switch. `make signoff` from a clean checkout of `ae66e53` reads SIGNOFF OPEN with 27 checks passed and only slack open
+(`runs/signoff_r12.rst`, figures in `runs/signoff.csv`). The clock check passes on R12b (128.5 ps of
+clock-pin slew at worst, against 154.25 ps on R12a), so its row has left `signoff/pending`. Open, each on
+`signoff/pending` with its figure and cause: setup in func_a (-0.877 ns, the equalizer's error broadcast
+and group adders across Row B), and the core tree's insertion (2.905 ns in func_a, 2.927 ns in func_b,
+against 2.7; the repeater added 0.11 ns) and skew (0.903 ns against 0.6) on the own skew table. A clock
+tree with one branch per band met both tree limits on two routed trial databases, and repeaters at the
+row crossings made the placement estimate read what routing reads, but those runs missed setup by more,
+since the spine at Row B cannot carry the crossings (runs R13 to R15 on branch `bands`,
+`runs/crossings.rst`).
 
 ## Targets and results
 
-Routed figures are from run R12a (`runs/routed_r12.rst`) as the sign-off command judged them
+Routed figures are from run R12b (`runs/routed_r12.rst`) as the sign-off command judged them
 (`runs/signoff_r12.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup -0.877 ns in func_a (210 endpoints, TNS -45.4 ns), `error_first[6]` through the error broadcast and a tap's product adder; func_b and shift met | sign-off run R12a |
-| Hold, every corner | 0 ns or more | met in every mode and corner, removal of `rst_n` in shift included | sign-off run R12a |
-| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R12a |
-| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R12a |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup -0.877 ns in func_a (210 endpoints, TNS -45.4 ns), `error_first[6]` through the error broadcast and a tap's product adder; func_b and shift met | sign-off run R12b |
+| Hold, every corner | 0 ns or more | met in every mode and corner, removal of `rst_n` in shift included | sign-off run R12b |
+| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R12b |
+| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R12b |
 | Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` |
-| Switch output pulse, high and low | at least 3.3 ns | 3.532 ns (low, at the first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.636 ns without delays) | `scripts/clock_switch_timed_sim.py` on run R12a (`doc/clock_switch.rst`) |
-| Longest clock switch | at most 8 `clk_b` cycles | 4.361 at slow, 4.405 at fast | `scripts/clock_switch_timed_sim.py` on run R12a |
-| Clock insertion delay | at most 2.7 ns | 2.792 ns on the core tree in func_a, 2.866 ns in func_b, 1.257 ns on the AHB tree | run R12a, `make skew` (`doc/clock_skew.rst`) |
-| Clock skew per functional mode | at most 0.6 ns | 0.904 ns on the core tree, 0.101 ns on the AHB tree | run R12a, `make skew` |
-| Clock slew | at most 150 ps at typical | 154.25 ps on 2 of 7,579 clock pins, the clk_b reset synchronizer of the clock switch | sign-off run R12a |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.1 % at the floorplan, 69.2 % routed | run R12a, sign-off run R12a |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R12a |
-| Static IR drop | at most 3 % per rail | 0.128 % on VDD, 0.127 % on VSS at 99.5 mW on the workload run | sign-off run R12a |
-| Bench | every run passes | 18 of 18 sign-off items; gate-level simulation 24 of 24 | sign-off run R12a |
-| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches | sign-off run R12a |
-| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 18 of 20 | sign-off run R12a |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,089 synthesized; 93,627 routed | run R12a (`runs/cell_count.rst` for where they come from, run R10) |
+| Switch output pulse, high and low | at least 3.3 ns | 3.532 ns (low, at the first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.636 ns without delays) | `scripts/clock_switch_timed_sim.py` on run R12b (`doc/clock_switch.rst`) |
+| Longest clock switch | at most 8 `clk_b` cycles | 4.412 at slow, 4.150 at fast | `scripts/clock_switch_timed_sim.py` on run R12b |
+| Clock insertion delay | at most 2.7 ns | 2.905 ns on the core tree in func_a, 2.927 ns in func_b, 1.257 ns on the AHB tree | run R12b, `make skew` (`doc/clock_skew.rst`) |
+| Clock skew per functional mode | at most 0.6 ns | 0.903 ns on the core tree, 0.101 ns on the AHB tree | run R12b, `make skew` |
+| Clock slew | at most 150 ps at typical | 128.5 ps at worst over 7,579 clock pins (R12a: 154.25 ps at the clk_b reset synchronizer of the clock switch, before the clock ECO) | sign-off run R12b |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.1 % at the floorplan, 69.2 % routed | run R12b, sign-off run R12b |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R12b |
+| Static IR drop | at most 3 % per rail | 0.128 % at worst at 99.6 mW on the workload run | sign-off run R12b |
+| Bench | every run passes | 18 of 18 sign-off items; gate-level simulation 24 of 24 | sign-off run R12b |
+| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches | sign-off run R12b |
+| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 18 of 20 | sign-off run R12b |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,089 synthesized; 93,629 routed | run R12b (`runs/cell_count.rst` for where they come from, run R10) |
 
 RTL freeze is at commit `5cd9daa` (`TAPS` = 12), with the outline fixed in `flow/floorplan.tcl`. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
