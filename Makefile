@@ -65,7 +65,7 @@ place: pdn
 	$(call stage,place,$(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(BUILD)/5_pdn.odb,6_place.odb,$(OPENROAD) flow/place.tcl)
 
 cts: place
-	$(call stage,cts,$(FLOW_COMMON) flow/cts.tcl flow/cts_shift.tcl $(FLOW_SDC) constraints/$(DESIGN)_shift.sdc $(BUILD)/6_place.odb,7_cts.odb,\
+	$(call stage,cts,$(FLOW_COMMON) flow/cts.tcl flow/cts_shift.tcl flow/crossings.tcl $(FLOW_SDC) constraints/$(DESIGN)_shift.sdc $(BUILD)/6_place.odb,7_cts.odb,\
 	  $(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/cts_shift.tcl)
 
 # ROUTING

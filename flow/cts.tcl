@@ -120,7 +120,9 @@ foreach {tree mux} {core u_core_clock_mux.u_mux ahb u_ahb_clock_mux.u_mux} {
       lappend loads $pin
     }
   }
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name ${tree}_clock_free
+  # The core tree's free branch drives the band roots below over the spine, so its buffer is a buf_16
+  # (a buf_8 took 0.32 ns into 240 fF in run R13); the tree builder starts at the band roots.
+  insert_buffer -buffer_cell [expr {$tree eq "core" ? "sg13g2_buf_16" : "sg13g2_buf_8"}] -load_pins $loads -buffer_name ${tree}_clock_free
   set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
   [[$net getFirstOutput] getInst] setLocation {*}$root($tree)
   lappend held [[$net getFirstOutput] getInst]
@@ -138,7 +140,62 @@ foreach gate $gates {
   lappend held $buffer
   lappend clock_nets [[[$buffer findITerm X] getNet] getName]
 }
-set clock_nets [concat $clock_nets $port_nets]
+
+# ONE BRANCH PER BAND
+# The tree builder clusters sinks by distance alone, so its branches crossed Row B through the spine
+# and back (run R12a: 0.6 ns on one branch net, skew 0.904 ns). Each core-tree net whose sinks lie in
+# more than one band between macro rows gets a buf_8 per band, in the spine at the band's height
+# nearest the root, and the tree builder builds each band's tree from it, so that only these nets,
+# the trunk, run through the spine. The tree builder would take a buffer of its own list as part of
+# the tree above and build nothing below it.
+source flow/crossings.tcl
+set rows [separating_rows]
+set spine {}
+foreach gap [lindex $rows 0 2] {
+  if {$spine eq "" || [lindex $gap 1] - [lindex $gap 0] > [lindex $spine 1] - [lindex $spine 0]} {
+    set spine $gap
+  }
+}
+set spine_x [expr {([lindex $spine 0] + [lindex $spine 1]) / 2}]
+set band_nets {}
+set band_roots {}
+set band_groups {}
+foreach name $clock_nets {
+  set net [$block findNet $name]
+  if {[clock_tree_of [[[$net getFirstOutput] getInst] findITerm A]] ne "core"} {
+    lappend band_nets $name
+    continue
+  }
+  set by_band [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend by_band [crossing_band [lindex [crossing_xy $iterm] 1] $rows] $iterm
+    }
+  }
+  if {[dict size $by_band] < 2} {
+    lappend band_nets $name
+    continue
+  }
+  set group {}
+  dict for {band iterms} $by_band {
+    set low [expr {$band == 0 ? [[$block getCoreArea] yMin] : [lindex $rows [expr {$band - 1}] 1]}]
+    set high [expr {$band >= [llength $rows] ? [[$block getCoreArea] yMax] : [lindex $rows $band 0]}]
+    set margin [ord::microns_to_dbu 20]
+    set y [expr {min(max([lindex $root(core) 1], $low + $margin), $high - $margin)}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $iterms {crossing_pin $iterm}] -buffer_name band_root
+    set band_net [[lindex $iterms 0] getNet]
+    $band_net setSigType CLOCK
+    set buffer [[$band_net getFirstOutput] getInst]
+    $buffer setLocation $spine_x $y
+    lappend held $buffer
+    lappend band_nets [$band_net getName]
+    lappend band_roots $buffer
+    lappend group $buffer
+  }
+  lappend band_groups $group
+}
+puts "clock nets split by band: [llength $band_roots] band roots"
+set clock_nets [concat $band_nets $port_nets]
 detailed_placement
 
 # CLOCK TREE
@@ -147,8 +204,10 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus FIRM
 }
+# Leaf clusters hold 7 sinks, under the Liberty fanout limit of 8 with room for the SRAM clock pins that
+# join the nearest leaf below (with one branch per band, every leaf of 8 was full in the trial of R13).
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 400 -apply_ndr none -repair_clock_nets
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -290,6 +349,9 @@ foreach sram $srams {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    error "no leaf buffer with room for [$sram getName]"
+  }
   [$sram findITerm A_CLK] connect [[$best findITerm X] getNet]
   puts [format "%s clocked from %s, %.0f um away" [$sram getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
@@ -340,6 +402,24 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 set stage_delay 0.13
 set balance {}
+# Band roots of one net first: buffers ahead of the earlier bands bring their mean latency to the latest one's.
+foreach group $band_groups {
+  set means {}
+  foreach buffer $group {
+    lappend means [mean_latency [[$buffer findITerm X] getNet] clk_a]
+  }
+  set latest [tcl::mathfunc::max {*}$means]
+  foreach buffer $group mean $means {
+    set count [expr {max(0, round(($latest - $mean) / $stage_delay))}]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [crossing_pin [$buffer findITerm A]]] -buffer_name band_delay
+      [[[[$buffer findITerm A] getNet] getFirstOutput] getInst] setLocation {*}[$buffer getLocation]
+    }
+    lappend balance [list core clk_a $buffer $mean $count]
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 foreach {tree mux clock} {core u_core_clock_mux.u_mux clk_a ahb u_ahb_clock_mux.u_mux hclk} {
   set free($tree) [mean_latency [[[$block findInst $mux] findITerm X] getNet] $clock]
   foreach gate $gates {
@@ -370,8 +450,9 @@ foreach tree {core ahb} {
 }
 foreach item $balance {
   lassign $item tree clock gate before count
+  set output [expr {[$gate findITerm GCLK] ne "NULL" ? [$gate findITerm GCLK] : [$gate findITerm X]}]
   puts $handle [format "%-4s %-70s %.3f -> %.3f ns, %d buffers" $tree [$gate getName] $before \
-    [mean_latency [[$gate findITerm GCLK] getNet] $clock] $count]
+    [mean_latency [$output getNet] $clock] $count]
 }
 close $handle
 
