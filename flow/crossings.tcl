@@ -11,6 +11,49 @@
 # net then lies in one band or runs straight through a gap, so that the estimate, repair and the global
 # router all see the same wire. Crossings of more than one row are handled one row at a time.
 
+# MACRO ROWS AND THEIR GAPS
+# The macros are merged into rows by their y extent; each row's gaps (the spine and the edge channels)
+# are the only ways between the bands above and below it.
+# Each row is {bottom top gaps} in database units, from the bottom up, each gap {left right}.
+proc macro_rows {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    }
+  }
+  set merged {}
+  foreach row [lsort -integer -index 0 $rows] {
+    lassign $row bottom top left right
+    if {[llength $merged] && $bottom <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $top)}]
+      lset merged end 2 [concat [lindex $merged end 2] [list [list $left $right]]]
+    } else {
+      lappend merged [list $bottom $top [list [list $left $right]]]
+    }
+  }
+  set core [$block getCoreArea]
+  set row_gaps {}
+  foreach row $merged {
+    lassign $row bottom top macros
+    set gaps {}
+    set x [$core xMin]
+    foreach macro [lsort -integer -index 0 $macros] {
+      if {[lindex $macro 0] - $x > 1000} {
+        lappend gaps [list $x [lindex $macro 0]]
+      }
+      set x [expr {max($x, [lindex $macro 1])}]
+    }
+    if {[$core xMax] - $x > 1000} {
+      lappend gaps [list $x [$core xMax]]
+    }
+    lappend row_gaps [list $bottom $top $gaps]
+  }
+  return $row_gaps
+}
+
 set crossing_margin 10.0   ;# um from the row's edge to a repeater, and at least from a gap's sides
 set crossing_min_gap 100.0 ;# um; narrower gaps are left to the router
 
