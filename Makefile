@@ -36,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock final gds views skew ci-flow signoff clean
+.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths final gds views skew ci-flow signoff clean
 
 all: gds views skew
 
@@ -95,8 +95,13 @@ eco_clock: eco_fix
 	$(call stage,eco_clock,$(FLOW_COMMON) flow/eco_clock.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_fix.odb,9_eco_clock.odb,\
 	  $(OPENROAD) flow/eco_clock.tcl)
 
-final: eco_clock
-	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_clock.odb,final.odb,$(OPENROAD) flow/finish.tcl)
+# Buffer trees on the paths that still miss setup and cross a macro row are built again by band.
+eco_paths: eco_clock
+	$(call stage,eco_paths,$(FLOW_COMMON) flow/crossings.tcl flow/extract_paths.tcl flow/eco_paths.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_clock.odb,9_eco_paths.odb,\
+	  $(OPENROAD) flow/extract_paths.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_paths.tcl)
+
+final: eco_paths
+	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_paths.odb,final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: final
 	$(call stage,gds,flow/gds.py $(BUILD)/final.def,final.gds,$(PYTHON_EXE) flow/gds.py)
