@@ -7,8 +7,12 @@
 # error_first[6] above Row B drove an inverter below it, whose tree ran 820 um west under the row and
 # came up again to tap 0 above it, 2.8 ns from the clock edge to the tap.
 #
-# Here every buffer tree on a path within setup_margin of failing at slow that has pins on both sides
-# of a macro row, and whose delay is expected to drop by min_gain, is built again by band. A tree is the
+# Here every buffer tree on a path within setup_margin of failing at slow whose delay is expected to
+# drop by min_gain is built again by band. The paths are the paths_per_endpoint worst to each failing
+# endpoint, since with one path an endpoint showed only its worst tree: on run R16 the error_first[1]
+# tree (about 1.8 ns) stayed behind error_first[9]'s. Trees inside one band count too (run R16 missed
+# setup by 0.60 ns on 33 endpoints behind tap 8's phase register, whose scan flop has no stronger
+# size and drove 0.33 pF unbuffered). A tree is the
 # net of a driver that is not a buffer and all nets behind its buffers; its buffers go, and its loads
 # (the pins that are not buffer inputs) are driven again (procedures build_from and build_band):
 # - a few loads near the driver stay on the driver's own net;
@@ -38,6 +42,7 @@ set group_loads 6       ;# loads on one group buffer at most
 set local_loads 4       ;# groups this small near the driver hang on its own net
 set local_reach 60.0    ;# um
 set max_loads 200       ;# trees with more loads (resets, enables) are left alone
+set paths_per_endpoint 10
 # Expected stage delays at slow, from the first two runs of this stage on the R12b database
 # (runs/eco_paths.rst): a buf_16 beside the driver, a crossing through a gap, a trunk repeater, and a
 # group's buffer. A tree is rebuilt only if its delay from root to latest load exceeds the expected one
@@ -192,9 +197,14 @@ proc tree_of {root} {
 # NETS ON FAILING PATHS
 set roots [dict create]
 set ends 0
-foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+set counted [dict create]
+foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count $paths_per_endpoint \
                     -slack_max $setup_margin -scenes slow] {
-  incr ends
+  set end [sta::get_full_name [$path_end pin]]
+  if {![dict exists $counted $end]} {
+    dict set counted $end 1
+    incr ends
+  }
   foreach pin [[$path_end path] pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
@@ -213,7 +223,7 @@ foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 10000
 }
 puts "path ECO: $ends endpoints within $setup_margin ns, [dict size $roots] driver trees on their paths"
 
-# Trees that cross a row and are not too large are rebuilt.
+# Trees that are not too large, on no clock pin, are rebuilt where they are expected to gain min_gain.
 set chosen {}
 foreach root [dict values $roots] {
   lassign [tree_of $root] buffers loads crossing
@@ -224,17 +234,21 @@ foreach root [dict values $roots] {
       set clocked 1
     }
   }
-  if {!$crossing || $clocked || [llength $loads] > $max_loads} {
+  if {$clocked || [llength $loads] > $max_loads} {
     continue
   }
   lassign [tree_gain $root $loads] old new
   if {$old - $new >= $min_gain} {
     lappend chosen $root
-    puts [format "path ECO: tree of %s, %d loads, %.3f ns now, about %.3f ns rebuilt" \
-      [[$root getInst] getName] [llength $loads] $old $new]
+    puts [format "path ECO: tree of %s, %d loads, %s, %.3f ns now, about %.3f ns rebuilt" \
+      [[$root getInst] getName] [llength $loads] [expr {$crossing ? "across a row" : "in one band"}] $old $new]
   }
 }
-puts "path ECO: [llength $chosen] trees cross a macro row and are expected to gain $min_gain ns or more"
+puts "path ECO: [llength $chosen] trees are expected to gain $min_gain ns or more"
+# FLOW_ECO_DRY=1 stops here: the trees that a run would rebuild are printed, and nothing is written.
+if {[info exists ::env(FLOW_ECO_DRY)] && $::env(FLOW_ECO_DRY) eq "1"} {
+  exit 0
+}
 
 # ROOT GATES ACROSS A ROW FROM THEIR DRIVER
 # A single-input gate whose driver stands in another band moves beside that driver.
@@ -459,8 +473,6 @@ foreach net [dict values $dirty] {
 puts "path ECO: $changed new or moved cells, [dict size $dirty] nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_paths.rpt
 check_placement -verbose
-estimate_parasitics -global_routing
-write_stage_report eco_paths_grt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -530,7 +542,7 @@ set notches [repair_metal2_notches]
 write_db $build/9_eco_paths.odb
 set handle [open $build/reports/eco_paths.txt w]
 puts $handle "endpoints within $setup_margin ns at slow $ends  driver trees on their paths [dict size $roots]"
-puts $handle "trees across a macro row rebuilt $rebuilt  buffers removed $removed  buffers made $made  root gates moved $pulled"
+puts $handle "trees rebuilt $rebuilt  buffers removed $removed  buffers made $made  root gates moved $pulled"
 puts $handle "cells new or moved $changed  nets routed again [dict size $dirty]"
 puts $handle "antenna diodes $diodes"
 puts $handle "metal2 notches patched $notches"
