@@ -199,3 +199,51 @@ The stage now takes the ten worst paths to each endpoint and no longer asks that
 a tree is still rebuilt only where it is expected to gain 0.4 ns. ``FLOW_ECO_DRY=1`` prints the trees
 that a run would rebuild and stops. The machine that held R16's database was replaced before its
 sign-off run, so the next run builds the same sources again with this stage changed.
+
+Run R17: ten paths per endpoint
+-------------------------------
+
+Run R17 built commit ``5a6c305`` from a clean checkout at eight threads. Every stage up to the clock
+ECO matched R16 to the last digit (after the tree -0.097 ns, extracted before the ECO -2.068 ns). The
+path ECO found 3,032 driver trees on the paths of 401 endpoints and rebuilt 25 of them (six across a
+row as in R16, and 19 inside one band, most of them the taps' phase registers), removing 174 buffers
+and making 198, with 16 antenna diodes and no router or antenna violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Setup (ns)
+     - TNS (ns)
+     - Hold at fast (ns)
+   * - R16, one path per endpoint, crossing trees only
+     - -0.601
+     - -39.55
+     - +0.051
+   * - R17
+     - -0.581
+     - -52.73
+     - +0.051
+
+The 311 failing endpoints of R17 all lie in the equalizer's taps and the AGC: the product registers
+(sum and carry, 141 endpoints, worst ``tap[8].u_products.sum[19]`` at -0.581 ns), the tap registers
+``tap_i`` and ``tap_q`` (141, -0.295 ns) and the AGC accumulators (28, -0.193 ns), counted by endpoint.
+Their start points were not sorted into families on R17, and the delays of the rebuilt trees were not
+compared with the expected ones as on trial E2, so we cannot yet say why more endpoints fail by a
+little while the worst improved by 0.02 ns.
+
+R17's database is not sound. ``make check-views`` found 34 nets without parasitics in each corner's
+SPEF, and the database gives every one of them no wire: they are outputs of buffers that this stage
+made (``paths_buf_59``, ``paths_buf_151`` to ``paths_buf_161`` and others, 4 to 7 loads each), so 34 of
+the 198 new nets were never routed although the router reported no violation. The setup figures of R17
+above therefore leave those nets' wires out and are optimistic, and the database would fail routing and
+LVS at sign-off. Why the incremental route left them out is not yet known. Until that is found and the
+stage checks that every net it touched has a wire, the stage cannot be trusted, and R16's figures may
+carry the same fault (its views were never written).
+
+R17's skew table passes in both rate modes (core tree 2.445 ns and 0.352 ns in func_a, 2.482 ns and
+0.352 ns in func_b, AHB tree 1.260 ns and 0.114 ns). ``make signoff`` on R17 stopped at the timed
+clock-switch simulation, which did not find the chain of root buffers that it traces, because the
+tree of one branch per band drives the first tree buffer differently. The sign-off command did not run
+on R17, so its figures above are the flow's own.

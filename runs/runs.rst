@@ -438,6 +438,26 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 
      - 1,343,708
      - crossings
+   * - R16
+     - ``6b3a688`` (branch ``bandtree``, merged to main), one clock branch per band on the release placement, every ECO stage of main and the path ECO, clean checkout, 8 threads
+     - final (database lost with its machine before sign-off)
+     - -0.601
+     - -39.55
+     - +0.051
+     - 0
+     - 0 (router)
+     - 
+     - eco_paths
+   * - R17
+     - ``5a6c305``, R16's sources with the path ECO on ten paths per endpoint and trees inside one band, clean checkout, 8 threads
+     - final, skew table (sign-off not run; 34 nets of the path ECO unrouted, see record)
+     - -0.581
+     - -52.73
+     - +0.051
+     - 0
+     - 0 (router), 0 antenna
+     - 1,329,678
+     - eco_paths
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).
