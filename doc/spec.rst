@@ -1210,6 +1210,14 @@ commit ``0690f12``), and each stays listed until a test catches it:
 - Control mutant 95 leaves the burst reader's ``fetched`` flag out of its read request, which a
   registered flag already blocks; its equivalence proof did not finish.
 
+A mutant run on commit ``6b3a688`` (``signoff run ... --only lock,design,bench,mutants``, four threads)
+gives the same six survivors, 26 of 30 and 18 of 20. The bench already holds the twelve runs that the
+sign-off bench allows, so the tests for mutants 2, 7 and 15 will go into an extra bench, which counts for
+the mutant check but not at a release. Mutant 15 may change no output, since the stale ``s1_square``
+reaches only stages that are not yet valid after the reset, and that has not been proved. The
+``short_bursts`` run should reach mutant 7 through its second backlog case, yet does not, and why is
+not yet known.
+
 The top-level bench does not yet cover these cases:
 
 - a ``PLAN`` write during a running switch
