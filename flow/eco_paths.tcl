@@ -250,6 +250,11 @@ if {[info exists ::env(FLOW_ECO_DRY)] && $::env(FLOW_ECO_DRY) eq "1"} {
   exit 0
 }
 
+# The incremental route starts ahead of every edit, since it routes only the nets that change after it
+# starts: in run R17, 34 of the nets made here before it had started got no wire.
+remove_fillers
+global_route -start_incremental
+
 # ROOT GATES ACROSS A ROW FROM THEIR DRIVER
 # A single-input gate whose driver stands in another band moves beside that driver.
 set pulled 0
@@ -425,8 +430,6 @@ foreach root $chosen {
 puts "path ECO: $rebuilt trees rebuilt, $removed buffers removed, $made buffers made"
 
 # Unchanged cells are locked while the new and moved ones are legalized around them.
-remove_fillers
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -247,3 +247,13 @@ R17's skew table passes in both rate modes (core tree 2.445 ns and 0.352 ns in f
 clock-switch simulation, which did not find the chain of root buffers that it traces, because the
 tree of one branch per band drives the first tree buffer differently. The sign-off command did not run
 on R17, so its figures above are the flow's own.
+
+Run R18: the incremental route started first
+--------------------------------------------
+
+The path ECO now starts the incremental global route ahead of every edit, because the route handles
+only the nets that change after it has started. Run R18 copied R17's build and reran the path ECO and
+final stages from commit ``7d134dd`` with this change, at eight threads. It rebuilt the same 25 trees,
+and the database gives a wire to all 198 new nets (R17 left 34 without one). The flow's final report
+reads setup -0.562 ns at slow, TNS -51.79 ns. ``make views``, ``make check-views`` and the sign-off
+command were not run on R18.

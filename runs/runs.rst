@@ -458,6 +458,16 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,329,678
      - eco_paths
+   * - R18
+     - R17's build, path ECO and final again with the incremental route started ahead of the edits, 8 threads
+     - final (views, own checks and sign-off not run)
+     - -0.562
+     - -51.79
+     - +0.051
+     - 0
+     - 0 (router), 0 antenna
+     - 
+     - eco_paths
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).
