@@ -1068,6 +1068,8 @@ module kholm_demod_tb;
       "quadrant": run_quadrant();
       "channel": run_channel();
       "scan": run_scan();
+      "pending_after_late": run_pending_after_late();
+      "equal_regressors": run_equal_regressors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     summary();
@@ -1833,6 +1835,91 @@ module kholm_demod_tb;
     pending_behind_backlog(35, 31, 30);
 
     shortest_guard(36, 37);
+  endtask
+
+  // PENDING HALF BEHIND A LATE ENTRY
+  // The same case as pending_behind_backlog, with a late entry between the held burst and the
+  // short one, so that a closing word waits in the queue between them. One burst ahead of the
+  // held one puts it at an odd place in a queue of four.
+  task automatic run_pending_after_late();
+    logic [63:0] defaults [7];
+    logic [63:0] word;
+    int held;
+    int late;
+    int next;
+    power_on();
+    for (int t = 20; t <= 23; t++)
+      init_terminal(t);
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    default_words(defaults);
+    open_frame(beat_next + 8);
+
+    void'(add_burst(20, 0, 20));
+    held = add_burst(21, 1, 60);
+    late = add_burst(23, 1, 4, HDR_SILENT, 1);
+    void'(add_burst(22, 1, 4));
+    next = add_burst(22, 1, 80, HDR_GOOD, 12);
+    while (bursts[held].words == 0)
+      @(negedge core_clock);
+    hold_force_until = core_cycle + CLOCKS_PER_BEAT * (burst_beat(next) + 8 - beat_next);
+    wait_traffic(60000);
+
+    counter_expect(REG_CNT_MAP_LATE, 1, "CNT_MAP_LATE after the overlapping entry");
+    counter_expect(REG_CNT_BURSTS, 4, "CNT_BURSTS");
+    expect_terminal(23, defaults, "late entry");
+    mem_read(MEMORY_S, 22, word);
+    if (word[1:0] != 2'd2)
+      fail($sformatf("S of terminal %0d counts %0d bursts after two accepted bursts behind a late entry", 22, word[1:0]));
+  endtask
+
+  // TAPS WITH EQUAL REGRESSORS
+  // Every symbol of a burst, header and look-ahead included, is the same off-level QPSK point at a
+  // power equal to AGC_TARGET, so the AGC and timing loops stay still and taps 0, 2, 4, 8 and 10 see
+  // the same regressor at every update. They start at 0 and must train to exactly the same word.
+  // The second burst swaps I and Q, so the taps move again from what the first one stored.
+  task automatic equal_regressor_burst(input int terminal, input int level_i_lsb, input int level_q_lsb, input int count);
+    logic [63:0] words [7];
+    logic [31:0] even_taps [5];
+    int index;
+    int first;
+    index = add_burst(terminal, MOD_QPSK, 150);
+    first = burst_beat(index);
+    for (int g = first; g < first + HEADER_SYMBOLS + 150 + LOOK_AHEAD + 6; g++) begin
+      tx_i[g] = real'(level_i_lsb);
+      tx_q[g] = real'(level_q_lsb);
+    end
+    for (int k = 0; k < 150; k++) begin
+      level_i[bursts[index].level_base + k] = 1;
+      level_q[bursts[index].level_base + k] = 1;
+    end
+    wait_traffic(60000);
+
+    read_terminal(terminal, words);
+    even_taps[0] = words[0][31:0];
+    even_taps[1] = words[1][31:0];
+    even_taps[2] = words[2][31:0];
+    even_taps[3] = words[4][31:0];
+    even_taps[4] = words[5][31:0];
+    $display("burst at (%0d, %0d): taps 0, 2, 4, 8 and 10 read %h %h %h %h %h", level_i_lsb, level_q_lsb,
+             even_taps[0], even_taps[1], even_taps[2], even_taps[3], even_taps[4]);
+    if (even_taps[0] == 32'h0)
+      fail("tap 0 did not train on an off-level burst");
+    for (int n = 1; n < 5; n++)
+      if (even_taps[n] != even_taps[0])
+        fail($sformatf("tap %0d trained to %h and tap 0 to %h on equal regressors", n < 3 ? 2 * n : 2 * n + 2,
+                       even_taps[n], even_taps[0]));
+    if (words[MEMORY_S][31:0] != {16'h1000, 14'h0, 2'(count)})
+      fail($sformatf("S front-end half %h, expected unity gain, delay 0 and %0d bursts", words[MEMORY_S][31:0], count));
+  endtask
+
+  // (344^2 + 216^2) / 128 = 1289 is the power estimate of both points at unity gain
+  task automatic run_equal_regressors();
+    power_on();
+    init_terminal(12);
+    reg_write(REG_AGC_TARGET, 32'd1289);
+    open_frame(beat_next + 8);
+    equal_regressor_burst(12, 86, 54, 1);
+    equal_regressor_burst(12, 54, 86, 2);
   endtask
 
   // TWO TERMINALS UNDER FEC HOLD
