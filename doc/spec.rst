@@ -1176,7 +1176,34 @@ that on the current RTL.
      - test mode, a shift with the clock gates open, then traffic on ``scan_clk``
      - passes
 
-All twelve runs pass. The same command measures coverage and mutants:
+All twelve runs pass. The sign-off bench holds no more than twelve runs, so the two runs below, of the
+same testbench, stand in an extra bench of the sign-off configuration. They count for the coverage and
+mutant checks, but not at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 10
+
+   * - Run
+     - What it drives and checks
+     - Result
+   * - pending_after_late
+     - one burst, then a burst that the FEC holds, so that it waits at an odd place of the four-entry
+       burst queue, an overlapping entry closed with code 7, a 4-symbol burst of terminal 22 and that
+       terminal's next burst 12 symbol periods later. The next burst must start from the pending
+       front-end half, so ``S[1:0]`` counts both bursts. The late entry is counted and leaves its
+       terminal's words as they were.
+     - passes
+   * - equal_regressors
+     - two QPSK bursts of one terminal in which every symbol, header and look-ahead included, is the
+       same point off the QPSK level, (+86, +54) input LSB and then (+54, +86), with ``AGC_TARGET`` at
+       their power estimate of 1289. Taps 0, 2, 4, 8 and 10 start at 0 and see the same regressor at
+       every update, so after each burst all five must hold the same word. ``S`` keeps unity gain and
+       delay 0 and counts the bursts.
+     - passes
+
+The two runs simulate 27 and 36 us, against 1,447 us for the twelve. The same command, extra bench
+included, measures coverage and mutants at commit ``2372cd7``:
 
 .. list-table::
    :header-rows: 1
@@ -1186,37 +1213,56 @@ All twelve runs pass. The same command measures coverage and mutants:
      - Result
      - Verdict
    * - line and branch coverage of the bench
-     - 98.7 % of lines, 96.8 % of branches
+     - 98.8 % of lines (1,638 of 1,658), 97.0 % of branches (737 of 760)
      - passes
    * - mutants over all modules
-     - 26 of 30 caught, 1 of the others proved equivalent
+     - 28 of 30 caught, 1 of the others proved equivalent
      - passes
    * - mutants in the control logic
-     - 18 of 20 caught
+     - 18 of 20 caught, 1 set aside by the check's rule and drawn again
      - passes
 
-Six mutants survive on the current RTL (``signoff run ... --only lock,design,bench,coverage,mutants`` at
-commit ``0690f12``), and each stays listed until a test catches it:
+The twelve runs alone reach 98.7 % of lines and 96.8 % of branches, and catch 26 of 30 and 18 of 20
+mutants, which is what counts at a release. Four mutants survive, and each stays listed until a test
+catches it:
 
 - Mutant 12, the lost reset of the timing loop's saved burst count, cannot change an output. The register
   takes the loop's count in the first clock after every reset, before the write side or the loop can
   read it, and the proof does not finish on the whole design.
-- Mutant 2, bit 12 of a carry term stuck at 0 in the first compressor level of tap 0's product, mutant
-  7, bit 0 of the burst queue's head stuck at 0 in its age lookup, and mutant 15, the lost reset of the
-  interpolator's ``s1_square`` stage: the twelve runs do not catch them, and no test for them has been
-  written yet.
+- Mutant 15, the lost reset of the interpolator's ``s1_square`` stage, cannot change an output either.
+  The stage feeds only the first Horner step, which loads ``s2_horner`` from ``s1_square`` plus the
+  product of ``s1_mu`` and ``s1_cubic``, and both of these reset to 0. In the first interpolator clock
+  after a reset the stale ``s1_square`` therefore reaches ``s2_horner``, while ``s2_mu`` and
+  ``s2_linear`` load 0. In the next clock the second Horner step multiplies ``s2_horner`` by that 0
+  and adds ``s2_linear``, and both Horner registers take values computed after the reset, so the
+  stale value never reaches ``s3_horner``. The core clock stops while ``rst_n`` is low, and a test-mode
+  clock during the reset loads ``s1_square`` from the cleared ``s0`` stage. This is an argument from
+  the RTL and not a proof. The mutant check did not decide it, and we have run no proof of our own.
 - Control mutant 92 changes only which of two equal correlation peaks the header decoder takes, and the
   Interface document gives no rule for a tie, so no test written from it can require either.
 - Control mutant 95 leaves the burst reader's ``fetched`` flag out of its read request, which a
   registered flag already blocks; its equivalence proof did not finish.
 
-A mutant run on commit ``6b3a688`` (``signoff run ... --only lock,design,bench,mutants``, four threads)
-gives the same six survivors, 26 of 30 and 18 of 20. The bench already holds the twelve runs that the
-sign-off bench allows, so the tests for mutants 2, 7 and 15 will go into an extra bench, which counts for
-the mutant check but not at a release. Mutant 15 may change no output, since the stale ``s1_square``
-reaches only stages that are not yet valid after the reset, and that has not been proved. The
-``short_bursts`` run should reach mutant 7 through its second backlog case, yet does not, and why is
-not yet known.
+The extra bench catches the two other survivors of the twelve runs:
+
+- Mutant 2 forces bit 12 of a carry term to 0 in the first compressor level of tap 0's first product,
+  so that product comes out half an LSB low whenever three of its partial-product bits line up. In the
+  twelve runs this moves tap 0's training by a few LSB and the output by fractions of an LSB, which
+  changes no checked decision, and no run predicts a trained tap exactly. By the update rule
+  (Equalizer), taps that start equal and see equal regressors stay equal, so ``equal_regressors``
+  compares tap 0 with taps 2, 4, 8 and 10. With the mutant written by hand into a scratch copy of the
+  RTL, tap 0 read 2 to 3 LSB below the others after each burst.
+- Mutant 7 forces bit 0 of the queue head to 0 in one index of the lookup. In the netlist that the
+  mutant check writes, that adder selects only the closing flag at age 2, so with an odd head the
+  lookup reads the closing flag of the record at age 1 in place of the one at age 2. The second backlog
+  case of ``short_bursts`` has an odd head (place 3, the held burst of terminal 31) and the short burst
+  of terminal 35 at age 2. The record at age 1, however, is terminal 30's 10-symbol burst, an ordinary
+  entry whose closing flag is 0 like that of the short burst, so the lookup gives the same answer. Its
+  first backlog case has the head at place 2, where the mutant changes nothing. A probe of the queue
+  in a scratch simulation, outside the bench, showed head 3, three entries and no closing flag set when
+  terminal 35's second burst started. ``pending_after_late`` puts an overlapping entry at age 1, whose
+  record carries the closing flag, so the mutant loses the pending half and ``S[1:0]`` counts one
+  burst.
 
 The top-level bench does not yet cover these cases:
 
