@@ -34,7 +34,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # EXTRA BENCH
 # Runs of the main testbench beyond the twelve that the sign-off bench holds. They count for the
-# mutant check and not at a release (specification, Verification).
+# coverage and mutant checks and not at a release (specification, Verification).
 [[extra_bench]]
 top = "kholm_demod_tb"
 files = ["tb/demod_bench_pkg.sv", "tb/kholm_demod_tb.sv"]
