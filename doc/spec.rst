@@ -1237,7 +1237,7 @@ catches it:
   and adds ``s2_linear``, and both Horner registers take values computed after the reset, so the
   stale value never reaches ``s3_horner``. The core clock stops while ``rst_n`` is low, and a test-mode
   clock during the reset loads ``s1_square`` from the cleared ``s0`` stage. This is an argument from
-  the RTL and not a proof. The mutant check did not decide it, and we have run no proof of our own.
+  the RTL and not a proof. The mutant check did not decide it, and no other proof has been run.
 - Control mutant 92 changes only which of two equal correlation peaks the header decoder takes, and the
   Interface document gives no rule for a tie, so no test written from it can require either.
 - Control mutant 95 leaves the burst reader's ``fetched`` flag out of its read request, which a
@@ -1250,8 +1250,8 @@ The extra bench catches the two other survivors of the twelve runs:
   twelve runs this moves tap 0's training by a few LSB and the output by fractions of an LSB, which
   changes no checked decision, and no run predicts a trained tap exactly. By the update rule
   (Equalizer), taps that start equal and see equal regressors stay equal, so ``equal_regressors``
-  compares tap 0 with taps 2, 4, 8 and 10. With the mutant written by hand into a scratch copy of the
-  RTL, tap 0 read 2 to 3 LSB below the others after each burst.
+  compares tap 0 with taps 2, 4, 8 and 10. With the mutant applied to a scratch copy of the RTL, outside
+  the bench, tap 0 read 2 to 3 LSB below the others after each burst.
 - Mutant 7 forces bit 0 of the queue head to 0 in one index of the lookup. In the netlist that the
   mutant check writes, that adder selects only the closing flag at age 2, so with an odd head the
   lookup reads the closing flag of the record at age 1 in place of the one at age 2. The second backlog
