@@ -50,26 +50,38 @@ while {[llength $todo]} {
 }
 
 # ROOT BUFFERS
-# The free branch leaves the test mux through the root buffer and enters the tree at its first buffer.
+# The free branch leaves the test mux through its strong buffer, which drives one root buffer for each
+# band (some behind a delay buffer), and each band enters its tree at its first tree buffer. Every
+# branch is followed through single buffers to a tree buffer; a branch that ends elsewhere is written
+# as unended, and the simulation then does not run.
 set observed [list [list switch [[[[$block findInst u_clock_switch.u_or] findITerm X] getNet] getName]]]
 set net [[$mux findITerm X] getNet]
 lappend observed [list mux [$net getName]]
-while {1} {
+set unended {}
+set nets [list $net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
   set buffers {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend buffers [$iterm getInst]
     }
   }
-  if {[llength $buffers] != 1 || [[lindex $buffers 0] findITerm X] eq "NULL"} {
-    break
+  if {[llength $buffers] == 0} {
+    lappend unended [$net getName]
+    continue
   }
-  set buffer [lindex $buffers 0]
-  lappend cells $buffer
-  set net [[$buffer findITerm X] getNet]
-  lappend observed [list [$buffer getName] [$net getName]]
-  if {[string match clkbuf_* [$buffer getName]]} {
-    break
+  foreach buffer $buffers {
+    lappend cells $buffer
+    set output [[$buffer findITerm X] getNet]
+    lappend observed [list [$buffer getName] [$output getName]]
+    if {![string match clkbuf_* [$buffer getName]]} {
+      lappend nets $output
+    }
   }
 }
 
@@ -94,5 +106,8 @@ foreach select [lsort -unique $selects] {
 }
 foreach point $observed {
   puts $handle "observe [join $point]"
+}
+foreach name $unended {
+  puts $handle "unended $name"
 }
 close $handle

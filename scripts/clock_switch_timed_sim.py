@@ -62,6 +62,7 @@ def read_structure(path):
     ports = {}
     selects = []
     observed = []
+    unended = []
     for line in path.read_text().splitlines():
         fields = line.split() or [""]
         if fields[0] == "cell" and len(fields) >= 3:
@@ -78,14 +79,18 @@ def read_structure(path):
             selects.append((fields[1], fields[2]))
         elif fields[0] == "observe" and len(fields) == 3:
             observed.append((fields[1], fields[2]))
+        elif fields[0] == "unended" and len(fields) == 2:
+            unended.append(fields[1])
         else:
             raise CheckError(f"unparsed line in {path.name}: {line}")
     if sorted(ports) != sorted(PORTS) or any(ports[port] != port for port in ports):
         raise CheckError(f"switch inputs are {sorted(ports)}, expected the ports {sorted(PORTS)}")
     if len(selects) != 1:
         raise CheckError(f"expected one select register ahead of the switch, found {len(selects)}")
-    if len(observed) < 3 or not observed[-1][0].startswith("clkbuf_"):
-        raise CheckError("no chain of root buffers from the test mux to the first tree buffer")
+    if unended:
+        raise CheckError(f"a branch of root buffers ends ahead of a tree buffer, at {', '.join(unended)}")
+    if not any(label.startswith("clkbuf_") for label, _ in observed[2:]):
+        raise CheckError("no branch of root buffers from the test mux to a tree buffer")
     return cells, ports, selects[0], observed
 
 

@@ -104,6 +104,7 @@ module clock_switch_timed_tb;
   logic    switching;
   logic    resetting;
   logic    target_b;
+  logic    all_seen;
 
   function automatic logic near(real offset);
     near = offset < TOLERANCE && offset > -TOLERANCE;
@@ -334,13 +335,21 @@ module clock_switch_timed_tb;
       switching = 1'b1;
       select_b = target_b;
       change_time = $realtime;
+      // The points lie on several branches, so the switch ends when every one of them has seen the
+      // new source, whichever is last.
       fork
-        wait (new_edge_seen[POINTS - 1]);
+        for (int k = 0; k < POINTS; k++) begin
+          wait (new_edge_seen[k]);
+        end
         #(30.0 * PERIOD_B);
       join_any
       disable fork;
 
-      if (new_edge_seen[POINTS - 1]) begin
+      all_seen = 1'b1;
+      for (int k = 0; k < POINTS; k++) begin
+        all_seen &= new_edge_seen[k];
+      end
+      if (all_seen) begin
         for (int k = 0; k < POINTS; k++) begin
           duration = new_edge_seen[k] ? (new_edge_time[k] - change_time) / PERIOD_B : 1.0e9;
           if (duration > max_switch[k]) begin
