@@ -42,6 +42,7 @@ set group_loads 6       ;# loads on one group buffer at most
 set local_loads 4       ;# groups this small near the driver hang on its own net
 set local_reach 60.0    ;# um
 set max_loads 200       ;# trees with more loads (resets, enables) are left alone
+set max_fanout 8        ;# the Liberty fanout limit
 set paths_per_endpoint 10
 # Expected stage delays at slow, from the first two runs of this stage on the R12b database
 # (runs/eco_paths.rst): a buf_16 beside the driver, a crossing through a gap, a trunk repeater, and a
@@ -429,6 +430,59 @@ foreach root $chosen {
 }
 puts "path ECO: $rebuilt trees rebuilt, $removed buffers removed, $made buffers made"
 
+# FANOUT
+# A trunk repeater takes every group near it, and run R19 left 16 of them over the fanout limit of 8
+# (paths_buf_20 with 18 loads). On a net over the limit the buf_16 repeaters stay, and the fewest loads
+# that bring it under the limit, the farthest from its driver, are taken in runs of max_fanout, sorted
+# along x, each behind a buf_8 at its centre. A net is split again while the new buffers leave it over.
+set split 0
+proc limit_fanout {net} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    lassign [iterm_xy [$net getFirstOutput]] dx dy
+    set kept {}
+    set others {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      if {[string match paths_buf_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+        lappend kept $iterm
+      } else {
+        lassign [iterm_xy $iterm] x y
+        lappend others [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+      }
+    }
+    set free [expr {$::max_fanout - [llength $kept]}]
+    set count [llength $others]
+    if {$count <= $free} {
+      return
+    }
+    if {$free < 1} {
+      error "path ECO: [$net getName] drives [llength $kept] repeaters, over the fanout limit"
+    }
+    for {set moved 1} {$moved < $count && ($count - $moved) + int(ceil($moved / double($::max_fanout))) > $free} {incr moved} {}
+    set far [lsort -real -index 1 [lrange [lsort -real -decreasing -index 3 $others] 0 [expr {$moved - 1}]]]
+    for {set i 0} {$i < $moved} {incr i $::max_fanout} {
+      set run [lrange $far $i [expr {$i + $::max_fanout - 1}]]
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $run {lindex $load 1}]] / double([llength $run])}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $run {lindex $load 2}]] / double([llength $run])}]
+      set target [output_net [new_buffer sg13g2_buf_8 $cx $cy $net]]
+      foreach load $run {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $target
+      }
+      incr ::split
+    }
+  }
+  error "path ECO: [$net getName] is still over the fanout limit"
+}
+foreach net [concat $touched [lmap inst [$block getInsts] {
+    expr {[string match paths_buf_* [$inst getName]] ? [output_net $inst] : [continue]}}]] {
+  limit_fanout $net
+}
+puts "path ECO: $split buffers added for the fanout limit"
+
 # Unchanged cells are locked while the new and moved ones are legalized around them.
 set locked {}
 foreach inst [$block getInsts] {
@@ -546,6 +600,7 @@ write_db $build/9_eco_paths.odb
 set handle [open $build/reports/eco_paths.txt w]
 puts $handle "endpoints within $setup_margin ns at slow $ends  driver trees on their paths [dict size $roots]"
 puts $handle "trees rebuilt $rebuilt  buffers removed $removed  buffers made $made  root gates moved $pulled"
+puts $handle "buffers for the fanout limit $split"
 puts $handle "cells new or moved $changed  nets routed again [dict size $dirty]"
 puts $handle "antenna diodes $diodes"
 puts $handle "metal2 notches patched $notches"
