@@ -22,8 +22,9 @@ Method
 - The same session selects the cells. Every input of the switch and of the test mux is followed back
   through combinational cells to a port or to the plan select register
   (``u_ahb_slave.u_plan_sequencer.plan_active``). Behind the test mux, the free branch is followed through
-  the root buffer (``core_clock_free*``) up to and including the first buffer of the tree
-  (``clkbuf_0_*``).
+  the root buffer (``core_clock_free*``) and every band root behind it (``band_root*``, some behind a
+  ``band_delay*`` buffer) up to and including the first buffer of each band's tree (``clkbuf_*``). A
+  branch that ends ahead of a tree buffer stops the script.
 - The script writes a netlist of those cells and an SDF with their cell delays. Each load pin gets its own
   wire behind its interconnect delay, and the driver that the SDF gives for that pin must be the
   database's. Timing checks and conditional arcs are left out, because Icarus evaluates neither. Each
@@ -37,15 +38,15 @@ select at the output of the plan register. Before each switch the stopped source
 time, so every switch meets a new relative phase. The select then changes 20 to 80 ns later, at a random
 time. Every 50 switches ``rst_n`` is pulsed at a random moment.
 
-The testbench watches four points: the switch output, the test mux output, the root buffer output and the
-first tree buffer output.
+The testbench watches the switch output, the test mux output and the output of every buffer found behind
+it, up to the first buffer of each band's tree (eleven points on run R19).
 
 - The shortest high and low pulse at each point is taken over the whole run, switches and resets
   included.
 - Each point's rising delay from either source is measured in steady cycles before the switching starts.
   Every rising edge must then follow a rising edge of ``clk_a`` or ``clk_b`` by that delay, within 10 ps.
-- During a switch, the first edge from the new source ends the switch, and no edge of the old source may
-  follow it. Between switches every edge of the selected source must arrive and none of the other.
+- During a switch, the first edge from the new source ends the switch at each point, and no edge of the
+  old source may follow it. The next switch waits until every point has seen the new source. Between switches every edge of the selected source must arrive and none of the other.
 - An edge that both sources explain (they rose one path-delay difference apart) is counted as ambiguous
   and judged by neither rule.
 - The switch time runs from the select change at the plan register's output to the first edge of the new
@@ -56,6 +57,81 @@ The check passes when every point meets 3.3 ns high and low and eight ``clk_b`` 
 switches were made, and no switch timed out and no edge was foreign, mixed, missing or unknown. Its exit
 status is 0 then and 1 otherwise, also when an input is missing or a tool fails. A run takes about 35 s,
 nearly all of it in the two OpenROAD sessions.
+
+Results of run R19
+------------------
+
+Run R19 (commit ``1be8b9a``'s flow, built at eight threads) has the tree of one branch per band. Its core
+free branch drives three band roots, two of them behind a delay buffer, and each band root drives its
+band's first tree buffer. ``make check-switch-timed`` at commit ``5d7fa1b`` extracted 53 cells and ran
+400 switches at each corner with seed 1. Every switch completed, and no edge was foreign, mixed, missing
+or unknown. The check passes at both corners.
+
+.. list-table:: Run R19, seed 1, 400 switches at each corner
+   :header-rows: 1
+   :widths: 34 12 12 14 14 14
+
+   * - Point
+     - Corner
+     - Delay from ``clk_a`` (ns)
+     - Shortest high (ns)
+     - Shortest low (ns)
+     - Longest switch (``clk_b`` cycles)
+   * - switch output (``clk_core_func``)
+     - slow
+     - 0.610
+     - 3.670
+     - 3.602
+     - 4.380
+   * - test mux output (``clk``)
+     - slow
+     - 0.910
+     - 3.720
+     - 3.552
+     - 4.413
+   * - root buffer (``core_clock_free35154``)
+     - slow
+     - 1.118
+     - 3.720
+     - 3.552
+     - 4.436
+   * - latest first tree buffer (``clkbuf_0_net35169``)
+     - slow
+     - 1.515
+     - 3.730
+     - 3.542
+     - 4.480
+   * - first tree buffer with the shortest pulse (``clkbuf_0_net35168``)
+     - slow
+     - 1.492
+     - 3.740
+     - 3.532
+     - 4.477
+   * - switch output (``clk_core_func``)
+     - fast
+     - 0.278
+     - 3.652
+     - 3.620
+     - 4.040
+   * - first tree buffer with the shortest pulse (``clkbuf_0_net35168``)
+     - fast
+     - 0.646
+     - 3.692
+     - 3.580
+     - 4.080
+
+The shortest pulse is the low pulse at ``clkbuf_0_net35168`` at slow, 3.532 ns, as on run R12b, and
+the longest switch is 4.480 ``clk_b`` cycles at slow. The full table of every point is in
+``BUILD/checks/switch_timed/results.txt``. Before commit ``5d7fa1b`` the script followed only a chain
+of single buffers, stopped at the free branch's three loads and failed the check on runs R17 to R19.
+The testbench also waited only for the last point, so a point on another branch whose edge came later
+read "none" as its switch time.
+
+The two failing cases were run on run R19 too, and both exit with status 1. With ``--broken`` the
+shortest low pulse at the switch output is 0.007 ns at slow (784 foreign and 246 missing edges) and
+0.027 ns at fast (966 and 117). With ``--extra-fall 0.4`` it is 3.202 ns at the switch output and
+3.132 ns at ``clkbuf_0_net35168`` at slow. A structure file with one branch ending ahead of a tree
+buffer stops the script with "a branch of root buffers ends ahead of a tree buffer".
 
 Results of run R12b
 -------------------
@@ -483,9 +559,10 @@ What the simulation leaves out
 - Interconnect delays are applied as assignment delays rather than by Icarus's own INTERCONNECT
   annotation (``-ginterconnect``). With that annotation the slow corner gave the same figures for seed 1.
 - The cells are found by the instance names ``u_clock_switch.*`` and ``u_core_clock_mux.u_mux``, by the
-  single select register ahead of the switch, and by a chain of single buffers from the test mux output
-  (besides its clock gates) to a tree buffer named ``clkbuf_*``. A database built otherwise stops the
-  script with a message.
+  single select register ahead of the switch, and by the buffers behind the test mux output (besides its
+  clock gates), branch by branch, up to a tree buffer named ``clkbuf_*``. A database built otherwise
+  stops the script with a message. Only the free branch is simulated, since the gated branches start
+  at the clock gates that the flow inserts.
 
 Running the check
 -----------------
