@@ -468,6 +468,16 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 
      - eco_paths
+   * - R19
+     - ``1be8b9a``'s flow at ``8660f58``, clean build on a new machine, 8 threads (equal to R18 at every stage)
+     - sign-off: FAIL, slack open, electrical failed on 16 fanout pins of the path ECO (``runs/signoff_r19.rst``)
+     - -0.562
+     - -51.82
+     - +0.051
+     - 0
+     - 0 (router), 0 antenna, 0 DRC markers
+     - 1,329,678
+     - eco_paths
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).
