@@ -478,6 +478,26 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna, 0 DRC markers
      - 1,329,678
      - eco_paths
+   * - R20a
+     - R19's path-ECO database, setup ECO with sizing and pin swaps only (trial, not built by the committed flow), 8 threads
+     - final
+     - -0.412
+     - -10.44
+     - +0.048
+     - 0
+     - 0 (router), 0 antenna
+     - 1,330,378
+     - eco_setup
+   * - R20
+     - R19's build from the clock ECO on, with the path ECO's fanout split and the setup ECO (``3883890``), 8 threads
+     - sign-off: FAIL on a stale pending row (electrical, now removed), slack open (``runs/signoff_r20.rst``)
+     - -0.372
+     - -6.44
+     - +0.048
+     - 0
+     - 0 (router), 0 antenna
+     - 1,330,998
+     - eco_setup
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).

@@ -10,52 +10,44 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the final database of run R17, drawn by `scripts/layout_picture.py --odb
+The picture shows the final database of run R20, drawn by `scripts/layout_picture.py --odb
 build/kholm_demod/final.odb`: macros blue with their pin edge dark, registers coloured by unit (equalizer
 green, carrier loop and slicer blue, front end orange, header decoder violet, burst control red, AHB side
 olive), other gates grey. The white strips beside the macro rows at the west and east edges are the 20 um
 routing channels.
 
-**Not signed off.** The main branch builds run R17 (commit `5a6c305`, clean checkout, 8 threads): the
-release placement, a clock tree with one branch per band, every ECO stage, and last the path ECO
-(`make eco_paths`), which builds the buffer trees on failing paths again by band (`runs/eco_paths.rst`).
-The sign-off command has not judged R17. `make signoff` on it stopped at the timed clock-switch
-simulation, which cannot find the root-buffer chain that it traces in the new tree, so that check is open
-(`signoff/pending`). On the flow's own final report R17 misses setup at slow in func_a by 0.581 ns
-(311 endpoints in the equalizer's taps and the AGC, TNS -52.7 ns), and its own skew table meets the tree
-limits (core tree 2.445 ns and 0.352 ns of skew in func_a, 2.482 ns and 0.352 ns in func_b), so the skew
-row has left `signoff/pending`. R17's database is not sound, however: `make check-views` found 34 nets
-made by the path ECO without a wire, so its setup figure is optimistic and it would fail routing and LVS
-(`runs/eco_paths.rst`, `signoff/pending`).
-
-The last sign-off run is R12b's: `make signoff` from a clean checkout of `ae66e53` read SIGNOFF OPEN with
-27 checks passed and only slack open (`runs/signoff_r12.rst`, figures in `runs/signoff.csv`). The table
-below gives its figures where no later run has measured a target.
+**Not signed off.** The main branch builds run R20: the release placement, a clock tree with one branch
+per band, every ECO stage, the path ECO (`make eco_paths`), which builds the buffer trees on failing paths
+again by band and keeps every net within the fanout limit, and last the setup ECO (`make eco_setup`),
+which buffers long register outputs and sizes the gates on failing paths (`runs/eco_setup.rst`).
+`make signoff` on R20 read SIGNOFF FAIL, only because a pending row written for run R19's fanout misses had nothing left under it; with that row removed only setup stays open (`runs/signoff_r20.rst`). Setup at slow in func_a misses by
+0.372 ns on 78 endpoints (TNS -6.5 ns), all but one of them inside the equalizer's taps and the AGC; func_b
+and shift meet setup and hold is met everywhere. Every own check passes, the timed clock-switch simulation
+included, and the skew table meets the tree limits (`doc/clock_skew.rst`).
 
 ## Targets and results
 
-Routed figures are from run R12b (`runs/routed_r12.rst`), except where a row names run R17, as the sign-off command judged them
-(`runs/signoff_r12.rst`).
+Routed figures are from run R20 as the sign-off command judged them (`runs/signoff_r20.rst`), except where a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup -0.581 ns in func_a (311 endpoints, TNS -52.7 ns), the taps' product and tap registers and the AGC accumulators (R12b at sign-off: -0.877 ns, func_b and shift met) | run R17, flow's final report |
-| Hold, every corner | 0 ns or more | met in every mode and corner, removal of `rst_n` in shift included | sign-off run R12b |
-| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R12b |
-| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R12b |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup -0.372 ns in func_a (78 endpoints, TNS -6.5 ns), the taps' product and tap registers and the AGC accumulators; func_b +0.820 ns on R19, shift met | sign-off run R20 |
+| Hold, every corner | 0 ns or more | met in every mode and corner, +0.048 ns at fast | sign-off run R20 |
+| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R20 |
+| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R20 |
 | Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` |
-| Switch output pulse, high and low | at least 3.3 ns | not run on R17 (the script cannot trace the new tree's root); on R12b 3.532 ns (low, at the first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.636 ns without delays) | `scripts/clock_switch_timed_sim.py` on run R12b (`doc/clock_switch.rst`) |
-| Longest clock switch | at most 8 `clk_b` cycles | not run on R17; on R12b 4.412 at slow, 4.150 at fast | `scripts/clock_switch_timed_sim.py` on run R12b |
-| Clock insertion delay | at most 2.7 ns | 2.445 ns on the core tree in func_a, 2.482 ns in func_b, 1.260 ns on the AHB tree | run R17, `make skew` (`doc/clock_skew.rst` still shows R12b) |
-| Clock skew per functional mode | at most 0.6 ns | 0.352 ns on the core tree, 0.114 ns on the AHB tree | run R17, `make skew` |
-| Clock slew | at most 150 ps at typical | 128.5 ps at worst over 7,579 clock pins (R12a: 154.25 ps at the clk_b reset synchronizer of the clock switch, before the clock ECO) | sign-off run R12b |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.1 % at the floorplan, 69.2 % routed | run R12b, sign-off run R12b |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R12b |
-| Static IR drop | at most 3 % per rail | 0.128 % at worst at 99.6 mW on the workload run | sign-off run R12b |
-| Bench | every run passes | 18 of 18 sign-off items; gate-level simulation 24 of 24 | sign-off run R12b |
-| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches | sign-off run R12b |
-| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 18 of 20 | sign-off run R12b |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,089 synthesized; 93,629 routed | run R12b (`runs/cell_count.rst` for where they come from, run R10) |
+| Switch output pulse, high and low | at least 3.3 ns | 3.532 ns (low, at the first tree buffer of one band at slow), 400 switches at random phase on the routed switch with SDF delays (3.636 ns without delays) | `scripts/clock_switch_timed_sim.py` on run R19 (`doc/clock_switch.rst`); passes on R20 in `make signoff` |
+| Longest clock switch | at most 8 `clk_b` cycles | 4.480 at slow, 4.081 at fast | `scripts/clock_switch_timed_sim.py` on run R19 |
+| Clock insertion delay | at most 2.7 ns | 2.442 ns on the core tree in func_a, 2.484 ns in func_b, 1.260 ns on the AHB tree | run R20, `make skew` (`doc/clock_skew.rst`) |
+| Clock skew per functional mode | at most 0.6 ns | 0.357 ns on the core tree, 0.114 ns on the AHB tree | run R20, `make skew` |
+| Clock slew | at most 150 ps at typical | 80.2 ps at worst over 7,579 clock pins | sign-off run R20 |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.1 % at the floorplan, 69.4 % routed | run R20, sign-off run R20 |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R20 |
+| Static IR drop | at most 3 % per rail | 0.183 % at worst at 101.5 mW on the workload run | sign-off run R20 |
+| Bench | every run passes | 18 of 18 sign-off items; gate-level simulation 24 of 24 | sign-off run R20 |
+| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches by the sign-off bench (98.8 % and 97.0 % with the extra bench) | sign-off run R20 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 18 of 20 by the sign-off bench; 28 of 30 with the extra bench | sign-off run R20 |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,080 synthesized; 93,394 routed | run R20 (`runs/cell_count.rst` for where they come from, run R10) |
 
 RTL freeze is at commit `5cd9daa` (`TAPS` = 12), with the outline fixed in `flow/floorplan.tcl`. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
