@@ -12,8 +12,8 @@ It read **SIGNOFF FAIL**: 26 checks passed, slack is open, and electrical failed
 row written for run R19's fanout misses had nothing left under it ("nothing fails under the pending row
 kholm_demod:electrical: remove the row"). Its other 28 items passed, fanout included. The row is removed,
 so the same database now reads OPEN with slack alone. The clone lay outside the folder that holds the
-locked limits, so the lock check read N/A there. Run R19's sign-off, in the repository, passed it on the
-same configuration files.
+locked limits, so the lock check read N/A there. ``signoff run signoff/kholm_demod.toml --only lock`` on
+R20's build, from the repository at commit ``fca5890``, passed it (2 of 2 items).
 
 .. list-table::
    :header-rows: 1
