@@ -5,13 +5,13 @@ Kholm-DEMOD is hardened as one flat block, ``kholm_demod``, and the hub SoC plac
 per sector. These notes give what chip integration needs to place and connect the four copies. Port
 behaviour and registers are in the interface document, the block's construction in the specification.
 
-The figures below come from the final routed database of run R12b, the database of the current main
-branch, which is not signed off. Run R12b is run R12a, the database of release 1.0, with a repeater added
-on each of the ``clk_a`` and ``clk_b`` wires ahead of the clock switch. Figures that name sign-off run
-R12a (power, IR drop, mean clock arrival and port margins) have not yet been taken again on run R12b. The
-sign-off command read SIGNOFF OPEN on run R12a, with 26 checks passed. In run R12b setup in ``func_a`` at
-the slow corner is open, and the core clock tree misses its insertion and skew limits (see Status at the
-end). A signed-off run will replace these figures.
+The figures below come from the final routed database of run R12b, which is not signed off. The main
+branch now builds run R20, with a clock tree of one branch per band and the path and setup ECOs. Its
+sign-off run (``runs/signoff_r20.rst``) leaves only setup in ``func_a`` open, at -0.372 ns at slow, and
+gives 101.5 mW on the workload run, 0.183 % of IR drop, 80.2 ps of clock slew and a core tree within both
+tree limits (2.442 ns of insertion and 0.357 ns of skew in ``func_a``, ``doc/clock_skew.rst``). The
+other figures here, the port margins and mean clock arrivals among them, have not been taken again on
+run R20. A signed-off run will replace them.
 
 Views
 -----
