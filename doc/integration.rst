@@ -5,13 +5,11 @@ Kholm-DEMOD is hardened as one flat block, ``kholm_demod``, and the hub SoC plac
 per sector. These notes give what chip integration needs to place and connect the four copies. Port
 behaviour and registers are in the interface document, the block's construction in the specification.
 
-The figures below come from the final routed database of run R12b, which is not signed off. The main
-branch now builds run R20, with a clock tree of one branch per band and the path and setup ECOs. Its
-sign-off run (``runs/signoff_r20.rst``) leaves only setup in ``func_a`` open, at -0.372 ns at slow, and
-gives 101.5 mW on the workload run, 0.183 % of IR drop, 80.2 ps of clock slew and a core tree within both
-tree limits (2.442 ns of insertion and 0.357 ns of skew in ``func_a``, ``doc/clock_skew.rst``). The
-other figures here, the port margins and mean clock arrivals among them, have not been taken again on
-run R20. A signed-off run will replace them.
+The figures below come from the final routed database of run R20 and from its sign-off run
+(``runs/signoff_r20.rst``), unless a figure names another run. Run R20 is not signed off. Setup in
+``func_a`` at the slow corner misses by 0.372 ns, and one of the failing paths starts at a port:
+``dec_ready`` misses its plan A budget by 0.038 ns (see Port budgets and Status). Everything else given
+here meets its limit. A signed-off run will replace these figures.
 
 Views
 -----
@@ -55,16 +53,23 @@ The views, the pin order and the skew table are generated from a build folder:
    $PYTHON_EXE scripts/read_views.py build/kholm_demod
    openroad -no_init -exit -python scripts/pin_order.py build/kholm_demod --run RNN
    python3 scripts/skew_doc.py build/kholm_demod --run RNN
+   python3 scripts/integration_figures.py build/kholm_demod --run RNN
 
 ``scripts/read_views.py`` reads every view back with the tool that uses it: the LEF, the nine Liberty
 files and the netlist with each SPEF and SDC in OpenROAD, the GDS in KLayout. It writes
 ``reports/read_views.txt`` in the build folder and fails on a missing file, a tool error, pin counts
 that differ between LEF, Liberty and netlist, a loaded net without parasitics, an obstruction above
 Metal5, a supply pin off TopMetal1, a shape on TopMetal2, or a GDS outline that differs from the LEF.
-On run R12b's views it passed. It read 219 signal pins in the LEF (89 on Metal3, 130 on Metal4), in
+On run R20's views it passed. It read 219 signal pins in the LEF (89 on Metal3, 130 on Metal4), in
 each of the nine models and in the netlist, 737 timing arcs in each functional model and 732 in each
-``shift`` model, 93,867 instances and 93,923 nets with parasitics on every loaded net at each corner, and
+``shift`` model, 93,632 instances and 93,895 nets with parasitics on every loaded net at each corner, and
 34 layers in the GDS, none of them TopMetal2.
+
+``scripts/integration_figures.py`` prints the figures of these notes as reStructuredText tables and
+lines that name the run. It reads the build folder (reports, views and final database) and the sign-off
+output of that build, ``signoff/kholm_demod`` beside the build folder unless ``--signoff`` names another.
+It fails on a missing file, a line that it cannot parse, a sign-off report made from another final
+database, or a port slack that differs from the sign-off command's own item.
 
 Outline and placement
 ---------------------
@@ -74,7 +79,7 @@ Outline and placement
    :widths: 40 30
 
    * - Item
-     - Run R12b
+     - Run R20
    * - die (LEF size, GDS outline)
      - 1,938.24 x 1,394.82 um
    * - die area
@@ -84,8 +89,8 @@ Outline and placement
    * - core to die edge
      - 10.08 um west and east, 11.34 um north and south
 
-The outline was fixed at RTL freeze and does not change in later runs. Run R12b has the same outline as
-runs R11 and R12a.
+The outline was fixed at RTL freeze and does not change in later runs. Run R20 has the same outline as
+runs R11, R12a and R12b.
 
 - The block may be placed in R0, MX, MY or R180. It must not be turned by 90 degrees, because its
   TopMetal1 supply straps must stay vertical under the SoC's horizontal TopMetal2, and its side pins are
@@ -110,7 +115,7 @@ capture block and FEC decoder must change sides with them.
      - Neighbour
      - Pins (position along the edge in um)
      - Layer
-     - Count (run R12b)
+     - Count (run R20)
    * - west
      - ADC capture block; SoC test access
      - ``smp_valid`` and ``smp_data`` (636 to 1,054); ``test_mode`` (207), ``scan_en`` (255) and the
@@ -135,13 +140,13 @@ capture block and FEC decoder must change sides with them.
      - 4
 
 Positions count from the die's south-west corner, along y on the west and east edges and along x on the
-north and south edges. They are those of run R12b, which places every pin where runs R11 and R12a did.
+north and south edges. They are those of run R20, which places every pin where runs R11 to R12b did.
 ``doc/pin_order.csv`` lists every pin with its exact position. It is generated by
-``scripts/pin_order.py`` from the final database of run R12a and matches the LEF of run R12b. The south
+``scripts/pin_order.py`` from the final database of run R20 and matches the LEF view of run R20. The south
 pins sit in the central spine, straight below the core clock root, so the SoC should bring the clocks in
 from the south.
 
-Two inputs have no logic behind them in run R12b: ``htrans[0]``, because a transfer is recognized by
+Two inputs have no logic behind them in run R20: ``htrans[0]``, because a transfer is recognized by
 ``htrans[1]`` alone, and the overrange bit ``smp_data[40]``. Both must still be driven.
 
 Power
@@ -156,15 +161,15 @@ the SoC.
    :widths: 40 40
 
    * - Item
-     - Run R12b
+     - Run R20
    * - straps
      - 26 ``VDD`` and 26 ``VSS``, 2.2 um wide, 1,394.82 um long
    * - strap pitch of each rail
      - 75.6 um, with one step of 64.74 um at the west end (``VSS``) and the east end (``VDD``)
    * - first strap centre
      - ``VSS`` at x 16.08 um, ``VDD`` at x 43.02 um
-   * - power on the workload run, typical, ``func_a`` (sign-off run R12a)
-     - 99.5 mW, 82.9 mA at 1.2 V (398 mW for four copies)
+   * - power on the workload run, typical, ``func_a`` (sign-off run R20)
+     - 101.5 mW, 84.6 mA at 1.2 V (406 mW for four copies)
 
 The SoC joins every strap of both rails from a horizontal TopMetal2 grid. The block's drop was computed
 with an ideal supply at each of its 78 pin shapes per rail (26 straps with their ends), so a strap that
@@ -178,20 +183,23 @@ grid and the block grid add. The block uses this share of it:
    :widths: 30 20 20 30
 
    * - Rail
+     - Run R20 (sign-off)
      - Run R12a (sign-off)
-     - Run R11 (sign-off)
-     - Left to the SoC (run R12a)
+     - Left to the SoC (run R20)
    * - ``VDD``
-     - 0.128 % (1.54 mV)
-     - 0.120 %
-     - 2.872 %
+     - 0.183 % (2.20 mV)
+     - 0.128 %
+     - 2.817 %
    * - ``VSS``
-     - 0.127 % (1.53 mV)
-     - 0.130 %
-     - 2.873 %
+     - 0.108 % (1.29 mV)
+     - 0.127 %
+     - 2.892 %
 
-We propose to hand the SoC 2.5 % of the limit and keep 0.5 % for the block, about four times its run
-R12a figure, so that later runs of the block fit without a new agreement.
+The run R12a column is kept for comparison. Run R20's worst ``VDD`` point is a leaf clock buffer of the
+core tree in the north-east of the block, at x 1,732 um, y 1,218 um.
+
+We propose to hand the SoC 2.5 % of the limit and keep 0.5 % for the block, about 2.7 times its run
+R20 figure on ``VDD``, so that later runs of the block fit without a new agreement.
 
 Clocks
 ------
@@ -223,57 +231,65 @@ Clocks
 
 The block selects ``clk_a`` or ``clk_b`` through its glitch-free switch and hands over between the
 edges of both, so both synthesizers must run during a plan switch. The zero-delay simulation of the
-RTL switch (``scripts/clock_switch_sim.py``, 400 switches at random relative phase, run before the
-sign-off of run R12b) measured a shortest pulse of 3.636 ns at the switch output and a longest switch
-of 3.99 ``clk_b`` cycles. The timed simulation on run R12b's final database
-(``scripts/clock_switch_timed_sim.py``, 400 switches at each corner) measured a shortest pulse of
-3.612 ns at the switch output, 3.552 ns at the test mux output and 3.532 ns at the first tree buffer,
-and a longest switch of 4.412 ``clk_b`` cycles at slow (4.150 at fast), with every edge from the
-selected source and none from the other. The check passes at both corners (``doc/clock_switch.rst``).
+RTL switch (``scripts/clock_switch_sim.py``, 400 switches at random relative phase, run in the sign-off
+of run R20) measured a shortest pulse of 3.636 ns at the switch output and a longest switch of 3.99
+``clk_b`` cycles. The timed simulation on run R20's final database
+(``scripts/clock_switch_timed_sim.py``, 400 switches at each corner, followed to the first buffer of
+every band's tree) measured a shortest pulse of 3.611 ns at the switch output, 3.561 ns at the test mux
+output and 3.541 ns at the first tree buffers, and a longest switch of 4.479 ``clk_b`` cycles at slow
+(4.642 at fast), with every edge from the selected source and none from the other. The check passes at
+both corners. ``doc/clock_switch.rst`` gives the method.
 
 The Liberty models carry the clock latency as minimum and maximum clock-tree arcs. The mean arrival at
-the port registers, the latest arrival at any sink and the skew of each tree are:
+the port registers, the port register furthest from that mean, the latest arrival at any sink and the
+skew of each tree in run R20 are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 14 14 14 24
+   :widths: 20 12 12 14 14 14 14
 
    * - Clock (mode), tree
      - Mean at port registers, slow (ns)
      - Mean at port registers, fast (ns)
+     - Furthest port register from the mean, slow (ns)
      - Latest sink, slow (ns)
      - Skew, slow (ns)
      - Limit, insertion / skew (ns)
    * - ``clk_a`` (``func_a``), core
-     - 2.050
-     - 0.924
-     - 2.905
-     - 0.903
+     - 2.173
+     - 0.953
+     - 0.049
+     - 2.442
+     - 0.357
      - 2.7 / 0.6
    * - ``clk_b`` (``func_b``), core
-     - 2.120
-     - 0.966
-     - 2.927
-     - 0.903
+     - 2.213
+     - 0.974
+     - 0.049
+     - 2.484
+     - 0.357
      - 2.7 / 0.6
    * - ``hclk`` (``func_a``, ``func_b``), AHB
-     - 1.144
-     - 0.484
-     - 1.257
-     - 0.101
+     - 1.137
+     - 0.482
+     - 0.063
+     - 1.260
+     - 0.114
      - 2.7 / 0.6
    * - ``scan_clk`` (``shift``), core and AHB
-     - 2.242
-     - 1.004
-     - 3.011 (core), 1.923 (AHB)
-     - 0.903 (core), 0.101 (AHB)
+     - 2.287
+     - 1.006
+     - 0.595
+     - 2.581 (core), 1.891 (AHB)
+     - 0.357 (core), 0.114 (AHB)
      - none in ``shift``
 
-The means are from sign-off run R12a, the latest arrivals and skews from ``doc/clock_skew.rst`` (run
-R12b). In run R12a every port register lies within 0.102 ns of the mean at slow in the functional modes
-and within 0.623 ns in ``shift``. The means have not been measured on run R12b, whose repeaters make the
-latest core sink 0.113 ns later in ``func_a`` and 0.061 ns later in ``func_b`` than in run R12a. The core
-tree is above the 2.7 ns insertion limit and the 0.6 ns skew limit in both plans (see Status).
+The means and the furthest port registers are from sign-off run R20, over 646 port registers on the core
+tree and 241 on the AHB tree in the functional modes and over 3,062 on both trees in ``shift``. The latest arrivals and skews are
+from ``doc/clock_skew.rst`` (run R20). In the functional modes every port register lies within 0.063 ns
+of its clock's mean at slow. In ``shift`` the core and AHB trees share one mean, and the AHB registers
+arrive up to 0.595 ns ahead of it, because the AHB tree is 0.69 ns shorter. The core tree is within the
+2.7 ns insertion limit and the 0.6 ns skew limit in both plans.
 
 Resets
 ------
@@ -394,10 +410,95 @@ pin, and has the output budget from the block's pin to its own register, setup i
   earlier than that arrival either.
 - ``test_mode``, ``scan_en`` and ``scan_in`` are held low in both functional modes.
 
-In sign-off run R12a every output meets its budget at every corner, with 0.065 ns to spare at worst
-(``hrdata[11]`` in ``func_a`` at slow). Output hold has at least 0.104 ns in the functional modes and
-0.086 ns in ``shift`` (``hresp`` at fast). The read-back of run R12b's views finds 0.205 ns of setup
-slack on the paths from the inputs and 0.065 ns on the paths to the outputs in ``func_a`` at slow.
+The worst slack at the ports in sign-off run R20, with the port of the worst path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 21 21 20 20
+
+   * - Mode
+     - Corner
+     - Output setup (ns)
+     - Input setup (ns)
+     - Output hold (ns)
+     - Input hold (ns)
+   * - ``func_a``
+     - slow
+     - 0.024 (``hrdata[10]``)
+     - -0.038 (``dec_ready``)
+     - 0.433 (``dec_data[12]``)
+     - 0.245 (``haddr[8]``)
+   * - ``func_a``
+     - typ
+     - 0.522 (``hrdata[10]``)
+     - 1.341 (``dec_ready``)
+     - 0.256 (``dec_data[12]``)
+     - 0.142 (``haddr[8]``)
+   * - ``func_a``
+     - fast
+     - 0.805 (``hrdata[10]``)
+     - 2.119 (``dec_ready``)
+     - 0.154 (``dec_data[5]``)
+     - 0.071 (``haddr[8]``)
+   * - ``func_b``
+     - slow
+     - 1.842 (``hrdata[10]``)
+     - 0.821 (``dec_ready``)
+     - 0.433 (``dec_data[12]``)
+     - 0.245 (``haddr[8]``)
+   * - ``func_b``
+     - typ
+     - 2.340 (``hrdata[10]``)
+     - 2.202 (``dec_ready``)
+     - 0.256 (``dec_data[12]``)
+     - 0.142 (``haddr[8]``)
+   * - ``func_b``
+     - fast
+     - 2.623 (``hrdata[10]``)
+     - 2.981 (``dec_ready``)
+     - 0.154 (``dec_data[5]``)
+     - 0.071 (``haddr[8]``)
+   * - ``shift``
+     - slow
+     - 24.682 (``hrdata[27]``)
+     - 21.374 (``rst_n``)
+     - 0.344 (``hresp``)
+     - 0.562 (``smp_data[33]``)
+   * - ``shift``
+     - typ
+     - 26.385 (``hrdata[26]``)
+     - 24.379 (``rst_n``)
+     - 0.174 (``hresp``)
+     - 0.324 (``smp_data[24]``)
+   * - ``shift``
+     - fast
+     - 27.346 (``hrdata[26]``)
+     - 26.039 (``rst_n``)
+     - 0.074 (``hresp``)
+     - 0.200 (``dec_ready``)
+
+``dec_ready`` misses its plan A budget at slow. Its path into the decision FIFO's storage
+(``u_decision_output.memory[129]``) arrives 0.038 ns late, so until it is repaired the FEC decoder must
+drive ``dec_ready`` within 3.56 ns of the mean arrival in plan A, not 3.6 ns. The path is one of the 78
+setup failures in the Status table. In plan B the same path has 0.821 ns.
+
+- Every output meets its budget at every corner. The smallest margin, 0.024 ns at ``hrdata[10]`` in
+  ``func_a`` at slow, is on a read word launched by the core clock (``u_cdc_handshake.rdata_hold``),
+  which must reach the pin within one ``clk_a`` period less the 6.0 ns AHB output budget, counted from
+  its register's clock pin.
+- Output hold has at least 0.154 ns in the functional modes and 0.074 ns in ``shift`` (``hresp`` at
+  fast). Input hold has at least 0.071 ns (``haddr[8]`` at fast).
+- The sign-off timing lists the worst path to each endpoint. The input columns therefore give the
+  worst input path among those, and an input path to an endpoint with a worse register path is not
+  seen.
+
+The read-back of run R20's views finds 0.024 ns of setup slack on the paths to the outputs in ``func_a``
+at slow, as sign-off does, but 0.158 ns on the same ``dec_ready`` path. The difference lies in the
+register at which the input budget starts. In the read-back the view constraints start it at
+``u_header_decoder.queue_high[0][30]``, which the clock reaches at 2.085 ns, while sign-off starts it at
+``u_datapath.u_equalizer.tap[1].u_tap.sample[21]`` at 2.173 ns, the mean. The same read-back with the
+sign-off register as the reference gives -0.038 ns. The sign-off figure is the one that binds, and a
+tool that reads the view constraints should be checked for the register that it takes as the reference.
 
 Test
 ----
@@ -413,7 +514,7 @@ Test
 
    * - Chain
      - Tree
-     - Flops (run R12b)
+     - Flops (run R20)
      - Ends at y (um)
    * - 0
      - core
@@ -448,14 +549,14 @@ Test
      - 1,045
      - 1,063.86, 1,073.52
 
-In run R12b the chains hold 7,571 flops, as in run R12a and 52 more than in run R11. The longest chain
+In run R20 the chains hold 7,571 flops, as in runs R12a and R12b. The longest chain
 sets a load of 1,045 ``scan_clk`` cycles, 41.8 us at 25 MHz. No chain crosses between the core and AHB
 trees, so none needs a lockup latch.
 
 Non-scan flops
 ~~~~~~~~~~~~~~
 
-In run R12b the eight flops of the clock switch are the only flops outside the chains. They run on
+In run R20 the eight flops of the clock switch are the only flops outside the chains. They run on
 ``clk_a`` and ``clk_b``, which the tester does not drive, and are covered by the switch simulation and
 the functional testbench:
 
@@ -474,37 +575,30 @@ Software
 Status
 ------
 
-These misses of run R12b concern integration. The figures are from the sign-off command on run R12b
-unless the row names another source.
+These misses of run R20 concern integration. The figures are from the sign-off command on run R20
+(``runs/signoff_r20.rst``).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
-     - Run R12b
+     - Run R20
      - Limit
-   * - setup in ``func_a`` at slow, from the equalizer's ``error_first`` to the product sum of
-       ``tap[0]``
-     - -0.877 ns, 210 endpoints (the flow's final report also reads -0.877 ns)
+   * - setup in ``func_a`` at slow, worst from ``tap[7]``'s ``phase[0]`` to its product register
+       ``u_products.sum[11]``
+     - -0.372 ns, 78 of 16,233 endpoints, TNS -6.47 ns (the flow's final report also reads -0.372 ns)
      - 0 ns
-   * - core-tree insertion at slow (``doc/clock_skew.rst``)
-     - 2.905 ns (``func_a``), 2.927 ns (``func_b``)
-     - 2.7 ns
-   * - core-tree skew at slow (``doc/clock_skew.rst``)
-     - 0.903 ns in both plans
-     - 0.6 ns
+   * - setup in ``func_a`` at slow from ``dec_ready``, one of those 78 endpoints
+     - -0.038 ns
+     - 0 ns
 
-The clock-pin slew at the clock switch's ``clk_b`` reset synchronizer, 154.2 ps at typical against
-150 ps in run R12a (2 of 7,579 pins), is met in run R12b, where the sign-off clock check finds no clock
-pin over its limit. On run R12b sign-off also finds every hold and removal check met, no pin over its
-slew, capacitance or fanout limit, and the testbench passing on the RTL and at gate level.
-
-Removal of ``hresetn`` meets its check in run R12a, with at least 0.272 ns at fast. The hold and
-``rst_n`` removal misses and the capacitance pin of run R11 are closed in run R12a, with hold at least
-0.051 ns and ``rst_n`` removal at least 0.185 ns at fast and no pin over its capacitance limit. The
-testbench run ``short_bursts`` passes on the RTL and both netlists of run R12a. Only slack and clocks are
-open in sign-off run R12a.
+Setup is met in ``func_b`` and ``shift`` at every corner, and in ``func_a`` at typical and fast. The core
+tree meets both tree limits in run R20 (2.442 ns of insertion and 0.357 ns of skew in ``func_a``,
+2.484 ns and 0.357 ns in ``func_b``), where run R12b missed both. On run R20 sign-off also finds every
+hold check met (0.048 ns at fast at worst), every removal check met (0.268 ns at fast at worst, from
+``hresetn``), no pin over its slew, capacitance or fanout limit, the clock-pin slew at 80.2 ps at worst
+against 150 ps, and the testbench passing on the RTL (18 of 18 runs) and at gate level (24 of 24).
 
 The constraint views source the sign-off command's port-budget procedures (``at_mean_arrival``), so
 they read only where that command is installed. The Liberty models do not need it, because they time
