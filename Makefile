@@ -36,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths eco_setup final gds views skew ci-flow signoff clean
+.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths eco_setup eco_setup2 eco_setup3 final gds views skew ci-flow signoff clean
 
 all: gds views skew
 
@@ -100,13 +100,22 @@ eco_paths: eco_clock
 	$(call stage,eco_paths,$(FLOW_COMMON) flow/crossings.tcl flow/extract_paths.tcl flow/eco_paths.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_clock.odb,9_eco_paths.odb,\
 	  $(OPENROAD) flow/extract_paths.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_paths.tcl)
 
-# The gates on the paths that still miss setup are sized and buffered once more on extracted parasitics.
-eco_setup: eco_paths
-	$(call stage,eco_setup,$(FLOW_COMMON) flow/extract_setup.tcl flow/eco_setup.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_paths.odb,9_eco_setup.odb,\
-	  $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_setup.tcl)
+# The gates on the paths that still miss setup are buffered, sized and unbuffered once more on extracted
+# parasitics, in three passes, each on the parasitics of its own input.
+setup_pass = $(call stage,$(1),$(FLOW_COMMON) flow/extract_setup.tcl flow/eco_setup.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/$(2),9_$(1).odb,\
+	  export SETUP_STAGE=$(1) SETUP_INPUT=$(2) && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_setup.tcl)
 
-final: eco_setup
-	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup.odb,final.odb,$(OPENROAD) flow/finish.tcl)
+eco_setup: eco_paths
+	$(call setup_pass,eco_setup,9_eco_paths.odb)
+
+eco_setup2: eco_setup
+	$(call setup_pass,eco_setup2,9_eco_setup.odb)
+
+eco_setup3: eco_setup2
+	$(call setup_pass,eco_setup3,9_eco_setup2.odb)
+
+final: eco_setup3
+	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup3.odb,final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: final
 	$(call stage,gds,flow/gds.py $(BUILD)/final.def,final.gds,$(PYTHON_EXE) flow/gds.py)
