@@ -1176,7 +1176,7 @@ that on the current RTL.
      - test mode, a shift with the clock gates open, then traffic on ``scan_clk``
      - passes
 
-All twelve runs pass. The sign-off bench holds no more than twelve runs, so the two runs below, of the
+All twelve runs pass. The sign-off bench holds no more than twelve runs, so the runs below, of the
 same testbench, stand in an extra bench of the sign-off configuration. They count for the coverage and
 mutant checks, but not at a release.
 
@@ -1201,9 +1201,56 @@ mutant checks, but not at a release.
        every update, so after each burst all five must hold the same word. ``S`` keeps unity gain and
        delay 0 and counts the bursts.
      - passes
+   * - plan_during_switch
+     - ``PLAN`` writes while a sequence runs, each followed by traffic in the next frame. First ``PLAN``
+       goes to B and back to A while the FEC holds the drain, so the sequence ends with ``STATUS[0]``
+       still 0. Then a write back to A follows a ``STATUS`` read that shows the
+       active plan already on B with the sequence running, so a second sequence follows the first and
+       ends on A, within 400 ``hclk`` cycles of the first write, with ``CNT_SMP_DROP`` still 0. Last,
+       ``PLAN`` goes to B, A and B in a held drain, and the sequence ends on B.
+     - fails, see below
+   * - clear_with_event
+     - eight ``CNT_CLEAR`` writes, each in a stream of beats dropped in three clocks of every four,
+       after 150 or more drops have been counted. The count read after each clear must lie between
+       the drops after the end of the transfer and those after its start.
+     - passes
+   * - counter_saturation
+     - 65,532 dropped beats, then 3 and then 40 more. ``CNT_SMP_DROP`` reads 65,532, then 0xFFFF twice,
+       and 0 after a ``CNT_CLEAR`` write.
+     - passes
 
-The two runs simulate 27 and 36 us, against 1,447 us for the twelve. The same command, extra bench
-included, measures coverage and mutants at commit ``2372cd7``:
+The first two runs simulate 36 and 27 us, plan_during_switch 55 us, clear_with_event 17 us and
+counter_saturation 637 us, against 1,447 us for the twelve. The dropped beat is the one counted event
+that needs no burst, and at three drops in four clocks the counter saturates after about 87,400 clocks,
+so counter_saturation is the longest run of the testbench. It takes about 0.8 s of wall time. Every
+check of the last three runs was seen to fail once with its expected value changed in a scratch copy
+of the bench.
+
+The clock in which a ``CNT_CLEAR`` write takes effect cannot be seen at the ports. clear_with_event
+therefore shows that the clear wins over an event in its clock, but a design that counted that event
+would look the same as one whose clear took effect a clock earlier. Eight trials at drifting phase
+make a drop in the clock of the clear all but certain, though the bench cannot confirm it.
+
+plan_during_switch fails on the current RTL, and stays in the extra bench as a miss until the RTL is
+corrected (``signoff/pending``):
+
+- After each drain that ends a burst in its payload, the next burst in the same symbol bank is read
+  from one symbol before its header symbol 0, so every payload decision of that burst comes one symbol
+  late. In the run these are bursts 5, 9 and 13 (terminal 1, QPSK, the second entry of each frame
+  after a sequence), with 115 symbol errors in all. A QPSK header still decodes one symbol off, so the
+  burst is not refused. The fault does not need a ``PLAN`` write during a switch. In a scratch copy of
+  the bench, the same schedule with a plain switch from A to B and back fails in the same way, and
+  without a switch it passes. A probe in a scratch simulation, outside the bench, showed that
+  the write side put one more symbol of the cut burst into bank 1 after the drain began, and the read
+  side then released the bank at the pointer before it. The next burst in bank 1 started with the
+  write pointer one ahead of the read pointer.
+- When the second ``PLAN`` write meets the clock move, the core takes beats on ``clk_b`` between the
+  two sequences, while the capture block is still on ``clk_a``, and counts one dropped beat
+  (``CNT_SMP_DROP`` reads 1). Beats in the quiet window are ignored and not counted (Interface, Plan
+  switch).
+
+The same command measured coverage and mutants at commit ``2372cd7``, with pending_after_late and
+equal_regressors as the extra bench:
 
 .. list-table::
    :header-rows: 1
@@ -1263,12 +1310,6 @@ The extra bench catches the two other survivors of the twelve runs:
   terminal 35's second burst started. ``pending_after_late`` puts an overlapping entry at age 1, whose
   record carries the closing flag, so the mutant loses the pending half and ``S[1:0]`` counts one
   burst.
-
-The top-level bench does not yet cover these cases:
-
-- a ``PLAN`` write during a running switch
-- a ``CNT_CLEAR`` write with a counted event in the same clock
-- counter saturation at 0xFFFF
 
 Our own scripts cover what the sign-off command does not measure. Each is seen to fail once on a bad
 input, given in the third column. The Makefile has a ``check-`` target for each of the first five.

@@ -243,6 +243,8 @@ module kholm_demod_tb;
   bit dec_pending;
   logic [25:0] dec_previous;
   bit early_beat;                 // one beat two clocks after a regular one
+  int drop_left;                  // beats still to send between regular ones, each dropped
+  int drops_sent;
   int hold_mode;                  // 0 ready, 1 random within the allowance
   int hold_left;
   int hold_force_until;
@@ -323,6 +325,8 @@ module kholm_demod_tb;
     dec_pending = 1'b0;
     dec_previous = '0;
     early_beat = 1'b0;
+    drop_left = 0;
+    drops_sent = 0;
     hold_mode = 0;
     hold_left = 0;
     hold_force_until = 0;
@@ -558,6 +562,12 @@ module kholm_demod_tb;
       smp_valid = 1'b1;
       smp_data = '0;
       early_beat = 1'b0;
+    end
+    else if (stream_on && drop_left > 0) begin
+      smp_valid = 1'b1;
+      smp_data = '0;
+      drop_left--;
+      drops_sent++;
     end
     else begin
       smp_valid = 1'b0;
@@ -1034,6 +1044,7 @@ module kholm_demod_tb;
       "errors": return 300000;
       "memory": return 330000;
       "scan": return 160000;
+      "counter_saturation": return 1600000;
       default: return 270000;
     endcase
   endfunction
@@ -1070,6 +1081,9 @@ module kholm_demod_tb;
       "scan": run_scan();
       "pending_after_late": run_pending_after_late();
       "equal_regressors": run_equal_regressors();
+      "plan_during_switch": run_plan_during_switch();
+      "clear_with_event": run_clear_with_event();
+      "counter_saturation": run_counter_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     summary();
@@ -1920,6 +1934,164 @@ module kholm_demod_tb;
     open_frame(beat_next + 8);
     equal_regressor_burst(12, 86, 54, 1);
     equal_regressor_burst(12, 54, 86, 2);
+  endtask
+
+  // PLAN WRITES DURING A SWITCH
+  // The neighbours follow the active plan once STATUS[1] reads 0, and the next frame opens with one
+  // entry waiting.
+  task automatic reopen_after_switch(input bit plan, input int group);
+    for (int i = 0; i < bursts.size(); i++)
+      if (bursts[i].group == group && !bursts[i].closed && bursts[i].pushed)
+        fail($sformatf("burst %0d still open after the plan switch", i));
+    while (clk_a || clk_b)
+      #0.1;
+    plan_b_bench = plan;
+    strobes_on = 1'b1;
+    cancel_unpushed();
+    clear_timeline(beat_next + 2);
+    wait_core(20);
+    reopen_with_waiting_entry(2, 1, 60);
+  endtask
+
+  // The Kholm-DEMOD interface (Requests that meet) performs a PLAN write during a sequence at once.
+  // Until the core has delivered its last word, the write changes the target of the running sequence,
+  // and a target equal to the active plan leaves the clock as it is. A later write starts a new
+  // sequence when the running one ends.
+  task automatic run_plan_during_switch();
+    logic [31:0] status;
+    int polls;
+    int write_cycle;
+    power_on();
+    for (int t = 1; t <= 4; t++)
+      init_terminal(t);
+    open_frame(beat_next + 8);
+    schedule_mixed(4, 1, 4, 60, 100);
+
+    // back to the active plan while the FEC holds the drain
+    wait_closed(1);
+    start_held_drain(1'b1, 1);
+    reg_write(REG_PLAN, 32'h0);
+    reg_expect(REG_STATUS, 32'h6, 32'hF, "STATUS after PLAN went back to A in the held drain");
+    hold_force_until = 0;
+    wait_status(32'h0, 32'h3, 400, polls);
+
+    // The entries of the next frame decide as usual (Kholm-DEMOD interface, Words of a burst and
+    // closing words), which the scoreboard checks for the traffic after each sequence.
+    reopen_after_switch(1'b0, 1);
+    schedule_mixed(3, 1, 4, 60, 100);
+
+    // The second write follows a STATUS read that shows the active plan already on B with the sequence
+    // still running. The sequencer holds the select for eight hclk cycles after it copies PLAN
+    // (specification, Plan switch), and the write lands within about five, so it meets the clock move.
+    wait_closed(closed_count() + 1);
+    wait_payload(20);
+    drain_group(2);
+    strobes_on = 1'b0;
+    reg_write(REG_PLAN, 32'h1);
+    write_cycle = bus_cycle;
+    fork
+      begin
+        wait_core(18);
+        map_closed_until = MAX_BEATS;
+      end
+      begin
+        polls = 0;
+        do begin
+          reg_read(REG_STATUS, status);
+          polls++;
+        end while (!status[0] && polls < 400);
+      end
+    join
+    if (status[1:0] != 2'b11)
+      fail($sformatf("STATUS %h while the clock moves to B, expected the active plan B and a running sequence", status));
+    reg_write(REG_PLAN, 32'h0);
+    wait_status(32'h0, 32'h3, 400, polls);
+    $display("switch to B and back to A done %0d hclk cycles after the first PLAN write", bus_cycle - write_cycle);
+    if (bus_cycle - write_cycle > 406)
+      fail($sformatf("two switches took %0d hclk cycles with dec_ready high", bus_cycle - write_cycle));
+
+    // The capture block kept clk_a, since STATUS[1] never read 0, and beats in the quiet window are
+    // ignored and not counted (Kholm-DEMOD interface, Plan switch).
+    counter_expect(REG_CNT_SMP_DROP, 0, "CNT_SMP_DROP after a switch to B and back to A");
+    reopen_after_switch(1'b0, 2);
+    schedule_mixed(3, 1, 4, 60, 100);
+
+    // a target changed twice in a held drain, so the sequence ends on B
+    wait_closed(closed_count() + 1);
+    start_held_drain(1'b1, 3);
+    reg_write(REG_PLAN, 32'h0);
+    reg_write(REG_PLAN, 32'h1);
+    reg_expect(REG_STATUS, 32'h6, 32'hF, "STATUS after PLAN went to A and back to B in the held drain");
+    hold_force_until = 0;
+    wait_status(32'h1, 32'h3, 400, polls);
+    reopen_after_switch(1'b1, 3);
+    schedule_mixed(2, 1, 4, 60, 100);
+    wait_traffic(60000);
+    reg_expect(REG_STATUS, 32'hD, 32'hF, "STATUS at the end");
+    reg_expect(REG_PLAN, 32'h1, 32'hFFFF_FFFF, "PLAN at the end");
+  endtask
+
+  // COUNTER CLEAR AGAINST A COUNTED EVENT
+  // The Kholm-DEMOD interface (Registers, and Requests that meet) lets a CNT_CLEAR write win over an
+  // event in the same clock, and the event is not counted. The clock of the clear is not visible at the
+  // ports, so beats are dropped in three clocks of every four across the whole write. The core window
+  // answers once the core has served the access (Kholm-DEMOD interface, AHB-Lite slave), so the count
+  // read afterwards lies between the drops after the end of the transfer and those after its start,
+  // with one beat period of margin for the input register. An event that won over the clear would keep
+  // the 150 or more drops counted before it. Eight trials at drifting phase make it all but certain
+  // that a dropped beat meets the clock of the clear.
+  task automatic run_clear_with_event();
+    logic [31:0] value;
+    int at_start;
+    int at_end;
+    int stopped;
+    int lower;
+    int upper;
+    power_on();
+    for (int trial = 0; trial < 8; trial++) begin
+      drop_left = MAX_BEATS;
+      wait_core(200 + trial);
+      reg_read(REG_CNT_SMP_DROP, value);
+      if (value[15:0] < 16'd150)
+        fail($sformatf("CNT_SMP_DROP reads %0d before the clear, after 150 or more drops", value[15:0]));
+      at_start = drops_sent;
+      reg_write(REG_CNT_CLEAR, 32'h1);
+      at_end = drops_sent;
+      wait_core(24);
+      drop_left = 0;
+      stopped = drops_sent;
+      wait_core(8);
+      lower = stopped - at_end;
+      upper = stopped - at_start + 3;
+      reg_read(REG_CNT_SMP_DROP, value);
+      $display("trial %0d: %0d drops during the clear, %0d counted after it, allowed %0d to %0d", trial,
+               at_end - at_start, value, lower, upper);
+      if (int'(value) < lower || int'(value) > upper)
+        fail($sformatf("CNT_SMP_DROP reads %0d after a clear in a stream of drops, allowed %0d to %0d", value, lower, upper));
+    end
+  endtask
+
+  // COUNTER SATURATION
+  // The Kholm-DEMOD interface (Registers) holds the counters at 0xFFFF. Dropped beats are the one
+  // counted event that needs no burst, three in every four clocks (Kholm-DEMOD interface, Samples),
+  // so the counter saturates after about 87,400 clocks.
+  task automatic send_drops(input int count);
+    drop_left = count;
+    while (drop_left > 0)
+      @(negedge core_clock);
+    wait_core(8);
+  endtask
+
+  task automatic run_counter_saturation();
+    power_on();
+    send_drops(65532);
+    reg_expect(REG_CNT_SMP_DROP, 32'd65532, 32'hFFFF_FFFF, "CNT_SMP_DROP below saturation");
+    send_drops(3);
+    reg_expect(REG_CNT_SMP_DROP, 32'hFFFF, 32'hFFFF_FFFF, "CNT_SMP_DROP at saturation");
+    send_drops(40);
+    reg_expect(REG_CNT_SMP_DROP, 32'hFFFF, 32'hFFFF_FFFF, "CNT_SMP_DROP held at saturation");
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    reg_expect(REG_CNT_SMP_DROP, 32'h0, 32'hFFFF_FFFF, "CNT_SMP_DROP cleared after saturation");
   endtask
 
   // TWO TERMINALS UNDER FEC HOLD
