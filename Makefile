@@ -36,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths eco_setup eco_setup2 eco_setup3 final gds views skew ci-flow signoff clean
+.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths eco_setup eco_setup2 final gds views skew ci-flow signoff check-known-miss clean
 
 all: gds views skew
 
@@ -101,7 +101,7 @@ eco_paths: eco_clock
 	  $(OPENROAD) flow/extract_paths.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_paths.tcl)
 
 # The gates on the paths that still miss setup are buffered, sized and unbuffered once more on extracted
-# parasitics, in three passes, each on the parasitics of its own input.
+# parasitics, in two passes, each on the parasitics of its own input.
 setup_pass = $(call stage,$(1),$(FLOW_COMMON) flow/extract_setup.tcl flow/eco_setup.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/$(2),9_$(1).odb,\
 	  export SETUP_STAGE=$(1) SETUP_INPUT=$(2) && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_setup.tcl)
 
@@ -111,11 +111,8 @@ eco_setup: eco_paths
 eco_setup2: eco_setup
 	$(call setup_pass,eco_setup2,9_eco_setup.odb)
 
-eco_setup3: eco_setup2
-	$(call setup_pass,eco_setup3,9_eco_setup2.odb)
-
-final: eco_setup3
-	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup3.odb,final.odb,$(OPENROAD) flow/finish.tcl)
+final: eco_setup2
+	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup2.odb,final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: final
 	$(call stage,gds,flow/gds.py $(BUILD)/final.def,final.gds,$(PYTHON_EXE) flow/gds.py)
@@ -166,6 +163,10 @@ check-switch-timed: final
 
 check-views: views
 	$(PYTHON_EXE) scripts/read_views.py $(BUILD)
+
+# A listed miss (specification, Verification): the bench run plan_during_switch fails on the current RTL.
+check-known-miss:
+	$(PYTHON_EXE) scripts/bench_run.py --test plan_during_switch --build build/checks/bench_run
 
 check-floorplan: place
 	openroad -no_init -exit -python scripts/check_floorplan.py

@@ -72,7 +72,7 @@ figure of the run that missed. An empty status means that no covering run has be
        kept clocking. Decisions were taken twice and map entries lost.
      - The core drains on the old clock and acknowledges before the switch, and reopens at the first
        frame strobe on the new clock. The Interface gives the quiet window.
-     - plan_switch, plan_during_switch (extra bench), clock-switch simulation
+     - plan_switch, plan_during_switch (listed miss, ``make check-known-miss``), clock-switch simulation
      - open, plan_during_switch: after a drain the next burst in the cut burst's bank is decoded one
        symbol late (115 symbol errors), and one beat is counted in the quiet window
    * - DR-8

@@ -6,9 +6,11 @@
 # 0.32 pF. Gates are sized up and their inputs swapped here on the extracted parasitics, hold is repaired,
 # and only the changed nets are routed again.
 #
-# The stage runs three times: pass 1 (eco_setup) on the path ECO's database, pass 2 (eco_setup2) on pass 1's
-# and pass 3 (eco_setup3) on pass 2's, each on parasitics extracted from its own input. On run R24 pass 2
-# left 2 endpoints at -0.016 ns, which its estimates had seen as met. SETUP_STAGE names the stage, SETUP_INPUT its input.
+# The stage runs twice: pass 1 (eco_setup) on the path ECO's database and pass 2 (eco_setup2) on pass 1's,
+# each on parasitics extracted from its own input. On run R24 pass 2 left 2 endpoints at -0.016 ns, which
+# its estimates had seen as met. A third pass on pass 2's database (run R26) sized 4 gates and swapped
+# pins on its estimates (+0.100 ns), and its reroute of 117 nets made the AGC's accumulator paths slower
+# by 0.04 ns, to -0.049 ns, so the stage stops after pass 2. SETUP_STAGE names the stage, SETUP_INPUT its input.
 source flow/common.tcl
 set setup_stage $::env(SETUP_STAGE)
 load_stage $::env(SETUP_INPUT) 1
@@ -52,7 +54,7 @@ global_route -start_incremental
 # - a buffer with one load whose input and output nets together span less than short_reach and which
 #   drives no port is removed, unless it was added for hold. On run R21 three buf_1 cells of fanout 1 on nets of a few um took 0.13 to
 #   0.16 ns each on the worst path, and a buf_8 drove only another buf_8 beside it; repair_timing's own
-#   buffer removal, allowed on run R22, removed none of them.
+#   buffer removal (unbuffer) removed none of them on run R22.
 set register_reach 300.0   ;# um
 set stage_limit 0.35       ;# ns
 set gate_reach 80.0        ;# um
@@ -170,13 +172,13 @@ dict for {name action} $actions {
 }
 puts "setup ECO: $buffered drivers buffered, $sized buffers sized up, $removed buffers removed"
 # Buffering stops repair_timing here with RSZ-0074 (no tree from the global routes of net _007477_, whose
-# driver pin lies on a gcell edge), also after a fresh global route, so it is left out. On run R21 the
-# worst paths still passed through buffers that serve no purpose there: buf_1 cells of fanout 1 on short
-# nets (0.13 to 0.16 ns each, three on the worst path) and a buf_8 driving another buf_8 beside it, so
-# buffers on failing paths may be removed as well as gates sized and inputs swapped. The margin of 0.1 ns
-# covers what the reroute takes back: on trial R21p repair_timing ended at +0.021 ns on its estimates and
-# the extracted final database read -0.118 ns.
-repair_timing -setup -sequence "unbuffer,sizeup,swap" -setup_margin 0.1 -repair_tns 100 -max_utilization 95
+# driver pin lies on a gcell edge), also after a fresh global route, so it is left out. Buffer removal
+# (unbuffer) removed no buffer in runs R22 to R24 and stopped pass 3 of run R25 with RSZ-0074 on net
+# net22651 (route found to 1 of 3 pins), so it is left out as well; the short buffers that the worst paths
+# of run R21 passed through are taken out by the rule above. Only sizing and pin swaps remain. The margin
+# of 0.1 ns covers what the reroute takes back: on trial R21p repair_timing ended at +0.021 ns on its
+# estimates and the extracted final database read -0.118 ns.
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.1 -repair_tns 100 -max_utilization 95
 repair_timing -hold -hold_margin 0.05 -max_utilization 95
 
 # Unchanged cells are locked while the new and resized ones are legalized around them.
