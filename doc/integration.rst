@@ -9,7 +9,10 @@ The figures below come from the final routed database of run R20 and from its si
 (``runs/signoff_r20.rst``), unless a figure names another run. Run R20 is not signed off. Setup in
 ``func_a`` at the slow corner misses by 0.372 ns, and one of the failing paths starts at a port:
 ``dec_ready`` misses its plan A budget by 0.038 ns (see Port budgets and Status). Everything else given
-here meets its limit. A signed-off run will replace these figures.
+here meets its limit. A signed-off run will replace these figures. The main branch now builds run R24,
+whose sign-off run (``runs/signoff_r24.rst``) reads setup at -0.039 ns on 3 endpoints, ``dec_ready``
+to the decision memory the worst of them, with 101.7 mW, 0.183 % of IR drop, 79.9 ps of clock slew and
+hold +0.051 ns at fast; the port margins and views' figures below have not been taken again on R24.
 
 Views
 -----

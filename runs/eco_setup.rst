@@ -116,3 +116,120 @@ of wire to its buffer (slew 1.58 ns). The kit has no larger ``o21ai``, and the s
 sizing cannot help there. A ``buf_1`` of fanout eight (0.31 ns) sits on the same path twice. The next
 step is a buffer beside such a gate by the rule that the stage applies to registers, and a ``buf_1``
 ahead of eight loads sized by the path ECO.
+
+Stages on failing paths (runs R21 to R25)
+-----------------------------------------
+
+From run R21 on, the stage judges every driver on a failing path at slow by its stage delay, from its
+input pin's arrival to its first load's, on the extracted parasitics of its input database. The rules and
+their limits are in ``flow/eco_setup.tcl``:
+
+- A register of drive 1 or 2 whose output net spans more than 300 um gets a ``buf_16`` beside it (the
+  rule of R20).
+- Any other gate of drive 1 or 2 whose stage takes more than 0.35 ns, and whose output net spans more than
+  80 um or has at least five loads, gets a ``buf_4`` beside it. The ``buf_4`` adds 3.5 fF to the gate's
+  load, where it used to drive the whole wire. On R20 the limits were 0.45 ns and 100 um.
+- A buffer of drive 1 to 8 whose stage takes more than 0.25 ns is sized up one step, or to a ``buf_16``
+  when its net spans more than 300 um.
+- A buffer with one load, no port, and input and output nets that together span less than 60 um is
+  taken out, unless it was added for hold. Its load moves onto its input net. ``remove_buffers`` stopped
+  with GRT-0703 inside the incremental global route (first R23 attempt, and a trial on R21's final
+  database), so the stage moves the load pins itself, and the incremental route then routes the net again.
+
+A cell whose pin moved to another net is routed again on that net only. ``repair_timing`` then sizes
+gates and swaps inputs with a setup margin of 0.1 ns. The stage runs twice (``make eco_setup`` and
+``make eco_setup2``), the second pass on the extraction of the first pass's routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 12 12 12
+
+   * - Run
+     - Stage
+     - Setup (ns)
+     - TNS (ns)
+     - Hold at fast (ns)
+   * - R21
+     - one pass from R20's path-ECO database, stage limit 0.45 ns, reach 100 um, no buffer removal,
+       margin 0.02 ns: 20 gates buffered, 50 buffers sized up, 153 gates sized up, 115 pin swaps,
+       198 cells changed, 469 nets routed again; estimate -0.198 ns
+     - -0.190
+     - -2.49
+     - +0.052
+   * - R21p
+     - trial: a second pass of R21's rules on R21's final database: 1 gate buffered, 10 buffers and
+       9 gates sized up, 26 pin swaps; estimate +0.021 ns
+     - -0.118
+     - -2.20
+     - +0.052
+   * - R22
+     - R21 with ``unbuffer`` allowed in ``repair_timing``. It removed no buffer, so the run was stopped in
+       the detailed route
+     - 
+     - 
+     - 
+   * - R23
+     - two passes, R21's limits, with buffer removal: 51 buffers removed in pass 1 and 1 in pass 2;
+       estimates -0.198 and +0.021 ns
+     - -0.116
+     - -1.69
+     - +0.052
+   * - R24
+     - two passes, the committed limits and margin 0.1 ns: pass 1 buffered 44 gates, sized up 72 buffers,
+       removed 51 buffers, then sized 251 gates and swapped 203 pins (334 cells changed, 1,166 nets
+       routed again); pass 2 changed 16 cells; estimate +0.101 ns
+     - -0.016
+     - -0.03
+     - +0.051
+   * - R25
+     - R24's flow with a third pass. Passes 1 and 2 wrote databases byte for byte equal to R24's.
+       ``repair_timing`` in pass 3 stopped with RSZ-0074 in its buffer removal (``unbuffer``) on net
+       ``net22651`` (route found to 1 of 3 pins)
+     - 
+     - 
+     - 
+   * - R25b
+     - trial, 4 threads: pass 3 on R24's pass-2 database with sizing and pin swaps only. The rules found
+       nothing to do. ``repair_timing`` sized 4 gates and swapped 34 pins (estimate +0.100 ns), and
+       117 nets were routed again
+     - -0.049
+     - -0.08
+     - +0.051
+   * - R26
+     - the committed three-pass flow at ``f94ae94`` with ``unbuffer`` left out, from R20's path-ECO
+       database. Passes 1 and 2 equal R24's byte for byte, pass 3 equals R25b's result
+     - -0.049
+     - -0.08
+     - +0.051
+   * - R27
+     - the committed two-pass flow at ``98e8f16`` from R20's path-ECO database: its ``final.odb`` is
+       byte for byte R24's
+     - -0.016
+     - -0.03
+     - +0.051
+
+All figures are the flow's final report at slow in func_a, eight threads unless stated. Every run had 0
+router and 0 antenna violations. ``unbuffer`` never removed a buffer (R22 to R24) and stopped R25, so it
+is left out; without it passes 1 and 2 give the same databases (R26). The third pass made the AGC's
+``finishing`` to ``accumulator[10]`` path 0.037 ns slower without changing any cell on it: the launch
+and capture clocks moved by 2 ps, and five gates on the path were each 0.01 to 0.02 ns slower once
+their nets and their neighbours were routed again. Since the pass's estimates read +0.100 ns, a further
+pass cannot be judged before it is routed, and the stage stops after two.
+
+What is left on R24
+-------------------
+
+Two endpoints miss setup at slow in func_a in the flow's final report (TNS -0.03 ns):
+
+- tap 4's ``phase[1]`` to product ``sum[15]``, -0.015 ns, a path of over 30 gates whose slowest stage is
+  an ``xnor2_1`` driving four loads (0.41 ns), below the gate rule's limits (80 um, five loads);
+- the AGC's ``finishing`` flag to ``accumulator[10]``, -0.010 ns, whose slowest stage is an ``o21ai_1``
+  of 0.40 ns on a 54 um net with two loads.
+
+Neither has a stage that the rules of the stage reach, and the repair's estimates see both as met.
+
+The sign-off command reads R24 at -0.039 ns on three endpoints (``runs/signoff_r24.rst``). The worst of them is
+the input ``dec_ready`` to ``u_decision_output.memory[129]``: the command times port paths from the mean
+clock arrival of the port registers (2.173 ns at slow), while the constraints that the flow reads
+reference the one register nearest that mean over all three corners, which arrives at 2.083 ns at slow.
+The flow therefore reads that path 0.09 ns too early, at +0.159 ns, and no ECO sees it.

@@ -498,6 +498,96 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,330,998
      - eco_setup
+   * - R21
+     - R20's build, setup ECO judging every stage on failing paths, one pass, 8 threads (trial flow)
+     - final
+     - -0.190
+     - -2.49
+     - +0.052
+     - 0
+     - 0 (router), 0 antenna
+     - 1,331,940
+     - eco_setup
+   * - R21p
+     - R21's final database, a second pass of R21's rules, 4 threads (trial)
+     - final
+     - -0.118
+     - -2.20
+     - +0.052
+     - 0
+     - 0 (router), 0 antenna
+     - 1,332,054
+     - eco_setup
+   * - R22
+     - R21 with buffer removal in ``repair_timing`` (trial); it removed nothing
+     - stopped in the detailed route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_setup
+   * - R23
+     - two passes with short buffers bypassed, R21's limits, 8 threads (trial flow)
+     - final
+     - -0.116
+     - -1.69
+     - +0.052
+     - 0
+     - 0 (router), 0 antenna
+     - 1,331,646
+     - eco_setup
+   * - R24
+     - R20's build from the path ECO on, two setup passes with the limits of ``f94ae94``, 8 threads
+     - sign-off: OPEN, slack alone, -0.039 ns on 3 endpoints (``runs/signoff_r24.rst``)
+     - -0.016
+     - -0.03
+     - +0.051
+     - 0
+     - 0 (router), 0 antenna, 0 DRC markers
+     - 1,332,782
+     - eco_setup
+   * - R25
+     - ``f94ae94``, three passes; passes 1 and 2 equal R24's byte for byte
+     - pass 3 stopped with RSZ-0074 in buffer removal
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_setup
+   * - R25b
+     - R24's pass-2 database, a third pass with sizing and pin swaps only, 4 threads (trial)
+     - final
+     - -0.049
+     - -0.08
+     - +0.051
+     - 0
+     - 0 (router), 0 antenna
+     - 
+     - eco_setup
+   * - R26
+     - three passes without buffer removal, 8 threads; passes 1 and 2 equal R24's
+     - final
+     - -0.049
+     - -0.08
+     - +0.051
+     - 0
+     - 0 (router), 0 antenna
+     - 
+     - eco_setup
+   * - R27
+     - ``98e8f16`` (two passes), R20's path-ECO database, 8 threads; ``final.odb`` equals R24's byte for byte
+     - final
+     - -0.016
+     - -0.03
+     - +0.051
+     - 0
+     - 0 (router), 0 antenna
+     - 1,332,782
+     - eco_setup
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).

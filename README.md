@@ -10,44 +10,54 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the final database of run R20, drawn by `scripts/layout_picture.py --odb
+The picture shows the final database of run R24, drawn by `scripts/layout_picture.py --odb
 build/kholm_demod/final.odb`: macros blue with their pin edge dark, registers coloured by unit (equalizer
 green, carrier loop and slicer blue, front end orange, header decoder violet, burst control red, AHB side
 olive), other gates grey. The white strips beside the macro rows at the west and east edges are the 20 um
 routing channels.
 
-**Not signed off.** The main branch builds run R20: the release placement, a clock tree with one branch
-per band, every ECO stage, the path ECO (`make eco_paths`), which builds the buffer trees on failing paths
-again by band and keeps every net within the fanout limit, and last the setup ECO (`make eco_setup`),
-which buffers long register outputs and sizes the gates on failing paths (`runs/eco_setup.rst`).
-`make signoff` on R20 read SIGNOFF FAIL, only because a pending row written for run R19's fanout misses had nothing left under it; with that row removed only setup stays open (`runs/signoff_r20.rst`). Setup at slow in func_a misses by
-0.372 ns on 78 endpoints (TNS -6.5 ns), all but one of them inside the equalizer's taps and the AGC; func_b
-and shift meet setup and hold is met everywhere. Every own check passes, the timed clock-switch simulation
-included, and the skew table meets the tree limits (`doc/clock_skew.rst`).
+**Not signed off.** The main branch builds run R24 (confirmed byte for byte by run R27 at commit
+`98e8f16`): the release placement, a clock tree with one branch per band, every ECO stage, the path ECO
+(`make eco_paths`), which builds the buffer trees on failing paths again by band and keeps every net
+within the fanout limit, and last the setup ECO in two passes (`make eco_setup`, `make eco_setup2`),
+which buffers weak gates on long nets, sizes slow buffers, bypasses short ones and sizes gates on the
+failing paths (`runs/eco_setup.rst`). `make signoff` on R24 read SIGNOFF OPEN: 27 checks pass and only
+setup stays open (`runs/signoff_r24.rst`). Setup at slow in func_a misses by 0.039 ns on 3 endpoints
+(TNS -0.065 ns): the input `dec_ready`, which the flow's constraints time 0.09 ns earlier than sign-off
+does, and two register paths in the equalizer's tap 4 and the AGC; func_b and shift meet setup and hold
+is met everywhere. Every own check passes, the timed clock-switch simulation included, and the skew
+table meets the tree limits (`doc/clock_skew.rst`).
+
+**Known functional miss.** The bench run `plan_during_switch` fails on the current RTL: after a
+plan-switch drain that ends a burst in its payload, the next burst in the same symbol bank is decoded one
+symbol late, and a `PLAN` write that meets the clock move counts one dropped beat in the quiet window.
+It stays in the testbench as a listed miss (`make check-known-miss`, doc/spec.rst, Verification), outside
+the sign-off's extra bench, since the coverage and mutant checks need every extra run to pass. The RTL
+fix and the rebuild it needs are not done.
 
 ## Targets and results
 
-Routed figures are from run R20 as the sign-off command judged them (`runs/signoff_r20.rst`), except where a row names another run.
+Routed figures are from run R24 as the sign-off command judged them (`runs/signoff_r24.rst`), except where a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup -0.372 ns in func_a (78 endpoints, TNS -6.5 ns), the taps' product and tap registers and the AGC accumulators; func_b +0.820 ns on R19, shift met | sign-off run R20 |
-| Hold, every corner | 0 ns or more | met in every mode and corner, +0.048 ns at fast | sign-off run R20 |
-| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R20 |
-| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R20 |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup -0.039 ns in func_a (3 endpoints, TNS -0.065 ns): `dec_ready` to the decision memory, one tap product and one AGC accumulator; func_b +0.820 ns, shift +2.739 ns | sign-off run R24 |
+| Hold, every corner | 0 ns or more | met in every mode and corner, +0.051 ns at fast, +0.186 ns at slow | sign-off run R24 |
+| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R24 |
+| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R24 |
 | Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` |
-| Switch output pulse, high and low | at least 3.3 ns | 3.532 ns (low, at the first tree buffer of one band at slow), 400 switches at random phase on the routed switch with SDF delays (3.636 ns without delays) | `scripts/clock_switch_timed_sim.py` on run R19 (`doc/clock_switch.rst`); passes on R20 in `make signoff` |
+| Switch output pulse, high and low | at least 3.3 ns | 3.532 ns (low, at the first tree buffer of one band at slow), 400 switches at random phase on the routed switch with SDF delays (3.636 ns without delays) | `scripts/clock_switch_timed_sim.py` on run R19 (`doc/clock_switch.rst`); passes on R24 in `make signoff` |
 | Longest clock switch | at most 8 `clk_b` cycles | 4.480 at slow, 4.081 at fast | `scripts/clock_switch_timed_sim.py` on run R19 |
-| Clock insertion delay | at most 2.7 ns | 2.442 ns on the core tree in func_a, 2.484 ns in func_b, 1.260 ns on the AHB tree | run R20, `make skew` (`doc/clock_skew.rst`) |
-| Clock skew per functional mode | at most 0.6 ns | 0.357 ns on the core tree, 0.114 ns on the AHB tree | run R20, `make skew` |
-| Clock slew | at most 150 ps at typical | 80.2 ps at worst over 7,579 clock pins | sign-off run R20 |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.1 % at the floorplan, 69.4 % routed | run R20, sign-off run R20 |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R20 |
-| Static IR drop | at most 3 % per rail | 0.183 % at worst at 101.5 mW on the workload run | sign-off run R20 |
-| Bench | every run passes | 18 of 18 sign-off items; gate-level simulation 24 of 24 | sign-off run R20 |
-| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches by the sign-off bench (98.8 % and 97.0 % with the extra bench) | sign-off run R20 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 18 of 20 by the sign-off bench; 28 of 30 with the extra bench | sign-off run R20 |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,080 synthesized; 93,394 routed | run R20 (`runs/cell_count.rst` for where they come from, run R10) |
+| Clock insertion delay | at most 2.7 ns | 2.443 ns on the core tree in func_a, 2.487 ns in func_b, 1.260 ns on the AHB tree | run R24, `make skew` (`doc/clock_skew.rst`) |
+| Clock skew per functional mode | at most 0.6 ns | 0.359 ns on the core tree, 0.114 ns on the AHB tree | run R24, `make skew` |
+| Clock slew | at most 150 ps at typical | 79.9 ps at worst over 7,579 clock pins | sign-off run R24 |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.1 % at the floorplan, 69.5 % routed | run R24, sign-off run R24 |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R24 |
+| Static IR drop | at most 3 % per rail | 0.183 % at worst at 101.7 mW on the workload run | sign-off run R24 |
+| Bench | every run passes | 18 of 18 sign-off items; gate-level simulation 24 of 24; `plan_during_switch` fails (listed miss, not in the sign-off bench) | sign-off run R24 |
+| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches by the sign-off bench (98.8 % and 97.0 % with the extra bench) | sign-off run R24 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 18 of 20 by the sign-off bench; 28 of 30 with the extra bench | sign-off run R24 |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,080 synthesized; 93,384 routed | run R24 (`runs/cell_count.rst` for where they come from, run R10) |
 
 RTL freeze is at commit `5cd9daa` (`TAPS` = 12), with the outline fixed in `flow/floorplan.tcl`. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
@@ -81,11 +91,12 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the own checks with their failing cases, the flow through global placement and sign-off's early check on the placed database; independent checks run side by side (`CHECK_THREADS` for the sign-off command's cores) |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make eco_fix`, `make eco_clock`, `make eco_paths`, `make eco_setup`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `make BUILD=build/NAME ...` builds in another folder |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make eco_fix`, `make eco_clock`, `make eco_paths`, `make eco_setup`, `make eco_setup2`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `make BUILD=build/NAME ...` builds in another folder |
 | `make views` | Hand-off views: GDS, LEF, Liberty for each mode at each corner (nine files), netlist, SPEF per corner, SDC per mode; `make check-views` reads each back with the tool that uses it |
 | `make skew` | Per-mode clock skew and insertion table over every sink of the routed database |
 | `make signoff` | Every stage from a clean checkout, the own checks and the skew table, then `signoff run signoff/kholm_demod.toml --record` on that build (`SIGNOFF_OUT=folder` for a run beside another, `SIGNOFF_THREADS` for its cores) |
 | `make check-switch`, `check-switch-timed`, `check-reset-x`, `check-loop-latency`, `check-scan`, `check-floorplan`, `check-views` | The own checks one by one (`check-switch-timed` simulates the built switch with SDF delays of the final database at slow and fast) |
+| `make check-known-miss` | The listed miss `plan_during_switch`, one bench run built in Verilator with the kit's cell and SRAM models (`scripts/bench_run.py`, about 13 minutes); it fails until the RTL is fixed |
 
 `build/` is expected to be a link to a folder outside the checkout (for example under `/var/cache`).
 The flow uses 8 threads by default (`FLOW_THREADS`); results repeat exactly only at a fixed count.
