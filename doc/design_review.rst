@@ -72,9 +72,9 @@ figure of the run that missed. An empty status means that no covering run has be
        kept clocking. Decisions were taken twice and map entries lost.
      - The core drains on the old clock and acknowledges before the switch, and reopens at the first
        frame strobe on the new clock. The Interface gives the quiet window.
-     - plan_switch, plan_during_switch (listed miss, ``make check-known-miss``), clock-switch simulation
-     - open, plan_during_switch: after a drain the next burst in the cut burst's bank is decoded one
-       symbol late (115 symbol errors), and one beat is counted in the quiet window
+     - plan_switch, plan_during_switch, AHB unit bench, clock-switch simulation
+     - all pass, after the RTL change below. plan_during_switch had decoded the next burst in a cut
+       burst's bank one symbol late (115 symbol errors) and counted one beat in the quiet window
    * - DR-8
      - medium
      - The write-back at burst end was unconditional. An empty slot trained terminal 7's taps on noise, and
@@ -190,3 +190,19 @@ figure of the run that missed. An empty status means that no covering run has be
        counts one burst in ``S[1:0]``, and a burst that starts behind a pending short burst of its
        terminal counts both. The unit bench saves exactly the same states for two bursts back to back as
        for each alone, and fails on the frozen RTL.
+
+
+RTL changes after freeze
+------------------------
+
+The failing bench run plan_during_switch (DR-7) was the reason for an RTL change after freeze, in two
+units:
+
+- ``burst_writer`` writes no symbol in the first clock of a drain. The burst queue takes a cut burst's
+  end pointer in that clock, and the extra write had left the bank's write pointer one past the read
+  pointer that the read side released.
+- ``plan_sequencer`` keeps the drain request up when ``PLAN`` differs from the active plan at the end
+  of the switch wait, so the core stays drained into the next switch and never reopens on a clock that
+  its neighbours do not use.
+
+No port, memory, clock or latency changed. The routed database of run R24 was built before this change.

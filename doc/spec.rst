@@ -160,7 +160,9 @@ the switch select. Both are sector configuration.
    plan. It then waits eight ``hclk`` cycles (106.7 ns), which covers the 72.7 ns switch bound with
    34 ns to spare for the select wire and for a fast ``hclk``.
 #. The sequencer drops the request. The core sees it fall on the new clock, drops its acknowledge and
-   reopens at the first frame strobe.
+   reopens at the first frame strobe. If ``PLAN`` differs from the active plan again at the end of the
+   wait, the request stays up and the sequencer copies ``PLAN`` at once, since the core is still
+   drained. The core then never reopens on a clock that its neighbours do not use yet.
 #. When the acknowledge has fallen, the sequence ends and ``STATUS[1]`` clears.
 
 A core in reset counts as drained, so ``rst_n`` during a switch cannot leave the sequence waiting, and
@@ -1208,7 +1210,7 @@ mutant checks, but not at a release.
        active plan already on B with the sequence running, so a second sequence follows the first and
        ends on A, within 400 ``hclk`` cycles of the first write, with ``CNT_SMP_DROP`` still 0. Last,
        ``PLAN`` goes to B, A and B in a held drain, and the sequence ends on B.
-     - fails, see below
+     - passes
    * - clear_with_event
      - eight ``CNT_CLEAR`` writes, each in a stream of beats dropped in three clocks of every four,
        after 150 or more drops have been counted. The count read after each clear must lie between
@@ -1231,32 +1233,28 @@ therefore shows that the clear wins over an event in its clock, but a design tha
 would look the same as one whose clear took effect a clock earlier. Eight trials at drifting phase
 make a drop in the clock of the clear all but certain, though the bench cannot confirm it.
 
-plan_during_switch fails on the current RTL. It stays in the testbench as a listed miss until the RTL is
-corrected, but not in the extra bench of the sign-off configuration: the coverage and mutant checks
-need every run of it to pass unmutated, and with plan_during_switch among them both stopped (coverage
-failed, mutants open) in a run of ``signoff run --only lock,design,bench,coverage,mutants``. The
-coverage and mutant figures below therefore do not include it. It is run on its own with
-``make check-known-miss`` (``scripts/bench_run.py --test plan_during_switch``, which builds the bench in
-Verilator with the kit's cell and SRAM models in about 13 minutes and fails on BENCH FAIL, a failed
-build or a missing verdict). CI does not run it. The faults it shows:
+plan_during_switch failed on the RTL before the fix with two faults, and the RTL was corrected at both
+causes:
 
-- After each drain that ends a burst in its payload, the next burst in the same symbol bank is read
-  from one symbol before its header symbol 0, so every payload decision of that burst comes one symbol
-  late. In the run these are bursts 5, 9 and 13 (terminal 1, QPSK, the second entry of each frame
-  after a sequence), with 115 symbol errors in all. A QPSK header still decodes one symbol off, so the
-  burst is not refused. The fault does not need a ``PLAN`` write during a switch. In a scratch copy of
-  the bench, the same schedule with a plain switch from A to B and back fails in the same way, and
-  without a switch it passes. A probe in a scratch simulation, outside the bench, showed that
-  the write side put one more symbol of the cut burst into bank 1 after the drain began, and the read
-  side then released the bank at the pointer before it. The next burst in bank 1 started with the
-  write pointer one ahead of the read pointer.
-- When the second ``PLAN`` write meets the clock move, the core takes beats on ``clk_b`` between the
-  two sequences, while the capture block is still on ``clk_a``, and counts one dropped beat
-  (``CNT_SMP_DROP`` reads 1). Beats in the quiet window are ignored and not counted (Interface, Plan
-  switch).
+- The burst queue takes the end pointer of a burst cut by a drain from the bank's write pointer in the
+  first clock of the drain. The write side still wrote a symbol in that clock, because its open flag
+  clears only in the next one, so the read side released the bank one symbol short of the write
+  pointer. The next burst in that bank was then read from one symbol before its header symbol 0, and
+  every payload decision came one symbol late (115 symbol errors in bursts 5, 9 and 13).
+  ``burst_writer`` now writes no symbol while the drain flushes the write side.
+- A ``PLAN`` write during the eight-cycle switch wait let the sequencer drop the drain request between
+  the two sequences. The core reopened its sample port on ``clk_b`` while the capture block stayed on
+  ``clk_a``, and a beat that came early was counted (``CNT_SMP_DROP`` read 1). Beats in the quiet
+  window are ignored and not counted (Interface, Plan switch), so the RTL was at fault.
+  ``plan_sequencer`` now keeps the request up when ``PLAN`` differs from the active plan at the end of
+  the wait and goes straight to the next switch (Plan switch).
 
-The same command measured coverage and mutants at commit ``2372cd7``, with pending_after_late and
-equal_regressors as the extra bench:
+Neither change moves a latency or a port. The AHB unit bench checks that a write during the switch
+wait gives exactly one fall of the drain request over both switches, and fails on the sequencer
+before the fix.
+
+The same command measured coverage and mutants on the corrected RTL, with the five runs above as the
+extra bench:
 
 .. list-table::
    :header-rows: 1
@@ -1266,18 +1264,21 @@ equal_regressors as the extra bench:
      - Result
      - Verdict
    * - line and branch coverage of the bench
-     - 98.8 % of lines (1,638 of 1,658), 97.0 % of branches (737 of 760)
+     - 98.8 % of lines (1,640 of 1,660), 97.0 % of branches (738 of 761)
      - passes
    * - mutants over all modules
-     - 28 of 30 caught, 1 of the others proved equivalent
+     - 27 of 30 caught, 1 of the others proved equivalent
      - passes
    * - mutants in the control logic
-     - 18 of 20 caught, 1 set aside by the check's rule and drawn again
+     - 17 of 20 caught, 1 proved equivalent and 1 set aside by the check's rule, both drawn again
      - passes
 
-The twelve runs alone reach 98.7 % of lines and 96.8 % of branches, and catch 26 of 30 and 18 of 20
-mutants, which is what counts at a release. Four mutants survive, and each stays listed until a test
-catches it:
+The twelve runs alone reach 98.6 % of lines and 96.7 % of branches, and catch 25 of 30 and 17 of 20
+mutants, which is what counts at a release. That is one below the release bar of 26 of 30. On the RTL
+before the fix the same command drew the same mutants, and plan_switch caught mutants 21 and 105 only
+through the drain fault above: in both failing runs a burst after a drain was decided one symbol late,
+which is that fault's pattern. With the fault corrected, neither changes a checked output of any run. Six
+mutants survive, and each stays listed until a test catches it:
 
 - Mutant 12, the lost reset of the timing loop's saved burst count, cannot change an output. The register
   takes the loop's count in the first clock after every reset, before the write side or the loop can
@@ -1291,10 +1292,22 @@ catches it:
   stale value never reaches ``s3_horner``. The core clock stops while ``rst_n`` is low, and a test-mode
   clock during the reset loads ``s1_square`` from the cleared ``s0`` stage. This is an argument from
   the RTL and not a proof. The mutant check did not decide it, and no other proof has been run.
+- Mutant 21 holds the end-of-wait comparison of ``plan_sequencer`` at 1 in the logic of the drain
+  request, so the request falls at the start of the eight-cycle switch wait and not at its end. The
+  fall reaches the core's synchronizer about one ``hclk`` cycle after the select changes, when the old
+  clock stops within a few of its edges, so the core still sees it on the new clock. This is an
+  argument and not a proof. The AHB unit bench times the fall against the select change and fails with
+  the same change in a scratch copy of the RTL.
 - Control mutant 92 changes only which of two equal correlation peaks the header decoder takes, and the
   Interface document gives no rule for a tie, so no test written from it can require either.
-- Control mutant 95 leaves the burst reader's ``fetched`` flag out of its read request, which a
-  registered flag already blocks; its equivalence proof did not finish.
+- Control mutant 105, the lost reset of the burst reader's slot phase, starts the read side's
+  four-clock slot at an unknown clock after a reset. The runs check decisions by content and order,
+  not by their clock within a symbol period.
+- Control mutant 111 inverts bit 1 of the frame tag's increment, so the tags run 0, 3, 2, 1 in place of
+  0, 1, 2, 3. Tags are only compared for equality, and four distinct tags in turn give the same answers.
+  Its equivalence proof did not finish.
+
+Control mutant 95, a survivor on the RTL before the fix, was proved equivalent in this run and drawn again.
 
 The extra bench catches the two other survivors of the twelve runs:
 

@@ -331,7 +331,9 @@ module burst_writer (
 
   assign symbol_slot = symbol_take ? started_slot[0] : open_slot;
 
-  assign symbol_write = sym_valid && sym_window && (symbol_open || symbol_take);
+  // No symbol is written in the first drain clock. The queue takes a cut burst's end pointer in that
+  // clock, and a write there would leave the write pointer one past the read pointer that is released.
+  assign symbol_write = sym_valid && sym_window && !flush && (symbol_open || symbol_take);
   assign buffer_write = symbol_write && !symbol_suppressed && !bank_full[symbol_bank];
   assign buffer_bank  = symbol_bank;
   assign buffer_data  = sym_data;

@@ -50,9 +50,13 @@ module plan_sequencer (
           end
         end
 
+        // A PLAN write during the wait keeps the request up and goes straight to the next switch.
+        // Dropping it here would reopen the core on a clock that the neighbours do not use yet.
         SWITCH: begin
           wait_count <= wait_count + 3'd1;
-          if (wait_count == SWITCH_WAIT_LAST) begin
+          if (wait_count == SWITCH_WAIT_LAST && plan_requested != plan_active) begin
+            state <= DRAIN;
+          end else if (wait_count == SWITCH_WAIT_LAST) begin
             state     <= RELEASE;
             drain_req <= 1'b0;
           end

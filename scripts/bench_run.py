@@ -5,9 +5,6 @@ Builds the RTL of design.json with the bench files of design.json in Verilator, 
 specification (Verification) describes the bench, and runs it with +test=NAME. It prints the bench's
 output and exits 0 only when the bench prints BENCH PASS. A missing file, a failed build, a time-out or
 an output without a BENCH verdict line exits 1, never 0.
-
-CI runs the listed miss plan_during_switch with it (specification, Verification), which must print its
-known error until the RTL is fixed.
 """
 import argparse
 import json

@@ -274,6 +274,10 @@ module ahb_slave_tb;
   always @(posedge plan_active or negedge plan_active) select_change = $realtime;
   always @(negedge drain_req_h) drain_release = $realtime;
 
+  int drain_releases = 0;
+
+  always @(negedge drain_req_h) drain_releases++;
+
   // A toggle-driven copy must see the data that was held when the toggle flipped.
   // Both change only at rising hclk edges, so the data is recorded at the falling edge.
   logic [188:0] data_at_flip;
@@ -484,6 +488,7 @@ module ahb_slave_tb;
   // SEQUENCE
   initial begin
     int accesses;
+    int releases;
 
     #40;
     rst_n = 1'b1;
@@ -617,6 +622,16 @@ module ahb_slave_tb;
     wait_plan(1'b0);
     write_word(16'h0004, 32'd1);
     wait_plan(1'b1);
+
+    // a write during the switch wait keeps the core drained into the next switch
+    write_word(16'h0004, 32'd0);
+    wait (!plan_active);
+    releases = drain_releases;
+    repeat (2) @(posedge hclk);
+    write_word(16'h0004, 32'd1);
+    wait_plan(1'b1);
+    check(drain_releases == releases + 1, "drain request dropped between two switches");
+    check(clk_period > PERIOD_B - 0.01 && clk_period < PERIOD_B + 0.01, "core clock is clk_b after two switches");
 
     // hresetn alone keeps the plan and the table, and answers in its first cycle
     write_word(16'h0024, 32'h0AAA_5555);

@@ -28,12 +28,10 @@ does, and two register paths in the equalizer's tap 4 and the AGC; func_b and sh
 is met everywhere. Every own check passes, the timed clock-switch simulation included, and the skew
 table meets the tree limits (`doc/clock_skew.rst`).
 
-**Known functional miss.** The bench run `plan_during_switch` fails on the current RTL: after a
-plan-switch drain that ends a burst in its payload, the next burst in the same symbol bank is decoded one
-symbol late, and a `PLAN` write that meets the clock move counts one dropped beat in the quiet window.
-It stays in the testbench as a listed miss (`make check-known-miss`, doc/spec.rst, Verification), outside
-the sign-off's extra bench, since the coverage and mutant checks need every extra run to pass. The RTL
-fix and the rebuild it needs are not done.
+**Plan-switch fix.** The two faults that `plan_during_switch` showed are fixed in the RTL, where
+`burst_writer` writes no symbol in the first clock of a drain and `plan_sequencer` keeps the drain
+request up into a second switch (design review, RTL changes after freeze), and the routed figures below
+come from a database built before this fix until the rebuild lands.
 
 ## Targets and results
 
@@ -54,7 +52,7 @@ Routed figures are from run R24 as the sign-off command judged them (`runs/signo
 | Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.1 % at the floorplan, 69.5 % routed | run R24, sign-off run R24 |
 | Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R24 |
 | Static IR drop | at most 3 % per rail | 0.183 % at worst at 101.7 mW on the workload run | sign-off run R24 |
-| Bench | every run passes | 18 of 18 sign-off items; gate-level simulation 24 of 24; `plan_during_switch` fails (listed miss, not in the sign-off bench) | sign-off run R24 |
+| Bench | every run passes | 18 of 18 sign-off items; gate-level simulation 24 of 24 | sign-off run R24 |
 | Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches by the sign-off bench (98.8 % and 97.0 % with the extra bench) | sign-off run R24 |
 | Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 18 of 20 by the sign-off bench; 28 of 30 with the extra bench | sign-off run R24 |
 | Cells | 64,000 planned (at most 1.5 times synthesized) | 73,080 synthesized; 93,384 routed | run R24 (`runs/cell_count.rst` for where they come from, run R10) |
@@ -96,7 +94,6 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | `make skew` | Per-mode clock skew and insertion table over every sink of the routed database |
 | `make signoff` | Every stage from a clean checkout, the own checks and the skew table, then `signoff run signoff/kholm_demod.toml --record` on that build (`SIGNOFF_OUT=folder` for a run beside another, `SIGNOFF_THREADS` for its cores) |
 | `make check-switch`, `check-switch-timed`, `check-reset-x`, `check-loop-latency`, `check-scan`, `check-floorplan`, `check-views` | The own checks one by one (`check-switch-timed` simulates the built switch with SDF delays of the final database at slow and fast) |
-| `make check-known-miss` | The listed miss `plan_during_switch`, one bench run built in Verilator with the kit's cell and SRAM models (`scripts/bench_run.py`, about 13 minutes); it fails until the RTL is fixed |
 
 `build/` is expected to be a link to a folder outside the checkout (for example under `/var/cache`).
 The flow uses 8 threads by default (`FLOW_THREADS`); results repeat exactly only at a fixed count.
@@ -111,7 +108,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; kit cells only inside the clock, synchronizer and SRAM wrappers |
-| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench and two more in its extra bench, which counts for the mutant and coverage checks only |
+| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench and five more in its extra bench, which counts for the mutant and coverage checks only |
 | `model/` | Python reference model and the generator of `tests/cases/channel_*.hex` |
 | `constraints/` | SDC for `func_a`, `func_b`, `shift` and the flow |
 | `flow/` | OpenROAD and Yosys stages, floorplan, macro and pin placement, grid, scan stitching, clock tree, routing, views |
