@@ -205,4 +205,90 @@ units:
   of the switch wait, so the core stays drained into the next switch and never reopens on a clock that
   its neighbours do not use.
 
-No port, memory, clock or latency changed. The routed database of run R24 was built before this change.
+No port, memory, clock or latency changed. The routed database of run R24 was built before this change;
+run R29 is the first built from it.
+
+Fault look at the change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification and the change alone, without the rest of the RTL or the bench, were read once more
+for faults that the change could bring in or leave. The findings (FL-1 to FL-9) and what holds for each
+follow. "Answered from the RTL" means that the named lines settle the case and no run was made for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 34 36 17
+
+   * - ID
+     - Severity
+     - Finding
+     - What holds
+     - Status
+   * - FL-1
+     - medium
+     - A burst whose header symbol 0 arrives in the first drain clock: its write is now gated, but the
+       take might still open the burst, which would then miss the cut and stay open through the drain.
+     - In ``burst_writer`` the drain (``flush``) clears ``started_count``, ``symbol_open`` and
+       ``active_valid`` ahead of any take in the same clock, and the burst queue closes every entry on
+       ``abort_all`` (the same ``flush``), so such a burst is cut like any other.
+     - answered from the RTL; no run moves the drain across a header symbol 0 clock by clock
+   * - FL-2
+     - medium
+     - The gate might cover only the first drain clock, so that symbols still leaving the front end in
+       later drain clocks would bring the fault back.
+     - ``flush`` is ``mode == CLOSING`` in ``burst_control``, high for the whole drain; after its first
+       clock ``symbol_open`` and ``started_count`` are 0, so no write can start either way. The code
+       comment names only the first clock, where the gate matters.
+     - answered from the RTL
+   * - FL-3
+     - medium
+     - A burst whose last symbol falls in the first drain clock loses that symbol.
+     - Such a burst was cut by the drain before the change as well (Plan switch: the drain ends every
+       open entry), so the change removes nothing that a decision used.
+     - answered from the RTL
+   * - FL-4
+     - medium
+     - A ``PLAN`` write that lands after the drain request has fallen (in the release, not the wait) lets
+       the core reopen for a few clocks before the next drain; the quiet-window guarantee then holds only
+       for writes that land inside the wait. The same reopening comes after a single switch, before
+       ``STATUS[1]`` reads 0.
+     - The sequencer's release state waits for the acknowledge to fall, then drains again. No run places
+       a write in those clocks, so whether a beat can be counted there is not known.
+     - open
+   * - FL-5
+     - medium
+     - Repeated ``PLAN`` writes keep the core drained without bound, and a value the active plan can't
+       take would loop for ever.
+     - ``PLAN`` and the active plan are one bit each, so every written value can become active and the
+       chain ends at the first wait with no new write. The core stays drained for as long as software
+       keeps writing a changed plan within each wait, which the Interface leaves to software.
+     - answered from the RTL; no bound is stated in the specification
+   * - FL-6
+     - low
+     - ``STATUS`` during a chained switch: ``STATUS[1]`` might clear between the two switches.
+     - ``busy`` is high in every state but idle and whenever ``PLAN`` differs from the active plan, so it
+       stays high through a chained switch and through the case of FL-4. The Verification text of
+       plan_during_switch says "a second sequence follows the first"; with the change the two form one
+       drained sequence.
+     - answered from the RTL; plan_during_switch reads ``STATUS`` and passes
+   * - FL-7
+     - low
+     - The second wait of a chained switch might be shorter than eight ``hclk`` cycles, or the chain might
+       hang if the drain state waits for a new acknowledge edge.
+     - The drain state restarts ``wait_count`` at 0 on its way to the switch, and it takes the
+       acknowledge as a level, which is still high in a chain.
+     - answered from the RTL; plan_during_switch passes
+   * - FL-8
+     - low
+     - An unknown ``flush`` after ``rst_n`` would now make the bank's write enable unknown, and an unknown
+       plan comparison in the sequencer takes the release branch in simulation.
+     - ``mode`` and the sequencer's state are reset. The four-state check looks at the control outputs
+       only, not at the bank's write enable or the drain request.
+     - open: the four-state check does not cover these signals
+   * - FL-9
+     - medium
+     - Nothing in the twelve sign-off runs guards the change: only plan_during_switch (extra bench) and
+       the AHB unit bench see it, and with the fix mutants 21 and 105 no longer change a checked output
+       of the twelve runs.
+     - See the mutant figures in the specification, Verification.
+     - open until the twelve runs catch 26 of 30

@@ -1207,8 +1207,8 @@ mutant checks, but not at a release.
      - ``PLAN`` writes while a sequence runs, each followed by traffic in the next frame. First ``PLAN``
        goes to B and back to A while the FEC holds the drain, so the sequence ends with ``STATUS[0]``
        still 0. Then a write back to A follows a ``STATUS`` read that shows the
-       active plan already on B with the sequence running, so a second sequence follows the first and
-       ends on A, within 400 ``hclk`` cycles of the first write, with ``CNT_SMP_DROP`` still 0. Last,
+       active plan already on B with the sequence running, so the sequence goes on into a second
+       switch with the core still drained and ends on A, within 400 ``hclk`` cycles of the first write, with ``CNT_SMP_DROP`` still 0. Last,
        ``PLAN`` goes to B, A and B in a held drain, and the sequence ends on B.
      - passes
    * - clear_with_event

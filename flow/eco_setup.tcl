@@ -21,6 +21,41 @@ foreach corner $corners {
 }
 write_stage_report ${setup_stage}_before
 
+# PORT PATHS AS SIGN-OFF TIMES THEM
+# Sign-off times each corner in a session of its own, so its port budgets start from the register whose
+# clock arrives nearest the mean at that corner alone. The flow loads three corners at once and takes the
+# register nearest the mean at all of them. On run R24 sign-off timed the inputs of clk_a at slow from a
+# register whose clock arrived at 2.281 ns and the flow from one at 2.083 ns, so dec_ready's worst path read
+# -0.039 ns at sign-off and +0.159 ns here. For each clock, the offset is the late arrival at slow of the
+# register nearest the slow mean less that of the flow's own reference register; a path from an input port
+# is judged below as failing when its slack here is under its clock's offset.
+proc port_offsets {} {
+  set offsets [dict create]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    set reference $::clock_arrival::chosen($key)
+    set ranked {}
+    set sum 0.0
+    dict for {pin corners} [dict get $latencies $clock] {
+      set sum [expr {$sum + [dict get $corners slow]}]
+    }
+    set mean [expr {$sum / [dict size [dict get $latencies $clock]]}]
+    dict for {pin corners} [dict get $latencies $clock] {
+      lappend ranked [list [expr {abs([dict get $corners slow] - $mean)}] [sta::get_full_name $pin] $pin]
+    }
+    set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    set late_nearest [lindex [dict get [clock_latencies $nearest] [list $clock slow]] 1]
+    set late_reference [lindex [dict get [clock_latencies $reference] [list $clock slow]] 1]
+    dict set offsets $clock [expr {$late_nearest - $late_reference}]
+    puts [format "setup ECO: %s inputs timed from %s at %.3f ns at slow here and from %s at %.3f ns at sign-off" \
+      $clock [sta::get_full_name $reference] $late_reference [sta::get_full_name $nearest] $late_nearest]
+  }
+  return $offsets
+}
+set port_offsets [port_offsets]
+set slack_max [tcl::mathfunc::max 0.0 {*}[dict values $port_offsets]]
+
 # Each cell's master, place and nets; a cell whose nets change (a load of a removed buffer) is routed again.
 proc cell_nets {inst} {
   return [lmap iterm [$inst getITerms] {
@@ -48,17 +83,22 @@ global_route -start_incremental
 # - a register of drive 1 or 2 whose output net spans more than register_reach (half the perimeter of its
 #   pins' box) gets a buf_16 beside it;
 # - any other gate of drive 1 or 2 whose stage takes more than stage_limit and whose output net spans more
-#   than gate_reach, or has at least gate_fanout loads, gets a buf_4 beside it (3.5 fF of input load);
+#   than gate_reach, or has at least gate_fanout loads, gets a buf_4 beside it (3.5 fF of input load). On
+#   run R24 the two register paths left at sign-off ran through an o21ai_1 of 2 loads on 55 um (0.42 ns,
+#   the AGC's accumulator adder, on 28 paths into pass 2) and an xnor2_1 of 4 loads on 51 um (0.40 ns, tap
+#   4's product), so the limits are 50 um and 4 loads, from 80 um and 5;
 # - a buffer of drive 1, 2, 4 or 8 whose stage takes more than buffer_limit is sized to a buf_4, to a buf_8
 #   from a buf_4, or to a buf_16 from a buf_8 or when its net spans more than register_reach;
 # - a buffer with one load whose input and output nets together span less than short_reach and which
-#   drives no port is removed, unless it was added for hold. On run R21 three buf_1 cells of fanout 1 on nets of a few um took 0.13 to
+#   neither drives nor is driven by a port is removed, unless it was added for hold. On run R28 the input
+#   buffer of dec_ready was removed, and sign-off's electrical check then failed on a port that meets
+#   logic with no buffer between. On run R21 three buf_1 cells of fanout 1 on nets of a few um took 0.13 to
 #   0.16 ns each on the worst path, and a buf_8 drove only another buf_8 beside it; repair_timing's own
 #   buffer removal (unbuffer) removed none of them on run R22.
 set register_reach 300.0   ;# um
 set stage_limit 0.35       ;# ns
-set gate_reach 80.0        ;# um
-set gate_fanout 5
+set gate_reach 50.0        ;# um
+set gate_fanout 4
 set buffer_limit 0.25      ;# ns
 set short_reach 60.0       ;# um
 proc net_span {net} {
@@ -86,7 +126,16 @@ proc drive_strength {master} {
 # The actions are chosen on one timing state and carried out afterwards: inst name -> {action cell span stage}.
 set actions [dict create]
 foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                    -slack_max 0.0 -scenes slow] {
+                    -slack_max $slack_max -scenes slow] {
+  set slack [get_property $path_end slack]
+  if {$slack >= 0.0} {
+    set start [get_property $path_end startpoint]
+    set clock [get_property $path_end startpoint_clock]
+    if {![$start is_top_level_port] || $clock eq "NULL" || $clock eq ""
+        || ![dict exists $port_offsets [sta::get_name $clock]] || $slack >= [dict get $port_offsets [sta::get_name $clock]]} {
+      continue
+    }
+  }
   set points [get_property $path_end points]
   for {set i 0} {$i < [llength $points] - 1} {incr i} {
     set iterm [sta::sta_to_db_pin [[lindex $points $i] pin]]
@@ -112,7 +161,7 @@ foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 10000
     } elseif {[string match sg13g2_buf_* [$master getName]]} {
       set input_net [[$inst findITerm A] getNet]
       if {$loads == 1 && ![string match hold* $name] && [llength [$net getBTerms]] == 0
-          && [net_span $input_net] + $span < $short_reach} {
+          && [llength [$input_net getBTerms]] == 0 && [net_span $input_net] + $span < $short_reach} {
         dict set actions $name [list remove {} $span $stage]
       } elseif {$drive <= 8 && $stage > $buffer_limit} {
         set cell [expr {$span > $register_reach || $drive == 8 ? "sg13g2_buf_16" : $drive < 4 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
@@ -129,8 +178,8 @@ foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 10000
 proc bypass_buffer {inst} {
   set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst getFirstOutput] getNet]
-  if {[llength [$output_net getBTerms]] > 0} {
-    error "setup ECO: [$inst getName] drives a port and is not removed"
+  if {[llength [$output_net getBTerms]] > 0 || [llength [$input_net getBTerms]] > 0} {
+    error "setup ECO: [$inst getName] buffers a port and is not removed"
   }
   set loads {}
   foreach iterm [$output_net getITerms] {
@@ -176,9 +225,10 @@ puts "setup ECO: $buffered drivers buffered, $sized buffers sized up, $removed b
 # (unbuffer) removed no buffer in runs R22 to R24 and stopped pass 3 of run R25 with RSZ-0074 on net
 # net22651 (route found to 1 of 3 pins), so it is left out as well; the short buffers that the worst paths
 # of run R21 passed through are taken out by the rule above. Only sizing and pin swaps remain. The margin
-# of 0.1 ns covers what the reroute takes back: on trial R21p repair_timing ended at +0.021 ns on its
-# estimates and the extracted final database read -0.118 ns.
-repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.1 -repair_tns 100 -max_utilization 95
+# of 0.15 ns covers what the reroute takes back: on trial R21p repair_timing ended at +0.021 ns on its
+# estimates and the extracted final database read -0.118 ns, and on run R24 pass 2 repaired tap 4's
+# product to its margin of 0.1 ns and the extracted final database read -0.016 ns.
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.15 -repair_tns 100 -max_utilization 95
 repair_timing -hold -hold_margin 0.05 -max_utilization 95
 
 # Unchanged cells are locked while the new and resized ones are legalized around them.
