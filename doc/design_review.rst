@@ -72,9 +72,12 @@ figure of the run that missed. An empty status means that no covering run has be
        kept clocking. Decisions were taken twice and map entries lost.
      - The core drains on the old clock and acknowledges before the switch, and reopens at the first
        frame strobe on the new clock. The Interface gives the quiet window.
-     - plan_switch, plan_during_switch, AHB unit bench, clock-switch simulation
-     - all pass, after the RTL change below. plan_during_switch had decoded the next burst in a cut
-       burst's bank one symbol late (115 symbol errors) and counted one beat in the quiet window
+     - plan_switch, plan_during_switch, strobes in the switch wait (plan_b, reset_core),
+       quiet_window_beats, AHB unit bench, clock-switch simulation
+     - all pass after the RTL change below, except quiet_window_beats. plan_during_switch had decoded
+       the next burst in a cut burst's bank one symbol late (115 symbol errors) and counted one beat in
+       the quiet window. quiet_window_beats, a listed miss, shows that the core still counts beats
+       between the end of the switch wait and the first strobe on the new clock
    * - DR-8
      - medium
      - The write-back at burst end was unconditional. An empty slot trained terminal 7's taps on noise, and

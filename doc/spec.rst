@@ -1134,7 +1134,9 @@ that on the current RTL.
        symbols without a decision, 0) and the peak bank occupancy. Its activity gives the power figure.
      - passes
    * - plan_b
-     - the same traffic in plan B, with soft metrics and counters
+     - first, in plan A, the late entry behind a held burst described below, then the switch to B with a
+       strobe on every beat in the switch wait, then the same traffic in plan B, with soft metrics and
+       counters
      - passes
    * - plan_switch
      - plan switches in mid-traffic, with the drain, the quiet window and the reopening at the first
@@ -1144,7 +1146,8 @@ that on the current RTL.
      - passes
    * - reset_core
      - ``rst_n`` alone in mid-payload in both plans, an entry waiting over the release, a core-window
-       access in the first cycle after it, the reset closing word
+       access in the first cycle after it, the reset closing word. The switch from A to B between the
+       two halves puts a strobe on every beat in the switch wait.
      - passes
    * - reset_ahb
      - ``hresetn`` alone in plan B during traffic and a core-window read, an access in the first cycle
@@ -1159,8 +1162,8 @@ that on the current RTL.
        AHB reads between prefetch and burst start
      - passes
    * - terminals
-     - two terminals with different gain, phase and frequency back to back under full FEC hold, and one
-       terminal twice in a row
+     - two terminals with different gain, phase and frequency back to back under full FEC hold, one
+       terminal twice in a row, then the two bursts of equal regressors described below
      - passes
    * - short_bursts
      - a 4-symbol empty slot, a burst behind a pending short burst of its terminal, and two terminals of
@@ -1178,9 +1181,31 @@ that on the current RTL.
      - test mode, a shift with the clock gates open, then traffic on ``scan_clk``
      - passes
 
-All twelve runs pass. The sign-off bench holds no more than twelve runs, so the runs below, of the
-same testbench, stand in an extra bench of the sign-off configuration. They count for the coverage and
-mutant checks, but not at a release.
+All twelve runs pass. Three of them carry cases that each target a fault which the rest of the bench
+cannot see:
+
+- Strobes in the switch wait (plan_b and reset_core). The sequencer copies ``PLAN`` into the active
+  plan, waits eight ``hclk`` cycles and only then drops the drain request (Plan switch), so the core
+  cannot reopen inside the wait. The bench reads ``STATUS`` from the ``PLAN`` write on. From the first
+  read that shows the new active plan until seven ``hclk`` cycles after the last read that showed the
+  old one, every beat carries a frame strobe. The copy came after that last read, less half a cycle for
+  the read register, so each strobe reaches the core in the wait, and ``map_ready`` must stay low. Each
+  switch sends two or three such strobes.
+- A late entry behind a held burst (plan_b, before its switch). One burst, then a burst that the FEC
+  holds, so that it waits at an odd place of the four-entry burst queue, an overlapping entry closed
+  with code 7, a 4-symbol burst of terminal 22 and that terminal's next burst 12 symbol periods later.
+  The next burst must start from the pending front-end half, so ``S[1:0]`` counts both bursts. The late
+  entry is counted and leaves its terminal's words as they were. The case runs first after power-on, so
+  the queue positions are those of a run of its own.
+- Equal regressors (terminals, at the end). Two QPSK bursts of one terminal in which every symbol,
+  header and look-ahead included, is the same point off the QPSK level, (+86, +54) input LSB and then
+  (+54, +86), with ``AGC_TARGET`` at their power estimate of 1289. Taps 0, 2, 4, 8 and 10 start at 0 and
+  see the same regressor at every update, so after each burst all five must hold the same word. ``S``
+  keeps unity gain and delay 0 and counts the bursts.
+
+The sign-off bench holds no more than twelve runs, so the runs below, of the same testbench, stand in
+an extra bench of the sign-off configuration. They count for the coverage and mutant checks, but not at
+a release.
 
 .. list-table::
    :header-rows: 1
@@ -1189,20 +1214,6 @@ mutant checks, but not at a release.
    * - Run
      - What it drives and checks
      - Result
-   * - pending_after_late
-     - one burst, then a burst that the FEC holds, so that it waits at an odd place of the four-entry
-       burst queue, an overlapping entry closed with code 7, a 4-symbol burst of terminal 22 and that
-       terminal's next burst 12 symbol periods later. The next burst must start from the pending
-       front-end half, so ``S[1:0]`` counts both bursts. The late entry is counted and leaves its
-       terminal's words as they were.
-     - passes
-   * - equal_regressors
-     - two QPSK bursts of one terminal in which every symbol, header and look-ahead included, is the
-       same point off the QPSK level, (+86, +54) input LSB and then (+54, +86), with ``AGC_TARGET`` at
-       their power estimate of 1289. Taps 0, 2, 4, 8 and 10 start at 0 and see the same regressor at
-       every update, so after each burst all five must hold the same word. ``S`` keeps unity gain and
-       delay 0 and counts the bursts.
-     - passes
    * - plan_during_switch
      - ``PLAN`` writes while a sequence runs, each followed by traffic in the next frame. First ``PLAN``
        goes to B and back to A while the FEC holds the drain, so the sequence ends with ``STATUS[0]``
@@ -1221,17 +1232,46 @@ mutant checks, but not at a release.
        and 0 after a ``CNT_CLEAR`` write.
      - passes
 
-The first two runs simulate 36 and 27 us, plan_during_switch 55 us, clear_with_event 17 us and
-counter_saturation 637 us, against 1,447 us for the twelve. The dropped beat is the one counted event
-that needs no burst, and at three drops in four clocks the counter saturates after about 87,400 clocks,
-so counter_saturation is the longest run of the testbench. It takes about 0.8 s of wall time. Every
-check of the last three runs was seen to fail once with its expected value changed in a scratch copy
-of the bench.
+plan_during_switch simulates 55 us, clear_with_event 17 us and counter_saturation 637 us, against
+1,523 us for the twelve. The dropped beat is the one counted event that needs no burst, and at three
+drops in four clocks the counter saturates after about 87,400 clocks, so counter_saturation is the
+longest run of the testbench. It takes about 0.8 s of wall time. Every check of these three runs was
+seen to fail once with its expected value changed in a scratch copy of the bench.
 
 The clock in which a ``CNT_CLEAR`` write takes effect cannot be seen at the ports. clear_with_event
 therefore shows that the clear wins over an event in its clock, but a design that counted that event
 would look the same as one whose clear took effect a clock earlier. Eight trials at drifting phase
 make a drop in the clock of the clear all but certain, though the bench cannot confirm it.
+
+One more run of the testbench fails on the current RTL. It stands in no sign-off bench, because the
+coverage and mutant checks need every run to pass, and it is a listed miss in the pending list.
+``make check-known-miss`` runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 10
+
+   * - Run
+     - What it drives and checks
+     - Result
+   * - quiet_window_beats
+     - two plan switches, A to B and back, with the sample stream running. Once ``STATUS[1]`` reads 0
+       the capture block follows the new clock and sends one beat two clocks after a regular one,
+       before any strobe. Beats in the quiet window are ignored and not counted (Interface, Plan
+       switch), so ``CNT_SMP_DROP`` must read 0 after each switch.
+     - fails, 1 and then 4
+
+The core opens its sample port as soon as it sees the drain request fall at the end of the switch wait,
+and from then on it counts every beat that comes less than four clocks after the one before. Until
+``STATUS[1]`` reads 0 the capture block still sends on the old clock, and the new clock can sample one
+of its beats twice. After the neighbours have changed clocks, their first beats need not keep four
+clocks from their last. The run counted the early beat after the switch to B, and after the switch
+back to A one ``clk_b`` beat taken twice on ``clk_a`` and two beats after the neighbours' change.
+plan_switch checks ``CNT_SMP_DROP`` once, after its last switch, and passes only because no such beat
+falls there. A variant of it with strobes in the switch wait of its first two switches, which moves the
+later switches by a few clocks, read 1 at that check. Either the
+core must keep its sample port closed until the first strobe on the new clock, or the Interface must
+allow these counts.
 
 plan_during_switch failed on the RTL before the fix with two faults, and the RTL was corrected at both
 causes:
@@ -1253,8 +1293,8 @@ Neither change moves a latency or a port. The AHB unit bench checks that a write
 wait gives exactly one fall of the drain request over both switches, and fails on the sequencer
 before the fix.
 
-The same command measured coverage and mutants on the corrected RTL, with the five runs above as the
-extra bench:
+The same command measured coverage and mutants on the testbench as it stands, with the three runs
+above as the extra bench:
 
 .. list-table::
    :header-rows: 1
@@ -1273,12 +1313,30 @@ extra bench:
      - 17 of 20 caught, 1 proved equivalent and 1 set aside by the check's rule, both drawn again
      - passes
 
-The twelve runs alone reach 98.6 % of lines and 96.7 % of branches, and catch 25 of 30 and 17 of 20
-mutants, which is what counts at a release. That is one below the release bar of 26 of 30. On the RTL
-before the fix the same command drew the same mutants, and plan_switch caught mutants 21 and 105 only
-through the drain fault above: in both failing runs a burst after a drain was decided one symbol late,
-which is that fault's pattern. With the fault corrected, neither changes a checked output of any run. Six
-mutants survive, and each stays listed until a test catches it:
+The twelve runs alone reach 98.7 % of lines and 96.8 % of branches, and catch 27 of 30 and 17 of 20
+mutants, which is what counts at a release, against bars of 26 and 14. The extra bench catches no
+mutant that the twelve miss. Before the late entry and the equal regressors joined plan_b and
+terminals as cases, the twelve runs caught 25 of 30, and the extra bench caught the other two:
+
+- Mutant 2 forces bit 12 of a carry term to 0 in the first compressor level of tap 0's first product,
+  so that product comes out half an LSB low whenever three of its partial-product bits line up. In the
+  other runs this moves tap 0's training by a few LSB and the output by fractions of an LSB, which
+  changes no checked decision, and no run predicts a trained tap exactly. By the update rule
+  (Equalizer), taps that start equal and see equal regressors stay equal, so the equal-regressor case
+  compares tap 0 with taps 2, 4, 8 and 10. With the mutant applied to a scratch copy of the RTL, outside
+  the bench, tap 0 read 2 to 3 LSB below the others after each burst. terminals now catches it.
+- Mutant 7 forces bit 0 of the queue head to 0 in one index of the lookup. In the netlist that the
+  mutant check writes, that adder selects only the closing flag at age 2, so with an odd head the
+  lookup reads the closing flag of the record at age 1 in place of the one at age 2. The second backlog
+  case of short_bursts has an odd head (place 3, the held burst of terminal 31) and the short burst of
+  terminal 35 at age 2. The record at age 1, however, is terminal 30's 10-symbol burst, an ordinary
+  entry whose closing flag is 0 like that of the short burst, so the lookup gives the same answer. The
+  late-entry case puts an overlapping entry at age 1, whose record carries the closing flag, so the
+  mutant loses the pending half and ``S[1:0]`` counts one burst. plan_b now catches it. The same
+  change made to the lookup's closing flag at age 2 in a scratch copy of the RTL fails plan_b at that
+  check.
+
+Six mutants survive, and each stays listed until a test catches it:
 
 - Mutant 12, the lost reset of the timing loop's saved burst count, cannot change an output. The register
   takes the loop's count in the first clock after every reset, before the write side or the loop can
@@ -1292,43 +1350,30 @@ mutants survive, and each stays listed until a test catches it:
   stale value never reaches ``s3_horner``. The core clock stops while ``rst_n`` is low, and a test-mode
   clock during the reset loads ``s1_square`` from the cleared ``s0`` stage. This is an argument from
   the RTL and not a proof. The mutant check did not decide it, and no other proof has been run.
-- Mutant 21 holds the end-of-wait comparison of ``plan_sequencer`` at 1 in the logic of the drain
-  request, so the request falls at the start of the eight-cycle switch wait and not at its end. The
-  fall reaches the core's synchronizer about one ``hclk`` cycle after the select changes, when the old
-  clock stops within a few of its edges, so the core still sees it on the new clock. This is an
-  argument and not a proof. The AHB unit bench times the fall against the select change and fails with
-  the same change in a scratch copy of the RTL.
+- Mutant 21 holds the first of the two end-of-wait comparisons in the ``SWITCH`` state of
+  ``plan_sequencer`` at 1, in the logic of the drain request alone. The request is cleared only in the
+  branch that needs the first condition (end of the wait and ``PLAN`` differing from the active plan)
+  false and the second comparison, the same one, true. With the comparison held at 1 the first
+  condition becomes "``PLAN`` differs" alone. When the plans differ the request is held either way, and
+  when they agree both readings take the same branch, so the request never changes. A Yosys proof of
+  ``plan_sequencer`` against this reading (``equiv_simple`` and ``equiv_induct``) finds every output
+  equal, and the mutant's own run of plan_b prints the same lines as the run without it. Before the fix
+  the line held one comparison, and the same draw let the request fall at the start of the wait. That
+  fault is now covered by the strobes in the switch wait: with the request cleared in the first clock
+  of the wait in a scratch copy of the RTL, plan_b and reset_core fail with ``map_ready`` high.
 - Control mutant 92 changes only which of two equal correlation peaks the header decoder takes, and the
   Interface document gives no rule for a tie, so no test written from it can require either.
 - Control mutant 105, the lost reset of the burst reader's slot phase, starts the read side's
   four-clock slot at an unknown clock after a reset. The runs check decisions by content and order,
-  not by their clock within a symbol period.
+  not by their clock within a symbol period. A symbol is read in the first or second clock of the
+  slot, so a write to the same bank costs no slot wherever the slot starts, and the throughput does not
+  change either.
 - Control mutant 111 inverts bit 1 of the frame tag's increment, so the tags run 0, 3, 2, 1 in place of
-  0, 1, 2, 3. Tags are only compared for equality, and four distinct tags in turn give the same answers.
-  Its equivalence proof did not finish.
+  0, 1, 2, 3. The mutant's tags are the negatives of the true ones modulo four, a one-to-one renaming,
+  and tags are only compared for equality, so every comparison gives the same answer. Its equivalence
+  proof did not finish.
 
-Control mutant 95, a survivor on the RTL before the fix, was proved equivalent in this run and drawn again.
-
-The extra bench catches the two other survivors of the twelve runs:
-
-- Mutant 2 forces bit 12 of a carry term to 0 in the first compressor level of tap 0's first product,
-  so that product comes out half an LSB low whenever three of its partial-product bits line up. In the
-  twelve runs this moves tap 0's training by a few LSB and the output by fractions of an LSB, which
-  changes no checked decision, and no run predicts a trained tap exactly. By the update rule
-  (Equalizer), taps that start equal and see equal regressors stay equal, so ``equal_regressors``
-  compares tap 0 with taps 2, 4, 8 and 10. With the mutant applied to a scratch copy of the RTL, outside
-  the bench, tap 0 read 2 to 3 LSB below the others after each burst.
-- Mutant 7 forces bit 0 of the queue head to 0 in one index of the lookup. In the netlist that the
-  mutant check writes, that adder selects only the closing flag at age 2, so with an odd head the
-  lookup reads the closing flag of the record at age 1 in place of the one at age 2. The second backlog
-  case of ``short_bursts`` has an odd head (place 3, the held burst of terminal 31) and the short burst
-  of terminal 35 at age 2. The record at age 1, however, is terminal 30's 10-symbol burst, an ordinary
-  entry whose closing flag is 0 like that of the short burst, so the lookup gives the same answer. Its
-  first backlog case has the head at place 2, where the mutant changes nothing. A probe of the queue
-  in a scratch simulation, outside the bench, showed head 3, three entries and no closing flag set when
-  terminal 35's second burst started. ``pending_after_late`` puts an overlapping entry at age 1, whose
-  record carries the closing flag, so the mutant loses the pending half and ``S[1:0]`` counts one
-  burst.
+Control mutant 95 was proved equivalent in this run and mutant 94 set aside, and both were drawn again.
 
 Our own scripts cover what the sign-off command does not measure. Each is seen to fail once on a bad
 input, given in the third column. The Makefile has a ``check-`` target for each of the first five.

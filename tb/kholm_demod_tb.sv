@@ -234,6 +234,7 @@ module kholm_demod_tb;
   bit ports_on;
   bit stream_on;
   bit strobes_on;
+  bit strobe_every_beat;          // every regular beat carries the frame strobe
   int core_cycle;
   int beat_next;
   int beat_phase;
@@ -316,6 +317,7 @@ module kholm_demod_tb;
     ports_on = 1'b0;
     stream_on = 1'b0;
     strobes_on = 1'b1;
+    strobe_every_beat = 1'b0;
     core_cycle = 0;
     beat_next = 0;
     beat_phase = 0;
@@ -554,6 +556,8 @@ module kholm_demod_tb;
     if (stream_on && beat_phase == 0) begin
       smp_valid = 1'b1;
       smp_data = beat_word(beat_next);
+      if (strobe_every_beat)
+        smp_data[41] = 1'b1;
       if (smp_data[41])
         strobe_cycle = core_cycle;
       beat_next++;
@@ -931,11 +935,13 @@ module kholm_demod_tb;
   endtask
 
   // The neighbours keep the old clock until STATUS[1] falls, then follow the new one. The stream
-  // carries no strobe meanwhile, so the ports cannot reopen before the caller opens a frame.
-  task automatic switch_plan(input bit plan, input bit reset_after_write = 1'b0);
+  // carries no strobe meanwhile, apart from those in the switch wait when strobes_in_wait is set, so
+  // the ports cannot reopen before the caller opens a frame.
+  task automatic switch_plan(input bit plan, input bit reset_after_write = 1'b0, input bit strobes_in_wait = 1'b0);
     int polls;
     int write_cycle;
     int saved_hold;
+    int strobe_beats;
     strobes_on = 1'b0;
     saved_hold = hold_mode;
     hold_mode = 0;
@@ -944,6 +950,16 @@ module kholm_demod_tb;
     write_cycle = bus_cycle;
     if (reset_after_write) begin
       assert_core_reset();
+    end
+    else if (strobes_in_wait) begin
+      fork
+        begin
+          wait_core(18);
+          map_closed_until = MAX_BEATS;
+        end
+        strobes_after_plan_copy(plan, strobe_beats);
+      join
+      $display("plan switch to %s: %0d strobe beats in the switch wait", plan ? "B" : "A", strobe_beats);
     end
     else begin
       wait_core(18);
@@ -958,6 +974,35 @@ module kholm_demod_tb;
     plan_b_bench = plan;
     strobes_on = 1'b1;
     hold_mode = saved_hold;
+  endtask
+
+  // The sequencer copies PLAN into the active plan, waits eight hclk cycles and only then drops the
+  // drain request, so the core cannot reopen before that (specification, Plan switch). STATUS is
+  // read from the PLAN write on. The copy came after the last read that still showed the old
+  // active plan, less half a cycle for the read register, so every beat that goes out from the
+  // first read of the new plan until seven hclk cycles after that last old one carries a strobe.
+  // Each of these strobes reaches the core inside the wait and must leave the map port closed.
+  task automatic strobes_after_plan_copy(input bit plan, output int strobe_beats);
+    logic [31:0] status;
+    int polls;
+    int first_beat;
+    real old_seen;
+    polls = 0;
+    old_seen = $realtime;
+    reg_read(REG_STATUS, status);
+    while (status[0] != plan && polls < 400) begin
+      old_seen = $realtime;
+      reg_read(REG_STATUS, status);
+      polls++;
+    end
+    if (status[0] != plan)
+      fail("STATUS never showed the new active plan");
+    first_beat = beat_next;
+    strobe_every_beat = 1'b1;
+    while ($realtime < old_seen + 7.0 * period_h)
+      @(negedge core_clock);
+    strobe_every_beat = 1'b0;
+    strobe_beats = beat_next - first_beat;
   endtask
 
   // Opens a frame after a reset or plan switch, with one entry waiting at the map port before the
@@ -1040,6 +1085,7 @@ module kholm_demod_tb;
   function automatic int run_limit_ns(string name);
     case (name)
       "workload": return 450000;
+      "plan_b": return 420000;
       "plan_switch": return 480000;
       "errors": return 300000;
       "memory": return 330000;
@@ -1079,9 +1125,8 @@ module kholm_demod_tb;
       "quadrant": run_quadrant();
       "channel": run_channel();
       "scan": run_scan();
-      "pending_after_late": run_pending_after_late();
-      "equal_regressors": run_equal_regressors();
       "plan_during_switch": run_plan_during_switch();
+      "quiet_window_beats": run_quiet_window_beats();
       "clear_with_event": run_clear_with_event();
       "counter_saturation": run_counter_saturation();
       default: fail($sformatf("unknown test %s", test_name));
@@ -1126,11 +1171,20 @@ module kholm_demod_tb;
 
   // PLAN B
   task automatic run_plan_b();
+    int closed_before;
     power_on();
+
+    // a late entry behind a held burst, in plan A
+    pending_after_late();
+
     for (int t = 1; t <= 5; t++)
       init_terminal(t);
-    switch_plan(1'b1);
+    switch_plan(1'b1, 1'b0, 1'b1);
     reg_write(REG_CNT_CLEAR, 32'h1);
+
+    // The late entry above lost its symbols by design, so plan B counts from here.
+    lost_symbols = 0;
+    closed_before = closed_count();
     hold_mode = 1;
     check_metrics = 1'b1;
     open_frame(beat_next + 8);
@@ -1138,7 +1192,7 @@ module kholm_demod_tb;
     schedule_mixed(15, 1, 5, 40, 200);
 
     // a PLAN write equal to the active plan does nothing
-    wait_closed(5);
+    wait_closed(closed_before + 5);
     reg_write(REG_PLAN, 32'h1);
     reg_expect(REG_STATUS, 32'hD, 32'hF, "STATUS after a PLAN write of the active plan");
 
@@ -1362,7 +1416,7 @@ module kholm_demod_tb;
     wait_traffic(60000);
 
     // plan B
-    switch_plan(1'b1);
+    switch_plan(1'b1, 1'b0, 1'b1);
     last_end = beat_next;
     open_frame(beat_next + 8);
     map_closed_until = frame_beat;
@@ -1855,13 +1909,12 @@ module kholm_demod_tb;
   // The same case as pending_behind_backlog, with a late entry between the held burst and the
   // short one, so that a closing word waits in the queue between them. One burst ahead of the
   // held one puts it at an odd place in a queue of four.
-  task automatic run_pending_after_late();
+  task automatic pending_after_late();
     logic [63:0] defaults [7];
     logic [63:0] word;
     int held;
     int late;
     int next;
-    power_on();
     for (int t = 20; t <= 23; t++)
       init_terminal(t);
     reg_write(REG_CNT_CLEAR, 32'h1);
@@ -1927,11 +1980,9 @@ module kholm_demod_tb;
   endtask
 
   // (344^2 + 216^2) / 128 = 1289 is the power estimate of both points at unity gain
-  task automatic run_equal_regressors();
-    power_on();
+  task automatic equal_regressors();
     init_terminal(12);
     reg_write(REG_AGC_TARGET, 32'd1289);
-    open_frame(beat_next + 8);
     equal_regressor_burst(12, 86, 54, 1);
     equal_regressor_burst(12, 54, 86, 2);
   endtask
@@ -2029,6 +2080,29 @@ module kholm_demod_tb;
     wait_traffic(60000);
     reg_expect(REG_STATUS, 32'hD, 32'hF, "STATUS at the end");
     reg_expect(REG_PLAN, 32'h1, 32'hFFFF_FFFF, "PLAN at the end");
+  endtask
+
+  // BEATS AT THE END OF THE QUIET WINDOW
+  // The neighbours move to the new clock once STATUS[1] reads 0, and the capture block's beats on it
+  // need not keep four core clocks from its last beat on the old one. Until the first strobe taken on
+  // the new clock every beat is ignored and not counted (Kholm-DEMOD interface, Plan switch), so one
+  // beat two clocks after a regular one must leave CNT_SMP_DROP at 0.
+  task automatic run_quiet_window_beats();
+    power_on();
+    for (int t = 1; t <= 2; t++)
+      init_terminal(t);
+    for (int n = 0; n < 2; n++) begin
+      switch_plan(n == 0);
+      early_beat = 1'b1;
+      wait_core(12);
+      counter_expect(REG_CNT_SMP_DROP, 0, $sformatf("CNT_SMP_DROP after a beat in the quiet window on %s", n == 0 ? "clk_b" : "clk_a"));
+      last_end = beat_next;
+      open_frame(beat_next + 8);
+      map_closed_until = frame_beat;
+      schedule_mixed(2, 1, 2, 40, 60);
+      wait_traffic(20000);
+    end
+    reg_expect(REG_STATUS, 32'hC, 32'hF, "STATUS at the end");
   endtask
 
   // COUNTER CLEAR AGAINST A COUNTED EVENT
@@ -2136,6 +2210,9 @@ module kholm_demod_tb;
     bursts[index].check = CHECK_SECOND_HALF;
     void'(add_burst(32, 2, 150));
     wait_traffic(60000);
+
+    // equal regressors on taps 0, 2, 4, 8 and 10
+    equal_regressors();
   endtask
 
   // Holds dec_ready low for the whole allowance right after each burst's first word.

@@ -108,7 +108,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; kit cells only inside the clock, synchronizer and SRAM wrappers |
-| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench and five more in its extra bench, which counts for the mutant and coverage checks only |
+| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench, three more in its extra bench, which counts for the mutant and coverage checks only, and the listed miss `quiet_window_beats` (`make check-known-miss`) |
 | `model/` | Python reference model and the generator of `tests/cases/channel_*.hex` |
 | `constraints/` | SDC for `func_a`, `func_b`, `shift` and the flow |
 | `flow/` | OpenROAD and Yosys stages, floorplan, macro and pin placement, grid, scan stitching, clock tree, routing, views |
