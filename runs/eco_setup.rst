@@ -233,3 +233,53 @@ the input ``dec_ready`` to ``u_decision_output.memory[129]``: the command times 
 clock arrival of the port registers (2.173 ns at slow), while the constraints that the flow reads
 reference the one register nearest that mean over all three corners, which arrives at 2.083 ns at slow.
 The flow therefore reads that path 0.09 ns too early, at +0.159 ns, and no ECO sees it.
+
+Port paths as sign-off times them (runs R28 and R28b)
+-----------------------------------------------------
+
+The paragraph above has the cause of ``dec_ready``'s miss only in part. Sign-off times each corner in a
+session of its own, so ``at_mean_arrival`` in the constraints takes the register nearest the mean clock
+arrival at that corner alone: on R24 at slow, ``tap[3].increment[5]``, whose clock arrives at 2.281 ns
+(late). The flow loads three corners at once and takes the register nearest the mean at all of them,
+whose clock arrives at 2.083 ns at slow. The flow therefore starts every ``clk_a`` input 0.198 ns earlier
+than sign-off does at slow. The setup stage now measures this offset per clock on its own input (the late
+arrival at slow of the register nearest the slow mean less that of the flow's reference register) and
+judges a path from an input port as failing when its slack is under the offset. On R28's first pass
+the offsets read 0.198 ns for ``clk_a``, 0.001 ns for ``hclk`` and -0.007 ns for ``scan_clk``.
+
+Two more changes come from R24's last paths. The gate rule reaches an ``o21ai_1`` of two loads on 55 um
+(0.42 ns, the AGC's accumulator adder, on 28 failing paths into pass 2) and an ``xnor2_1`` of four loads on
+51 um (0.40 ns, tap 4's product), with its limits lowered from 80 um and five loads to 50 um and four. The
+repair margin goes from 0.1 to 0.15 ns, since on R24 pass 2 repaired tap 4's product to 0.1 ns on its
+estimates and the extracted final database read -0.016 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 12 12 12
+
+   * - Run
+     - Stage
+     - Setup (ns)
+     - TNS (ns)
+     - Hold at fast (ns)
+   * - R28
+     - both passes from R24's path-ECO database (R20's), 8 threads: pass 1 buffered 54 gates, sized up 75
+       buffers, removed 52, then sized 372 gates and swapped 278 pins (448 cells changed, 1,530 nets
+       routed again); pass 2 started from -0.075 ns (R24: -0.209 ns)
+     - +0.038
+     - 0
+     - +0.052
+   * - R28b
+     - R28 without bypassing a port's own buffer, 4 threads. R28 had taken out ``dec_ready``'s input
+       buffer, and sign-off's electrical check failed on a port that meets logic with no buffer between
+     - +0.041
+     - 0
+     - +0.052
+
+The sign-off command read R28 at +0.038 ns at slow in func_a (``tap[6].phase[2]`` to ``tap_q[2]``), the
+same figure as the flow, and ``dec_ready`` at +0.396 ns from the register that it chose, where R24 had
+missed by 0.039 ns. Its verdict was SIGNOFF FAIL on the input buffer above and on the pending row for
+setup, under which nothing failed any more.
+A sign-off-like timing of R28b (parasitics read before the func_a constraints, slow corner alone) reads
++0.041 ns and ``dec_ready`` +0.289 ns.
+

@@ -588,6 +588,26 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,332,782
      - eco_setup
+   * - R28
+     - ``408bdb7`` without its last rule (a port's own buffer may be bypassed), R24's path-ECO database, 8 threads
+     - final
+     - +0.038
+     - 0
+     - +0.052
+     - 0
+     - 0 (router), 0 antenna
+     - 1,333,599
+     - eco_setup
+   * - R28b
+     - ``408bdb7``'s setup stage, R24's path-ECO database, 4 threads
+     - final
+     - +0.041
+     - 0
+     - +0.052
+     - 0
+     - 0 (router), 0 antenna
+     - 1,333,671
+     - eco_setup
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).
