@@ -145,7 +145,7 @@ clean:
 	rm -rf $(BUILD)
 
 # OWN CHECKS
-.PHONY: row-nets check-scan check-reset-x check-loop-latency check-switch check-switch-timed check-floorplan check-views ci
+.PHONY: check-scan check-reset-x check-loop-latency check-switch check-switch-timed check-floorplan check-views ci
 check-scan: place
 	$(PYTHON_EXE) scripts/scan_shift_sim.py --odb $(BUILD)/6_place.odb --build $(BUILD)/checks/scan
 
@@ -170,11 +170,6 @@ check-known-miss:
 
 check-floorplan: place
 	openroad -no_init -exit -python scripts/check_floorplan.py
-
-# Nets across Row B and Row C on the routed database, by the unit that drives them (specification, Floorplan).
-row-nets: final
-	openroad -no_init -exit -python scripts/row_nets.py $(BUILD)/final.odb > $(BUILD)/reports/row_nets.txt
-	cat $(BUILD)/reports/row_nets.txt
 
 # The test command named in the README: sign-off's function checks, the own checks with their failing
 # cases, and the flow through global placement with its early sign-off. tests/run_ci.sh runs the RTL

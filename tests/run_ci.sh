@@ -66,10 +66,6 @@ placed_lane() {
   run floorplan pass openroad -no_init -exit -python scripts/check_floorplan.py
   run floorplan_misplaced fail --expect '^FAIL +macros/orientation' --expect '^FAIL +pins/sides' \
     bash -c "openroad -no_init -exit tests/cases/floorplan_misplaced.tcl && openroad -no_init -exit -python scripts/check_floorplan.py --odb $build/floorplan_misplaced.odb"
-  run row_nets pass --expect '^Row B .* signal nets' --expect '^Row C .* signal nets' \
-    openroad -no_init -exit -python scripts/row_nets.py $build/6_place.odb
-  run row_nets_unplaced fail --expect '0 separating macro rows' \
-    openroad -no_init -exit -python scripts/row_nets.py $build/1_floorplan.odb
 }
 
 scan_lane() {
@@ -100,8 +96,7 @@ passed=0
 failed=0
 failures=()
 for name in signoff_function clock_switch clock_switch_broken reset_x reset_x_dropped_reset carrier_loop_latency \
-            carrier_loop_latency_long flow early floorplan floorplan_misplaced row_nets row_nets_unplaced scan_shift \
-            scan_shift_broken; do
+            carrier_loop_latency_long flow early floorplan floorplan_misplaced scan_shift scan_shift_broken; do
   echo "=== $name"
   cat "$logs/$name.log" 2>/dev/null
   verdict=$(cat "$logs/$name.verdict" 2>/dev/null || echo "NOT OK (did not run)")

@@ -92,7 +92,6 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make eco_fix`, `make eco_clock`, `make eco_paths`, `make eco_setup`, `make eco_setup2`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `make BUILD=build/NAME ...` builds in another folder |
 | `make views` | Hand-off views: GDS, LEF, Liberty for each mode at each corner (nine files), netlist, SPEF per corner, SDC per mode; `make check-views` reads each back with the tool that uses it |
 | `make skew` | Per-mode clock skew and insertion table over every sink of the routed database |
-| `make row-nets` | The signal and clock nets across Row B and Row C of the routed database, by the unit that drives them (`scripts/row_nets.py`, which also reads a placed database) |
 | `make signoff` | Every stage from a clean checkout, the own checks and the skew table, then `signoff run signoff/kholm_demod.toml --record` on that build (`SIGNOFF_OUT=folder` for a run beside another, `SIGNOFF_THREADS` for its cores) |
 | `make check-known-miss` | The listed miss `quiet_window_beats`, one bench run built in Verilator with the kit's cell and SRAM models (`scripts/bench_run.py`, about 13 minutes); it fails until the RTL is fixed |
 | `make check-switch`, `check-switch-timed`, `check-reset-x`, `check-loop-latency`, `check-scan`, `check-floorplan`, `check-views` | The own checks one by one (`check-switch-timed` simulates the built switch with SDF delays of the final database at slow and fast) |
@@ -114,7 +113,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD 
 | `model/` | Python reference model and the generator of `tests/cases/channel_*.hex` |
 | `constraints/` | SDC for `func_a`, `func_b`, `shift` and the flow |
 | `flow/` | OpenROAD and Yosys stages, floorplan, macro and pin placement, grid, scan stitching, clock tree, routing, views |
-| `scripts/` | Own checks: clock-switch simulation (zero-delay and timed), four-state reset run, carrier-loop latency, scan shift, floorplan and scan rules, views read-back; nets across the macro rows, the layout picture, pin order, skew document, cell count and wire RC comparison |
+| `scripts/` | Own checks: clock-switch simulation (zero-delay and timed), four-state reset run, carrier-loop latency, scan shift, floorplan and scan rules, views read-back; the layout picture, pin order, skew document, cell count and wire RC comparison |
 | `tests/` | Unit benches, the benches of the own checks, CI runner and test inputs (`tests/cases/`) |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, integration notes, design review, pin order, clock-switch results, clock skew and insertion table |
