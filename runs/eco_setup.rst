@@ -283,3 +283,17 @@ setup, under which nothing failed any more.
 A sign-off-like timing of R28b (parasitics read before the func_a constraints, slow corner alone) reads
 +0.041 ns and ``dec_ready`` +0.289 ns.
 
+Run R29: the whole flow on the corrected RTL
+--------------------------------------------
+
+R29 builds every stage from synthesis at eight threads, on the RTL with the two plan-switch corrections
+(``42f3d34``; design review, RTL changes after freeze) and the flow files of ``408bdb7``. The path ECO
+left -0.337 ns at slow in func_a (R20: -0.372 ns). The setup stage's first pass started from -0.352 ns
+on its own extraction, measured port offsets of 0.004 ns for ``clk_a``, 0.002 ns for ``hclk`` and
+-0.003 ns for ``scan_clk``, buffered 31 gates, sized up 52 buffers, removed 19 and then sized 194 gates
+and swapped 99 pins (273 cells changed, 842 nets routed again). The second pass started from +0.053 ns,
+so its rules found nothing, and ``repair_timing`` sized 17 gates and swapped 25 pins toward its margin
+(133 nets routed again). The final database reads +0.044 ns at slow in func_a (``tap[6].phase[0]`` to
+product ``sum[14]``) and +0.849 ns at fast, hold +0.193 ns at slow and +0.051 ns at fast, with 0 router
+and 0 antenna violations and two Metal2 notches patched in pass 1.
+

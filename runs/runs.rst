@@ -600,7 +600,7 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - eco_setup
    * - R28b
      - ``408bdb7``'s setup stage, R24's path-ECO database, 4 threads
-     - final
+     - final; its sign-off run was stopped after six passing checks, to give R29's sign-off the cores
      - +0.041
      - 0
      - +0.052
@@ -608,6 +608,16 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,333,671
      - eco_setup
+   * - R29
+     - ``408bdb7``, RTL of ``42f3d34`` (plan-switch corrections), every stage from synthesis, 8 threads
+     - final
+     - +0.044
+     - 0
+     - +0.051
+     - 0
+     - 0 (router), 0 antenna
+     - 1,333,464
+     - eco_setup, signoff_r29
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).
