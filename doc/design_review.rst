@@ -293,5 +293,9 @@ follow. "Answered from the RTL" means that the named lines settle the case and n
      - Nothing in the twelve sign-off runs guards the change: only plan_during_switch (extra bench) and
        the AHB unit bench see it, and with the fix mutants 21 and 105 no longer change a checked output
        of the twelve runs.
-     - See the mutant figures in the specification, Verification.
-     - open until the twelve runs catch 26 of 30
+     - plan_b and reset_core now put a frame strobe on every beat in the switch wait and require
+       ``map_ready`` to stay low, which fails with the drain request cleared in the first clock of the
+       wait. Mutant 21 changes no output: the comparison it holds at 1 only repeats the other branch's
+       condition (a proof of ``plan_sequencer``). plan_during_switch itself stays in the extra bench.
+     - the twelve runs catch 27 of 30 and 17 of 20 in sign-off run R29; the change itself is guarded in
+       the twelve runs only through the strobe check

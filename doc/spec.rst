@@ -1314,7 +1314,8 @@ above as the extra bench:
      - passes
 
 The twelve runs alone reach 98.7 % of lines and 96.8 % of branches, and catch 27 of 30 and 17 of 20
-mutants, which is what counts at a release, against bars of 26 and 14. The extra bench catches no
+mutants, which is what counts at a release, against bars of 26 and 14. Sign-off run R29 read the same
+figures, with every caught mutant caught by one of the twelve runs (``runs/signoff_r29.rst``). The extra bench catches no
 mutant that the twelve miss. Before the late entry and the equal regressors joined plan_b and
 terminals as cases, the twelve runs caught 25 of 30, and the extra bench caught the other two:
 

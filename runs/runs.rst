@@ -610,7 +610,7 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - eco_setup
    * - R29
      - ``408bdb7``, RTL of ``42f3d34`` (plan-switch corrections), every stage from synthesis, 8 threads
-     - final
+     - sign-off: PASS, 28 checks (``runs/signoff_r29.rst``)
      - +0.044
      - 0
      - +0.051

@@ -10,52 +10,54 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the final database of run R24, drawn by `scripts/layout_picture.py --odb
+The picture shows the final database of run R29, drawn by `scripts/layout_picture.py --odb
 build/kholm_demod/final.odb`: macros blue with their pin edge dark, registers coloured by unit (equalizer
 green, carrier loop and slicer blue, front end orange, header decoder violet, burst control red, AHB side
 olive), other gates grey. The white strips beside the macro rows at the west and east edges are the 20 um
 routing channels.
 
-**Not signed off.** The main branch builds run R24 (confirmed byte for byte by run R27 at commit
-`98e8f16`): the release placement, a clock tree with one branch per band, every ECO stage, the path ECO
-(`make eco_paths`), which builds the buffer trees on failing paths again by band and keeps every net
-within the fanout limit, and last the setup ECO in two passes (`make eco_setup`, `make eco_setup2`),
-which buffers weak gates on long nets, sizes slow buffers, bypasses short ones and sizes gates on the
-failing paths (`runs/eco_setup.rst`). `make signoff` on R24 read SIGNOFF OPEN: 27 checks pass and only
-setup stays open (`runs/signoff_r24.rst`). Setup at slow in func_a misses by 0.039 ns on 3 endpoints
-(TNS -0.065 ns): the input `dec_ready`, which the flow's constraints time 0.09 ns earlier than sign-off
-does, and two register paths in the equalizer's tap 4 and the AGC; func_b and shift meet setup and hold
-is met everywhere. Every own check passes, the timed clock-switch simulation included, and the skew
-table meets the tree limits (`doc/clock_skew.rst`).
+**Signed off.** The main branch builds run R29: every stage from synthesis on the RTL with the
+plan-switch corrections, a clock tree with one branch per band, every ECO stage, the path ECO
+(`make eco_paths`), which builds the buffer trees on failing paths again by band, and last the setup ECO
+in two passes (`make eco_setup`, `make eco_setup2`), which buffers weak gates on long or loaded nets, sizes
+slow buffers, bypasses short ones, judges input-port paths as sign-off times them and sizes gates on the
+failing paths (`runs/eco_setup.rst`). `make signoff` on R29 read **SIGNOFF PASS** with 28 checks passed
+(`runs/signoff_r29.rst`): setup and hold are met in func_a, func_b and shift at every corner, setup by
++0.044 ns at slow in func_a and hold by +0.045 ns at fast in shift. Every own check passes, the timed
+clock-switch simulation included, and the skew table meets the tree limits (`doc/clock_skew.rst`).
 
-**Plan-switch fix.** The two faults that `plan_during_switch` showed are fixed in the RTL, where
-`burst_writer` writes no symbol in the first clock of a drain and `plan_sequencer` keeps the drain
-request up into a second switch (design review, RTL changes after freeze), and the routed figures below
-come from a database built before this fix until the rebuild lands.
+**Known functional miss.** The bench run `quiet_window_beats` fails on this RTL: after a plan switch the
+core opens its sample port when the drain request falls, not at the first frame strobe on the new clock,
+so it counts beats in the quiet window (`CNT_SMP_DROP` reads 1 after the switch to B and 4 after the
+switch back to A, where the Interface requires 0). It is a listed miss (`signoff/pending`,
+`make check-known-miss`, specification, Verification). The correction, in which the sample port waits for
+that strobe, is on branch `quiet-window-fix` (`3c8dcf2`) and passes the function checks there (bench,
+coverage, mutants, the run itself); it changes the RTL, so it lands with a whole build and a sign-off run
+of its own. The two earlier plan-switch faults (`plan_during_switch`) are corrected in R29's RTL.
 
 ## Targets and results
 
-Routed figures are from run R24 as the sign-off command judged them (`runs/signoff_r24.rst`), except where a row names another run.
+Routed figures are from run R29 as the sign-off command judged them (`runs/signoff_r29.rst`), except where a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup -0.039 ns in func_a (3 endpoints, TNS -0.065 ns): `dec_ready` to the decision memory, one tap product and one AGC accumulator; func_b +0.820 ns, shift +2.739 ns | sign-off run R24 |
-| Hold, every corner | 0 ns or more | met in every mode and corner, +0.051 ns at fast, +0.186 ns at slow | sign-off run R24 |
-| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R24 |
-| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R24 |
-| Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` |
-| Switch output pulse, high and low | at least 3.3 ns | 3.532 ns (low, at the first tree buffer of one band at slow), 400 switches at random phase on the routed switch with SDF delays (3.636 ns without delays) | `scripts/clock_switch_timed_sim.py` on run R19 (`doc/clock_switch.rst`); passes on R24 in `make signoff` |
-| Longest clock switch | at most 8 `clk_b` cycles | 4.480 at slow, 4.081 at fast | `scripts/clock_switch_timed_sim.py` on run R19 |
-| Clock insertion delay | at most 2.7 ns | 2.443 ns on the core tree in func_a, 2.487 ns in func_b, 1.260 ns on the AHB tree | run R24, `make skew` (`doc/clock_skew.rst`) |
-| Clock skew per functional mode | at most 0.6 ns | 0.359 ns on the core tree, 0.114 ns on the AHB tree | run R24, `make skew` |
-| Clock slew | at most 150 ps at typical | 79.9 ps at worst over 7,579 clock pins | sign-off run R24 |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.1 % at the floorplan, 69.5 % routed | run R24, sign-off run R24 |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R24 |
-| Static IR drop | at most 3 % per rail | 0.183 % at worst at 101.7 mW on the workload run | sign-off run R24 |
-| Bench | every run passes | 18 of 18 sign-off items; gate-level simulation 24 of 24 | sign-off run R24 |
-| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches by the sign-off bench (98.8 % and 97.0 % with the extra bench) | sign-off run R24 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30, 18 of 20 by the sign-off bench; 28 of 30 with the extra bench | sign-off run R24 |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,080 synthesized; 93,384 routed | run R24 (`runs/cell_count.rst` for where they come from, run R10) |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup +0.044 ns in func_a (tap 6's product); func_b +1.031 ns, shift +2.850 ns; every corner met | sign-off run R29 |
+| Hold, every corner | 0 ns or more | met in every mode and corner, +0.045 ns at worst (shift, fast), +0.052 ns at fast in func_a and func_b, +0.193 ns at slow | sign-off run R29 |
+| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R29 |
+| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R29 |
+| Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` in `make signoff` on R29 |
+| Switch output pulse, high and low | at least 3.3 ns | 3.553 ns (low, at a band's first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.636 ns without delays) | `scripts/clock_switch_timed_sim.py` in `make signoff` on R29 (`doc/clock_switch.rst` for the method, run R19) |
+| Longest clock switch | at most 8 `clk_b` cycles | 4.479 at slow, 4.080 at fast | `scripts/clock_switch_timed_sim.py` on R29 |
+| Clock insertion delay | at most 2.7 ns | 2.438 ns on the core tree in func_a, 2.455 ns in func_b, 1.136 ns on the AHB tree | run R29, `make skew` (`doc/clock_skew.rst`) |
+| Clock skew per functional mode | at most 0.6 ns | 0.296 ns on the core tree, 0.057 ns on the AHB tree | run R29, `make skew` |
+| Clock slew | at most 150 ps at typical | 64.0 ps at worst over 7,579 clock pins | sign-off run R29 |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.2 % at the floorplan, 69.5 % routed | run R29, sign-off run R29 |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R29 |
+| Static IR drop | at most 3 % per rail | 0.138 % at worst (VSS) at 101.6 mW on the workload run | sign-off run R29 |
+| Bench | every run passes | 18 of 18 sign-off items; gate-level simulation 24 of 24; `quiet_window_beats` fails (listed miss, not in the sign-off bench) | sign-off run R29 |
+| Coverage | 90 % of lines and branches | 98.8 % lines, 97.0 % branches with the extra bench; 98.7 % and 96.8 % by the twelve runs alone | sign-off run R29; the twelve alone from the function checks at `4723741` |
+| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 17 of 20, every one caught by the twelve runs of the sign-off bench | sign-off run R29 |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,179 synthesized; 94,209 placed, 94,025 without fill and antenna cells | sign-off run R29 (`runs/cell_count.rst` for where they come from, run R10) |
 
 RTL freeze is at commit `5cd9daa` (`TAPS` = 12), with the outline fixed in `flow/floorplan.tcl`. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
@@ -68,6 +70,12 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
   front end now keeps a saved copy of its AGC and timing state, which takes those last steps and is what
   the write side saves (design review, SR-5). The stated latencies are unchanged. Runs R12 and R12a are
   the first flow runs on it.
+- The RTL changed after freeze a second time. Bench run `plan_during_switch` showed that after a
+  plan-switch drain the next burst in the cut burst's bank was decoded one symbol late, and that a `PLAN`
+  write during the switch wait let the core reopen between two switches. `burst_writer` now writes no
+  symbol in the first drain clock and `plan_sequencer` keeps the drain request up into the next switch
+  (design review, RTL changes after freeze, with the fault look FL-1 to FL-9). No latency or port changed.
+  Run R29 is the first flow run on it.
 - `TAPS` stays 12 although 8 would come nearer the estimated 32,000 cells: the six tap macros hold 384 bits
   per terminal, and eight taps would leave two of them empty (`runs/trial_synthesis.rst`).
 - `hresetn` resets the AHB slave without a release synchronizer, so the fabric must release it on `hclk`
