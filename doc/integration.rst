@@ -288,7 +288,8 @@ skew of each tree in run R29 are:
 
 The means and the furthest port registers are from sign-off run R29, over 646 port registers on the core
 tree and 241 on the AHB tree in the functional modes and over 3,062 on both trees in ``shift``. The latest
-arrivals and skews are from the skew report of run R29 (``make skew``, ``doc/clock_skew.rst``). In the functional modes every port register lies within 0.039 ns of its
+arrivals and skews are from the skew report of run R29 (``make skew``, ``doc/clock_skew.rst``). In
+the functional modes every port register lies within 0.039 ns of its
 clock's mean at slow. In ``shift`` the core and AHB trees share one mean, and the AHB registers arrive up
 to 0.627 ns ahead of it, because the AHB tree is 0.75 ns shorter. The core tree is within the 2.7 ns
 insertion limit and the 0.6 ns skew limit in both plans.
