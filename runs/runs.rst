@@ -618,6 +618,16 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,333,464
      - eco_setup, signoff_r29
+   * - R30
+     - branch ``quiet-window-fix`` (``3c8dcf2``) merged on R29's files, every stage from synthesis, 4 threads; not finished when R29 was recorded, so it decides nothing yet
+     - route
+     - -1.845
+     - -509.8
+     - -0.093
+     - 0
+     - 
+     - 
+     - 
 
 Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
 run's rtl check showed (``runs/signoff_r1.rst``).
