@@ -74,10 +74,10 @@ figure of the run that missed. An empty status means that no covering run has be
        frame strobe on the new clock. The Interface gives the quiet window.
      - plan_switch, plan_during_switch, strobes in the switch wait (plan_b, reset_core),
        quiet_window_beats, AHB unit bench, clock-switch simulation
-     - all pass after the RTL change below, except quiet_window_beats. plan_during_switch had decoded
-       the next burst in a cut burst's bank one symbol late (115 symbol errors) and counted one beat in
-       the quiet window. quiet_window_beats, a listed miss, shows that the core still counts beats
-       between the end of the switch wait and the first strobe on the new clock
+     - all pass after the RTL changes below. plan_during_switch had decoded the next burst in a cut
+       burst's bank one symbol late (115 symbol errors) and counted one beat in the quiet window.
+       quiet_window_beats had counted beats between the end of the switch wait and the first strobe on
+       the new clock (``CNT_SMP_DROP`` 1 and then 4)
    * - DR-8
      - medium
      - The write-back at burst end was unconditional. An empty slot trained terminal 7's taps on noise, and
@@ -198,8 +198,8 @@ figure of the run that missed. An empty status means that no covering run has be
 RTL changes after freeze
 ------------------------
 
-The failing bench run plan_during_switch (DR-7) was the reason for an RTL change after freeze, in two
-units:
+The failing bench runs plan_during_switch and quiet_window_beats (DR-7) were the reason for RTL changes
+after freeze, in four modules:
 
 - ``burst_writer`` writes no symbol in the first clock of a drain. The burst queue takes a cut burst's
   end pointer in that clock, and the extra write had left the bank's write pointer one past the read
@@ -207,16 +207,26 @@ units:
 - ``plan_sequencer`` keeps the drain request up when ``PLAN`` differs from the active plan at the end
   of the switch wait, so the core stays drained into the next switch and never reopens on a clock that
   its neighbours do not use.
+- ``burst_control`` raises ``fe_strobe_wait`` when the core leaves the halted state after a drain and
+  clears it at the first strobe beat taken, and ``sample_input`` takes only a strobe beat while it is
+  high. The drop counter counts nothing in that time. Before the change the sample port opened in the
+  clock after the request fell, and quiet_window_beats read ``CNT_SMP_DROP`` 1 after the switch to B
+  and 4 after the switch back to A.
 
-No port, memory, clock or latency changed. The routed database of run R24 was built before this change;
-run R29 is the first built from it.
+No block port, memory, clock or latency changed. The new signal runs from ``burst_control`` through
+the top and ``front_end`` to ``sample_input``, and the strobe beat is taken in the same clock as
+before. The routed database of run R24 was built before the first two changes, and run R29 was built
+from them but before the third. No routed database contains the change to ``burst_control`` and
+``sample_input`` yet, so the flow must be run again before any routed figure can stand for the current
+RTL.
 
 Fault look at the change
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification and the change alone, without the rest of the RTL or the bench, were read once more
-for faults that the change could bring in or leave. The findings (FL-1 to FL-9) and what holds for each
-follow. "Answered from the RTL" means that the named lines settle the case and no run was made for it.
+The specification and the first two changes alone, without the rest of the RTL or the bench, were
+read once more for faults that they could bring in or leave. The findings (FL-1 to FL-9) and what
+holds for each follow. "Answered from the RTL" means that the named lines settle the case and no run
+was made for it.
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +265,12 @@ follow. "Answered from the RTL" means that the named lines settle the case and n
        the core reopen for a few clocks before the next drain; the quiet-window guarantee then holds only
        for writes that land inside the wait. The same reopening comes after a single switch, before
        ``STATUS[1]`` reads 0.
-     - The sequencer's release state waits for the acknowledge to fall, then drains again. No run places
-       a write in those clocks, so whether a beat can be counted there is not known.
-     - open
+     - The sequencer's release state waits for the acknowledge to fall, then drains again. Since the
+       ``fe_strobe_wait`` change the core takes only a strobe beat after the request falls and counts
+       no other. The neighbours send no strobe before ``STATUS[1]`` reads 0, and it stays 1 through the
+       chain (FL-6), so no beat is taken or counted in those clocks.
+     - answered from the RTL for a write in the release, which no run places. quiet_window_beats covers
+       the single switch and passes
    * - FL-5
      - medium
      - Repeated ``PLAN`` writes keep the core drained without bound, and a value the active plan can't

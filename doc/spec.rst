@@ -1231,49 +1231,57 @@ a release.
      - 65,532 dropped beats, then 3 and then 40 more. ``CNT_SMP_DROP`` reads 65,532, then 0xFFFF twice,
        and 0 after a ``CNT_CLEAR`` write.
      - passes
+   * - quiet_window_beats
+     - two plan switches, A to B and back, with the sample stream running. Once ``STATUS[1]`` reads 0
+       the capture block follows the new clock and sends one beat two clocks after a regular one,
+       before any strobe. Beats in the quiet window are ignored and not counted (Interface, Plan
+       switch), so ``CNT_SMP_DROP`` must read 0 after each switch.
+     - passes
 
-plan_during_switch simulates 55 us, clear_with_event 17 us and counter_saturation 637 us, against
-1,523 us for the twelve. The dropped beat is the one counted event that needs no burst, and at three
-drops in four clocks the counter saturates after about 87,400 clocks, so counter_saturation is the
-longest run of the testbench. It takes about 0.8 s of wall time. Every check of these three runs was
-seen to fail once with its expected value changed in a scratch copy of the bench.
+plan_during_switch simulates 55 us, clear_with_event 17 us, counter_saturation 637 us and
+quiet_window_beats 26 us, against 1,523 us for the twelve. The dropped beat is the one counted event
+that needs no burst, and at three drops in four clocks the counter saturates after about 87,400 clocks,
+so counter_saturation is the longest run of the testbench. It takes about 0.8 s of wall time. Every
+check of the first three runs was seen to fail once with its expected value changed in a scratch copy
+of the bench, and quiet_window_beats failed on the RTL before the fix described below.
 
 The clock in which a ``CNT_CLEAR`` write takes effect cannot be seen at the ports. clear_with_event
 therefore shows that the clear wins over an event in its clock, but a design that counted that event
 would look the same as one whose clear took effect a clock earlier. Eight trials at drifting phase
 make a drop in the clock of the clear all but certain, though the bench cannot confirm it.
 
-One more run of the testbench fails on the current RTL. It stands in no sign-off bench, because the
-coverage and mutant checks need every run to pass, and it is a listed miss in the pending list.
-``make check-known-miss`` runs it.
+quiet_window_beats failed on the RTL before the fix, with ``CNT_SMP_DROP`` at 1 after the switch to B
+and 4 after the switch back to A. The cause was in ``burst_control``. When the core saw the drain
+request fall, its port state went from halted to open and ``fe_open`` rose in the next clock. From then
+on ``sample_input`` took every beat and counted every one that came less than four clocks after the one
+before, while only the map port waited for the strobe. Until ``STATUS[1]`` reads 0 the capture block
+still sends on the old clock, and the new clock can sample one of its beats twice. After the neighbours
+have changed clocks, their first beats need not keep four clocks from their last. The run counted the
+early beat after the switch to B, and after the switch back to A one ``clk_b`` beat taken twice on
+``clk_a`` and two beats after the neighbours' change. plan_switch checks ``CNT_SMP_DROP`` once, after
+its last switch, and passes because no such beat falls there. A variant of it with strobes in the
+switch wait of its first two switches, which moves the later switches by a few clocks, read 1 at that
+check.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 62 10
+``burst_control`` now raises ``fe_strobe_wait`` together with ``fe_open`` when it leaves the halted
+state, and clears it once a strobe beat has been taken or when the core drains again. While it is high,
+``sample_input`` takes only a beat that carries the frame strobe, and the drop counter counts nothing
+(Plan switch, step 4). The strobe beat is taken in the same clock as before the change, so no latency
+moves. After ``rst_n`` the port opens from the start-up state without the wait, as the Interface
+requires (Samples).
+A core that leaves reset while the drain request is still up passes through the halted state and waits
+for the strobe as well. It took no beat before the request fell even before the change, so a reset
+that ends inside the switch wait can miss the Interface's bound of twelve clocks (Samples), and no run
+checks that case.
 
-   * - Run
-     - What it drives and checks
-     - Result
-   * - quiet_window_beats
-     - two plan switches, A to B and back, with the sample stream running. Once ``STATUS[1]`` reads 0
-       the capture block follows the new clock and sends one beat two clocks after a regular one,
-       before any strobe. Beats in the quiet window are ignored and not counted (Interface, Plan
-       switch), so ``CNT_SMP_DROP`` must read 0 after each switch.
-     - fails, 1 and then 4
+The burst-control unit bench (Icarus) sends a beat two clocks after another between the fall of the
+request and the strobe, and checks that the port waits and that ``CNT_SMP_DROP`` stays 0. The
+front-end unit bench (Verilator, since Icarus does not take its ``iff`` event controls) checks that
+only the strobe beat is taken while ``fe_strobe_wait`` is high. With the change taken out of a scratch
+copy of the RTL, the first reads ``CNT_SMP_DROP`` 1 and the second counts 5 beats taken where 3 are
+expected.
 
-The core opens its sample port as soon as it sees the drain request fall at the end of the switch wait,
-and from then on it counts every beat that comes less than four clocks after the one before. Until
-``STATUS[1]`` reads 0 the capture block still sends on the old clock, and the new clock can sample one
-of its beats twice. After the neighbours have changed clocks, their first beats need not keep four
-clocks from their last. The run counted the early beat after the switch to B, and after the switch
-back to A one ``clk_b`` beat taken twice on ``clk_a`` and two beats after the neighbours' change.
-plan_switch checks ``CNT_SMP_DROP`` once, after its last switch, and passes only because no such beat
-falls there. A variant of it with strobes in the switch wait of its first two switches, which moves the
-later switches by a few clocks, read 1 at that check. Either the
-core must keep its sample port closed until the first strobe on the new clock, or the Interface must
-allow these counts.
-
-plan_during_switch failed on the RTL before the fix with two faults, and the RTL was corrected at both
+plan_during_switch failed on the RTL before its fix with two faults, and the RTL was corrected at both
 causes:
 
 - The burst queue takes the end pointer of a burst cut by a drain from the bank's write pointer in the
@@ -1293,7 +1301,7 @@ Neither change moves a latency or a port. The AHB unit bench checks that a write
 wait gives exactly one fall of the drain request over both switches, and fails on the sequencer
 before the fix.
 
-The same command measured coverage and mutants on the testbench as it stands, with the three runs
+The same command measured coverage and mutants on the testbench as it stands, with the four runs
 above as the extra bench:
 
 .. list-table::
@@ -1304,13 +1312,13 @@ above as the extra bench:
      - Result
      - Verdict
    * - line and branch coverage of the bench
-     - 98.8 % of lines (1,640 of 1,660), 97.0 % of branches (738 of 761)
+     - 98.8 % of lines (1,642 of 1,662), 97.0 % of branches (738 of 761)
      - passes
    * - mutants over all modules
      - 27 of 30 caught, 1 of the others proved equivalent
      - passes
    * - mutants in the control logic
-     - 17 of 20 caught, 1 proved equivalent and 1 set aside by the check's rule, both drawn again
+     - 17 of 20 caught, 2 set aside by the check's rule and drawn again
      - passes
 
 The twelve runs alone reach 98.7 % of lines and 96.8 % of branches, and catch 27 of 30 and 17 of 20
@@ -1373,7 +1381,8 @@ Six mutants survive, and each stays listed until a test catches it:
   and tags are only compared for equality, so every comparison gives the same answer. Its equivalence
   proof did not finish.
 
-Control mutant 95 was proved equivalent in this run and mutant 94 set aside, and both were drawn again.
+Control mutants 94 and 95 were set aside by the check's rule in this run and drawn again. Mutant 95 had
+been proved equivalent in the run before this change.
 
 Our own scripts cover what the sign-off command does not measure. Each is seen to fail once on a bad
 input, given in the third column. The Makefile has a ``check-`` target for each of the first five.

@@ -18,6 +18,7 @@ module burst_control #(
 
   // FRONT END
   output logic               fe_open,
+  output logic               fe_strobe_wait,
   input  logic               beat_valid,
   input  logic               beat_frame,
   output logic               beat_window,
@@ -126,6 +127,9 @@ module burst_control #(
 
   // The map port opens at the first frame strobe. The open and acknowledge flags cross to
   // the AHB clock, so they come straight from flops.
+  // After a drain the sample port takes nothing but a strobe beat, and counts no drop, until the
+  // first strobe. The capture block may still send on the old clock, and its first beats on the
+  // new clock need not keep four clocks from its last.
   logic map_open;
   logic open_delayed;
 
@@ -134,15 +138,17 @@ module burst_control #(
       mode          <= STARTUP;
       startup_count <= '0;
       fe_open       <= 1'b0;
+      fe_strobe_wait <= 1'b0;
       map_open      <= 1'b0;
       drain_ack     <= 1'b0;
       open_delayed     <= 1'b0;
     end else begin
       mode      <= mode_next;
       fe_open   <= mode_next == OPEN;
+      fe_strobe_wait <= mode_next == OPEN && (mode == HALTED || (fe_strobe_wait && !frame_strobe));
       map_open  <= mode_next == OPEN && (map_open || frame_strobe);
       drain_ack <= mode_next == HALTED;
-      open_delayed <= fe_open;
+      open_delayed <= fe_open && !fe_strobe_wait;
       if (mode == STARTUP) begin
         startup_count <= startup_count + 2'd1;
       end

@@ -223,6 +223,7 @@ module kholm_demod #(
 
   // FRONT END
   logic        fe_open;
+  logic        fe_strobe_wait;
   logic        beat_valid;
   logic        beat_frame;
   logic        beat_window;
@@ -244,6 +245,7 @@ module kholm_demod #(
     .smp_valid      (smp_valid),
     .smp_data       (smp_data),
     .fe_open        (fe_open),
+    .fe_strobe_wait (fe_strobe_wait),
     .cfg_agc_target (cfg_agc_target),
     .beat_valid     (beat_valid),
     .beat_frame     (beat_frame),
@@ -298,6 +300,7 @@ module kholm_demod #(
     .dec_data           (dec_data),
     .dec_ready          (dec_ready),
     .fe_open            (fe_open),
+    .fe_strobe_wait     (fe_strobe_wait),
     .beat_valid         (beat_valid),
     .beat_frame         (beat_frame),
     .beat_window        (beat_window),

@@ -7,6 +7,7 @@ module sample_input (
   input  logic [41:0] smp_data,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        fe_open,
+  input  logic        fe_strobe_wait,
   input  logic        beat_window,
   input  logic        beat_first,
   input  logic        beat_last,
@@ -41,7 +42,7 @@ module sample_input (
   logic [1:0] holdoff;
   logic       job_pending;
 
-  assign beat_valid = pin_valid & fe_open & (holdoff == 2'd0);
+  assign beat_valid = pin_valid & fe_open & (holdoff == 2'd0) & (pin_data[40] | ~fe_strobe_wait);
   assign beat_frame = beat_valid & pin_data[40];
   assign job_start  = job_pending & (holdoff == 2'd0);
 

@@ -36,6 +36,7 @@ module burst_control_tb;
   logic [25:0]        dec_data;
   logic               dec_ready = 1'b1;
   logic               fe_open;
+  logic               fe_strobe_wait;
   logic               beat_valid;
   logic               beat_frame;
   logic [39:0]        beat_data;
@@ -111,6 +112,7 @@ module burst_control_tb;
     .dec_data           (dec_data),
     .dec_ready          (dec_ready),
     .fe_open            (fe_open),
+    .fe_strobe_wait     (fe_strobe_wait),
     .beat_valid         (beat_valid),
     .beat_frame         (beat_frame),
     .beat_window        (beat_window),
@@ -167,6 +169,7 @@ module burst_control_tb;
     .smp_valid     (smp_valid),
     .smp_data      (smp_data),
     .fe_open       (fe_open),
+    .fe_strobe_wait (fe_strobe_wait),
     .beat_window   (beat_window),
     .beat_first    (beat_first),
     .beat_last     (beat_last),
@@ -1037,7 +1040,19 @@ module burst_control_tb;
     if (drain_ack) begin
       fail("drain acknowledge stays high");
     end
+
+    // Until the first strobe after the drain, beats are ignored and not counted, even one that
+    // comes two clocks after another.
+    extra_request = 1'b1;
+    repeat (8) @(negedge clk);
+    if (!fe_open || !fe_strobe_wait || map_ready) begin
+      fail("sample port not waiting for the first strobe after the drain");
+    end
     new_frame();
+    repeat (4) @(negedge clk);
+    if (fe_strobe_wait) begin
+      fail("sample port still waiting after the strobe beat");
+    end
     burst(5, 40, 30, 3, 1'b1, GOOD, id);
     wait_closed(2000);
     counter_check(8'h04, 0, "CNT_SMP_DROP after the drain");

@@ -7,6 +7,7 @@ module front_end_model #(
   input  logic        smp_valid,
   input  logic [41:0] smp_data,
   input  logic        fe_open,
+  input  logic        fe_strobe_wait,
   input  logic        beat_window,
   input  logic        beat_first,
   input  logic        beat_last,
@@ -38,7 +39,7 @@ module front_end_model #(
       if (spacing != 3'd4) begin
         spacing <= spacing + 3'd1;
       end
-      if (smp_valid && fe_open && spacing == 3'd4) begin
+      if (smp_valid && fe_open && spacing == 3'd4 && (smp_data[41] || !fe_strobe_wait)) begin
         beat_valid <= 1'b1;
         beat_frame <= smp_data[41];
         beat_data  <= smp_data[39:0];

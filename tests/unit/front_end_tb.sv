@@ -9,6 +9,7 @@ module front_end_tb;
   logic        smp_valid = 1'b0;
   logic [41:0] smp_data = '0;
   logic        fe_open = 1'b0;
+  logic        fe_strobe_wait = 1'b0;
   logic [15:0] cfg_agc_target = 16'h1000;
   logic        beat_valid;
   logic        beat_frame;
@@ -31,6 +32,7 @@ module front_end_tb;
     .smp_valid      (smp_valid),
     .smp_data       (smp_data),
     .fe_open        (fe_open),
+    .fe_strobe_wait (fe_strobe_wait),
     .cfg_agc_target (cfg_agc_target),
     .beat_valid     (beat_valid),
     .beat_frame     (beat_frame),
@@ -405,6 +407,21 @@ module front_end_tb;
       accepted_before = accepted;
       $display("drops counted %0d, accepted beats %0d, outputs %0d", drops - drops_before, accepted, outputs);
       expect_true(accepted_before == outputs_before, "outputs differ from accepted beats");
+    end
+
+    // While the port waits for a strobe, only the strobe beat is taken.
+    begin
+      int accepted_before;
+      accepted_before = accepted;
+      fe_strobe_wait  = 1'b1;
+      send_clean(2, 128, 0);
+      send_clean(1, 128, 0, 2);
+      send(pack(64, 64, 64, 64, 1'b1), 4);
+      fe_strobe_wait = 1'b0;
+      send_clean(2, 128, 0);
+      settle();
+      expect_true(accepted - accepted_before == 3,
+                  $sformatf("%0d beats taken around a strobe wait, expected 3", accepted - accepted_before));
     end
 
     // A fractional timing offset is tracked from zero delay.

@@ -28,10 +28,13 @@ does, and two register paths in the equalizer's tap 4 and the AGC; func_b and sh
 is met everywhere. Every own check passes, the timed clock-switch simulation included, and the skew
 table meets the tree limits (`doc/clock_skew.rst`).
 
-**Plan-switch fix.** The two faults that `plan_during_switch` showed are fixed in the RTL, where
+**Plan-switch fixes.** The two faults that `plan_during_switch` showed are fixed in the RTL, where
 `burst_writer` writes no symbol in the first clock of a drain and `plan_sequencer` keeps the drain
-request up into a second switch (design review, RTL changes after freeze), and the routed figures below
-come from a database built before this fix until the rebuild lands.
+request up into a second switch. The fault that `quiet_window_beats` showed is fixed as well: after a
+drain, `burst_control` holds the sample port to the first strobe beat, so beats in the quiet window are
+neither taken nor counted (design review, RTL changes after freeze). Every routed database, R24 and R29
+included, was built before the last change, and the routed figures below come from R24 until the flow
+has been run again on the current RTL.
 
 ## Targets and results
 
@@ -108,7 +111,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; kit cells only inside the clock, synchronizer and SRAM wrappers |
-| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench, three more in its extra bench, which counts for the mutant and coverage checks only, and the listed miss `quiet_window_beats` (`make check-known-miss`) |
+| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench, four more in its extra bench, which counts for the mutant and coverage checks only |
 | `model/` | Python reference model and the generator of `tests/cases/channel_*.hex` |
 | `constraints/` | SDC for `func_a`, `func_b`, `shift` and the flow |
 | `flow/` | OpenROAD and Yosys stages, floorplan, macro and pin placement, grid, scan stitching, clock tree, routing, views |
