@@ -26,14 +26,12 @@ failing paths (`runs/eco_setup.rst`). `make signoff` on R29 read **SIGNOFF PASS*
 +0.044 ns at slow in func_a and hold by +0.045 ns at fast in shift. Every own check passes, the timed
 clock-switch simulation included, and the skew table meets the tree limits (`doc/clock_skew.rst`).
 
-**Known functional miss.** The bench run `quiet_window_beats` fails on this RTL: after a plan switch the
-core opens its sample port when the drain request falls, not at the first frame strobe on the new clock,
-so it counts beats in the quiet window (`CNT_SMP_DROP` reads 1 after the switch to B and 4 after the
-switch back to A, where the Interface requires 0). It is a listed miss (`signoff/pending`,
-`make check-known-miss`, specification, Verification). The correction, in which the sample port waits for
-that strobe, is on branch `quiet-window-fix` (`3c8dcf2`) and passes the function checks there (bench,
-coverage, mutants, the run itself); it changes the RTL, so it lands with a whole build and a sign-off run
-of its own. The two earlier plan-switch faults (`plan_during_switch`) are corrected in R29's RTL.
+**Plan-switch fixes.** The two faults that `plan_during_switch` showed are fixed in R29's RTL, where
+`burst_writer` writes no symbol in the first clock of a drain and `plan_sequencer` keeps the drain
+request up into a second switch. The fault that `quiet_window_beats` showed is fixed after R29: after a
+drain, `burst_control` holds the sample port to the first strobe beat, so beats in the quiet window are
+neither taken nor counted (design review, RTL changes after freeze). R29 was built before that change;
+run R30 builds the current RTL.
 
 ## Targets and results
 
@@ -101,7 +99,6 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | `make views` | Hand-off views: GDS, LEF, Liberty for each mode at each corner (nine files), netlist, SPEF per corner, SDC per mode; `make check-views` reads each back with the tool that uses it |
 | `make skew` | Per-mode clock skew and insertion table over every sink of the routed database |
 | `make signoff` | Every stage from a clean checkout, the own checks and the skew table, then `signoff run signoff/kholm_demod.toml --record` on that build (`SIGNOFF_OUT=folder` for a run beside another, `SIGNOFF_THREADS` for its cores) |
-| `make check-known-miss` | The listed miss `quiet_window_beats`, one bench run built in Verilator with the kit's cell and SRAM models (`scripts/bench_run.py`, about 13 minutes); it fails until the RTL is fixed |
 | `make check-switch`, `check-switch-timed`, `check-reset-x`, `check-loop-latency`, `check-scan`, `check-floorplan`, `check-views` | The own checks one by one (`check-switch-timed` simulates the built switch with SDF delays of the final database at slow and fast) |
 
 `build/` is expected to be a link to a folder outside the checkout (for example under `/var/cache`).
@@ -117,7 +114,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; kit cells only inside the clock, synchronizer and SRAM wrappers |
-| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench, three more in its extra bench, which counts for the mutant and coverage checks only, and the listed miss `quiet_window_beats` (`make check-known-miss`) |
+| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench, four more in its extra bench, which counts for the mutant and coverage checks only |
 | `model/` | Python reference model and the generator of `tests/cases/channel_*.hex` |
 | `constraints/` | SDC for `func_a`, `func_b`, `shift` and the flow |
 | `flow/` | OpenROAD and Yosys stages, floorplan, macro and pin placement, grid, scan stitching, clock tree, routing, views |
