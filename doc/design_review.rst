@@ -312,3 +312,100 @@ was made for it.
        condition (a proof of ``plan_sequencer``). plan_during_switch itself stays in the extra bench.
      - the twelve runs catch 27 of 30 and 17 of 20 in sign-off run R29; the change itself is guarded in
        the twelve runs only through the strobe check
+
+Fault look at the quiet-window change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third change (``fe_strobe_wait``) was read once more for faults in the same way: the
+specification, the interface document and the change alone, without the rest of the RTL or the bench.
+The findings are FL-10 to FL-19. What holds for each was then settled from the RTL lines named, and
+"answered from the RTL" again means that no run was made for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 34 36 17
+
+   * - ID
+     - Severity
+     - Finding
+     - What holds
+     - Status
+   * - FL-10
+     - high
+     - The change reads the strobe from ``pin_data[40]``, where the interface document puts overrange
+       on ``smp_data[40]`` and the strobe on ``smp_data[41]``.
+     - ``sample_input`` loads ``pin_data`` with ``{smp_data[41], smp_data[39:0]}``: overrange is left out,
+       so ``pin_data[40]`` is the strobe.
+     - answered from the RTL
+   * - FL-11
+     - medium
+     - A strobe sent on the old clock after the drain request falls, but before the neighbours change
+       clock, ends the wait, so the old fault comes back.
+     - The core cannot tell the two clocks apart. The interface document (Plan switch) has the
+       neighbours keep the old clock until ``STATUS[1]`` reads 0 and run on the new clock before they
+       send the strobe, so such a strobe breaks the interface. It does not say outright that no strobe
+       may come in between.
+     - open: a wording point for the interface document; no run
+   * - FL-12
+     - medium
+     - ``rst_n`` released near the end of a drain has two outcomes: a core that leaves reset with the
+       drain request still high drains again and then waits for a strobe, missing "beats are taken from
+       the twelfth core clock at the latest"; one that leaves it after the request fell takes beats at
+       once.
+     - Both paths are in ``burst_control``'s mode graph (STARTUP to CLOSING, or STARTUP to OPEN). The
+       interface document asks only the FEC to follow the new clock before ``rst_n`` rises (Resets
+       during a plan switch), so the two rules meet in this case and neither names the outcome.
+     - open: no run releases ``rst_n`` across the fall of the drain request
+   * - FL-13
+     - medium
+     - If ``frame_strobe`` lagged the taken strobe beat, the beat after the strobe would meet the wait
+       and be lost; if it were the raw strobe bit, the map port could open while the sample port waits.
+     - ``frame_strobe`` is ``beat_valid && beat_frame`` in ``burst_writer``, the taken strobe beat in
+       the same clock. The wait clears at the next edge, where ``map_open`` rises from the same signal.
+     - answered from the RTL
+   * - FL-14
+     - medium
+     - ``open_delayed`` now rises two clocks after the strobe beat, and its readers are not in the change.
+     - Its only reader is the drop input of the core registers (``smp_drop && open_delayed``), so it
+       gates the count and nothing else.
+     - answered from the RTL
+   * - FL-15
+     - medium
+     - The drop counter itself is not gated by the wait; a drop term of "arrived and not taken", or a
+       hold-off that loads on every beat, would count beats in the wait or lose the first strobe.
+     - The drop term is ``pin_valid & ~beat_valid``, registered, and the count takes it only with
+       ``open_delayed``, which is low in the clock after each beat in the wait. ``holdoff`` loads only on
+       a taken beat, and in the wait only a strobe beat is taken, so a strobe one clock after an ignored
+       beat is taken.
+     - answered from the RTL; quiet_window_beats reads the count 0 after both switches
+   * - FL-16
+     - low
+     - A path into OPEN other than from STARTUP or HALTED would open with no wait.
+     - The mode graph has one more: CLOSING to OPEN when the request falls before the drain is quiet.
+       ``plan_sequencer`` lowers the request only at the end of the switch wait, which it enters on the
+       acknowledge or with the core in reset, or when both resets clear it. The core can be in CLOSING
+       then only if it left reset inside the wait, which is the case of FL-12.
+     - answered from the RTL; open with FL-12
+   * - FL-17
+     - low
+     - No top-level run checks the start-up path without the wait: a fault that also set the wait after
+       ``rst_n`` would ignore beats up to the first strobe and pass every run, since ignored beats are
+       not counted either.
+     - reset_first_beats (extra bench) sends two beats two clocks apart before any strobe after a
+       release of ``rst_n`` and requires ``CNT_SMP_DROP`` to read 1.
+     - see the specification, Verification, for its result
+   * - FL-18
+     - low
+     - The new flop joins a scan chain; a 1 shifted into it with no reset after the shift makes the port
+       ignore beats until a strobe.
+     - The chains, the scan shift simulation, the four-state reset check and the equivalence proof are
+       run again on the routed database of each run. The specification's Scan section bypasses every
+       reset synchronizer in ``test_mode``; traffic after a shift without a reset is outside it.
+     - answered from the RTL and the own checks of the sign-off run
+   * - FL-19
+     - low
+     - The wait is stated in the interface document's Plan switch section, not under Samples, and a
+       switch whose target is set back to the active plan drains without a new clock and then waits for
+       the next regular strobe, up to a frame.
+     - The quiet window in Plan switch lasts to the first strobe taken, which covers that case too.
+     - open: a wording point; no run covers the set-back case
