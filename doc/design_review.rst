@@ -298,9 +298,15 @@ was made for it.
      - low
      - An unknown ``flush`` after ``rst_n`` would now make the bank's write enable unknown, and an unknown
        plan comparison in the sequencer takes the release branch in simulation.
-     - ``mode`` and the sequencer's state are reset. The four-state check looks at the control outputs
-       only, not at the bank's write enable or the drain request.
-     - open: the four-state check does not cover these signals
+     - ``mode`` and the sequencer's state are reset. The four-state check now also samples the
+       sequencer's ``drain_req`` in every ``hclk`` cycle and the write enable of each bank
+       (``write_enable`` in ``symbol_buffer``, driven by ``buffer_write`` of ``burst_writer``) in every
+       core cycle for 10 us after release, and an unknown on any of them fails it. With the reset of
+       ``drain_req`` taken out (``--drop-drain-reset``), all 750 ``hclk`` samples of the request are
+       unknown while every port stays known, so a check of the ports alone would pass it.
+     - drain request covered, passes and fails on the dropped reset. Write enable still open, because
+       the check sends no map entry and so samples it only while no burst is open. A trial run without
+       the reset of ``mode`` failed on ``dec_valid``, and both enables stayed known
    * - FL-9
      - medium
      - Nothing in the twelve sign-off runs guards the change: only plan_during_switch (extra bench) and

@@ -1402,9 +1402,12 @@ input, given in the third column. The Makefile has a ``check-`` target for each 
      - ``--broken``, a plain multiplexer in place of the switch
      - 3.636 ns, 3.99 cycles, passes
    * - Four-state reset check (Icarus). No unknown value on ``dec_valid``, ``dec_data``, ``map_ready``,
-       ``hreadyout``, ``hresp``, ``hrdata`` or ``scan_out`` for 10 us after the resets are released.
+       ``hreadyout``, ``hresp``, ``hrdata`` or ``scan_out``, nor inside on the plan sequencer's
+       ``drain_req`` or the write enable of either symbol bank, for 10 us after the resets are released.
+       No map entry is sent, so the write enables are seen only while no burst is open.
      - ``python3 scripts/reset_x_check.py``
-     - ``--drop-reset``, the decision FIFO count without its reset
+     - ``--drop-reset``, the decision FIFO count without its reset, and ``--drop-drain-reset``,
+       ``drain_req`` without its reset
      - passes
    * - Carrier-loop latency from the datapath unit bench, at most 14 clocks
      - ``python3 scripts/carrier_loop_latency.py``

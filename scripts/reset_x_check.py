@@ -11,15 +11,23 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 REQUIRED = ["core_cycles", "ahb_cycles", "unknown_samples"]
 MINIMUM_CORE_CYCLES = 500
 
-# The fault: the decision FIFO's fill count loses its reset, so dec_valid follows an unknown count.
-FAULT_FILE = "rtl/decision_output.sv"
-FAULT_LINE = "      stored <= '0;"
+# FAULTS
+# --drop-reset takes the reset off the decision FIFO's fill count, so dec_valid follows an unknown count.
+# --drop-drain-reset takes it off the plan sequencer's drain request, which then stays unknown in idle.
+FAULTS = {
+    "drop_reset": ("rtl/decision_output.sv", "      stored <= '0;", "dropped"),
+    "drop_drain_reset": ("rtl/plan_sequencer.sv", "      drain_req   <= 1'b0;", "dropped_drain"),
+}
+OUTPUTS = ["dec_valid", "dec_data", "map_ready", "hreadyout", "hresp", "hrdata", "scan_out"]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state check that no control output is unknown after reset.")
-    parser.add_argument("--drop-reset", action="store_true",
-                        help=f"simulate a copy of {FAULT_FILE} without the reset of its fill count")
+    faults = parser.add_mutually_exclusive_group()
+    faults.add_argument("--drop-reset", action="store_true",
+                        help=f"simulate a copy of {FAULTS['drop_reset'][0]} without the reset of its fill count")
+    faults.add_argument("--drop-drain-reset", action="store_true",
+                        help=f"simulate a copy of {FAULTS['drop_drain_reset'][0]} without the reset of drain_req")
     parser.add_argument("--build", default="build/checks/reset_x")
     args = parser.parse_args()
 
@@ -35,20 +43,26 @@ def main():
         print(f"reset X check: design.json names another top or missing files {' '.join(missing)}")
         return 1
 
-    if args.drop_reset:
-        original = (ROOT / FAULT_FILE).read_text().splitlines(keepends=True)
-        kept = [line for line in original if line.rstrip("\n") != FAULT_LINE]
+    fault = next((name for name in FAULTS if getattr(args, name)), None)
+    label = "reset_x"
+    if fault:
+        fault_file, fault_line, label = FAULTS[fault]
+        original = (ROOT / fault_file).read_text().splitlines(keepends=True)
+        kept = [line for line in original if line.rstrip("\n") != fault_line]
         if len(original) - len(kept) != 1:
-            print(f"reset X check: the reset line of the fault is not in {FAULT_FILE} exactly once")
+            print(f"reset X check: the reset line of the fault is not in {fault_file} exactly once")
             return 1
-        copy = build / pathlib.Path(FAULT_FILE).name
+        if ROOT / fault_file not in files:
+            print(f"reset X check: design.json does not list {fault_file}")
+            return 1
+        copy = build / pathlib.Path(fault_file).name
         copy.write_text("".join(kept))
-        files = [copy if path == ROOT / FAULT_FILE else path for path in files]
-        print(f"fault: {FAULT_FILE} without '{FAULT_LINE.strip()}'")
+        files = [copy if path == ROOT / fault_file else path for path in files]
+        print(f"fault: {fault_file} without '{fault_line.strip()}'")
 
     cells = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
     sram = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-    image = build / ("reset_x_dropped.vvp" if args.drop_reset else "reset_x.vvp")
+    image = build / (f"reset_x_{label}.vvp" if fault else "reset_x.vvp")
     image.unlink(missing_ok=True)
     command = [
         "iverilog", "-g2012", "-DFUNCTIONAL", "-s", "reset_x_tb", "-o", str(image),
@@ -70,7 +84,7 @@ def main():
 
     result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=300)
     output = result.stdout
-    (build / ("dropped.log" if args.drop_reset else "run.log")).write_text(output + result.stderr)
+    (build / (f"{label}.log" if fault else "run.log")).write_text(output + result.stderr)
     print(output, end="")
     if result.returncode != 0:
         print(result.stderr, end="")
@@ -83,8 +97,19 @@ def main():
         print(f"reset X check: missing figures {', '.join(absent)}")
         return 1
     verdict = re.findall(r"^RESET X (PASS|FAIL)$", output, re.MULTILINE)
+    if verdict == ["FAIL"]:
+        unknown = re.findall(r"^first unknown (\S+) at", output, re.MULTILINE)
+        ports = [name for name in unknown if name in OUTPUTS]
+        inside = [name for name in unknown if name not in OUTPUTS]
+        if ports:
+            print(f"reset X check: control outputs unknown after reset: {', '.join(ports)}")
+        if inside:
+            print(f"reset X check: drain request or bank write enable unknown after reset: {', '.join(inside)}")
+        if not unknown:
+            print("reset X check: unknown samples after reset, none named")
+        return 1
     if verdict != ["PASS"]:
-        print("reset X check: control outputs unknown after reset" if verdict == ["FAIL"] else "reset X check: no verdict")
+        print("reset X check: no verdict")
         return 1
     if figures["unknown_samples"] != 0 or figures["core_cycles"] < MINIMUM_CORE_CYCLES or figures["ahb_cycles"] < 1:
         print("reset X check: figures out of range")

@@ -53,6 +53,8 @@ function_lane() {
   run clock_switch_broken fail --expect '^CLOCK SWITCH FAIL' python3 scripts/clock_switch_sim.py --broken
   run reset_x pass python3 scripts/reset_x_check.py
   run reset_x_dropped_reset fail --expect 'control outputs unknown after reset' python3 scripts/reset_x_check.py --drop-reset
+  run reset_x_dropped_drain_reset fail --expect 'unknown after reset: .*drain_req' \
+    python3 scripts/reset_x_check.py --drop-drain-reset
   run carrier_loop_latency pass python3 scripts/carrier_loop_latency.py
   run carrier_loop_latency_long fail --expect 'above the limit of 14' python3 scripts/carrier_loop_latency.py --extra-stages 4
 }
@@ -95,8 +97,9 @@ beside scan_lane placed_lane
 passed=0
 failed=0
 failures=()
-for name in signoff_function clock_switch clock_switch_broken reset_x reset_x_dropped_reset carrier_loop_latency \
-            carrier_loop_latency_long flow early floorplan floorplan_misplaced scan_shift scan_shift_broken; do
+for name in signoff_function clock_switch clock_switch_broken reset_x reset_x_dropped_reset reset_x_dropped_drain_reset \
+            carrier_loop_latency carrier_loop_latency_long flow early floorplan floorplan_misplaced scan_shift \
+            scan_shift_broken; do
   echo "=== $name"
   cat "$logs/$name.log" 2>/dev/null
   verdict=$(cat "$logs/$name.verdict" 2>/dev/null || echo "NOT OK (did not run)")

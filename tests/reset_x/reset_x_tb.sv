@@ -97,6 +97,8 @@ module reset_x_tb;
   int      unknown_hresp = 0;
   int      unknown_hrdata = 0;
   int      unknown_scan_out = 0;
+  int      unknown_drain_req = 0;
+  int      unknown_write_enable[2] = '{0, 0};
   int      words = 0;
   int      map_open = 0;
 
@@ -117,6 +119,10 @@ module reset_x_tb;
         note("map_ready", unknown_map_ready);
       if ($isunknown(scan_out))
         note("scan_out", unknown_scan_out);
+      if ($isunknown(dut.u_burst_control.u_symbol_buffer.write_enable[0]))
+        note("write_enable[0]", unknown_write_enable[0]);
+      if ($isunknown(dut.u_burst_control.u_symbol_buffer.write_enable[1]))
+        note("write_enable[1]", unknown_write_enable[1]);
       if (dec_valid === 1'b1)
         words++;
       if (map_ready === 1'b1)
@@ -136,6 +142,8 @@ module reset_x_tb;
         note("hrdata", unknown_hrdata);
       if ($isunknown(scan_out))
         note("scan_out", unknown_scan_out);
+      if ($isunknown(dut.u_ahb_slave.u_plan_sequencer.drain_req))
+        note("drain_req", unknown_drain_req);
     end
   end
 
@@ -154,11 +162,14 @@ module reset_x_tb;
     watching = 1'b0;
 
     unknown = unknown_dec_valid + unknown_dec_data + unknown_map_ready + unknown_hreadyout + unknown_hresp +
-              unknown_hrdata + unknown_scan_out;
+              unknown_hrdata + unknown_scan_out + unknown_drain_req + unknown_write_enable[0] +
+              unknown_write_enable[1];
     $display("watched %0.0f ns after release: %0d clk_a cycles, %0d hclk cycles", WATCH_NS, core_cycles, ahb_cycles);
     $display("unknown samples: dec_valid %0d, dec_data %0d, map_ready %0d, hreadyout %0d, hresp %0d, hrdata %0d, scan_out %0d",
              unknown_dec_valid, unknown_dec_data, unknown_map_ready, unknown_hreadyout, unknown_hresp, unknown_hrdata,
              unknown_scan_out);
+    $display("unknown samples inside: drain_req %0d, write_enable[0] %0d, write_enable[1] %0d",
+             unknown_drain_req, unknown_write_enable[0], unknown_write_enable[1]);
     $display("decision words %0d, map_ready high %0d cycles", words, map_open);
     $display("FIGURE core_cycles %0d", core_cycles);
     $display("FIGURE ahb_cycles %0d", ahb_cycles);
