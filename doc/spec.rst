@@ -1237,13 +1237,29 @@ a release.
        before any strobe. Beats in the quiet window are ignored and not counted (Interface, Plan
        switch), so ``CNT_SMP_DROP`` must read 0 after each switch.
      - passes
+   * - reset_first_beats
+     - ``rst_n`` alone twice, first with no strobe since power-on and then in mid-payload, with a beat
+       on every clock of the reset and one on the first rising edge after the release. Without a
+       strobe, beats follow on the twelfth and fourteenth rising edges after the release. The core
+       takes beats again from the twelfth edge at the latest (Interface, Samples), so the first is
+       taken, the second is dropped, and ``CNT_SMP_DROP`` must read exactly 1.
+     - passes
 
-plan_during_switch simulates 55 us, clear_with_event 17 us, counter_saturation 637 us and
-quiet_window_beats 26 us, against 1,523 us for the twelve. The dropped beat is the one counted event
-that needs no burst, and at three drops in four clocks the counter saturates after about 87,400 clocks,
-so counter_saturation is the longest run of the testbench. It takes about 0.8 s of wall time. Every
-check of the first three runs was seen to fail once with its expected value changed in a scratch copy
-of the bench, and quiet_window_beats failed on the RTL before the fix described below.
+plan_during_switch simulates 55 us, clear_with_event 17 us, counter_saturation 637 us,
+quiet_window_beats 26 us and reset_first_beats 19 us, against 1,523 us for the twelve. The dropped
+beat is the one counted event that needs no burst, and at three drops in four clocks the counter
+saturates after about 87,400 clocks, so counter_saturation is the longest run of the testbench. It
+takes about 0.8 s of wall time. Every check of the first three runs was seen to fail once with its
+expected value changed in a scratch copy of the bench, and quiet_window_beats failed on the RTL before
+the fix described below.
+
+reset_first_beats was run against a scratch copy of the RTL in which ``burst_control`` also raises
+``fe_strobe_wait`` when it leaves the start-up state, so the sample port waits for a strobe after
+``rst_n`` as it does after a plan switch. It failed there with ``CNT_SMP_DROP`` at 0 at all three
+reads. The twelve sign-off runs and quiet_window_beats pass on that copy, because beats that are
+ignored are not counted either. clear_with_event and counter_saturation fail on it as well, but only
+because the drops they send after power-on go uncounted, and neither run checks the bound of twelve
+clocks.
 
 The clock in which a ``CNT_CLEAR`` write takes effect cannot be seen at the ports. clear_with_event
 therefore shows that the clear wins over an event in its clock, but a design that counted that event

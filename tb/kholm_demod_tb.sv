@@ -1127,6 +1127,7 @@ module kholm_demod_tb;
       "scan": run_scan();
       "plan_during_switch": run_plan_during_switch();
       "quiet_window_beats": run_quiet_window_beats();
+      "reset_first_beats": run_reset_first_beats();
       "clear_with_event": run_clear_with_event();
       "counter_saturation": run_counter_saturation();
       default: fail($sformatf("unknown test %s", test_name));
@@ -2102,6 +2103,76 @@ module kholm_demod_tb;
       schedule_mixed(2, 1, 2, 40, 60);
       wait_traffic(20000);
     end
+    reg_expect(REG_STATUS, 32'hC, 32'hF, "STATUS at the end");
+  endtask
+
+  // BEATS AFTER A CORE RESET
+  // After rst_n rises the core takes beats again from the twelfth rising edge of the core clock at
+  // the latest, with no frame strobe needed (Kholm-DEMOD interface, Samples). A beat on that edge is
+  // taken and one two clocks later is dropped, so CNT_SMP_DROP must read exactly 1. A core that waited
+  // for a strobe, as it does after a plan switch, would ignore both and read 0. The beat on the first
+  // edge after the release may be ignored or taken, and neither changes the count.
+  task automatic reset_then_first_beats(input string when);
+    int polls;
+
+    // stream paused ahead of the reset
+    stream_on = 1'b0;
+    wait_core(8);
+
+    // a beat on every clock while the core is in reset
+    assert_core_reset();
+    stream_on = 1'b1;
+    drop_left = MAX_BEATS;
+    wait_core(24);
+
+    // Release just after a falling edge, once port_step has driven the beat for the next rising
+    // edge, so that edge is the first after the release and every later one is counted from it.
+    @(negedge core_clock);
+    #(2.0 * SETTLE);
+    rst_n = 1'b1;
+    expect_reset_word = 1'b1;
+    release_cycle = core_cycle;
+    stream_on = 1'b0;
+    drop_left = 0;
+
+    // The port step at release_cycle + k drives rising edge k + 1 and sends a regular beat when
+    // beat_phase is 0. With this phase, the stream back on after step 8 and the early beat armed after
+    // step 11, beats go out on edges 12 and 14 and on none of edges 2 to 11.
+    beat_phase = 2;
+    while (core_cycle < release_cycle + 8)
+      @(posedge core_clock);
+    stream_on = 1'b1;
+    while (core_cycle < release_cycle + 11)
+      @(posedge core_clock);
+    early_beat = 1'b1;
+    wait_core(8);
+
+    wait_status(32'h4, 32'h4, 20, polls);
+    counter_expect(REG_CNT_SMP_DROP, 1, $sformatf("CNT_SMP_DROP after beats on the 12th and 14th clock after a core reset %s", when));
+  endtask
+
+  task automatic run_reset_first_beats();
+    power_on();
+    for (int t = 1; t <= 2; t++)
+      init_terminal(t);
+
+    // no frame strobe since power-on
+    reset_then_first_beats("with no strobe since power-on");
+    last_end = beat_next;
+    open_frame(beat_next + 8);
+    map_closed_until = frame_beat;
+    schedule_mixed(3, 1, 2, 60, 100);
+
+    // in mid-payload, strobes taken before the reset
+    wait_payload(20);
+    reset_then_first_beats("in mid-payload");
+    last_end = beat_next;
+    open_frame(beat_next + 8);
+    map_closed_until = frame_beat;
+    schedule_mixed(2, 1, 2, 40, 60);
+    wait_traffic(20000);
+
+    counter_expect(REG_CNT_SMP_DROP, 1, "CNT_SMP_DROP after traffic that follows the reset");
     reg_expect(REG_STATUS, 32'hC, 32'hF, "STATUS at the end");
   endtask
 
