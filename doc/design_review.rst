@@ -399,7 +399,8 @@ The findings are FL-10 to FL-19. What holds for each was then settled from the R
        not counted either.
      - reset_first_beats (extra bench) sends two beats two clocks apart before any strobe after a
        release of ``rst_n`` and requires ``CNT_SMP_DROP`` to read 1.
-     - see the specification, Verification, for its result
+     - passes on the RTL; fails with the wait also raised on leaving start-up (a scratch copy of the
+       RTL), where the twelve sign-off runs and quiet_window_beats pass
    * - FL-18
      - low
      - The new flop joins a scan chain; a 1 shifted into it with no reset after the shift makes the port
