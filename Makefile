@@ -36,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths eco_setup eco_setup2 final gds views skew ci-flow signoff clean
+.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths eco_setup eco_setup2 eco_last final gds views skew ci-flow signoff clean
 
 all: gds views skew
 
@@ -111,8 +111,13 @@ eco_setup: eco_paths
 eco_setup2: eco_setup
 	$(call setup_pass,eco_setup2,9_eco_setup.odb)
 
-final: eco_setup2
-	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup2.odb,final.odb,$(OPENROAD) flow/finish.tcl)
+# The last register paths that miss setup get gates sized and pins swapped only (flow/eco_last.tcl).
+eco_last: eco_setup2
+	$(call stage,eco_last,$(FLOW_COMMON) flow/extract_setup.tcl flow/eco_last.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup2.odb,9_eco_last.odb,\
+	  export SETUP_STAGE=eco_last SETUP_INPUT=9_eco_setup2.odb && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_last.tcl)
+
+final: eco_last
+	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_last.odb,final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: final
 	$(call stage,gds,flow/gds.py $(BUILD)/final.def,final.gds,$(PYTHON_EXE) flow/gds.py)
