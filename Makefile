@@ -111,9 +111,9 @@ eco_setup: eco_paths
 eco_setup2: eco_setup
 	$(call setup_pass,eco_setup2,9_eco_setup.odb)
 
-# The last register paths that miss setup get gates sized and pins swapped only (flow/eco_last.tcl).
+# The last register paths that miss setup get gates sized only, each move tried on the timing graph (flow/eco_last.tcl).
 eco_last: eco_setup2
-	$(call stage,eco_last,$(FLOW_COMMON) flow/extract_setup.tcl flow/eco_last.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup2.odb,9_eco_last.odb,\
+	$(call stage,eco_last,$(FLOW_COMMON) flow/extract_setup.tcl flow/eco_last.tcl flow/eco_last_sizing.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup2.odb,9_eco_last.odb,\
 	  export SETUP_STAGE=eco_last SETUP_INPUT=9_eco_setup2.odb && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_last.tcl)
 
 final: eco_last

@@ -3,9 +3,9 @@
 # -0.027 ns on two endpoints, the interpolator's s2_horner[3] to s3_horner[16] and [15], through 30 gates of
 # the Horner multiply; the next endpoints were at +0.017 ns. The buffer rules of the setup stage have
 # nothing left to act on there, and a whole third pass made other paths slower on run R26 (its 117 rerouted
-# nets moved the AGC's paths by 0.04 ns). This stage therefore only sizes gates and swaps pins, to a margin
-# of 0.05 ns, on parasitics extracted from its input, and routes again only the nets of changed cells and
-# the nets on a non-default rule, which an incremental detailed route would leave in pieces (eco_nets.tcl).
+# nets moved the AGC's paths by 0.04 ns). This stage therefore only sizes gates, to a margin of 0.08 ns, on
+# parasitics extracted from its input, and routes again only the nets of changed cells and the nets on a
+# non-default rule, which an incremental detailed route would leave in pieces (eco_nets.tcl).
 source flow/common.tcl
 load_stage 9_eco_setup2.odb 1
 set block [ord::get_db_block]
@@ -27,7 +27,11 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.05 -repair_tns 100 -max_utilization 95
+# repair_timing with "sizeup,swap" and a margin of 0.05 ns swapped pins on 18 cells of R30's database and
+# sized none, and the rerouted database read -0.025 ns on five interpolator endpoints, so the moves are
+# chosen here one by one on the timing graph (eco_last_sizing.tcl), in rounds until a round keeps none.
+source flow/eco_last_sizing.tcl
+for {set round 0} {$round < 6 && [llength [last_sizing 0.08]] > 0} {incr round} {}
 repair_timing -hold -hold_margin 0.05 -max_utilization 95
 
 # Unchanged cells are locked while the resized ones are legalized around them.
