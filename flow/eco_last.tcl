@@ -27,6 +27,70 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# ELECTRICAL MISSES
+# The long-net ECO puts a buffer beside a weak driver at the driver cell's origin. For an SRAM that origin
+# is the macro's lower left corner: on run R30 such buffers of A_DOUT[46] and [47] of tap macro 2 and of
+# A_DOUT[42] of bank 1 stood 540 to 580 um from their pins, and the pins drove 118 to 120 fF (limit 64).
+# An o21ai_1 drove 200 um of wire to one load (slew 2.57 ns, limit 2.51). For each net with a slew or
+# capacitance miss at slow, a single buffer load is moved beside the driver's pin (for a macro, in front
+# of the pin's edge); otherwise a buf_8 is put in there and drives the wire.
+proc electrical_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {$pin eq ""} {
+        error "last setup ECO: pin [lindex $line 0] of an electrical miss not found"
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+proc micron_point {dbu_x dbu_y} {
+  return [list [ord::dbu_to_microns $dbu_x] [ord::dbu_to_microns $dbu_y]]
+}
+foreach net [electrical_misses] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "last setup ECO: net [$net getName] with an electrical miss has no driver"
+  }
+  lassign [$driver getAvgXY] found x y
+  if {!$found} {
+    error "last setup ECO: driver of net [$net getName] has no pin shape"
+  }
+  # Beside a macro's pin means in front of its edge, beyond the pin halo of 10 um.
+  set driver_inst [$driver getInst]
+  if {[[$driver_inst getMaster] isBlock]} {
+    set box [$driver_inst getBBox]
+    set clear [ord::microns_to_dbu 12.0]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $clear}]
+    } else {
+      set y [expr {[$box yMax] + $clear}]
+    }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set load_inst [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$load_inst getMaster] getName]]} {
+    $load_inst setLocation $x $y
+    puts "last setup ECO: [$load_inst getName] moved beside [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [string map {\\ ""} [$net getName]]] \
+      -location [micron_point $x $y] -buffer_name eco_pin_buf
+    puts "last setup ECO: buf_8 beside [[$driver getInst] getName]/[[$driver getMTerm] getName] on [$net getName]"
+  }
+}
+
 # repair_timing with "sizeup,swap" and a margin of 0.05 ns swapped pins on 18 cells of R30's database and
 # sized none, and the rerouted database read -0.025 ns on five interpolator endpoints, so the moves are
 # chosen here one by one on the timing graph (eco_last_sizing.tcl), in rounds until a round keeps none.

@@ -297,3 +297,41 @@ so its rules found nothing, and ``repair_timing`` sized 17 gates and swapped 25 
 product ``sum[14]``) and +0.849 ns at fast, hold +0.193 ns at slow and +0.051 ns at fast, with 0 router
 and 0 antenna violations and two Metal2 notches patched in pass 1.
 
+
+Run R30: the quiet-window correction and the last-miss stage
+------------------------------------------------------------
+
+R30 builds every stage from synthesis on the RTL with the quiet-window correction (branch
+``quiet-window-fix``, ``3c8dcf2``). Synthesis to detailed routing ran at four threads (routing 4,101 s),
+and every stage from the ECO on at eight, so the run repeats exactly only with that split:
+``make route FLOW_THREADS=4`` and then ``make all FLOW_THREADS=8``. Setup at slow in func_a read
+-1.845 ns after routing (R29: -1.909 ns), -0.531 ns after the long-net ECO (R29: -0.337 ns), -0.304 ns
+into the first setup pass and -0.274 ns (TNS -2.681 ns) into the second. The first pass measured port
+offsets of -0.014 ns for ``clk_a``, +0.030 ns for ``hclk`` and -0.082 ns for ``scan_clk``, buffered 41
+gates, sized up 58 buffers and removed 10 (334 cells changed, 1,109 nets routed again); the second
+buffered 5, sized up 6 and removed 4 (66 cells, 415 nets).
+
+The second pass ended at -0.027 ns (TNS -0.033 ns) on two endpoints, the interpolator's ``s2_horner[3]``
+to ``s3_horner[16]`` and ``[15]``, with the next at +0.017 ns. That path runs through 30 gates of the
+Horner multiply, and its capture registers get their clock 0.23 ns before its launch registers (2.15 ns
+against 2.38 ns at slow). Its slowest stages were gates of drive 1 or 2 that have no larger size in the kit
+(``xnor2_1``, ``nand3_1``, ``o21ai_1``), a ``buf_1`` of 0.19 ns, and a ``nor2_2`` of 0.35 ns whose load
+was mostly an ``inv_16`` driving 26 fF.
+
+- Trial R30a added a stage ``eco_last`` with ``repair_timing -sequence "sizeup,swap"`` and a margin of
+  0.05 ns on 14 endpoints. It swapped pins on 18 cells and sized none; with those nets and the
+  non-default-rule nets routed again (78 nets), the final database read -0.025 ns (TNS -0.073 ns) on five
+  interpolator endpoints, and the data arrival of ``s3_horner[3]`` to ``s4_scaled_output[16]`` grew by
+  0.055 ns while its clocks moved by 5 ps.
+- ``eco_last`` now chooses its moves itself (``flow/eco_last_sizing.tcl``). For each gate on a path under
+  0.08 ns at slow it tries one or two sizes up, and for each load of drive 8 or more that such a gate
+  drives (at most 4 pins within 100 um) one or two sizes down. A move is kept when the sum of the
+  shortfalls below 0.08 ns falls and hold at fast stays at 0.05 ns or more. Six rounds kept 28 moves:
+  17 smaller loads (seven ``inv_16`` to ``inv_8``, seven ``inv_8`` to ``inv_4`` or ``inv_2``, three
+  ``buf_8`` to ``buf_2``) and 11 larger gates (``buf_1``, ``buf_2``, ``buf_8``, ``nand2_1``,
+  ``nor2b_1``, ``a21oi_1``). Its estimate on the input's parasitics was +0.094 ns; 27 cells changed and
+  97 nets were routed again, with 0 router and 0 antenna violations.
+
+The final database of R30 reads +0.045 ns at slow in func_a (flow report) and +0.853 ns at fast, hold
++0.166 ns at slow and +0.050 ns at fast. A sign-off-like timing (parasitics read before the func_a
+constraints, slow corner alone) reads +0.046 ns, ``s1_cubic[1]`` to ``s2_horner[14]``.
