@@ -216,9 +216,8 @@ after freeze, in four modules:
 No block port, memory, clock or latency changed. The new signal runs from ``burst_control`` through
 the top and ``front_end`` to ``sample_input``, and the strobe beat is taken in the same clock as
 before. The routed database of run R24 was built before the first two changes, and run R29 was built
-from them but before the third. No routed database contains the change to ``burst_control`` and
-``sample_input`` yet, so the flow must be run again before any routed figure can stand for the current
-RTL.
+from them but before the third. Run R30 is the first flow run on all three, and its last form, R30c, is
+the one signed off (run records).
 
 Fault look at the change
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -98,11 +98,11 @@ source flow/eco_last_sizing.tcl
 for {set round 0} {$round < 6 && [llength [last_sizing 0.08]] > 0} {incr round} {}
 repair_timing -hold -hold_margin 0.05 -max_utilization 95
 
-# Unchanged cells are locked while the resized ones are legalized around them.
+# Unchanged cells are locked while the resized and moved ones are legalized around them.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+  if {[info exists before($name)] && [lrange $before($name) 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -323,7 +323,7 @@ was mostly an ``inv_16`` driving 26 fF.
   non-default-rule nets routed again (78 nets), the final database read -0.025 ns (TNS -0.073 ns) on five
   interpolator endpoints, and the data arrival of ``s3_horner[3]`` to ``s4_scaled_output[16]`` grew by
   0.055 ns while its clocks moved by 5 ps.
-- ``eco_last`` now chooses its moves itself (``flow/eco_last_sizing.tcl``). For each gate on a path under
+- Run R30b: ``eco_last`` chooses its moves itself (``flow/eco_last_sizing.tcl``). For each gate on a path under
   0.08 ns at slow it tries one or two sizes up, and for each load of drive 8 or more that such a gate
   drives (at most 4 pins within 100 um) one or two sizes down. A move is kept when the sum of the
   shortfalls below 0.08 ns falls and hold at fast stays at 0.05 ns or more. Six rounds kept 28 moves:
@@ -332,6 +332,16 @@ was mostly an ``inv_16`` driving 26 fF.
   ``nor2b_1``, ``a21oi_1``). Its estimate on the input's parasitics was +0.094 ns; 27 cells changed and
   97 nets were routed again, with 0 router and 0 antenna violations.
 
-The final database of R30 reads +0.045 ns at slow in func_a (flow report) and +0.853 ns at fast, hold
+The final database of R30b reads +0.045 ns at slow in func_a (flow report) and +0.853 ns at fast, hold
 +0.166 ns at slow and +0.050 ns at fast. A sign-off-like timing (parasitics read before the func_a
-constraints, slow corner alone) reads +0.046 ns, ``s1_cubic[1]`` to ``s2_horner[14]``.
+constraints, slow corner alone) reads +0.046 ns, ``s1_cubic[1]`` to ``s2_horner[14]``. Its sign-off run
+passed slack (63 of 63) and failed the electrical check (16 of 28): three SRAM outputs drove 118 to
+120 fF (limit 64 fF) and an ``o21ai_1`` had a slew of 2.57 ns (limit 2.51 ns) in every mode. All four
+were already in pass 2's database. The long-net ECO puts a buffer beside a weak driver at the driver
+cell's origin, which for an SRAM is the macro's lower left corner, so those buffers stood 540 to 580 um
+from their pins; the ``o21ai_1`` drove 200 um of wire to one load.
+
+Run R30c adds an electrical step at the start of ``eco_last``: for each net with a slew or capacitance
+miss at slow, a single buffer load is moved beside the driver's pin (12 um in front of a macro's pin
+edge), and otherwise a ``buf_8`` goes in there. The long-net ECO itself is unchanged, since changing it
+would change every later stage of R30.
