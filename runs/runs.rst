@@ -619,20 +619,32 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 1,333,464
      - eco_setup, signoff_r29
    * - R30
-     - branch ``quiet-window-fix`` (``3c8dcf2``) merged on R29's files, every stage from synthesis, 4 threads; not finished when R29 was recorded, so it decides nothing yet
-     - route
-     - -1.845
-     - -509.8
-     - -0.093
+     - RTL with the quiet-window correction (``3c8dcf2``), every stage from synthesis; synthesis to routing at 4 threads, the ECO stages at 8
+     - final after ``eco_setup2``
+     - -0.027
+     - -0.033
+     - +0.050
      - 0
-     - 
-     - 
-     - 
-
-Run R1's netlist was synthesized from ``9841bf9``, the commit before the freeze, as the sign-off
-run's rtl check showed (``runs/signoff_r1.rst``).
-
-Global-route rows read the global-route parasitics, routed rows the extracted ones.
-
-Hold before the clock tree is read with ideal clocks and is repaired only after the tree, so it is no
-figure of merit there.
+     - 0 (router), 0 antenna
+     - 1,332,780
+     - eco_setup
+   * - R30a
+     - R30's pass-2 database, stage ``eco_last`` with ``repair_timing`` (sizing and pin swaps, margin 0.05 ns), 8 threads
+     - final
+     - -0.025
+     - -0.073
+     - +0.050
+     - 0
+     - 0 (router), 0 antenna
+     - not recorded
+     - eco_setup
+   * - R30b
+     - R30's pass-2 database, ``eco_last`` choosing gate sizes on the timing graph, 8 threads
+     - sign-off: FAIL on the electrical check alone (three SRAM outputs over their capacitance limit, one slew), 27 checks passed
+     - +0.045
+     - 0
+     - +0.050
+     - 0
+     - 0 (router), 0 antenna
+     - 1,332,646
+     - eco_setup
