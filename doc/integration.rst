@@ -5,12 +5,16 @@ Kholm-DEMOD is hardened as one flat block, ``kholm_demod``, and the hub SoC plac
 per sector. These notes give what chip integration needs to place and connect the four copies. Port
 behaviour and registers are in the interface document, the block's construction in the specification.
 
-The figures below come from the final routed database of run R29 and from its sign-off run, unless a
-figure names another run. Run R29 builds the RTL with the plan-switch drain fix through the whole flow,
-and its setup stage times the input-port paths as sign-off does (runs R28 and R28b). The sign-off command
-gives SIGNOFF PASS on run R29, and every timing, power and layout figure given here meets its limit.
-Every port now meets its budget at every corner, including ``dec_ready``, which missed its plan A budget
-in runs R20 and R24 (see Port budgets). One functional miss stays listed (see Status).
+The block that the main branch builds is run R30c, whose RTL also holds the quiet-window correction
+and which the sign-off command passes (``runs/signoff_r30c.rst``): setup +0.046 ns at slow in plan A,
+hold +0.043 ns at worst, 102.2 mW on the workload run, IR drop 0.121 %, clock insertion 2.558 ns and
+skew 0.301 ns on the core tree. Its ports, pins and outline equal R29's (``doc/pin_order.csv``). The
+figures below were not taken again from R30c: they come from the final routed database of run R29 and
+from its sign-off run, unless a figure names another run, and are to be read as R29's. Run R29 builds the
+RTL with the plan-switch drain fix through the whole flow, and its setup stage times the input-port
+paths as sign-off does (runs R28 and R28b). The sign-off command gives SIGNOFF PASS on run R29, and
+every timing, power and layout figure given here meets its limit. Every port meets its budget at every
+corner, including ``dec_ready``, which missed its plan A budget in runs R20 and R24 (see Port budgets).
 
 Views
 -----
@@ -578,8 +582,9 @@ Software
 Status
 ------
 
-The sign-off command gives SIGNOFF PASS on run R29. Its 28 checks pass, and six more find nothing to
-check in this configuration. The figures that concern integration are:
+The sign-off command gives SIGNOFF PASS on run R30c, which the main branch builds, and gave it on run
+R29 before the quiet-window correction; ``signoff/pending`` is empty. In both, 28 checks pass and six
+more find nothing to check in this configuration. The figures that concern integration are R29's:
 
 .. list-table::
    :header-rows: 1
@@ -613,12 +618,11 @@ with ``dec_ready`` among the failing endpoints in both. On run R29 sign-off also
 slew, capacitance or fanout limit, the testbench passing on the RTL (12 of 12 runs) and at gate level on
 the synthesized and final netlists (24 of 24), no DRC marker and a passing LVS.
 
-One functional miss stays listed in ``signoff/pending``, outside the sign-off command's checks. After a
-plan switch the core counts sample beats that arrive before the first frame strobe on the new clock, so
-``CNT_SMP_DROP`` reads 1 after a switch to plan B and 4 after the switch back to plan A, where the
-interface document requires 0 (bench run ``quiet_window_beats``, ``make check-known-miss``, on the RTL
-of run R29). The correction, in which the sample port waits for that strobe, changes no port or latency
-and comes with a build and sign-off run of its own.
+After a plan switch the core takes no sample beat before the first frame strobe on the new clock and
+counts none, so ``CNT_SMP_DROP`` reads 0 after each switch, as the interface document requires (bench
+run ``quiet_window_beats``, in the extra bench). The RTL of run R29 still counted beats in that window
+(1 after a switch to plan B and 4 after the switch back to A); the correction changed no port or
+latency.
 
 The constraint views source the sign-off command's port-budget procedures (``at_mean_arrival``), so
 they read only where that command is installed. The Liberty models do not need it, because they time

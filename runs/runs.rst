@@ -648,3 +648,13 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,332,646
      - eco_setup
+   * - R30c
+     - R30's pass-2 database, ``eco_last`` with the electrical step before the graph-chosen sizes, 8 threads
+     - sign-off: PASS, 28 checks (``runs/signoff_r30c.rst``)
+     - +0.046
+     - 0
+     - +0.043
+     - 0
+     - 0 (router), 0 antenna
+     - 1,332,670
+     - eco_setup, signoff_r30c

@@ -10,52 +10,52 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the final database of run R29, drawn by `scripts/layout_picture.py --odb
+The picture shows the final database of run R30c, drawn by `scripts/layout_picture.py --odb
 build/kholm_demod/final.odb`: macros blue with their pin edge dark, registers coloured by unit (equalizer
 green, carrier loop and slicer blue, front end orange, header decoder violet, burst control red, AHB side
 olive), other gates grey. The white strips beside the macro rows at the west and east edges are the 20 um
 routing channels.
 
-**Signed off.** The main branch builds run R29: every stage from synthesis on the RTL with the
-plan-switch corrections, a clock tree with one branch per band, every ECO stage, the path ECO
-(`make eco_paths`), which builds the buffer trees on failing paths again by band, and last the setup ECO
-in two passes (`make eco_setup`, `make eco_setup2`), which buffers weak gates on long or loaded nets, sizes
-slow buffers, bypasses short ones, judges input-port paths as sign-off times them and sizes gates on the
-failing paths (`runs/eco_setup.rst`). `make signoff` on R29 read **SIGNOFF PASS** with 28 checks passed
-(`runs/signoff_r29.rst`): setup and hold are met in func_a, func_b and shift at every corner, setup by
-+0.044 ns at slow in func_a and hold by +0.045 ns at fast in shift. Every own check passes, the timed
-clock-switch simulation included, and the skew table meets the tree limits (`doc/clock_skew.rst`).
+**Signed off.** The main branch builds run R30c: every stage from synthesis on the RTL with the
+plan-switch and quiet-window corrections, a clock tree with one branch per band, every ECO stage, the
+path ECO (`make eco_paths`), the setup ECO in two passes (`make eco_setup`, `make eco_setup2`) and last
+`make eco_last`, which repairs slew and capacitance misses beside their driver's pin and sizes gates on
+the last failing paths, each move tried on the timing graph (`runs/eco_setup.rst`). Synthesis to routing
+ran at 4 threads and every later stage at 8 (`make route FLOW_THREADS=4`, then `make all FLOW_THREADS=8`).
+`make signoff` on R30c read **SIGNOFF PASS** with 28 checks passed (`runs/signoff_r30c.rst`): setup and
+hold are met in func_a, func_b and shift at every corner, setup by +0.046 ns at slow in func_a and hold
+by +0.043 ns at fast in shift. Every own check passes, the timed clock-switch simulation included, and
+the skew table meets the tree limits (`doc/clock_skew.rst`). `signoff/pending` is empty.
 
-**Plan-switch fixes.** The two faults that `plan_during_switch` showed are fixed in R29's RTL, where
-`burst_writer` writes no symbol in the first clock of a drain and `plan_sequencer` keeps the drain
-request up into a second switch. The fault that `quiet_window_beats` showed is fixed after R29: after a
-drain, `burst_control` holds the sample port to the first strobe beat, so beats in the quiet window are
-neither taken nor counted (design review, RTL changes after freeze). R29 was built before that change;
-run R30 builds the current RTL.
+**Plan-switch fixes.** The faults that `plan_during_switch` and `quiet_window_beats` showed are fixed in
+the RTL: `burst_writer` writes no symbol in the first clock of a drain, `plan_sequencer` keeps the drain
+request up into a second switch, and after a drain `burst_control` holds the sample port to the first
+strobe beat, so beats in the quiet window are neither taken nor counted (design review, RTL changes
+after freeze). Both runs are in the extra bench and pass, as does `reset_first_beats`.
 
 ## Targets and results
 
-Routed figures are from run R29 as the sign-off command judged them (`runs/signoff_r29.rst`), except where a row names another run.
+Routed figures are from run R30c as the sign-off command judged them (`runs/signoff_r30c.rst`), except where a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup +0.044 ns in func_a (tap 6's product); func_b +1.031 ns, shift +2.850 ns; every corner met | sign-off run R29 |
-| Hold, every corner | 0 ns or more | met in every mode and corner, +0.045 ns at worst (shift, fast), +0.052 ns at fast in func_a and func_b, +0.193 ns at slow | sign-off run R29 |
-| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R29 |
-| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R29 |
-| Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` in `make signoff` on R29 |
-| Switch output pulse, high and low | at least 3.3 ns | 3.553 ns (low, at a band's first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.636 ns without delays) | `scripts/clock_switch_timed_sim.py` in `make signoff` on R29 (`doc/clock_switch.rst` for the method, run R19) |
-| Longest clock switch | at most 8 `clk_b` cycles | 4.479 at slow, 4.080 at fast | `scripts/clock_switch_timed_sim.py` on R29 |
-| Clock insertion delay | at most 2.7 ns | 2.438 ns on the core tree in func_a, 2.455 ns in func_b, 1.136 ns on the AHB tree | run R29, `make skew` (`doc/clock_skew.rst`) |
-| Clock skew per functional mode | at most 0.6 ns | 0.296 ns on the core tree, 0.057 ns on the AHB tree | run R29, `make skew` |
-| Clock slew | at most 150 ps at typical | 64.0 ps at worst over 7,579 clock pins | sign-off run R29 |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.2 % at the floorplan, 69.5 % routed | run R29, sign-off run R29 |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R29 |
-| Static IR drop | at most 3 % per rail | 0.138 % at worst (VSS) at 101.6 mW on the workload run | sign-off run R29 |
-| Bench | every run passes | 18 of 18 sign-off items; gate-level simulation 24 of 24; `quiet_window_beats` fails (listed miss, not in the sign-off bench) | sign-off run R29 |
-| Coverage | 90 % of lines and branches | 98.8 % lines, 97.0 % branches with the extra bench; 98.7 % and 96.8 % by the twelve runs alone | sign-off run R29; the twelve alone from the function checks at `4723741` |
-| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 17 of 20, every one caught by the twelve runs of the sign-off bench | sign-off run R29 |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,179 synthesized; 94,209 placed, 94,025 without fill and antenna cells | sign-off run R29 (`runs/cell_count.rst` for where they come from, run R10) |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup +0.046 ns in func_a (the interpolator's Horner multiply); func_b +1.098 ns, shift +2.804 ns; every corner met | sign-off run R30c |
+| Hold, every corner | 0 ns or more | met in every mode and corner, +0.043 ns at worst (shift, fast), +0.050 ns at fast in func_a and func_b, +0.166 ns at slow | sign-off run R30c |
+| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R30c |
+| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R30c |
+| Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` in `make signoff` on R30c |
+| Switch output pulse, high and low | at least 3.3 ns | 3.552 ns (low, at a band's first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.622 ns at the switch output) | `scripts/clock_switch_timed_sim.py` in `make signoff` on R30c (`doc/clock_switch.rst` for the method, run R19) |
+| Longest clock switch | at most 8 `clk_b` cycles | 4.322 at slow, 4.185 at fast | `scripts/clock_switch_timed_sim.py` in `make signoff` on R30c |
+| Clock insertion delay | at most 2.7 ns | 2.558 ns on the core tree in func_a, 2.469 ns in func_b, 1.125 ns on the AHB tree | run R30c, `make skew` (`doc/clock_skew.rst`) |
+| Clock skew per functional mode | at most 0.6 ns | 0.301 ns on the core tree, 0.067 ns on the AHB tree | run R30c, `make skew` |
+| Clock slew | at most 150 ps at typical | 70.9 ps at worst over 7,580 clock pins | sign-off run R30c |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.2 % at the floorplan, 69.5 % routed | run R30c, sign-off run R30c |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R30c |
+| Static IR drop | at most 3 % per rail | 0.121 % at worst (VDD) at 102.2 mW on the workload run | sign-off run R30c |
+| Bench | every run passes | 18 of 18 sign-off items; the extra bench (`plan_during_switch`, `clear_with_event`, `counter_saturation`, `quiet_window_beats`, `reset_first_beats`) passes; gate-level simulation 24 of 24 | sign-off run R30c |
+| Coverage | 90 % of lines and branches | 98.8 % lines, 97.0 % branches with the extra bench; 98.7 % and 96.8 % by the twelve runs alone | sign-off run R30c |
+| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 17 of 20, every one caught by the twelve runs of the sign-off bench | sign-off run R30c |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,529 synthesized; 93,921 placed | sign-off run R30c (`runs/cell_count.rst` for where they come from, run R10) |
 
 RTL freeze is at commit `5cd9daa` (`TAPS` = 12), with the outline fixed in `flow/floorplan.tcl`. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
