@@ -1,6 +1,7 @@
 DESIGN := kholm_demod
 BUILD := build/$(DESIGN)
-FLOW_THREADS ?= 8
+# Results repeat exactly only at a fixed thread count, so the release build keeps this one.
+FLOW_THREADS := 8
 PYTHON_EXE ?= python3
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 

@@ -303,8 +303,11 @@ Run R30: the quiet-window correction and the last-miss stage
 
 R30 builds every stage from synthesis on the RTL with the quiet-window correction (branch
 ``quiet-window-fix``, ``3c8dcf2``). Synthesis to detailed routing ran at four threads (routing 4,101 s),
-and every stage from the ECO on at eight, so the run repeats exactly only with that split:
-``make route FLOW_THREADS=4`` and then ``make all FLOW_THREADS=8``. Setup at slow in func_a read
+and every stage from the ECO on at eight. The split is not needed to repeat it. Two later builds of
+``27d08d6`` from an empty build folder, one at eight threads for every stage and one with synthesis to
+routing at four, wrote byte-identical databases through ``9_route.odb``, and the one at eight threads
+gave R30c's sign-off figures. The release build uses eight threads for every stage, the Makefile's
+``FLOW_THREADS``. Setup at slow in func_a read
 -1.845 ns after routing (R29: -1.909 ns), -0.531 ns after the long-net ECO (R29: -0.337 ns), -0.304 ns
 into the first setup pass and -0.274 ns (TNS -2.681 ns) into the second. The first pass measured port
 offsets of -0.014 ns for ``clk_a``, +0.030 ns for ``hclk`` and -0.082 ns for ``scan_clk``, buffered 41

@@ -102,7 +102,7 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | `make check-switch`, `check-switch-timed`, `check-reset-x`, `check-loop-latency`, `check-scan`, `check-floorplan`, `check-views` | The own checks one by one (`check-switch-timed` simulates the built switch with SDF delays of the final database at slow and fast) |
 
 `build/` is expected to be a link to a folder outside the checkout (for example under `/var/cache`).
-The flow uses 8 threads by default (`FLOW_THREADS`); results repeat exactly only at a fixed count.
+The flow runs at 8 threads (`FLOW_THREADS` in the Makefile), and the release build uses that count for every stage; results repeat exactly only at a fixed count.
 
 The project needs the machine's sign-off command `signoff` (it judges the design; only SIGNOFF PASS is
 signed off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module,
