@@ -55,6 +55,9 @@ function_lane() {
   run reset_x_dropped_reset fail --expect 'control outputs unknown after reset' python3 scripts/reset_x_check.py --drop-reset
   run reset_x_dropped_drain_reset fail --expect 'unknown after reset: .*drain_req' \
     python3 scripts/reset_x_check.py --drop-drain-reset
+  run reset_x_dropped_parity_reset fail --expect 'unknown after reset: .*write_enable\[0\]' \
+    python3 scripts/reset_x_check.py --drop-parity-reset
+  run reset_x_no_map fail --expect 'no write to bank 0 or 1' python3 scripts/reset_x_check.py --no-map
   run carrier_loop_latency pass python3 scripts/carrier_loop_latency.py
   run carrier_loop_latency_long fail --expect 'above the limit of 14' python3 scripts/carrier_loop_latency.py --extra-stages 4
 }
@@ -98,8 +101,8 @@ passed=0
 failed=0
 failures=()
 for name in signoff_function clock_switch clock_switch_broken reset_x reset_x_dropped_reset reset_x_dropped_drain_reset \
-            carrier_loop_latency carrier_loop_latency_long flow early floorplan floorplan_misplaced scan_shift \
-            scan_shift_broken; do
+            reset_x_dropped_parity_reset reset_x_no_map carrier_loop_latency carrier_loop_latency_long flow early \
+            floorplan floorplan_misplaced scan_shift scan_shift_broken; do
   echo "=== $name"
   cat "$logs/$name.log" 2>/dev/null
   verdict=$(cat "$logs/$name.verdict" 2>/dev/null || echo "NOT OK (did not run)")

@@ -29,7 +29,7 @@ module reset_x_tb;
   logic        hwrite = 1'b0;
   logic [2:0]  hsize = 3'd2;
   logic [31:0] hwdata = '0;
-  logic        hready = 1'b1;
+  logic        hready;
   logic        hreadyout;
   logic        hresp;
   logic [31:0] hrdata;
@@ -69,6 +69,8 @@ module reset_x_tb;
     .scan_out  (scan_out)
   );
 
+  assign hready = hreadyout;   // the only slave on the bus
+
   // CLOCKS
   always #(PERIOD_A / 2.0) clk_a = ~clk_a;
   always #(PERIOD_B / 2.0) clk_b = ~clk_b;
@@ -76,13 +78,38 @@ module reset_x_tb;
   always #(PERIOD_SCAN / 2.0) scan_clk = ~scan_clk;
 
   // SAMPLES
-  // Zero-valued beats every fourth clock with a frame strobe every 64 beats, so map_ready opens.
+  // Beats every fourth clock with a frame strobe every 64 beats, so map_ready opens. Every sample is
+  // +128 on both axes, which is header code 0 and a QPSK payload at the nominal level.
+  localparam logic [9:0] LEVEL = 10'd128;
+
   int clocks = 0;
 
   always @(negedge clk_a) begin
     smp_valid <= clocks % 4 == 0;
-    smp_data  <= {clocks % 256 == 128, 41'd0};
+    smp_data  <= {clocks % 256 == 128, 1'b0, LEVEL, LEVEL, LEVEL, LEVEL};
     clocks    <= clocks + 1;
+  end
+
+  // BURST MAP
+  // One entry in each of two frames, once the terminal's memories hold their default words, so that the
+  // two bursts go to different banks. An entry is sent 16 clocks after a strobe beat in a clock where
+  // map_ready is already high, so it is taken at the next edge and belongs to that strobe's frame. Its
+  // header starts at symbol 16. With +no_map nothing is sent, and the check must then fail for want of
+  // a bank write.
+  localparam logic [5:0]  TERMINAL = 6'd5;
+  localparam logic [31:0] MAP_ENTRY = {TERMINAL, 16'd16, 10'd24};
+
+  logic memories_ready = 1'b0;
+  int   map_sent = 0;
+
+  always @(negedge clk_a) begin
+    map_valid <= 1'b0;
+    if (!$test$plusargs("no_map") && memories_ready && map_sent < 2 && map_ready === 1'b1 &&
+        clocks % 256 == 144) begin
+      map_valid <= 1'b1;
+      map_data  <= MAP_ENTRY;
+      map_sent  <= map_sent + 1;
+    end
   end
 
   // CHECKS
@@ -101,6 +128,7 @@ module reset_x_tb;
   int      unknown_write_enable[2] = '{0, 0};
   int      words = 0;
   int      map_open = 0;
+  int      bank_writes[2] = '{0, 0};
 
   task automatic note(input string name, inout int count);
     if (count == 0)
@@ -123,6 +151,10 @@ module reset_x_tb;
         note("write_enable[0]", unknown_write_enable[0]);
       if ($isunknown(dut.u_burst_control.u_symbol_buffer.write_enable[1]))
         note("write_enable[1]", unknown_write_enable[1]);
+      if (dut.u_burst_control.u_symbol_buffer.write_enable[0] === 1'b1)
+        bank_writes[0]++;
+      if (dut.u_burst_control.u_symbol_buffer.write_enable[1] === 1'b1)
+        bank_writes[1]++;
       if (dec_valid === 1'b1)
         words++;
       if (map_ready === 1'b1)
@@ -145,6 +177,61 @@ module reset_x_tb;
       if ($isunknown(dut.u_ahb_slave.u_plan_sequencer.drain_req))
         note("drain_req", unknown_drain_req);
     end
+  end
+
+  // AHB WRITES
+  int ahb_writes = 0;
+  int ahb_errors = 0;
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data);
+    int cycles = 0;
+
+    @(negedge hclk);
+    hsel   = 1'b1;
+    haddr  = address;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize  = 3'd2;
+    while (hreadyout !== 1'b1 && cycles < 100) begin
+      @(negedge hclk);
+      cycles++;
+    end
+
+    @(negedge hclk);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwdata = data;
+    while (hreadyout !== 1'b1 && cycles < 100) begin
+      @(negedge hclk);
+      cycles++;
+    end
+    ahb_writes++;
+    if (hresp !== 1'b0 || cycles >= 100)
+      ahb_errors++;
+  endtask
+
+  task automatic memory_write(input logic [2:0] memory);
+    ahb_write(16'h0120, {21'd0, memory, 2'd0, TERMINAL});
+    ahb_write(16'h012C, 32'd2);
+  endtask
+
+  // DEFAULT WORDS
+  // Software writes these before a terminal's first burst, since the memories power up undefined. The
+  // core window is open well within 16 hclk cycles of the release. The staging word is kept between
+  // commands, so only its changes are written.
+  initial begin
+    wait (watching);
+    repeat (16) @(posedge hclk);
+    ahb_write(16'h0124, 32'd0);
+    ahb_write(16'h0128, 32'd0);
+    for (int memory = 0; memory < 6; memory++)
+      if (memory != 3)
+        memory_write(3'(memory));
+    ahb_write(16'h0124, 32'h0000_4000);
+    memory_write(3'd3);
+    ahb_write(16'h0124, 32'h1000_0000);
+    memory_write(3'd6);
+    memories_ready = 1'b1;
   end
 
   // RUN
@@ -170,11 +257,17 @@ module reset_x_tb;
              unknown_scan_out);
     $display("unknown samples inside: drain_req %0d, write_enable[0] %0d, write_enable[1] %0d",
              unknown_drain_req, unknown_write_enable[0], unknown_write_enable[1]);
-    $display("decision words %0d, map_ready high %0d cycles", words, map_open);
+    $display("AHB writes %0d, ERROR responses %0d", ahb_writes, ahb_errors);
+    $display("map entries sent %0d, decision words %0d, map_ready high %0d cycles", map_sent, words, map_open);
+    $display("clocks with a bank write: bank 0 %0d, bank 1 %0d", bank_writes[0], bank_writes[1]);
     $display("FIGURE core_cycles %0d", core_cycles);
     $display("FIGURE ahb_cycles %0d", ahb_cycles);
     $display("FIGURE unknown_samples %0d", unknown);
-    $display("RESET X %s", unknown == 0 ? "PASS" : "FAIL");
+    $display("FIGURE bank_writes_0 %0d", bank_writes[0]);
+    $display("FIGURE bank_writes_1 %0d", bank_writes[1]);
+
+    // A bank that was never written had its write enable seen only with no burst open, so the run fails.
+    $display("RESET X %s", unknown == 0 && bank_writes[0] > 0 && bank_writes[1] > 0 ? "PASS" : "FAIL");
     $finish;
   end
 
