@@ -297,15 +297,20 @@ was made for it.
      - low
      - An unknown ``flush`` after ``rst_n`` would now make the bank's write enable unknown, and an unknown
        plan comparison in the sequencer takes the release branch in simulation.
-     - ``mode`` and the sequencer's state are reset. The four-state check now also samples the
-       sequencer's ``drain_req`` in every ``hclk`` cycle and the write enable of each bank
-       (``write_enable`` in ``symbol_buffer``, driven by ``buffer_write`` of ``burst_writer``) in every
-       core cycle for 10 us after release, and an unknown on any of them fails it. With the reset of
-       ``drain_req`` taken out (``--drop-drain-reset``), all 750 ``hclk`` samples of the request are
-       unknown while every port stays known, so a check of the ports alone would pass it.
-     - drain request covered, passes and fails on the dropped reset. Write enable still open, because
-       the check sends no map entry and so samples it only while no burst is open. A trial run without
-       the reset of ``mode`` failed on ``dec_valid``, and both enables stayed known
+     - ``mode`` and the sequencer's state are reset. The four-state check also samples the sequencer's
+       ``drain_req`` in every ``hclk`` cycle and the write enable of each bank (``write_enable`` in
+       ``symbol_buffer``, driven by ``buffer_write`` of ``burst_writer``) in every core cycle for 10 us
+       after release, and an unknown on any of them fails it. With the reset of ``drain_req`` taken out
+       (``--drop-drain-reset``), all 750 ``hclk`` samples of the request are unknown while every port
+       stays known, so a check of the ports alone would pass it. The check opens two bursts, one in
+       each bank, and fails unless both banks are written. Without the reset of the write side's bank
+       parity (``--drop-parity-reset``) both enables stay known while no burst is open and are unknown
+       from the first burst's first symbol on.
+     - both covered. The check passes with 43 clocks with a write in each bank. ``--drop-parity-reset``
+       fails with 86 unknown samples of each enable, the first 4944.3 ns after release, while every
+       port stays known. With no map entry (``--no-map``) the same fault gives no unknown sample, and
+       the run fails because no bank is written. A trial run without the reset of ``mode`` failed on
+       ``dec_valid``, and both enables stayed known with the two bursts written
    * - FL-9
      - medium
      - Nothing in the twelve sign-off runs guards the change: only plan_during_switch (extra bench) and

@@ -1420,11 +1420,14 @@ input, given in the third column. The Makefile has a ``check-`` target for each 
    * - Four-state reset check (Icarus). No unknown value on ``dec_valid``, ``dec_data``, ``map_ready``,
        ``hreadyout``, ``hresp``, ``hrdata`` or ``scan_out``, nor inside on the plan sequencer's
        ``drain_req`` or the write enable of either symbol bank, for 10 us after the resets are released.
-       No map entry is sent, so the write enables are seen only while no burst is open.
+       In that time the bench writes terminal 5's default memory words over AHB and sends one map entry
+       (start 16, length 24) after each of two frame strobes, so that each bank is written by one burst.
+       The run fails when either bank sees no write.
      - ``python3 scripts/reset_x_check.py``
-     - ``--drop-reset``, the decision FIFO count without its reset, and ``--drop-drain-reset``,
-       ``drain_req`` without its reset
-     - passes
+     - ``--drop-reset``, the decision FIFO count without its reset, ``--drop-drain-reset``,
+       ``drain_req`` without its reset, ``--drop-parity-reset``, the write side's bank parity without
+       its reset, and ``--no-map``, no map entry sent
+     - 43 clocks with a write in each bank, 49 decision words, passes
    * - Carrier-loop latency from the datapath unit bench, at most 14 clocks
      - ``python3 scripts/carrier_loop_latency.py``
      - ``--extra-stages 4``, four more coefficient registers (16 clocks)
