@@ -571,6 +571,21 @@ the functional testbench:
 - ``u_clock_switch.u_reset_a.meta``, ``u_reset_a.release_n``, ``u_reset_b.meta``, ``u_reset_b.release_n``
   (reset release of each leg)
 
+Chip assembly
+-------------
+
+The block's GDS holds filler cells and no metal fill, and the block is judged without fill.
+
+- The sign-off run checks the layout with the kit's KLayout deck, main and extra rules, and allows no
+  marker. A release run of a block over 10,000 cells leaves the extra rules out, so at the release only
+  the main rules are judged there. The extra rules were passed in the plain sign-off run of the same
+  database.
+- Density is not checked in the block, because the block has no fill. The SoC adds metal fill over the
+  block on every layer and checks the kit's density rules on the assembled chip, where the block's
+  regions count like any other.
+- Fill inside the block outline must keep the spacing rules to the block's wires and pins.
+- The SoC runs the kit's full deck, main and extra rules, on the assembled chip.
+
 Software
 --------
 
