@@ -16,23 +16,6 @@ green, carrier loop and slicer blue, front end orange, header decoder violet, bu
 olive), other gates grey. The white strips beside the macro rows at the west and east edges are the 20 um
 routing channels.
 
-**Signed off.** The main branch builds run R30c: every stage from synthesis on the RTL with the
-plan-switch and quiet-window corrections, a clock tree with one branch per band, every ECO stage, the
-path ECO (`make eco_paths`), the setup ECO in two passes (`make eco_setup`, `make eco_setup2`) and last
-`make eco_last`, which repairs slew and capacitance misses beside their driver's pin and sizes gates on
-the last failing paths, each move tried on the timing graph (`runs/eco_setup.rst`). Synthesis to routing
-ran at 4 threads and every later stage at 8 (`make route FLOW_THREADS=4`, then `make all FLOW_THREADS=8`).
-`make signoff` on R30c read **SIGNOFF PASS** with 28 checks passed (`runs/signoff_r30c.rst`): setup and
-hold are met in func_a, func_b and shift at every corner, setup by +0.046 ns at slow in func_a and hold
-by +0.043 ns at fast in shift. Every own check passes, the timed clock-switch simulation included, and
-the skew table meets the tree limits (`doc/clock_skew.rst`). `signoff/pending` is empty.
-
-**Plan-switch fixes.** The faults that `plan_during_switch` and `quiet_window_beats` showed are fixed in
-the RTL: `burst_writer` writes no symbol in the first clock of a drain, `plan_sequencer` keeps the drain
-request up into a second switch, and after a drain `burst_control` holds the sample port to the first
-strobe beat, so beats in the quiet window are neither taken nor counted (design review, RTL changes
-after freeze). Both runs are in the extra bench and pass, as does `reset_first_beats`.
-
 ## Targets and results
 
 Routed figures are from run R30c as the sign-off command judged them (`runs/signoff_r30c.rst`), except where a row names another run.
@@ -56,6 +39,41 @@ Routed figures are from run R30c as the sign-off command judged them (`runs/sign
 | Coverage | 90 % of lines and branches | 98.8 % lines, 97.0 % branches with the extra bench; 98.7 % and 96.8 % by the twelve runs alone | sign-off run R30c |
 | Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 17 of 20, every one caught by the twelve runs of the sign-off bench | sign-off run R30c |
 | Cells | 64,000 planned (at most 1.5 times synthesized) | 73,529 synthesized; 93,921 placed | sign-off run R30c (`runs/cell_count.rst` for where they come from, run R10) |
+
+## Status
+
+**Signed off.** The main branch builds run R30c: every stage from synthesis on the RTL with the
+plan-switch and quiet-window corrections, a clock tree with one branch per band, every ECO stage, the
+path ECO (`make eco_paths`), the setup ECO in two passes (`make eco_setup`, `make eco_setup2`) and last
+`make eco_last`, which repairs slew and capacitance misses beside their driver's pin and sizes gates on
+the last failing paths, each move tried on the timing graph (`runs/eco_setup.rst`). Every stage runs at
+8 threads; R30 had routed at 4, and builds at 8 threads for every stage write the same databases.
+`make signoff` on R30c read **SIGNOFF PASS** with 28 checks passed (`runs/signoff_r30c.rst`): setup and
+hold are met in func_a, func_b and shift at every corner, setup by +0.046 ns at slow in func_a and hold
+by +0.043 ns at fast in shift. Every own check passes, the timed clock-switch simulation included, and
+the skew table meets the tree limits (`doc/clock_skew.rst`). `signoff/pending` is empty.
+
+**Plan-switch fixes.** The faults that `plan_during_switch` and `quiet_window_beats` showed are fixed in
+the RTL: `burst_writer` writes no symbol in the first clock of a drain, `plan_sequencer` keeps the drain
+request up into a second switch, and after a drain `burst_control` holds the sample port to the first
+strobe beat, so beats in the quiet window are neither taken nor counted (design review, RTL changes
+after freeze). Both runs are in the extra bench and pass, as does `reset_first_beats`.
+
+Open items, none of which blocks sign-off:
+
+- Routed setup in func_a is 1.8 ns below the clock-tree stage's figure (0.000 ns after the tree,
+  -1.845 ns after routing in R30). The placement and global-route estimates do not see the detours
+  across Row B, so eight ECO stages, 2.7 h of the 3.8 h flow, carry the closure.
+- The long-net ECO (`flow/eco_nets.tcl`) puts a macro driver's buffer at the macro's origin, and
+  `eco_last` repairs the result. Every ECO pass routes all non-default-rule nets again, and the lock,
+  legalize and reroute block is repeated in several ECO scripts.
+- The block holds 6,430 tie cells and about 8,400 placement buffers in 93,921 cells
+  (`runs/cell_count.rst`, run R10).
+- The worst path is the interpolator's Horner multiply (30 gates, +0.046 ns at slow in func_a), whose
+  capture clock arrives 0.23 ns before its launch clock.
+- The four-state reset check prints AHB ERROR responses without failing on them.
+- `scripts/bench_run.py` is not run in CI. In a checkout without the locked limits beside it, the
+  sign-off command's lock check reads N/A.
 
 RTL freeze is at commit `5cd9daa` (`TAPS` = 12), with the outline fixed in `flow/floorplan.tcl`. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
