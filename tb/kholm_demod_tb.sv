@@ -1091,6 +1091,7 @@ module kholm_demod_tb;
       "memory": return 330000;
       "scan": return 160000;
       "counter_saturation": return 1600000;
+      "reset_at_switch_end": return 500000;
       default: return 270000;
     endcase
   endfunction
@@ -1128,6 +1129,11 @@ module kholm_demod_tb;
       "plan_during_switch": run_plan_during_switch();
       "quiet_window_beats": run_quiet_window_beats();
       "reset_first_beats": run_reset_first_beats();
+      "reset_at_switch_end": run_reset_at_switch_end();
+      "reset_core_ports": run_reset_core_ports();
+      "reset_ahb_ports": run_reset_ahb_ports();
+      "plan_write_in_release": run_plan_write_in_release();
+      "plan_set_back": run_plan_set_back();
       "clear_with_event": run_clear_with_event();
       "counter_saturation": run_counter_saturation();
       default: fail($sformatf("unknown test %s", test_name));
@@ -2174,6 +2180,603 @@ module kholm_demod_tb;
 
     counter_expect(REG_CNT_SMP_DROP, 1, "CNT_SMP_DROP after traffic that follows the reset");
     reg_expect(REG_STATUS, 32'hC, 32'hF, "STATUS at the end");
+  endtask
+
+  // CORE RESET RELEASED AT THE END OF A PLAN SWITCH
+  // rst_n is low when PLAN changes, so the sequencer copies PLAN into the active plan at once, waits
+  // eight hclk cycles and drops the drain request (specification, Plan switch). The request is not
+  // seen at the ports, so the bench places its fall from STATUS in one calibration switch each way
+  // and then releases rst_n at set times after the PLAN write, one core clock apart across the fall.
+  // The Kholm-DEMOD interface (Resets during a plan switch) gives the outcome on either side.
+  real fall_early [2];                // bounds of the fall after the PLAN write, ns, by new plan
+  real fall_late [2];
+
+  task automatic release_after_plan_write(input bit plan, input real target_ns, input bit calibrate,
+                                          output real offset_ns, output bit ordinary);
+    logic [31:0] status;
+    logic [31:0] value;
+    bit error;
+    real write_time;
+    real read_start;
+    real last_old;
+    real copy_early;
+    real copy_late;
+    real end_late;
+    real release_time;
+    real period;
+    int released;
+    int waiting;
+    int polls;
+
+    // core reset with a beat on every clock, and no strobe until the sequence ends
+    strobes_on = 1'b0;
+    assert_core_reset();
+    drop_left = MAX_BEATS;
+    wait_core(8);
+    reg_write(REG_PLAN, {31'h0, plan});
+    write_time = $realtime;
+
+    // software keeps rst_n low until STATUS[0] shows the new plan
+    polls = 0;
+    last_old = write_time - period_h;
+    copy_early = -1.0;
+    copy_late = 0.0;
+    do begin
+      read_start = $realtime;
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (status[2])
+        fail($sformatf("STATUS %h shows the core out of reset while rst_n is low", status));
+      if (status[0] != plan)
+        last_old = read_start;
+      else if (copy_early < 0.0) begin
+        copy_early = last_old;
+        copy_late = $realtime;
+      end
+    end while (status[0] != plan && polls < 40);
+    if (status[0] != plan)
+      fail("STATUS never showed the new active plan while the core was in reset");
+
+    // calibration: STATUS until the sequence ends, which comes after the fall
+    if (calibrate) begin
+      end_late = $realtime;
+      while (status[1] && polls < 80) begin
+        reg_read(REG_STATUS, status);
+        polls++;
+        end_late = $realtime;
+      end
+      if (status[1])
+        fail("plan switch under rst_n never ended");
+      fall_early[plan] = copy_early - write_time + 8.0 * period_h;
+      fall_late[plan] = copy_late - write_time + 9.0 * period_h;
+      if (end_late - write_time < fall_late[plan])
+        fall_late[plan] = end_late - write_time;
+      $display("switch to %s under rst_n: active plan copied %0.1f to %0.1f ns after the PLAN write, sequence over by %0.1f ns, fall of the drain request placed at %0.1f to %0.1f ns",
+               plan ? "B" : "A", copy_early - write_time, copy_late - write_time, end_late - write_time,
+               fall_early[plan], fall_late[plan]);
+    end
+
+    // the neighbours run on the new clock before rst_n rises
+    while (clk_a || clk_b)
+      #0.1;
+    plan_b_bench = plan;
+    period = plan ? period_b : period_a;
+
+    // an entry of the next frame waits at the map port from now on
+    last_end = beat_next + 40;
+    open_frame(beat_next + 40);
+    map_closed_until = frame_beat;
+    waiting = add_burst(1, MOD_QPSK, 4, HDR_GOOD, 24);
+    bursts[waiting].push_early = 1'b1;
+
+    // Release just after a falling edge, once port_step has driven the beat for the first rising
+    // edge after it.
+    ahb_busy = 1'b1;
+    do
+      @(negedge core_clock);
+    while ($realtime < write_time + target_ns);
+    #(2.0 * SETTLE);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    offset_ns = release_time - write_time;
+    expect_reset_word = 1'b1;
+    release_cycle = core_cycle;
+    released = core_cycle;
+    stream_on = 1'b0;
+    drop_left = 0;
+    beat_phase = 2;
+
+    fork
+      // core window in the first bus cycle, then STATUS[2] within 12 core and 3 bus clocks
+      begin
+        if (bus_clock) begin
+          ahb_busy = 1'b0;
+          ahb_access(1'b0, REG_CORE_STATUS, 32'h0, 3'b010, value, error);
+        end
+        else begin
+          ahb_immediate = 1'b1;
+          ahb_access(1'b0, REG_CORE_STATUS, 32'h0, 3'b010, value, error);
+        end
+        if (!error)
+          fail("core-window read in the first bus cycle after the core reset did not get ERROR");
+        while ($realtime < release_time + 12.0 * period + 4.0 * period_h)
+          @(negedge bus_clock);
+        reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS[2] 12 core clocks and 3 bus clocks after the core reset");
+      end
+
+      // beats on rising edges 12 and 14 after the release and none on edges 2 to 11
+      begin
+        while (core_cycle < released + 8)
+          @(posedge core_clock);
+        stream_on = 1'b1;
+        while (core_cycle < released + 11)
+          @(posedge core_clock);
+        early_beat = 1'b1;
+      end
+
+      // The reset closing word comes within 16 clocks of the release, or of the fall when the core
+      // left reset inside the sequence.
+      begin
+        if (write_time + fall_late[plan] > $realtime) begin
+          #(write_time + fall_late[plan] - $realtime);
+          release_cycle = core_cycle;
+        end
+      end
+    join
+
+    // sequence over, map port still closed, strobe still to come
+    wait_status({28'h0, 3'b010, plan}, 32'hF, 100, polls);
+    if (beat_next >= frame_beat)
+      fail("the sequence ended after the strobe beat had gone out");
+    strobes_on = 1'b1;
+    wait_traffic(20000);
+
+    // 1 after an ordinary release (edge 12 taken, edge 14 dropped), 0 after a release into the switch
+    reg_read(REG_CNT_SMP_DROP, value);
+    ordinary = value[15:0] == 16'd1;
+    if (value[15:0] > 16'd1)
+      fail($sformatf("CNT_SMP_DROP reads %0d after beats on edges 12 and 14 only", value[15:0]));
+    counter_expect(REG_CNT_BURSTS, 1, "CNT_BURSTS after the entry that waited over the release");
+    $display("switch to %s: rst_n released %0.1f ns after the PLAN write, %0.1f core clocks after the earliest fall: %s",
+             plan ? "B" : "A", offset_ns, (offset_ns - fall_early[plan]) / period,
+             ordinary ? "beats taken from edge 12" : "waited for the strobe");
+  endtask
+
+  // Releases up to one point wait for the strobe and later ones are ordinary, with the point between
+  // eight core clocks before the fall and two after it. The clock phase moves that point by up to one
+  // clock from switch to switch. The releases next to it must lie one clock apart at most, so that one
+  // clock before, at and after it are all seen.
+  task automatic release_sweep_verdict(input bit plan, input real offsets [$], input bit outcomes [$]);
+    real period;
+    real last_waiting;
+    real first_ordinary;
+    bit before_seen;
+    bit after_seen;
+    period = plan ? period_b : period_a;
+    last_waiting = -1.0e9;
+    first_ordinary = 1.0e9;
+    for (int i = 0; i < offsets.size(); i++) begin
+      if (!outcomes[i] && offsets[i] > last_waiting)
+        last_waiting = offsets[i];
+      if (outcomes[i] && offsets[i] < first_ordinary)
+        first_ordinary = offsets[i];
+    end
+    $display("switch to %s: the last release that waited for the strobe came %0.1f ns after the PLAN write, the first that took beats at once %0.1f ns, the fall %0.1f to %0.1f ns",
+             plan ? "B" : "A", last_waiting, first_ordinary, fall_early[plan], fall_late[plan]);
+    if (last_waiting < -1.0e8 || first_ordinary > 1.0e8) begin
+      fail($sformatf("switch to %s: the releases did not cross the fall of the drain request", plan ? "B" : "A"));
+      return;
+    end
+    if (last_waiting > first_ordinary + period)
+      fail($sformatf("switch to %s: a release %0.1f ns after the PLAN write waited for the strobe, %0.1f core clocks after one that took beats at once",
+                     plan ? "B" : "A", last_waiting, (last_waiting - first_ordinary) / period));
+    if (first_ordinary < fall_early[plan] - 8.0 * period)
+      fail($sformatf("switch to %s: beats taken at once after a release %0.1f core clocks before the earliest fall",
+                     plan ? "B" : "A", (fall_early[plan] - first_ordinary) / period));
+    if (last_waiting > fall_late[plan] + 2.0 * period)
+      fail($sformatf("switch to %s: the port waited for the strobe after a release %0.1f core clocks after the latest fall",
+                     plan ? "B" : "A", (last_waiting - fall_late[plan]) / period));
+
+    before_seen = 1'b0;
+    after_seen = 1'b0;
+    for (int i = 0; i < offsets.size(); i++) begin
+      real clocks;
+      clocks = (offsets[i] - first_ordinary) / period;
+      if (clocks > -1.5 && clocks < 1.5)
+        $display("  release %0.1f ns, %0.1f core clocks from the first that took beats at once: %s", offsets[i], clocks,
+                 outcomes[i] ? "beats taken from edge 12" : "waited for the strobe");
+      if (!outcomes[i] && clocks >= -1.0 && clocks < 0.0)
+        before_seen = 1'b1;
+      if (outcomes[i] && clocks > 0.0 && clocks <= 1.0)
+        after_seen = 1'b1;
+    end
+    if (!before_seen || !after_seen)
+      fail($sformatf("switch to %s: no release within one core clock %s the first that took beats at once",
+                     plan ? "B" : "A", !before_seen ? "before" : "after"));
+  endtask
+
+  task automatic run_reset_at_switch_end();
+    real offsets [2][$];
+    bit outcomes [2][$];
+    real offset;
+    real period;
+    bit ordinary;
+    power_on();
+    init_terminal(1);
+
+    // calibration, released once the sequence is over, which is an ordinary release
+    for (int n = 0; n < 2; n++) begin
+      release_after_plan_write(n == 0, 0.0, 1'b1, offset, ordinary);
+      if (!ordinary)
+        fail($sformatf("rst_n released after STATUS[1] read 0 (switch to %s), and the port waited for a strobe", n == 0 ? "B" : "A"));
+    end
+
+    // Releases half a core clock apart from seven clocks before the earliest fall to three after it,
+    // where the outcome changes, then three more beyond the latest fall. The first releases cannot
+    // come before STATUS[0] shows the new plan and fall on one point.
+    for (int k = 0; k < 23; k++)
+      for (int n = 0; n < 2; n++) begin
+        bit plan;
+        real target;
+        plan = n == 0;
+        period = plan ? period_b : period_a;
+        target = fall_early[plan] - 7.0 * period + 0.5 * real'(k) * period;
+        if (k >= 20)
+          target = fall_late[plan] + 3.0 * real'(k - 19) * period;
+        release_after_plan_write(plan, target, 1'b0, offset, ordinary);
+        offsets[plan].push_back(offset);
+        outcomes[plan].push_back(ordinary);
+      end
+    release_sweep_verdict(1'b1, offsets[1], outcomes[1]);
+    release_sweep_verdict(1'b0, offsets[0], outcomes[0]);
+    reg_expect(REG_STATUS, 32'hC, 32'hF, "STATUS at the end");
+  endtask
+
+  // FIRST ACCESS AFTER A CORE RESET
+  // rst_n alone in mid-payload with a decision word waiting. The first bus cycle after the release
+  // reads a sector register, which answers at once, and the first core clock has a beat, a map entry
+  // waiting and dec_ready high.
+  task automatic run_reset_core_ports();
+    logic [31:0] value;
+    bit error;
+    int released;
+    power_on();
+    for (int t = 1; t <= 4; t++)
+      init_terminal(t);
+    reg_write(REG_HDR_THRESH, 32'h3E8);
+    open_frame(beat_next + 8);
+    schedule_mixed(4, 1, 4, 60, 120);
+
+    // a word waits at the decision port when rst_n falls
+    wait_closed(1);
+    wait_payload(30);
+    hold_force_until = core_cycle + 12;
+    wait_core(10);
+    if (!dec_valid)
+      fail("no decision word waiting when rst_n falls");
+    assert_core_reset();
+    hold_force_until = 0;
+    drop_left = MAX_BEATS;
+    wait_core(16);
+    reopen_with_waiting_entry(2, 1, 60);
+    wait_core(2);
+
+    // release at a falling bus edge while the core clock is low, so that the beat driven at the last
+    // falling core edge meets the first rising one
+    while (ahb_busy)
+      @(negedge bus_clock);
+    ahb_busy = 1'b1;
+    do
+      @(negedge bus_clock);
+    while (core_clock);
+    rst_n = 1'b1;
+    expect_reset_word = 1'b1;
+    release_cycle = core_cycle;
+    released = core_cycle;
+    stream_on = 1'b0;
+    drop_left = 0;
+    beat_phase = 2;
+    if (!smp_valid || !dec_ready || !map_valid)
+      fail("beat, dec_ready or map entry missing at the first core clock after the release");
+
+    // regular beats again from edge 12, so the beat on edge 1 can add no count
+    fork
+      begin
+        ahb_immediate = 1'b1;
+        ahb_access(1'b0, REG_HDR_THRESH, 32'h0, 3'b010, value, error);
+        if (error || value != 32'h3E8)
+          fail($sformatf("HDR_THRESH read in the first bus cycle after the core reset: %h, error %0d", value, error));
+      end
+      begin
+        while (core_cycle < released + 8)
+          @(posedge core_clock);
+        stream_on = 1'b1;
+      end
+    join
+
+    reg_expect(REG_PLAN, 32'h0, 32'hFFFF_FFFF, "PLAN after the core reset");
+    schedule_mixed(3, 1, 4, 60, 120);
+    wait_traffic(60000);
+    counter_expect(REG_CNT_BURSTS, 4, "CNT_BURSTS after the core reset");
+    counter_expect(REG_CNT_SMP_DROP, 0, "CNT_SMP_DROP after a beat on the first clock after the core reset");
+    reg_expect(REG_STATUS, 32'hC, 32'hF, "STATUS at the end");
+  endtask
+
+  // FIRST ACCESS AFTER A BUS RESET
+  // hresetn alone in mid-payload in plan A while the FEC holds words. The release comes at a falling
+  // bus edge in the high phase of the core clock, just before a regular beat, so the next falling
+  // core edge drives the first rising core edge after it: a beat of the burst, a new map entry and
+  // dec_ready high. The first bus cycle writes MEM_ADDR in the core window.
+  task automatic run_reset_ahb_ports();
+    logic [31:0] value;
+    bit error;
+    int entry;
+    int polls;
+    power_on();
+    for (int t = 1; t <= 4; t++)
+      init_terminal(t);
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    open_frame(beat_next + 8);
+    schedule_mixed(3, 1, 4, 100, 160);
+    while (map_next < bursts.size())
+      @(negedge core_clock);
+    wait_closed(1);
+    wait_payload(30);
+
+    // the FEC holds from before the reset until the first core clock after it
+    hold_force_until = MAX_BEATS * CLOCKS_PER_BEAT;
+    while (ahb_busy)
+      @(negedge bus_clock);
+    ahb_busy = 1'b1;
+    @(negedge bus_clock);
+    hresetn = 1'b0;
+    repeat (10) begin
+      @(negedge bus_clock);
+      #SETTLE;
+      if (!hreadyout || hresp)
+        fail("AHB slave not idle (HREADYOUT high, OKAY) during its reset");
+    end
+    polls = 0;
+    do begin
+      @(negedge bus_clock);
+      polls++;
+    end while (!(core_clock && beat_phase == 0) && polls < 400);
+    if (!dec_valid)
+      fail("no decision word waiting at the bus reset release");
+    hresetn = 1'b1;
+    hold_force_until = core_cycle + 1;
+    entry = add_burst(3, 2, 80);
+    bursts[entry].push_after = beat_next - 2;
+
+    fork
+      begin
+        ahb_immediate = 1'b1;
+        ahb_access(1'b1, REG_MEM_ADDR, 32'h225, 3'b010, value, error);
+        if (error)
+          fail("MEM_ADDR write in the first bus cycle after the bus reset got ERROR");
+      end
+      begin
+        @(negedge core_clock);
+        #(2.0 * SETTLE);
+        if (beat_phase != 1 || !smp_valid)
+          fail("no regular beat at the first core clock after the bus reset");
+        if (!map_will_take)
+          fail("map entry not taken at the first core clock after the bus reset");
+        if (!dec_will_take)
+          fail("waiting decision word not taken at the first core clock after the bus reset");
+      end
+    join
+    reg_expect(REG_MEM_ADDR, 32'h225, 32'hFFFF_FFFF, "MEM_ADDR written in the first cycle after the bus reset");
+    reg_expect(REG_STATUS, 32'hC, 32'hF, "STATUS after the bus reset");
+
+    wait_traffic(60000);
+    if (lost_symbols != 0)
+      fail($sformatf("%0d mapped payload symbols without a decision", lost_symbols));
+    counter_expect(REG_CNT_BURSTS, 4, "CNT_BURSTS kept over the bus reset");
+    counter_expect(REG_CNT_SMP_DROP, 0, "CNT_SMP_DROP over the bus reset");
+    counter_expect(REG_CNT_MAP_LATE, 0, "CNT_MAP_LATE over the bus reset");
+  endtask
+
+  // PLAN WRITE AFTER THE DRAIN REQUEST FALLS
+  // The second write of PLAN, back to the old plan, lands after the copy into the active plan, so
+  // it starts a new sequence when the running one ends (Kholm-DEMOD interface, Requests that meet).
+  // Its time is swept in steps of one bus cycle from before the fall of the drain request to the end
+  // of the first sequence, as placed by a calibration switch. STATUS[1] never reads 0 in between, so
+  // the neighbours keep the old clock, and a beat goes out on every clock. No beat may be taken or
+  // counted and no entry taken before the strobe that follows the second sequence.
+  real switch_copy [2];               // PLAN write to copy and to the end of a switch, ns, by new plan
+  real switch_end [2];
+
+  task automatic calibrate_switch(input bit plan);
+    logic [31:0] status;
+    real write_time;
+    real last_old;
+    int polls;
+    strobes_on = 1'b0;
+    reg_write(REG_PLAN, {31'h0, plan});
+    write_time = $realtime;
+    polls = 0;
+    last_old = write_time;
+    do begin
+      real read_start;
+      read_start = $realtime;
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (status[0] != plan)
+        last_old = read_start;
+    end while (status[1] && polls < 200);
+    if (status[1:0] != {1'b0, plan})
+      fail($sformatf("STATUS %h at the end of the calibration switch", status));
+    switch_copy[plan] = last_old - write_time;
+    switch_end[plan] = $realtime - write_time;
+    $display("switch to %s: last read of the old active plan started %0.1f ns after the PLAN write, sequence over by %0.1f ns",
+             plan ? "B" : "A", switch_copy[plan], switch_end[plan]);
+    reopen_after_switch(plan, 0);
+    wait_traffic(20000);
+  endtask
+
+  task automatic write_in_release(input bit plan, input real second_ns);
+    logic [31:0] status;
+    real write_time;
+    int first_cycle;
+    int polls;
+    int new_seen;
+    int waiting;
+
+    // first switch, then a beat on every clock once the port has closed
+    strobes_on = 1'b0;
+    reg_write(REG_PLAN, {31'h0, !plan});
+    write_time = $realtime;
+    fork
+      begin
+        wait_core(18);
+        map_closed_until = MAX_BEATS;
+        drop_left = MAX_BEATS;
+      end
+      begin
+        while ($realtime < write_time + second_ns)
+          @(negedge bus_clock);
+        reg_write(REG_PLAN, {31'h0, plan});
+        first_cycle = bus_cycle;
+      end
+    join
+
+    // an entry of the next frame waits from now on
+    cancel_unpushed();
+    clear_timeline(beat_next + 2);
+    last_end = beat_next + 56;
+    open_frame(beat_next + 56);
+    map_closed_until = frame_beat;
+    waiting = add_burst(2, 1, 8, HDR_GOOD, 24);
+    bursts[waiting].push_early = 1'b1;
+
+    // STATUS[1] stays 1 to the end of the second sequence, with the ports closed
+    polls = 0;
+    new_seen = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (status[0] == !plan)
+        new_seen++;
+      if (status[3:1] != 3'b011 && status[1:0] != {1'b0, plan})
+        fail($sformatf("STATUS %h after a PLAN write back %0.1f ns after the first", status, second_ns));
+    end while (status[1:0] != {1'b0, plan} && polls < 200);
+    if (status[3:0] != {3'b010, plan})
+      fail($sformatf("STATUS %h at the end of the second sequence", status));
+    if (bus_cycle - first_cycle > 206)
+      fail($sformatf("second sequence took %0d hclk cycles after its PLAN write", bus_cycle - first_cycle));
+    $display("switch to %s and back, second write %0.1f ns after the first: %0d reads showed the active plan %s, done %0d hclk cycles after the second write",
+             !plan ? "B" : "A", second_ns, new_seen, !plan ? "B" : "A", bus_cycle - first_cycle);
+
+    // the capture block stays on the old clock and opens the next frame
+    if (beat_next >= frame_beat - 8)
+      fail("the second sequence ended after the strobe beat had gone out");
+    while (beat_next < frame_beat - 4)
+      @(negedge core_clock);
+    drop_left = 0;
+    strobes_on = 1'b1;
+    wait_traffic(20000);
+    counter_expect(REG_CNT_SMP_DROP, 0, $sformatf("CNT_SMP_DROP after a PLAN write back %0.1f ns after the first", second_ns));
+  endtask
+
+  task automatic run_plan_write_in_release();
+    int first;
+    int last;
+    power_on();
+    for (int t = 1; t <= 2; t++)
+      init_terminal(t);
+    reg_write(REG_CNT_CLEAR, 32'h1);
+
+    // calibration in each direction, ending on A
+    calibrate_switch(1'b1);
+    calibrate_switch(1'b0);
+
+    // from A, then from B
+    for (int p = 0; p < 2; p++) begin
+      bit plan;
+      plan = p == 1;
+      if (plan) begin
+        switch_plan(1'b1);
+        last_end = beat_next;
+        open_frame(beat_next + 8);
+        map_closed_until = frame_beat;
+        void'(add_burst(1, 0, 8));
+        wait_traffic(20000);
+      end
+      first = int'($floor(switch_copy[!plan] / period_h)) + 4;
+      last = int'($ceil(switch_end[!plan] / period_h)) + 1;
+      for (int k = first; k <= last; k++)
+        write_in_release(plan, real'(k) * period_h);
+    end
+    counter_expect(REG_CNT_MAP_LATE, 0, "CNT_MAP_LATE at the end");
+    reg_expect(REG_STATUS, 32'hD, 32'hF, "STATUS at the end");
+    reg_expect(REG_PLAN, 32'h1, 32'hFFFF_FFFF, "PLAN at the end");
+  endtask
+
+  // SWITCH TARGET SET BACK
+  // A second PLAN write restores the active plan while the FEC still holds the drain, so the clock
+  // stays and the core drains without a switch (Kholm-DEMOD interface, Requests that meet). It then
+  // waits for the next regular strobe: beats until then are ignored and not counted, and the map port
+  // stays closed.
+  task automatic set_back_in_drain(input bit plan, input int group);
+    logic [31:0] status;
+    int polls;
+    int waiting;
+    schedule_mixed(3, 1, 4, 60, 100);
+    wait_closed(closed_count() + 1);
+    start_held_drain(!plan, group);
+    reg_write(REG_PLAN, {31'h0, plan});
+    reg_expect(REG_STATUS, {28'h0, 3'b011, plan}, 32'hF, "STATUS after PLAN was set back in the held drain");
+    hold_force_until = 0;
+
+    // the active plan never moves
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (status[0] != plan)
+        fail($sformatf("STATUS %h: the active plan moved after PLAN was set back", status));
+    end while (status[1] && polls < 400);
+    if (status[3:0] != {3'b010, plan})
+      fail($sformatf("STATUS %h after the drain without a switch", status));
+    for (int i = 0; i < bursts.size(); i++)
+      if (bursts[i].group == group && !bursts[i].closed && bursts[i].pushed)
+        fail($sformatf("burst %0d still open after the drain", i));
+
+    // The neighbours never saw STATUS[1] fall to a new plan, so they keep the clock and the frame.
+    // Until its next strobe a beat goes out on every clock and an entry waits.
+    cancel_unpushed();
+    clear_timeline(beat_next + 2);
+    last_end = beat_next + 150;
+    open_frame(beat_next + 150);
+    map_closed_until = frame_beat;
+    strobes_on = 1'b1;
+    waiting = add_burst(2, 3, 60, HDR_GOOD, 24);
+    bursts[waiting].push_early = 1'b1;
+    drop_left = MAX_BEATS;
+    while (beat_next < frame_beat - 4)
+      @(negedge core_clock);
+    reg_expect(REG_STATUS, {28'h0, 3'b010, plan}, 32'hF, "STATUS while the port waits for the next strobe");
+    drop_left = 0;
+    wait_traffic(40000);
+    counter_expect(REG_CNT_SMP_DROP, 0, $sformatf("CNT_SMP_DROP after the drain without a switch on %s", plan ? "clk_b" : "clk_a"));
+    reg_expect(REG_STATUS, {28'h0, 3'b110, plan}, 32'hF, "STATUS after the next strobe");
+  endtask
+
+  task automatic run_plan_set_back();
+    power_on();
+    for (int t = 1; t <= 4; t++)
+      init_terminal(t);
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    open_frame(beat_next + 8);
+    set_back_in_drain(1'b0, 1);
+
+    switch_plan(1'b1);
+    last_end = beat_next;
+    open_frame(beat_next + 8);
+    map_closed_until = frame_beat;
+    set_back_in_drain(1'b1, 2);
+    reg_expect(REG_PLAN, 32'h1, 32'hFFFF_FFFF, "PLAN at the end");
   endtask
 
   // COUNTER CLEAR AGAINST A COUNTED EVENT
