@@ -202,7 +202,11 @@ A beat carries one symbol's two T/2 samples and the frame strobe.
 - Beats outside bursts are taken and discarded. The AGC and timing loops hold between bursts.
 - While the core is in reset, and while its clock is stopped during a plan switch, beats are ignored and
   not counted. After ``rst_n`` rises, beats are taken again from the twelfth rising edge of the core
-  clock at the latest.
+  clock at the latest, unless the core leaves reset inside a plan switch (Resets during a plan switch).
+- After a plan switch the port takes only a beat that carries the frame strobe, and counts no other,
+  until the first strobe beat has been taken. This is the quiet window of Plan switch. It also follows
+  a sequence whose target was set back to the active plan, where the clock stays and the port waits
+  for the next regular strobe, up to one frame.
 
 
 Burst map
@@ -470,8 +474,8 @@ they were taken. Words of different entries never interleave. A closing word has
 - In a drain, once an entry is closed with code 7, every later entry of the drain is closed with code 7
   too.
 - After every release of ``rst_n`` the first word at the port is one reset closing word (code 6). It is
-  presented within 16 rising edges of the core clock after ``rst_n`` rises (after the switch when a plan
-  switch is running) and waits for ``dec_ready``
+  presented within 16 rising edges of the core clock after ``rst_n`` rises, or after the drain request
+  falls when the core leaves reset inside a plan switch, and waits for ``dec_ready``
   like any word. It closes every entry taken before the reset that had not yet given its ``last`` word,
   and it comes even when no entry was open. It belongs to no entry, and it is the only exception to the
   one-word-per-entry rule. Several resets in a row give one code-6 word after the last release.
@@ -803,7 +807,17 @@ A write of ``PLAN`` that differs from ``STATUS[0]`` starts the switch sequence.
 The quiet window lasts from the ``PLAN`` write to the first frame strobe taken on the new clock.
 Within it the map port is closed, samples are ignored, and the decision port carries only the words of
 step 2, all on the old clock. The neighbours keep the old clock until ``STATUS[1]`` reads 0 and must run
-on the new clock before they send the strobe. A write of ``PLAN`` equal to ``STATUS[0]`` with no
+on the new clock before they send the strobe.
+
+No frame strobe may come between the fall of the drain request, which ``STATUS[1]`` falling shows, and
+the neighbours' change to the new clock. The core cannot tell the two clocks apart, so such a strobe
+would reopen both ports while the capture block still sends on the old clock. The capture block cannot
+see the fall itself, so it sends no strobe from the ``PLAN`` write until it runs on the new clock. A
+strobe that arrives before the fall is ignored.
+
+When a second ``PLAN`` write sets the target back to the active plan before the last word of step 2
+has been taken, the clock stays and ``STATUS[0]`` never changes. The core still drains, and the quiet
+window then lasts until the next regular strobe. A write of ``PLAN`` equal to ``STATUS[0]`` with no
 sequence running does nothing.
 
 
@@ -850,10 +864,12 @@ however briefly, the sector configuration is reset as well.
 First access after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- After ``rst_n`` rises, beats are taken from the twelfth core clock at the latest, ``map_ready`` stays
-  low until a frame strobe has been taken, and the first decision word is the reset closing word. The
-  core window answers ERROR until ``STATUS[2]`` reads 1, which happens within 12 core clocks plus 3
-  ``hclk`` cycles of the release. An access in the first ``hclk`` cycle after the release gets ERROR.
+- After ``rst_n`` rises, beats are taken from the twelfth core clock at the latest (except after a
+  release inside a plan switch, below), ``map_ready`` stays low until a frame strobe has been taken,
+  and the first decision word is the reset closing word. The core window answers ERROR until
+  ``STATUS[2]`` reads 1, which happens within 12 core clocks plus 3 ``hclk`` cycles of the release. An
+  access to the core window in the first ``hclk`` cycle after the release gets ERROR. The sector
+  registers answer at once, since ``rst_n`` does not reach the AHB slave.
 - After ``hresetn`` rises, the slave takes a transfer whose address phase is in the first ``hclk`` cycle.
   Sector registers answer at once. ``STATUS[2]`` and ``STATUS[3]`` can read 0 in the first two cycles.
   A core-window access in the first cycles waits about eight ``hclk`` cycles until the crossing has
@@ -869,10 +885,42 @@ Resets during a plan switch
 - The requested and active plans are sector configuration, so neither reset alone loses a switch.
   Whenever ``PLAN`` differs from the active plan after a reset, the sequence goes on to the end.
 - ``rst_n`` during the drain ends the drain, because a core in reset has nothing to deliver. The clock
-  moves to the new plan, and the core leaves reset on it. The FEC must therefore follow the new clock
-  before ``rst_n`` rises.
+  moves to the new plan, and the core leaves reset on it. The capture block, the MAC and the FEC must
+  therefore run on the new clock before ``rst_n`` rises, so software keeps ``rst_n`` low at least until
+  ``STATUS[0]`` shows the new plan.
 - A ``PLAN`` write while the core is in reset switches the clock without a drain.
 - ``hresetn`` during a sequence leaves it running, and it goes on after the release.
+
+While the core is in reset, the drain request falls eight ``hclk`` cycles after ``STATUS[0]`` takes the
+new plan, and ``STATUS[1]`` falls after it. A core that leaves reset early enough to drain before it
+sees the request fall is still inside the switch. It stays drained until the request falls and then
+reopens as after any switch, so the quiet window keeps the capture block's beats out until its first
+strobe on the new clock. A core that leaves reset later has an ordinary release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - ``rst_n`` rises
+     - Sample port
+     - Map port, decisions and core window
+   * - just before the fall of the drain request, the core leaving reset inside the switch
+     - takes only a strobe beat, and counts no other, until the first strobe beat
+     - as in First access after each reset, with the reset closing word within 16 core clocks after
+       the fall
+   * - at the fall
+     - either as the row above or as the row below
+     - as in First access after each reset
+   * - just after the fall, and always once ``STATUS[1]`` has read 0
+     - beats from the twelfth core clock at the latest
+     - as in First access after each reset
+
+The core leaves reset a fixed number of clocks after ``rst_n`` rises and sees the request through a
+synchronizer. Every release up to one point therefore takes the first row and every later one the
+third. That point lies between eight core clocks before the fall and two after it, and the clock
+phase moves it by up to one core clock from switch to switch. Both outcomes are safe because the
+neighbours already run on the new clock when ``rst_n`` rises and the capture block sends its first
+strobe only after ``STATUS[1]`` reads 0.
 
 
 Requests that meet
@@ -913,8 +961,11 @@ Requests that meet
      - Dropped and counted in ``CNT_SMP_DROP``. A strobe on it is lost.
    * - ``PLAN`` write while a sequence runs
      - Performed at once. Until the core has delivered its last word, it changes the target of the
-       running sequence, and a target equal to the active plan leaves the clock as it is. After that it
-       starts a new sequence when the running one ends.
+       running sequence, and a target equal to the active plan leaves the clock as it is. The core
+       still drains and then waits for the next regular strobe. After the last word, in the switch wait
+       or after the drain request has fallen, the write starts a new sequence when the running one
+       ends. ``STATUS[1]`` stays 1 in between, so the neighbours keep their clock, and the sample port
+       takes no beat and counts none until the strobe that follows the last sequence.
    * - ``CNT_CLEAR`` write and a counted event in the same clock
      - The clear wins and the event is not counted.
    * - ``rst_n`` during a core-window access
