@@ -268,8 +268,10 @@ was made for it.
        ``fe_strobe_wait`` change the core takes only a strobe beat after the request falls and counts
        no other. The neighbours send no strobe before ``STATUS[1]`` reads 0, and it stays 1 through the
        chain (FL-6), so no beat is taken or counted in those clocks.
-     - answered from the RTL for a write in the release, which no run places. quiet_window_beats covers
-       the single switch and passes
+     - plan_write_in_release (extra bench) places second writes one ``hclk`` cycle apart from inside the
+       wait to past the end of the sequence, 15 from each plan, and passes: ``CNT_SMP_DROP`` 0 after
+       all 30 with a beat on every clock, ``STATUS[1]`` 1 throughout, each second sequence over within
+       16 to 24 ``hclk`` cycles of its write. quiet_window_beats covers the single switch and passes
    * - FL-5
      - medium
      - Repeated ``PLAN`` writes keep the core drained without bound, and a value the active plan can't
@@ -348,9 +350,12 @@ The findings are FL-10 to FL-19. What holds for each was then settled from the R
        clock, ends the wait, so the old fault comes back.
      - The core cannot tell the two clocks apart. The interface document (Plan switch) has the
        neighbours keep the old clock until ``STATUS[1]`` reads 0 and run on the new clock before they
-       send the strobe, so such a strobe breaks the interface. It does not say outright that no strobe
+       send the strobe, so such a strobe breaks the interface. It did not say outright that no strobe
        may come in between.
-     - open: a wording point for the interface document; no run
+     - worded in the interface document (Plan switch): no strobe may come between the fall of the
+       drain request, shown by ``STATUS[1]`` falling, and the neighbours' change of clock.
+       quiet_window_beats sends none there and passes with ``CNT_SMP_DROP`` 0 after both switches. A
+       strobe in that gap breaks the interface, so no run sends one
    * - FL-12
      - medium
      - ``rst_n`` released near the end of a drain has two outcomes: a core that leaves reset with the
@@ -359,8 +364,12 @@ The findings are FL-10 to FL-19. What holds for each was then settled from the R
        once.
      - Both paths are in ``burst_control``'s mode graph (STARTUP to CLOSING, or STARTUP to OPEN). The
        interface document asks only the FEC to follow the new clock before ``rst_n`` rises (Resets
-       during a plan switch), so the two rules meet in this case and neither names the outcome.
-     - open: no run releases ``rst_n`` across the fall of the drain request
+       during a plan switch), so the two rules met in this case and neither named the outcome.
+     - the interface document (Resets during a plan switch) now gives both outcomes and the band
+       where they meet. reset_at_switch_end (extra bench) releases ``rst_n`` half a core clock apart
+       across the fall and passes: up to 71.3 ns after the ``PLAN`` write (B) and 83.2 ns (A) the port
+       waits for the strobe, from 72.6 ns and 88.8 ns it takes beats from edge 12, with the fall placed
+       at 106.7 to 160.0 ns. It fails on a scratch copy of the RTL that never raises ``fe_strobe_wait``
    * - FL-13
      - medium
      - If ``frame_strobe`` lagged the taken strobe beat, the beat after the strobe would meet the wait
@@ -390,7 +399,9 @@ The findings are FL-10 to FL-19. What holds for each was then settled from the R
        ``plan_sequencer`` lowers the request only at the end of the switch wait, which it enters on the
        acknowledge or with the core in reset, or when both resets clear it. The core can be in CLOSING
        then only if it left reset inside the wait, which is the case of FL-12.
-     - answered from the RTL; open with FL-12
+     - answered from the RTL. The path lies in the band of FL-12 where the interface document leaves
+       the outcome free, and reset_at_switch_end passes every check of First access after each reset
+       at the releases within one core clock of the change point
    * - FL-17
      - low
      - No top-level run checks the start-up path without the wait: a fault that also set the wait after
@@ -414,4 +425,6 @@ The findings are FL-10 to FL-19. What holds for each was then settled from the R
        switch whose target is set back to the active plan drains without a new clock and then waits for
        the next regular strobe, up to a frame.
      - The quiet window in Plan switch lasts to the first strobe taken, which covers that case too.
-     - open: a wording point; no run covers the set-back case
+     - worded in the interface document (Samples, Plan switch and Requests that meet). plan_set_back
+       (extra bench) passes in both plans: ``STATUS[0]`` never moves, and with a beat on every clock
+       for 150 beats up to the next regular strobe ``map_ready`` stays low and ``CNT_SMP_DROP`` reads 0

@@ -166,7 +166,9 @@ the switch select. Both are sector configuration.
 #. When the acknowledge has fallen, the sequence ends and ``STATUS[1]`` clears.
 
 A core in reset counts as drained, so ``rst_n`` during a switch cannot leave the sequence waiting, and
-``hresetn`` does not reset the sequencer at all. After either reset the sequence goes on wherever the
+``hresetn`` does not reset the sequencer at all. A core that leaves reset while the request is still up
+drains again and then waits for the first strobe, as after any switch (Interface, Resets during a plan
+switch). After either reset the sequence goes on wherever the
 requested and active plans stand, and a drain is requested again whenever they differ. The AHB side
 ignores the synchronized acknowledge and core state for three cycles after ``hresetn``, until their
 synchronizers hold valid values.
@@ -1244,6 +1246,50 @@ a release.
        takes beats again from the twelfth edge at the latest (Interface, Samples), so the first is
        taken, the second is dropped, and ``CNT_SMP_DROP`` must read exactly 1.
      - passes
+   * - reset_at_switch_end
+     - ``rst_n`` low while ``PLAN`` changes, released at set times after the ``PLAN`` write, 23 times in
+       each direction after one calibration switch: half a core clock apart from seven core clocks
+       before the earliest fall of the drain request to three after it, then at three points beyond
+       the latest fall. Every release has a beat on the first rising edge after it and on edges 12
+       and 14, an entry waiting, ``dec_ready`` high and a core-window read in the first bus cycle. Each
+       must give ERROR for that read, ``STATUS[2]`` within 12 core clocks and 3 ``hclk`` cycles, the
+       reset closing word, the entry taken within eight clocks of the strobe, and ``CNT_SMP_DROP`` 1
+       (beats from edge 12) or 0 (waited for the strobe). Every release that waited must come before
+       the first that took beats, within one core clock, and that point must lie between eight core
+       clocks before the earliest fall and two after the latest, with releases seen within one clock
+       either side of it.
+     - passes
+   * - reset_core_ports
+     - ``rst_n`` alone in mid-payload in plan A, with a word waiting when it falls and a beat on every
+       clock of the reset. At the first core clock after the release a beat, a waiting entry and
+       ``dec_ready`` high, and in the first bus cycle a read of ``HDR_THRESH``, which must answer OKAY
+       with its kept value. ``dec_valid`` stays low in the reset, and after the traffic that follows
+       ``CNT_BURSTS`` reads 4 and ``CNT_SMP_DROP`` 0.
+     - passes
+   * - reset_ahb_ports
+     - ``hresetn`` alone in mid-payload in plan A while the FEC holds. At the first core clock after the
+       release a regular beat of the burst, a new entry that must be taken at that edge and
+       ``dec_ready`` rising, with the waiting word taken at that edge. A core-window write of
+       ``MEM_ADDR`` in the first bus cycle must end with OKAY and read back. Decisions go on unchanged,
+       with ``CNT_BURSTS`` 4 and ``CNT_SMP_DROP`` and ``CNT_MAP_LATE`` 0.
+     - passes
+   * - plan_write_in_release
+     - a switch and a second ``PLAN`` write back to the old plan, 15 times from A and 15 from B. The
+       second write is issued one ``hclk`` cycle later each time, from four cycles after the last
+       ``STATUS`` read that showed the old active plan in a calibration switch to one cycle past the
+       end of that switch. A beat goes out on every clock from 18 core clocks after
+       the first write to just before the next strobe, and an entry waits. Every ``STATUS`` read must
+       show ``STATUS[1]`` 1 and the ports closed until the second sequence ends, within 206 ``hclk``
+       cycles of its write, on the old plan. The entry must be taken only after the strobe and
+       ``CNT_SMP_DROP`` must stay 0.
+     - passes
+   * - plan_set_back
+     - in plan A and then in plan B, a ``PLAN`` write to the other plan while the FEC holds the drain,
+       then a write back to the active plan. ``STATUS[0]`` must never change, the drain must close
+       every open entry, and until the next regular strobe, 150 beats later, a beat goes out on every
+       clock and an entry waits. ``map_ready`` must stay low, ``STATUS`` must read the ports closed
+       until the strobe and open after it, and ``CNT_SMP_DROP`` must stay 0.
+     - passes
 
 plan_during_switch simulates 55 us, clear_with_event 17 us, counter_saturation 637 us,
 quiet_window_beats 26 us and reset_first_beats 19 us, against 1,523 us for the twelve. The dropped
@@ -1252,6 +1298,97 @@ saturates after about 87,400 clocks, so counter_saturation is the longest run of
 takes about 0.8 s of wall time. Every check of the first three runs was seen to fail once with its
 expected value changed in a scratch copy of the bench, and quiet_window_beats failed on the RTL before
 the fix described below.
+
+reset_at_switch_end simulates 221 us, plan_write_in_release 177 us, plan_set_back 53 us,
+reset_core_ports 41 us and reset_ahb_ports 37 us. In reset_at_switch_end the releases that waited for
+the strobe end 71.3 ns after the ``PLAN`` write in the switch to B and 83.2 ns in the switch to A, and
+the first releases that took beats at once come at 72.6 ns and 88.8 ns. The bench places the fall of
+the drain request at 106.7 to 160.0 ns after the write in both directions, so the outcome changes two
+and a half to four core clocks before the earliest fall.
+
+We ran the five runs against a scratch copy of the RTL in which ``burst_control`` never raises
+``fe_strobe_wait``, the fault that quiet_window_beats found before the fix. reset_at_switch_end fails
+there because no release waits for the strobe in either direction. plan_write_in_release reads
+``CNT_SMP_DROP`` 139 after its first trial, and plan_set_back reads 439 after its drain in plan A.
+reset_core_ports and reset_ahb_ports pass on that copy, since they do not reach the path.
+
+These runs have known limits:
+
+- reset_at_switch_end cannot see the drain request, so it places the fall only within 53 ns (four
+  ``hclk`` cycles) from ``STATUS`` reads. The bounds that it checks for the change point are wider than
+  the Interface's by that much.
+- Software keeps ``rst_n`` low until ``STATUS[0]`` shows the new plan, so no release comes earlier than
+  about 60 ns after the ``PLAN`` write. The first targets of each sweep fall on that point, and the
+  earliest release that waited lies only five to six core clocks before the earliest fall.
+- reset_at_switch_end asserts ``rst_n`` before the ``PLAN`` write. A reset that begins in a drain and
+  ends across the fall is not swept. plan_switch releases such a reset only after the sequence has
+  ended.
+- plan_write_in_release cannot tell which second writes landed after the fall. The release state lasts
+  at least the two ``hclk`` cycles of the acknowledge synchronizer, and the writes are one cycle apart
+  from inside the switch wait to past the end of the sequence, so some of them land in it. Writes that
+  land in the wait or after the end give the same outcome at the ports, and the run checks them the same way.
+- The beat on the first edge after a release of ``rst_n`` may be ignored or taken (Interface, Samples),
+  so reset_core_ports and reset_at_switch_end only check that it adds no count.
+
+The requirements ask for each reset alone, in mid-traffic, with an access in the first cycle after it
+ends. The table gives the run that does this for each reset and port. For ``hresetn`` the first cycle
+is that of ``hclk`` at the AHB port and the first core clock after the release at the other ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 22 56
+
+   * - Reset
+     - Port
+     - Run
+     - What is checked
+   * - ``rst_n``
+     - Samples
+     - reset_first_beats, reset_core_ports, reset_at_switch_end
+     - a beat on the first rising edge after the release, which adds no count, and beats on edges 12
+       and 14, of which the second is counted (reset_first_beats in mid-payload and before any strobe,
+       reset_at_switch_end at the end of a plan switch). Beats on every clock of the reset are ignored
+       and not counted (reset_core_ports).
+   * - ``rst_n``
+     - Burst map
+     - reset_core, reset_core_ports, reset_at_switch_end
+     - an entry waiting from before the release, ``map_ready`` low until the strobe, and the entry taken
+       within eight clocks of it
+   * - ``rst_n``
+     - Decisions
+     - reset_core, reset_core_ports, reset_at_switch_end
+     - ``dec_valid`` low in the reset, also with a word waiting when it falls, ``dec_ready`` high from
+       the first clock, and the reset closing word within 16 clocks before any other word
+   * - ``rst_n``
+     - AHB-Lite
+     - reset_core, reset_core_ports, reset_at_switch_end
+     - a core-window read cut by ``rst_n`` ends with ERROR (reset_core). A core-window read in the first
+       bus cycle gets ERROR and ``STATUS[2]`` reads 1 within 12 core clocks and 3 ``hclk`` cycles
+       (reset_core, reset_at_switch_end). A sector register read in the first bus cycle answers OKAY
+       with its kept value (reset_core_ports).
+   * - ``hresetn``
+     - Samples
+     - reset_ahb_ports, reset_ahb
+     - the stream runs through the reset, and the beat at the first core clock after the release is a
+       payload symbol whose decision is checked, with ``CNT_SMP_DROP`` 0
+   * - ``hresetn``
+     - Burst map
+     - reset_ahb_ports
+     - a new entry at the first core clock after the release is taken at that edge
+   * - ``hresetn``
+     - Decisions
+     - reset_ahb_ports, reset_ahb
+     - a word held by the FEC over the release is taken at the first core clock after it, and decisions
+       go on unchanged in plan A (reset_ahb_ports) and plan B (reset_ahb)
+   * - ``hresetn``
+     - AHB-Lite
+     - reset_ahb, reset_ahb_ports
+     - ``hreadyout`` high and OKAY while ``hresetn`` is low, a core-window read cut by it, a read of
+       ``ID`` and a core-window read of ``MEM_ADDR`` in the first bus cycle (reset_ahb), and a
+       core-window write of ``MEM_ADDR`` in the first bus cycle (reset_ahb_ports)
+
+plan_switch also releases each reset alone after a drain that it cut, with an access in the first
+cycle after the release.
 
 reset_first_beats was run against a scratch copy of the RTL in which ``burst_control`` also raises
 ``fe_strobe_wait`` when it leaves the start-up state, so the sample port waits for a strobe after
@@ -1287,8 +1424,8 @@ moves. After ``rst_n`` the port opens from the start-up state without the wait, 
 requires (Samples).
 A core that leaves reset while the drain request is still up passes through the halted state and waits
 for the strobe as well. It took no beat before the request fell even before the change, so a reset
-that ends inside the switch wait can miss the Interface's bound of twelve clocks (Samples), and no run
-checks that case.
+that ends inside the switch wait misses the bound of twelve clocks. The Interface now gives that
+outcome (Resets during a plan switch), and reset_at_switch_end checks it.
 
 The burst-control unit bench (Icarus) sends a beat two clocks after another between the fall of the
 request and the strobe, and checks that the port waits and that ``CNT_SMP_DROP`` stays 0. The
