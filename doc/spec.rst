@@ -1310,7 +1310,14 @@ We ran the five runs against a scratch copy of the RTL in which ``burst_control`
 ``fe_strobe_wait``, the fault that quiet_window_beats found before the fix. reset_at_switch_end fails
 there because no release waits for the strobe in either direction. plan_write_in_release reads
 ``CNT_SMP_DROP`` 139 after its first trial, and plan_set_back reads 439 after its drain in plan A.
-reset_core_ports and reset_ahb_ports pass on that copy, since they do not reach the path.
+reset_core_ports and reset_ahb_ports pass on that copy, since they do not reach the path. Their
+first-cycle checks, the core-window check of reset_at_switch_end and the ``STATUS`` checks of
+plan_write_in_release and plan_set_back were each seen to fail once with the condition inverted in a
+scratch copy of the bench.
+
+The sign-off command (``--only lock,design,bench,coverage,mutants``) passes with the ten runs as the
+extra bench. Its mutant check catches 27 of 30 and 17 of 20, with the same six survivors as listed
+below, so the five new runs catch no mutant that the others miss.
 
 These runs have known limits:
 
