@@ -415,3 +415,60 @@ The findings are FL-10 to FL-19. What holds for each was then settled from the R
        the next regular strobe, up to a frame.
      - The quiet window in Plan switch lasts to the first strobe taken, which covers that case too.
      - open: a wording point; no run covers the set-back case
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutant check of the sign-off command left six survivors on the RTL after the changes above. Each
+is treated like a finding: a run that catches it, or a proof that it cannot change an output
+(specification, Verification). The number is the mutant's in the check's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 34 30 14 13
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - MU-12
+     - low
+     - ``saved_bursts`` of the timing loop never reset. It shows at ``timing_state`` in the clock after a
+       reset, before its first load.
+     - none needed: the write side stores ``timing_state`` only four clocks after a last symbol
+     - proof ``timing_saved_bursts_reset`` (timing loop, write side, burst queue)
+     - equal
+   * - MU-15
+     - low
+     - ``s1_square`` of the interpolator never reset
+     - none needed: ``s2_mu`` is 0 when the stale value reaches ``s2_horner``
+     - proof ``interpolator_square_reset``
+     - equal
+   * - MU-21
+     - low
+     - the first end-of-wait comparison of ``plan_sequencer`` held at 1 for ``drain_req``
+     - none needed: when the plans agree both branches lower the request at the same clock
+     - proof ``plan_sequencer_wait``
+     - equal
+   * - MU-92
+     - low
+     - ``~upper_a`` inverted in ``best_keep``, so of two equal peaks in different groups the header
+       decoder keeps the later one. The Interface document gave no rule for a tie.
+     - The Interface document now states that the lowest index wins a tie (Header).
+     - header_tie (extra bench)
+     - passes; fails with the mutant
+   * - MU-105
+     - low
+     - ``phase`` of the burst reader never reset, so the decisions move within the symbol period after
+       a reset. The Interface document did not fix that clock.
+     - The Interface document now fixes it against the release of ``rst_n`` (Throughput and guard).
+     - decision_clock (extra bench)
+     - passes; fails with the mutant
+   * - MU-111
+     - low
+     - bit 1 of the frame tag's increment inverted, so the tags run 0, 3, 2, 1
+     - none needed: the tags are a renaming, and they are only compared for equality
+     - proof ``frame_tag_renaming`` (map FIFO and write side)
+     - equal

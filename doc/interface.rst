@@ -316,6 +316,11 @@ from the received ``u0`` and ``u1`` and corrects the carrier before the first pa
 accepted when the received ``u5`` is 0, the code is 0 to 4 and the decoder's peak reaches
 ``HDR_THRESH``. A clean header at the nominal level gives a peak of 2048.
 
+When several codewords give the same peak, the decoder takes the one with the lowest index
+``u[5:1]`` (``u5`` as the most significant bit), whatever the signs of their correlations. For example, a
+clean header whose bits are ``c[j] = j[3] & j[4]`` (symbols 0 to 11 at +128, symbols 12 to 15 at -128)
+correlates equally with the codewords of index 0, 8, 16 and 24. It decodes as code 0 with a peak of 1024.
+
 Payload
 ~~~~~~~
 
@@ -483,6 +488,10 @@ Throughput and guard
 - The core takes one beat per four clocks, which is 34.375 MBd in plan A and 27.5 MBd in plan B.
 - Inside a payload the core gives one decision per four clocks while ``dec_ready`` is high. The first
   payload decision of a burst comes after its header has been decoded.
+- The decisions keep a fixed clock within the symbol period, set by the release of ``rst_n``. Count the
+  first rising edge of the core clock after ``rst_n`` rises as edge 1. While ``dec_ready`` has been high
+  since the release, every payload decision is taken at an edge whose number is a multiple of four. This
+  holds until the next plan switch.
 - The minimum guard is 32 symbol periods between the last payload symbol of a burst and header symbol 0
   of the next one in the same frame, ``start_next >= start + 16 + length + 32``.
 - The FEC hold allowance is 8 symbol periods (32 clocks) of ``dec_ready`` low per burst, in any pattern.

@@ -1244,9 +1244,21 @@ a release.
        takes beats again from the twelfth edge at the latest (Interface, Samples), so the first is
        taken, the second is dropped, and ``CNT_SMP_DROP`` must read exactly 1.
      - passes
+   * - decision_clock
+     - three releases of ``rst_n`` in plan A, the second and third after a reset in mid-payload. The two
+       resets fall on edges 1 and 2 modulo four after the release before them. With ``dec_ready`` held
+       high, every payload decision must be taken on an edge whose number after the latest release is a
+       multiple of four (Interface, Throughput and guard). 88 decisions are checked.
+     - passes
+   * - header_tie
+     - two bursts whose headers correlate equally with the codewords of index 0, 8, 16 and 24 (Interface,
+       Header), on untrained terminals, with a 64-QAM burst between them. Both must decode as QPSK and
+       give their payload, with ``CNT_BURSTS`` at 3 and ``CNT_HDR_FAIL`` at 0.
+     - passes
 
 plan_during_switch simulates 55 us, clear_with_event 17 us, counter_saturation 637 us,
-quiet_window_beats 26 us and reset_first_beats 19 us, against 1,523 us for the twelve. The dropped
+quiet_window_beats 26 us, reset_first_beats 19 us, decision_clock 21 us and header_tie 16 us, against
+1,523 us for the twelve. The dropped
 beat is the one counted event that needs no burst, and at three drops in four clocks the counter
 saturates after about 87,400 clocks, so counter_saturation is the longest run of the testbench. It
 takes about 0.8 s of wall time. Every check of the first three runs was seen to fail once with its
@@ -1361,48 +1373,99 @@ terminals as cases, the twelve runs caught 25 of 30, and the extra bench caught 
   change made to the lookup's closing flag at age 2 in a scratch copy of the RTL fails plan_b at that
   check.
 
-Six mutants survive, and each stays listed until a test catches it:
+Six mutants survived that run. Each now has a run of the extra bench that catches it or a proof that
+it cannot change an output:
 
-- Mutant 12, the lost reset of the timing loop's saved burst count, cannot change an output. The register
-  takes the loop's count in the first clock after every reset, before the write side or the loop can
-  read it, and the proof does not finish on the whole design.
-- Mutant 15, the lost reset of the interpolator's ``s1_square`` stage, cannot change an output either.
-  The stage feeds only the first Horner step, which loads ``s2_horner`` from ``s1_square`` plus the
-  product of ``s1_mu`` and ``s1_cubic``, and both of these reset to 0. In the first interpolator clock
-  after a reset the stale ``s1_square`` therefore reaches ``s2_horner``, while ``s2_mu`` and
-  ``s2_linear`` load 0. In the next clock the second Horner step multiplies ``s2_horner`` by that 0
-  and adds ``s2_linear``, and both Horner registers take values computed after the reset, so the
-  stale value never reaches ``s3_horner``. The core clock stops while ``rst_n`` is low, and a test-mode
-  clock during the reset loads ``s1_square`` from the cleared ``s0`` stage. This is an argument from
-  the RTL and not a proof. The mutant check did not decide it, and no other proof has been run.
-- Mutant 21 holds the first of the two end-of-wait comparisons in the ``SWITCH`` state of
-  ``plan_sequencer`` at 1, in the logic of the drain request alone. The request is cleared only in the
-  branch that needs the first condition (end of the wait and ``PLAN`` differing from the active plan)
-  false and the second comparison, the same one, true. With the comparison held at 1 the first
-  condition becomes "``PLAN`` differs" alone. When the plans differ the request is held either way, and
-  when they agree both readings take the same branch, so the request never changes. A Yosys proof of
-  ``plan_sequencer`` against this reading (``equiv_simple`` and ``equiv_induct``) finds every output
-  equal, and the mutant's own run of plan_b prints the same lines as the run without it. Before the fix
-  the line held one comparison, and the same draw let the request fall at the start of the wait. That
-  fault is now covered by the strobes in the switch wait: with the request cleared in the first clock
-  of the wait in a scratch copy of the RTL, plan_b and reset_core fail with ``map_ready`` high.
-- Control mutant 92 changes only which of two equal correlation peaks the header decoder takes, and the
-  Interface document gives no rule for a tie, so no test written from it can require either.
-- Control mutant 105, the lost reset of the burst reader's slot phase, starts the read side's
-  four-clock slot at an unknown clock after a reset. The runs check decisions by content and order,
-  not by their clock within a symbol period. A symbol is read in the first or second clock of the
-  slot, so a write to the same bank costs no slot wherever the slot starts, and the throughput does not
-  change either.
-- Control mutant 111 inverts bit 1 of the frame tag's increment, so the tags run 0, 3, 2, 1 in place of
-  0, 1, 2, 3. The mutant's tags are the negatives of the true ones modulo four, a one-to-one renaming,
-  and tags are only compared for equality, so every comparison gives the same answer. Its equivalence
-  proof did not finish.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 26 24
+
+   * - Mutant
+     - Change
+     - Answer
+     - Result
+   * - 12
+     - ``saved_bursts`` of ``timing_recovery`` never reset
+     - proof ``timing_saved_bursts_reset``
+     - equal
+   * - 15
+     - ``s1_square`` of ``interpolator`` never reset
+     - proof ``interpolator_square_reset``
+     - equal
+   * - 21
+     - the first end-of-wait comparison of ``plan_sequencer`` held at 1 in the logic of ``drain_req``
+     - proof ``plan_sequencer_wait``
+     - equal
+   * - 92
+     - ``~upper_a`` inverted in ``best_keep`` of ``header_decoder``
+     - run header_tie
+     - fails with the mutant, passes without
+   * - 105
+     - ``phase`` of ``burst_reader`` never reset
+     - run decision_clock
+     - fails with the mutant, passes without
+   * - 111
+     - bit 1 of the frame tag's increment inverted in ``burst_writer``
+     - proof ``frame_tag_renaming``
+     - equal
+
+Mutant 92 changes which of two equal peaks the header decoder keeps when the later one comes from
+another group of the transform. The Interface document now gives the rule for a tie (Header), the
+lowest index wins, and header_tie sends a header that ties index 0 with index 8. With the mutant applied
+to a scratch copy of the RTL, the first tie burst decodes as code 4, and header_tie fails on its
+modulation and on every decision of it. Without the mutant it passes.
+
+Mutant 105 starts the read side's four-clock slot at whatever phase the counter held when ``rst_n``
+fell. Decisions keep their content and order, so only their clock within the symbol period moves. The
+Interface document now fixes that clock against the release of ``rst_n`` (Throughput and guard), and
+decision_clock checks it after three releases. Two resets one clock apart in the symbol period cannot
+both leave the counter in step, whatever its value at power-on and whether or not it counts during the
+reset. With the mutant applied to a scratch copy, decision_clock fails with decisions at edge 2 or 3
+modulo four: after the first release when the counter runs through the reset, and after a mid-payload
+reset when it holds over it. Without the mutant the run passes.
+
+The proofs stand in ``tests/proofs/`` and are run by ``python3 scripts/mutant_proofs.py``, which exits 0
+only when every proof is decided equal. Each proof names the RTL files of its module or cluster and the
+text changes that make the mutated copy, which the script applies to a scratch copy in the build folder.
+Yosys builds a miter of the original and the mutated top from a start of zeros, with every input free
+and ``rst_n`` taken at the clock edge, and ABC (``dprove``) decides it. For a lost reset, the mutated copy
+loads a free value into the register at every reset, which covers any value that it held before. The
+other registers of these modules are reset, so this also covers a reset that sees no clock edge.
+
+- Mutant 12. ``saved_bursts`` reaches ``timing_state`` directly, so the module alone differs in the
+  clock after a reset. The write side passes ``timing_state`` on as the burst's front-end state, and the
+  burst queue stores it only four clocks after a last symbol. The proof therefore runs on the cluster of
+  ``timing_recovery``, ``burst_writer`` and ``burst_queue``, wired as in ``front_end`` and
+  ``burst_control`` (``tests/proofs/saved_state_cluster.sv``), with the AGC half of the state and every
+  input of the timing loop free. It is decided equal in about 5 s.
+- Mutant 15. The proof runs on ``interpolator`` alone and is decided equal in about 60 s. The stale
+  value reaches ``s2_horner`` in the first clock after a reset, while ``s2_mu`` loads 0, so the second
+  Horner step never carries it on.
+- Mutant 21. The proof runs on ``plan_sequencer`` alone. The mutated copy keeps both comparisons for the
+  state and takes the request from a branch of its own that holds the first comparison at 1. It is
+  decided equal in under 1 s.
+- Mutant 111. The tags of the mutant run 0, 3, 2, 1, the negatives of the true ones modulo four. The tag
+  is written and compared in ``burst_writer`` and stored with each entry in ``map_fifo``, so the cluster
+  is those two, wired as in ``burst_control`` (``tests/proofs/frame_tag_cluster.sv``). The miter stayed
+  undecided in ABC, within the 60 s limit of ``dprove`` and in a trial of about three minutes, so this
+  proof uses matched induction instead (Yosys ``equiv_make``, ``equiv_simple`` and ``equiv_induct``).
+  Every register and output is matched with its twin by name, except the tag registers and nets. In
+  their place the proof adds a plain view of each tag to both copies, the tag itself in the original and
+  its negative in the mutated copy, and matches those. All 1,139 matches, the 32 outputs among them, are
+  proved by induction, and they hold at the start of zeros. It takes about 2 s.
+
+Each proof is seen to fail on a bad input in ``tests/cases/``: the interpolator with ``s1_mu`` also
+free at reset (outputs differ in frame 5), the sequencer with both comparisons held at 1, so the
+request falls in the first clock of the wait (frame 3), the timing loop with ``finishing`` set by the
+reset, so the loop reads the stale count (frame 6), and the frame tag counting 0, 2, 0, 2, where 4 of
+the 1,139 matches are not proved. With the same step of two, the miter of ABC finds outputs that differ
+in frame 4.
 
 Control mutants 94 and 95 were set aside by the check's rule in this run and drawn again. Mutant 95 had
 been proved equivalent in the run before this change.
 
 Our own scripts cover what the sign-off command does not measure. Each is seen to fail once on a bad
-input, given in the third column. The Makefile has a ``check-`` target for each of the first five.
+input, given in the third column. The Makefile has a ``check-`` target for each of the first six.
 
 .. list-table::
    :header-rows: 1
@@ -1425,6 +1488,10 @@ input, given in the third column. The Makefile has a ``check-`` target for each 
      - ``--drop-reset``, the decision FIFO count without its reset, and ``--drop-drain-reset``,
        ``drain_req`` without its reset
      - passes
+   * - Equivalence proofs of mutants 12, 15, 21 and 111, original RTL against a mutated copy
+     - ``python3 scripts/mutant_proofs.py``
+     - the four cases ``tests/cases/proof_*.toml``, each a change that reaches an output
+     - 4 of 4 equal, passes
    * - Carrier-loop latency from the datapath unit bench, at most 14 clocks
      - ``python3 scripts/carrier_loop_latency.py``
      - ``--extra-stages 4``, four more coefficient registers (16 clocks)

@@ -38,7 +38,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[extra_bench]]
 top = "kholm_demod_tb"
 files = ["tb/demod_bench_pkg.sv", "tb/kholm_demod_tb.sv"]
-plusargs = ["+test=plan_during_switch", "+test=clear_with_event", "+test=counter_saturation", "+test=quiet_window_beats", "+test=reset_first_beats"]
+plusargs = ["+test=plan_during_switch", "+test=clear_with_event", "+test=counter_saturation", "+test=quiet_window_beats", "+test=reset_first_beats", "+test=decision_clock", "+test=header_tie"]
 timescale = "1ns/1ps"
 defines = ["FUNCTIONAL"]
 

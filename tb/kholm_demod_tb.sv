@@ -1130,6 +1130,8 @@ module kholm_demod_tb;
       "reset_first_beats": run_reset_first_beats();
       "clear_with_event": run_clear_with_event();
       "counter_saturation": run_counter_saturation();
+      "decision_clock": run_decision_clock();
+      "header_tie": run_header_tie();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     summary();
@@ -2237,6 +2239,109 @@ module kholm_demod_tb;
     reg_expect(REG_CNT_SMP_DROP, 32'hFFFF, 32'hFFFF_FFFF, "CNT_SMP_DROP held at saturation");
     reg_write(REG_CNT_CLEAR, 32'h1);
     reg_expect(REG_CNT_SMP_DROP, 32'h0, 32'hFFFF_FFFF, "CNT_SMP_DROP cleared after saturation");
+  endtask
+
+  // DECISION CLOCK AFTER A CORE RESET
+  // With dec_ready held high, every payload decision is taken on an edge whose count from the rst_n
+  // release is DECISION_EDGE modulo four (Kholm-DEMOD interface, Throughput and guard). The two
+  // resets fall one clock apart in the symbol period, so a slot that kept its phase over a reset
+  // would move against the release at one of the three releases at least.
+  localparam int DECISION_EDGE = 0;
+
+  int decision_edges;
+  int decision_misses;
+
+  task automatic watch_decision_edges();
+    forever begin
+      @(negedge core_clock);
+      #(2.0 * SETTLE);
+      if (rst_n && dec_valid && dec_ready && dec_data[24:22] <= 3'(MOD_1024)) begin
+        int edge_count;
+        edge_count = core_cycle - release_cycle + 1;
+        decision_edges++;
+        if (edge_count % 4 != DECISION_EDGE) begin
+          decision_misses++;
+          if (decision_misses <= 4)
+            fail($sformatf("payload decision on edge %0d after the rst_n release, %0d modulo 4, expected %0d",
+                           edge_count, edge_count % 4, DECISION_EDGE));
+        end
+      end
+    end
+  endtask
+
+  // The reset falls on an edge count from the latest release that is at least 80 clocks on and
+  // leaves the given remainder modulo four.
+  task automatic reset_at_edge(input int remainder);
+    int edge_count;
+    #(2.0 * SETTLE);
+    edge_count = core_cycle - release_cycle + 81;
+    edge_count += (remainder - edge_count % 4 + 4) % 4;
+    while (core_cycle - release_cycle + 1 < edge_count) begin
+      @(negedge core_clock);
+      #(2.0 * SETTLE);
+    end
+    assert_core_reset();
+    wait_core(16);
+    @(negedge core_clock);
+    #(2.0 * SETTLE);
+    rst_n = 1'b1;
+    expect_reset_word = 1'b1;
+    release_cycle = core_cycle;
+  endtask
+
+  task automatic run_decision_clock();
+    power_on();
+    init_terminal(1);
+    init_terminal(2);
+    fork
+      watch_decision_edges();
+    join_none
+    open_frame(beat_next + 8);
+    void'(add_burst(1, MOD_QPSK, 24));
+    void'(add_burst(2, 1, 24));
+    wait_payload(8);
+    reset_at_edge(1);
+    reopen_with_waiting_entry(1, 2, 24);
+    wait_payload(8);
+    reset_at_edge(2);
+    reopen_with_waiting_entry(2, MOD_QPSK, 24);
+    void'(add_burst(1, 1, 16));
+    wait_traffic(20000);
+    disable fork;
+    $display("%0d payload decisions checked against their edge after the release", decision_edges);
+    if (decision_edges < 60)
+      fail($sformatf("only %0d payload decisions seen", decision_edges));
+  endtask
+
+  // EQUAL HEADER PEAKS
+  // A header whose I and Q bits are c[j] = j[3] & j[4] correlates equally, with magnitude 16 of 32,
+  // with the codewords of index 0, 8, 16 and 24. The lowest index wins a tie (Kholm-DEMOD interface,
+  // Header), so the burst decodes as code 0 (QPSK) with the carrier as received. The peak of 1024
+  // reaches the reset value of HDR_THRESH.
+  task automatic tie_header_burst(input int terminal, input int length);
+    int index;
+    int first;
+    index = add_burst(terminal, MOD_QPSK, length);
+    first = burst_beat(index);
+    for (int k = 0; k < HEADER_SYMBOLS; k++) begin
+      real level;
+      level = k >= 12 ? -level_step(MOD_QPSK) : level_step(MOD_QPSK);
+      tx_i[first + k] = term_gain[terminal] * level;
+      tx_q[first + k] = term_gain[terminal] * level;
+    end
+  endtask
+
+  task automatic run_header_tie();
+    power_on();
+    for (int t = 3; t <= 5; t++)
+      init_terminal(t);
+    open_frame(beat_next + 8);
+    tie_header_burst(3, 40);
+    void'(add_burst(4, 2, 30));
+    tie_header_burst(5, 24);
+    wait_traffic(20000);
+    counter_expect(REG_CNT_BURSTS, 3, "CNT_BURSTS after headers with equal peaks");
+    counter_expect(REG_CNT_HDR_FAIL, 0, "CNT_HDR_FAIL after headers with equal peaks");
   endtask
 
   // TWO TERMINALS UNDER FEC HOLD

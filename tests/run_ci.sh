@@ -55,6 +55,12 @@ function_lane() {
   run reset_x_dropped_reset fail --expect 'control outputs unknown after reset' python3 scripts/reset_x_check.py --drop-reset
   run reset_x_dropped_drain_reset fail --expect 'unknown after reset: .*drain_req' \
     python3 scripts/reset_x_check.py --drop-drain-reset
+  run mutant_proofs pass python3 scripts/mutant_proofs.py
+  run mutant_proofs_bad fail --expect '^PROOF proof_interpolator_mu_reset .*: not equal' \
+    --expect '^PROOF proof_plan_sequencer_early_release .*: not equal' \
+    --expect '^PROOF proof_timing_finishing_after_reset .*: not equal' \
+    --expect '^PROOF proof_frame_tag_skip .*: not proved' --expect '^0 of 4 proofs equal' \
+    python3 scripts/mutant_proofs.py --build build/checks/mutant_proofs_bad tests/cases/proof_*.toml
   run carrier_loop_latency pass python3 scripts/carrier_loop_latency.py
   run carrier_loop_latency_long fail --expect 'above the limit of 14' python3 scripts/carrier_loop_latency.py --extra-stages 4
 }
@@ -98,7 +104,7 @@ passed=0
 failed=0
 failures=()
 for name in signoff_function clock_switch clock_switch_broken reset_x reset_x_dropped_reset reset_x_dropped_drain_reset \
-            carrier_loop_latency carrier_loop_latency_long flow early floorplan floorplan_misplaced scan_shift \
+            mutant_proofs mutant_proofs_bad carrier_loop_latency carrier_loop_latency_long flow early floorplan floorplan_misplaced scan_shift \
             scan_shift_broken; do
   echo "=== $name"
   cat "$logs/$name.log" 2>/dev/null
