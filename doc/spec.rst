@@ -1329,7 +1329,7 @@ Neither change moves a latency or a port. The AHB unit bench checks that a write
 wait gives exactly one fall of the drain request over both switches, and fails on the sequencer
 before the fix.
 
-The same command measured coverage and mutants on the testbench as it stands, with the four runs
+The same command measured coverage and mutants on the testbench as it stands, with the seven runs
 above as the extra bench:
 
 .. list-table::
@@ -1346,13 +1346,15 @@ above as the extra bench:
      - 27 of 30 caught, 1 of the others proved equivalent
      - passes
    * - mutants in the control logic
-     - 17 of 20 caught, 2 set aside by the check's rule and drawn again
+     - 19 of 20 caught, 2 set aside by the check's rule and drawn again
      - passes
 
 The twelve runs alone reach 98.7 % of lines and 96.8 % of branches, and catch 27 of 30 and 17 of 20
 mutants, which is what counts at a release, against bars of 26 and 14. Sign-off run R29 read the same
-figures, with every caught mutant caught by one of the twelve runs (``runs/signoff_r29.rst``). The extra bench catches no
-mutant that the twelve miss. Before the late entry and the equal regressors joined plan_b and
+figures, with every caught mutant caught by one of the twelve runs (``runs/signoff_r29.rst``). The
+extra bench now catches two mutants that the twelve miss, 92 with header_tie and 105 with
+decision_clock, and the three survivors over all modules and the one in the control logic are those
+proved equal below. Before the late entry and the equal regressors joined plan_b and
 terminals as cases, the twelve runs caught 25 of 30, and the extra bench caught the other two:
 
 - Mutant 2 forces bit 12 of a carry term to 0 in the first compressor level of tap 0's first product,
@@ -1373,8 +1375,9 @@ terminals as cases, the twelve runs caught 25 of 30, and the extra bench caught 
   change made to the lookup's closing flag at age 2 in a scratch copy of the RTL fails plan_b at that
   check.
 
-Six mutants survived that run. Each now has a run of the extra bench that catches it or a proof that
-it cannot change an output:
+Six mutants survived the run before these runs and proofs were added. Each now has a run of the
+extra bench that catches it or a proof that it cannot change an output. The mutant check itself still
+lists 12, 15, 21 and 111 as survivors, because its own proof does not decide them:
 
 .. list-table::
    :header-rows: 1
@@ -1409,8 +1412,8 @@ it cannot change an output:
      - proof ``frame_tag_renaming``
      - equal
 
-Mutant 92 changes which of two equal peaks the header decoder keeps when the later one comes from
-another group of the transform. The Interface document now gives the rule for a tie (Header), the
+Mutant 92 changes which of two equal peaks from different groups of the transform the header decoder
+keeps when the later one has ``u5`` at 0. The Interface document now gives the rule for a tie (Header), the
 lowest index wins, and header_tie sends a header that ties index 0 with index 8. With the mutant applied
 to a scratch copy of the RTL, the first tie burst decodes as code 4, and header_tie fails on its
 modulation and on every decision of it. Without the mutant it passes.

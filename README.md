@@ -114,12 +114,12 @@ Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; kit cells only inside the clock, synchronizer and SRAM wrappers |
-| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench, four more in its extra bench, which counts for the mutant and coverage checks only |
+| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench, seven more in its extra bench, which counts for the mutant and coverage checks only |
 | `model/` | Python reference model and the generator of `tests/cases/channel_*.hex` |
 | `constraints/` | SDC for `func_a`, `func_b`, `shift` and the flow |
 | `flow/` | OpenROAD and Yosys stages, floorplan, macro and pin placement, grid, scan stitching, clock tree, routing, views |
-| `scripts/` | Own checks: clock-switch simulation (zero-delay and timed), four-state reset run, carrier-loop latency, scan shift, floorplan and scan rules, views read-back; the layout picture, pin order, skew document, cell count and wire RC comparison |
-| `tests/` | Unit benches, the benches of the own checks, CI runner and test inputs (`tests/cases/`) |
+| `scripts/` | Own checks: clock-switch simulation (zero-delay and timed), four-state reset run, equivalence proofs of surviving mutants, carrier-loop latency, scan shift, floorplan and scan rules, views read-back; the layout picture, pin order, skew document, cell count and wire RC comparison |
+| `tests/` | Unit benches, the benches of the own checks, the mutant proofs (`tests/proofs/`), CI runner and test inputs (`tests/cases/`) |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, integration notes, design review, pin order, clock-switch results, clock skew and insertion table |
 | `runs/` | Run table and the record of each run that decided something |
