@@ -100,8 +100,10 @@ figure of the run that missed. An empty status means that no covering run has be
        near 60 % local density while E3 stayed near 15 %.
      - One tap cell and one 12x16 multiplier are synthesized first. ``TAPS`` is set at trial synthesis
        and the bands are rebalanced from the measured unit areas.
-     - trial synthesis record, floorplan check in CI
-     - 
+     - trial synthesis record, region report of the place stage, floorplan check in CI
+     - passes: ``TAPS`` = 12 set from the trial synthesis (2,418 cells a tap); in the placement of run
+       R31 the twelve tap regions are 40.0 to 60.1 % full (``reports/regions.txt``), and the floorplan
+       check passes in CI
    * - DR-11
      - medium
      - SRAM inputs need 1.05 ns of hold at slow (0.85 ns on the address). A tap register 20 um away missed

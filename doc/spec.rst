@@ -1327,9 +1327,9 @@ first-cycle checks, the core-window check of reset_at_switch_end and the ``STATU
 plan_write_in_release and plan_set_back were each seen to fail once with the condition inverted in a
 scratch copy of the bench.
 
-The sign-off command (``--only lock,design,bench,coverage,mutants``) passes with the ten runs as the
-extra bench. Its mutant check catches 27 of 30 and 17 of 20, with the same six survivors as listed
-below, so the five new runs catch no mutant that the others miss.
+The sign-off command (``--only lock,design,bench,coverage,mutants``) passed with these five runs and
+the five before them as the extra bench. Its mutant check caught 27 of 30 and 17 of 20, with the same
+six survivors as listed below, so the five runs catch no mutant that the others miss.
 
 These runs have known limits:
 
@@ -1473,8 +1473,8 @@ Neither change moves a latency or a port. The AHB unit bench checks that a write
 wait gives exactly one fall of the drain request over both switches, and fails on the sequencer
 before the fix.
 
-The same command measured coverage and mutants on the testbench as it stands, with the seven runs
-above as the extra bench:
+The same command measured coverage and mutants on the testbench as it stands, with all twelve runs
+above as the extra bench (the function checks of CI on commit ``fc87fb1``):
 
 .. list-table::
    :header-rows: 1
@@ -1484,7 +1484,7 @@ above as the extra bench:
      - Result
      - Verdict
    * - line and branch coverage of the bench
-     - 98.8 % of lines (1,642 of 1,662), 97.0 % of branches (738 of 761)
+     - 99.0 % of lines (1,646 of 1,662), 97.2 % of branches (740 of 761)
      - passes
    * - mutants over all modules
      - 27 of 30 caught, 1 of the others proved equivalent

@@ -35,9 +35,9 @@ Routed figures are from run R30c as the sign-off command judged them (`runs/sign
 | Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.2 % at the floorplan, 69.5 % routed | run R30c, sign-off run R30c |
 | Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R30c |
 | Static IR drop | at most 3 % per rail | 0.121 % at worst (VDD) at 102.2 mW on the workload run | sign-off run R30c |
-| Bench | every run passes | 18 of 18 sign-off items; the extra bench (`plan_during_switch`, `clear_with_event`, `counter_saturation`, `quiet_window_beats`, `reset_first_beats`) passes; gate-level simulation 24 of 24 | sign-off run R30c |
-| Coverage | 90 % of lines and branches | 98.8 % lines, 97.0 % branches with the extra bench; 98.7 % and 96.8 % by the twelve runs alone | sign-off run R30c |
-| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 17 of 20, every one caught by the twelve runs of the sign-off bench | sign-off run R30c |
+| Bench | every run passes | 18 of 18 sign-off items (the twelve runs); gate-level simulation 24 of 24; the twelve runs of the extra bench pass (CI on `fc87fb1`) | sign-off run R30c |
+| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches by the twelve runs; 99.0 % and 97.2 % with the extra bench (CI on `fc87fb1`) | sign-off run R30c |
+| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30 and 17 of 20 by the twelve runs; 19 of 20 in control with the extra bench, which catches 92 and 105 (CI on `fc87fb1`). Survivors 12, 15, 21 and 111 are proved unable to change an output (`scripts/mutant_proofs.py`) | sign-off run R30c |
 | Cells | 64,000 planned (at most 1.5 times synthesized) | 73,529 synthesized; 93,921 placed | sign-off run R30c (`runs/cell_count.rst` for where they come from, run R10) |
 
 ## Status
