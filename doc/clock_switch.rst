@@ -58,6 +58,86 @@ switches were made, and no switch timed out and no edge was foreign, mixed, miss
 status is 0 then and 1 otherwise, also when an input is missing or a tool fails. A run takes about 35 s,
 nearly all of it in the two OpenROAD sessions.
 
+Results of run R31
+------------------
+
+Run R31 is the release build, every stage from synthesis at eight threads, with the flow inputs of run
+R30c and its figures (``runs/signoff_r31.rst``). ``make signoff`` ran ``make check-switch-timed`` on its
+final database with seed 1. The extract holds 49 cells and eleven points, and 400 switches were made at
+each corner. Every switch completed, and no edge was foreign, mixed, missing or unknown. The select
+changes and the source offsets fell in all ten tenths of their periods. The check passes at both
+corners.
+
+.. list-table:: Run R31, seed 1, 400 switches at each corner
+   :header-rows: 1
+   :widths: 34 12 12 14 14 14
+
+   * - Point
+     - Corner
+     - Delay from ``clk_a`` (ns)
+     - Shortest high (ns)
+     - Shortest low (ns)
+     - Longest switch (``clk_b`` cycles)
+   * - switch output (``clk_core_func``)
+     - slow
+     - 0.732
+     - 3.650
+     - 3.622
+     - 4.220
+   * - test mux output (``clk``)
+     - slow
+     - 1.053
+     - 3.700
+     - 3.572
+     - 4.255
+   * - root buffer (``core_clock_free37772``)
+     - slow
+     - 1.259
+     - 3.700
+     - 3.572
+     - 4.278
+   * - latest first tree buffer, with the shortest pulse (``clkbuf_0_net37787``)
+     - slow
+     - 1.657
+     - 3.719
+     - 3.553
+     - 4.322
+   * - first tree buffer (``clkbuf_0_net37786``)
+     - slow
+     - 1.636
+     - 3.720
+     - 3.552
+     - 4.319
+   * - switch output (``clk_core_func``)
+     - fast
+     - 0.326
+     - 3.643
+     - 3.629
+     - 4.142
+   * - latest first tree buffer (``clkbuf_0_net37787``)
+     - fast
+     - 0.717
+     - 3.673
+     - 3.599
+     - 4.185
+   * - first tree buffer with the shortest pulse (``clkbuf_0_net37786``)
+     - fast
+     - 0.706
+     - 3.683
+     - 3.589
+     - 4.183
+
+The shortest pulse is the low pulse at ``clkbuf_0_net37786`` at slow, 3.552 ns, 0.252 ns above the
+limit, and the longest switch is 4.322 ``clk_b`` cycles at ``clkbuf_0_net37787`` at slow (4.185 at
+fast). The zero-delay simulation of the RTL switch in the same run gives 3.636 ns and 3.99 cycles.
+
+The run counted 93 ambiguous edges at slow and 66 at fast, over all eleven points. At those edges both
+sources had risen one path-delay difference apart, so the edge could have come from either. An
+ambiguous edge still enters the shortest high and low pulse at its point, since every rising and
+falling edge is measured there whatever its source. It is left out of the source rules only: it is
+counted neither as foreign nor as mixed, and it does not end a switch. A switch whose first new-source
+edge is ambiguous therefore ends at a later edge, so its switch time is read long, never short.
+
 Results of run R19
 ------------------
 
@@ -136,7 +216,7 @@ buffer stops the script with "a branch of root buffers ends ahead of a tree buff
 Results of run R12b
 -------------------
 
-Run R12b is the release database R12a with a ``sg13g2_buf_16`` repeater placed halfway along each of the
+Run R12b is run R12a with a ``sg13g2_buf_16`` repeater placed halfway along each of the
 ``clk_a`` and ``clk_b`` wires from the south pins to the switch. ``make signoff`` on run R12b, the
 database of the current main branch, ran the check on its final database with seed 1 and 400 switches at
 each corner. The extract holds 47 cells, the two repeaters (``clk_a_repeat37225`` and
@@ -233,7 +313,7 @@ longest switch is 4.412 ``clk_b`` cycles at slow.
 Results of run R12a
 -------------------
 
-``make signoff`` on run R12a, the release database, ran the check on its final database with seed 1
+``make signoff`` on run R12a ran the check on its final database with seed 1
 and 400 switches at each corner. The extract holds 45 cells. Every switch completed, and no edge was
 foreign, mixed, missing or unknown; the select changes and the source offsets fell in all ten tenths of
 their periods. The check passes at both corners. The shortest pulse is the low pulse at the first tree

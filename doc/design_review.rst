@@ -135,7 +135,7 @@ figure of the run that missed. An empty status means that no covering run has be
      - A budget of 2.45 ns before derate, clock pins in the south spine beside the root, switch and test
        mux at 0.50 ns from Liberty, and one strong buffer per gate.
      - per-mode skew table
-     - passes: core tree insertion 2.558 ns in func_a and 2.469 ns in func_b with 0.301 ns of skew, AHB tree 1.125 ns and 0.067 ns, in run R30c (skew table, ``make skew``), against 2.7 ns and 0.6 ns; the budget is set level by level in the specification's Clock tree section. Run R11 had missed it (2.724 ns, 0.674 ns of skew)
+     - passes: core tree insertion 2.558 ns in func_a and 2.469 ns in func_b with 0.301 ns of skew, AHB tree 1.125 ns and 0.067 ns, in run R31, Release 1.0, as in R30c (skew table, ``make skew``), against 2.7 ns and 0.6 ns; the budget is set level by level in the specification's Clock tree section. Run R11 had missed it (2.724 ns, 0.674 ns of skew)
    * - SR-1
      - high
      - The decision-directed detector cannot tell quarter turns apart. With a restored phase half a turn

@@ -1005,7 +1005,8 @@ netlist came from the commit before the freeze. Runs R3 to R5 held the tap cells
 west end of Row B, which the edge channels of R8 cured (``runs/global_route.rst``). R8 was routed with
 the ECO stage, R9 and R10 add the long-net ECO (``runs/routed_r8.rst``), and R11 the fitted wire model,
 the clock-tree and reset changes and the Metal2 notch patch (``runs/routed_r11.rst``). R12 is the first
-run on the RTL with the saved front-end copy, and R12a, the release database, adds the last-violation
+run on the RTL with the saved front-end copy, and R12a, marked as a release at the time without a sign-off
+and superseded by Release 1.0, adds the last-violation
 ECO to it (``runs/routed_r12.rst``). The sign-off command judged R8 to R12a (``runs/signoff_r8.rst`` to
 ``runs/signoff_r12.rst``). Timing is at the slow corner with propagated clocks and extracted parasitics.
 
@@ -1050,6 +1051,11 @@ held to their sides alone, the taps sent more nets across it (run R11b, ``runs/t
 ECO stages reach setup in their own view but lose it once they route the nets across the row again,
 which then go round the full spine (``runs/eco_long_stages.rst``), so the crossings need their strong
 drivers before detailed routing.
+
+From run R20 on, the path ECO and the setup ECO carry the setup closure, and runs R29 and R30c
+passed the sign-off command. Release 1.0 is run R31, commit ``d21edf9``, whose flow inputs are R30c's: the
+sign-off command gives SIGNOFF PASS on it in the plain run and in the release run, with setup
++0.046 ns at slow in func_a and hold +0.043 ns at fast in shift (``runs/signoff_r31.rst``).
 
 
 SRAM hold strip
@@ -1576,8 +1582,10 @@ only when every proof is decided equal. Each proof names the RTL files of its mo
 text changes that make the mutated copy, which the script applies to a scratch copy in the build folder.
 Yosys builds a miter of the original and the mutated top from a start of zeros, with every input free
 and ``rst_n`` taken at the clock edge, and ABC (``dprove``) decides it. For a lost reset, the mutated copy
-loads a free value into the register at every reset, which covers any value that it held before. The
-other registers of these modules are reset, so this also covers a reset that sees no clock edge.
+loads a free value into the register at every reset, which covers any value that it held before. In
+``interpolator`` and ``plan_sequencer`` every other register is reset, so this also covers a reset that
+sees no clock edge. The write side and the burst queue hold registers without a reset, and for their
+clusters that case is argued and not modelled.
 
 - Mutant 12. ``saved_bursts`` reaches ``timing_state`` directly, so the module alone differs in the
   clock after a reset. The write side passes ``timing_state`` on as the burst's front-end state, and the
@@ -1607,6 +1615,15 @@ request falls in the first clock of the wait (frame 3), the timing loop with ``f
 reset, so the loop reads the stale count (frame 6), and the frame tag counting 0, 2, 0, 2, where 4 of
 the 1,139 matches are not proved. With the same step of two, the miter of ABC finds outputs that differ
 in frame 4.
+
+The runs and proofs for the survivors have known limits:
+
+- decision_clock runs in plan A only, and its rule of edges at multiples of four was taken from the
+  first run of the RTL, not derived from another document.
+- header_tie makes one tie, index 0 against 8, 16 and 24, on untrained terminals.
+- The cluster wrappers in ``tests/proofs/`` are wired by hand as in ``front_end`` and
+  ``burst_control``, and do not follow a change of that wiring.
+- The failing case of the frame-tag proof shows matches that are not proved, not a counterexample.
 
 Control mutants 94 and 95 were set aside by the check's rule in this run and drawn again. Mutant 95 had
 been proved equivalent in the run before this change.

@@ -658,3 +658,13 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,332,670
      - eco_setup, signoff_r30c
+   * - R31
+     - ``d21edf9`` (Release 1.0); every stage from synthesis at 8 threads in an empty build folder on ``27d08d6``, whose flow inputs equal ``d21edf9``'s and R30c's
+     - sign-off: PASS, 29 checks; release run: PASS, 30 checks (``runs/signoff_r31.rst``)
+     - +0.046
+     - 0
+     - +0.043
+     - 0
+     - 0 (router), 0 antenna
+     - 1,332,670
+     - signoff_r31

@@ -402,8 +402,9 @@ for rail in ("VDD", "VSS"):
     drops[rail] = (float(found_drop.group(1)), float(found_drop.group(2)))
 
 # The drop in mV is given for the worse rail, and its ratio to the percentage is the supply of the analysis.
+# The items print the percentage to five decimals, so they are compared to that precision.
 rail_voltage = figure("ir_drop_mv") / figure("ir_drop_pct") / 10
-if abs(figure("ir_drop_pct") - max(percent for percent, _ in drops.values())) > 1e-6:
+if abs(figure("ir_drop_pct") - max(percent for percent, _ in drops.values())) > 5e-5:
     fail("the IR drop figure is not the worse rail's drop")
 ir_notes = " ".join(report["checks"]["ir"].get("notes", []))
 shapes = dict(re.findall(r"(VDD|VSS) over its (\d+) pin shapes", ir_notes))

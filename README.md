@@ -10,7 +10,7 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the final database of run R30c, drawn by `scripts/layout_picture.py --odb
+The picture shows the final database of run R31, drawn by `scripts/layout_picture.py --odb
 build/kholm_demod/final.odb`: macros blue with their pin edge dark, registers coloured by unit (equalizer
 green, carrier loop and slicer blue, front end orange, header decoder violet, burst control red, AHB side
 olive), other gates grey. The white strips beside the macro rows at the west and east edges are the 20 um
@@ -18,40 +18,42 @@ routing channels.
 
 ## Targets and results
 
-Routed figures are from run R30c as the sign-off command judged them (`runs/signoff_r30c.rst`), except where a row names another run.
+Routed figures are from run R31, the build of Release 1.0, as the sign-off command judged them in `make signoff` (`runs/signoff_r31.rst`), except where a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup +0.046 ns in func_a (the interpolator's Horner multiply); func_b +1.098 ns, shift +2.804 ns; every corner met | sign-off run R30c |
-| Hold, every corner | 0 ns or more | met in every mode and corner, +0.043 ns at worst (shift, fast), +0.050 ns at fast in func_a and func_b, +0.166 ns at slow | sign-off run R30c |
-| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R30c |
-| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R30c |
-| Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` in `make signoff` on R30c |
-| Switch output pulse, high and low | at least 3.3 ns | 3.552 ns (low, at a band's first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.622 ns at the switch output) | `scripts/clock_switch_timed_sim.py` in `make signoff` on R30c (`doc/clock_switch.rst` for the method, run R19) |
-| Longest clock switch | at most 8 `clk_b` cycles | 4.322 at slow, 4.185 at fast | `scripts/clock_switch_timed_sim.py` in `make signoff` on R30c |
-| Clock insertion delay | at most 2.7 ns | 2.558 ns on the core tree in func_a, 2.469 ns in func_b, 1.125 ns on the AHB tree | run R30c, `make skew` (`doc/clock_skew.rst`) |
-| Clock skew per functional mode | at most 0.6 ns | 0.301 ns on the core tree, 0.067 ns on the AHB tree | run R30c, `make skew` |
-| Clock slew | at most 150 ps at typical | 70.9 ps at worst over 7,580 clock pins | sign-off run R30c |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.2 % at the floorplan, 69.5 % routed | run R30c, sign-off run R30c |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 0 markers) pass | sign-off run R30c |
-| Static IR drop | at most 3 % per rail | 0.121 % at worst (VDD) at 102.2 mW on the workload run | sign-off run R30c |
-| Bench | every run passes | 18 of 18 sign-off items (the twelve runs); gate-level simulation 24 of 24; the twelve runs of the extra bench pass (CI on `fc87fb1`) | sign-off run R30c |
-| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches by the twelve runs; 99.0 % and 97.2 % with the extra bench (CI on `fc87fb1`) | sign-off run R30c |
-| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30 and 17 of 20 by the twelve runs; 19 of 20 in control with the extra bench, which catches 92 and 105 (CI on `fc87fb1`). Survivors 12, 15, 21 and 111 are proved unable to change an output (`scripts/mutant_proofs.py`) | sign-off run R30c |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,529 synthesized; 93,921 placed | sign-off run R30c (`runs/cell_count.rst` for where they come from, run R10) |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup +0.046 ns in func_a (the interpolator's Horner multiply); func_b +1.098 ns, shift +2.804 ns; every corner met | sign-off run R31 |
+| Hold, every corner | 0 ns or more | met in every mode and corner, +0.043 ns at worst (shift, fast), +0.050 ns at fast in func_a and func_b, +0.166 ns at slow | sign-off run R31 |
+| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R31 |
+| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R31 |
+| Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` in `make signoff` on R31 |
+| Switch output pulse, high and low | at least 3.3 ns | 3.552 ns (low, at a band's first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.622 ns at the switch output) | `scripts/clock_switch_timed_sim.py` in `make signoff` on R31 (`doc/clock_switch.rst` for the method, run R19) |
+| Longest clock switch | at most 8 `clk_b` cycles | 4.322 at slow, 4.185 at fast | `scripts/clock_switch_timed_sim.py` in `make signoff` on R31 |
+| Clock insertion delay | at most 2.7 ns | 2.558 ns on the core tree in func_a, 2.469 ns in func_b, 1.125 ns on the AHB tree | run R31, `make skew` (`doc/clock_skew.rst`) |
+| Clock skew per functional mode | at most 0.6 ns | 0.301 ns on the core tree, 0.067 ns on the AHB tree | run R31, `make skew` |
+| Clock slew | at most 150 ps at typical | 70.9 ps at worst over 7,580 clock pins | sign-off run R31 |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.2 % at the floorplan, 69.5 % routed | run R31 |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | sign-off run R31 |
+| Static IR drop | at most 3 % per rail | 0.121 % at worst (VDD) at 102.2 mW on the workload run | sign-off run R31 |
+| Bench | every run passes | 18 of 18 sign-off items (the twelve runs); gate-level simulation 24 of 24; the twelve runs of the extra bench pass | sign-off run R31 |
+| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches by the twelve runs; 99.0 % and 97.2 % with the extra bench | sign-off run R31 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30 and 17 of 20 by the twelve runs; 27 of 30 and 19 of 20 with the extra bench, which catches 92 and 105. Survivors 12, 15, 21 and 111 are proved unable to change an output (`scripts/mutant_proofs.py`) | sign-off run R31 |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,529 synthesized; 93,921 placed | sign-off run R31 (`runs/cell_count.rst` for where they come from, run R10) |
 
 ## Status
 
-**Signed off.** The main branch builds run R30c: every stage from synthesis on the RTL with the
-plan-switch and quiet-window corrections, a clock tree with one branch per band, every ECO stage, the
-path ECO (`make eco_paths`), the setup ECO in two passes (`make eco_setup`, `make eco_setup2`) and last
-`make eco_last`, which repairs slew and capacitance misses beside their driver's pin and sizes gates on
-the last failing paths, each move tried on the timing graph (`runs/eco_setup.rst`). Every stage runs at
-8 threads; R30 had routed at 4, and builds at 8 threads for every stage write the same databases.
-`make signoff` on R30c read **SIGNOFF PASS** with 28 checks passed (`runs/signoff_r30c.rst`): setup and
-hold are met in func_a, func_b and shift at every corner, setup by +0.046 ns at slow in func_a and hold
-by +0.043 ns at fast in shift. Every own check passes, the timed clock-switch simulation included, and
-the skew table meets the tree limits (`doc/clock_skew.rst`). `signoff/pending` is empty.
+**Release 1.0** is commit `d21edf9`, built as run R31 (`runs/signoff_r31.rst`). Its design is that of
+run R30c: every stage from synthesis on the RTL with the plan-switch and quiet-window corrections, a
+clock tree with one branch per band, the path ECO, the setup ECO in two passes and last `make eco_last`,
+which repairs slew and capacitance misses beside their driver's pin and sizes gates on the last failing
+paths (`runs/eco_setup.rst`). Every stage runs at 8 threads. On R31, `make signoff` read **SIGNOFF PASS**
+with 29 checks passed, and `signoff run signoff/kholm_demod.toml --release` on the same build read
+**SIGNOFF PASS** with 30 checks passed, nothing open. Setup and hold are met in func_a, func_b and shift
+at every corner, setup by +0.046 ns at slow in func_a and hold by +0.043 ns at fast in shift. Every own
+check passes, and `signoff/pending` is empty. The build folder of R31 was built from an empty folder on
+commit `27d08d6`, whose flow inputs equal `d21edf9`'s, and `make signoff` on a clean checkout of
+`d21edf9` found every stage unchanged, so it reran the own checks and the sign-off command only. Its
+final database has the SHA-256 checksum `ea7b7f204fadb6dbb862ccdf39b23ff74f7d9cb8fc16d24e25a7d02675699d96`.
 
 **Plan-switch fixes.** The faults that `plan_during_switch` and `quiet_window_beats` showed are fixed in
 the RTL: `burst_writer` writes no symbol in the first clock of a drain, `plan_sequencer` keeps the drain
@@ -63,7 +65,7 @@ Open items, none of which blocks sign-off:
 
 - Routed setup in func_a is 1.8 ns below the clock-tree stage's figure (0.000 ns after the tree,
   -1.845 ns after routing in R30). The placement and global-route estimates do not see the detours
-  across Row B, so eight ECO stages, 2.7 h of the 3.8 h flow, carry the closure.
+  across Row B, so eight ECO stages, 2.4 h of the 3.5 h flow in run R31, carry the closure.
 - The long-net ECO (`flow/eco_nets.tcl`) puts a macro driver's buffer at the macro's origin, and
   `eco_last` repairs the result. Every ECO pass routes all non-default-rule nets again, and the lock,
   legalize and reroute block is repeated in several ECO scripts.
@@ -71,6 +73,14 @@ Open items, none of which blocks sign-off:
   (`runs/cell_count.rst`, run R10).
 - The worst path is the interpolator's Horner multiply (30 gates, +0.046 ns at slow in func_a), whose
   capture clock arrives 0.23 ns before its launch clock.
+- The release build folder was filled on `27d08d6` and judged on `d21edf9` with every stage unchanged,
+  not built again from an empty folder of `d21edf9` itself (`runs/signoff_r31.rst`).
+- The bench runs for the review findings and the survivors have listed limits (specification,
+  Verification): reset_at_switch_end places the fall of the drain request only within four `hclk`
+  cycles and does not start a reset inside a drain, the port runs of each reset and decision_clock run
+  in plan A only, and header_tie makes one tie.
+- The mutant proofs' cluster wrappers are wired by hand, and for the write side and burst queue a reset
+  that sees no clock edge is argued, not modelled.
 - The four-state reset check prints AHB ERROR responses without failing on them.
 - `scripts/bench_run.py` is not run in CI. In a checkout without the locked limits beside it, the
   sign-off command's lock check reads N/A.
@@ -117,7 +127,7 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | `make views` | Hand-off views: GDS, LEF, Liberty for each mode at each corner (nine files), netlist, SPEF per corner, SDC per mode; `make check-views` reads each back with the tool that uses it |
 | `make skew` | Per-mode clock skew and insertion table over every sink of the routed database |
 | `make signoff` | Every stage from a clean checkout, the own checks and the skew table, then `signoff run signoff/kholm_demod.toml --record` on that build (`SIGNOFF_OUT=folder` for a run beside another, `SIGNOFF_THREADS` for its cores) |
-| `make check-switch`, `check-switch-timed`, `check-reset-x`, `check-loop-latency`, `check-scan`, `check-floorplan`, `check-views` | The own checks one by one (`check-switch-timed` simulates the built switch with SDF delays of the final database at slow and fast) |
+| `make check-switch`, `check-switch-timed`, `check-reset-x`, `check-mutant-proofs`, `check-loop-latency`, `check-scan`, `check-floorplan`, `check-views` | The own checks one by one (`check-switch-timed` simulates the built switch with SDF delays of the final database at slow and fast) |
 
 `build/` is expected to be a link to a folder outside the checkout (for example under `/var/cache`).
 The flow runs at 8 threads (`FLOW_THREADS` in the Makefile), and the release build uses that count for every stage; results repeat exactly only at a fixed count.
