@@ -76,7 +76,9 @@ module burst_control #(
   output logic [31:0]        creg_rdata
 );
 
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH  = 16;
+  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_SLOT  = $clog2(QUEUE_DEPTH);
 
   // PORT STATE
   // Ports open four clocks after reset, once a plan drain request has come through its
@@ -189,10 +191,13 @@ module burst_control #(
   logic            push_bank;
   logic            queue_full;
   logic            queue_empty;
-  logic [1:0]      tail_slot;
-  logic [1:0]      symbol_slot;
+  logic [QUEUE_SLOT-1:0] tail_slot;
+  logic [QUEUE_SLOT-1:0] symbol_slot;
   logic            symbol_abort;
-  logic [1:0]      save_slot;
+  logic [QUEUE_SLOT-1:0] save_slot;
+  logic [QUEUE_SLOT-1:0] live_slot;
+  logic            live_pending;
+  logic [5:0]      live_terminal;
   logic            symbol_save;
   logic [31:0]     symbol_state;
   logic [8:0]      symbol_end;
@@ -226,7 +231,7 @@ module burst_control #(
   logic            lookup_hit;
   logic [31:0]     lookup_state;
 
-  burst_queue u_burst_queue (
+  burst_queue #(.DEPTH(QUEUE_DEPTH)) u_burst_queue (
     .clk                 (clk),
     .rst_n               (rst_n),
     .push                (push),
@@ -269,6 +274,9 @@ module burst_control #(
     .next_closing        (next_closing),
     .next_terminal       (next_terminal),
     .next_aborted        (next_aborted),
+    .live_slot           (live_slot),
+    .live_pending        (live_pending),
+    .live_terminal       (live_terminal),
     .lookup_terminal     (lookup_terminal),
     .lookup_hit          (lookup_hit),
     .lookup_state        (lookup_state)
@@ -293,7 +301,7 @@ module burst_control #(
   logic        overflow_event;
   logic        writer_busy;
 
-  burst_writer u_burst_writer (
+  burst_writer #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_burst_writer (
     .clk                 (clk),
     .rst_n               (rst_n),
     .flush               (flush),
@@ -336,6 +344,9 @@ module burst_control #(
     .symbol_suppressed   (symbol_suppressed),
     .symbol_bank         (symbol_bank),
     .save_bank           (save_bank),
+    .live_slot           (live_slot),
+    .live_pending        (live_pending),
+    .live_terminal       (live_terminal),
     .lookup_terminal     (lookup_terminal),
     .lookup_hit          (lookup_hit),
     .lookup_state        (lookup_state),

@@ -1,5 +1,7 @@
 // In-order records of the bursts between the write side and the read side.
-module burst_queue (
+module burst_queue #(
+  parameter int DEPTH = 16
+) (
   input  logic            clk,
   input  logic            rst_n,
 
@@ -11,12 +13,12 @@ module burst_queue (
   input  logic            push_bank,
   output logic            full,
   output logic            empty,
-  output logic [1:0]      tail_slot,
+  output logic [$clog2(DEPTH)-1:0] tail_slot,
 
   // SYMBOL SIDE
-  input  logic [1:0]      symbol_slot,
+  input  logic [$clog2(DEPTH)-1:0] symbol_slot,
   input  logic            symbol_abort,
-  input  logic [1:0]      save_slot,
+  input  logic [$clog2(DEPTH)-1:0] save_slot,
   input  logic            symbol_save,
   input  logic [31:0]     symbol_state,
   input  logic [8:0]      symbol_end,
@@ -55,35 +57,65 @@ module burst_queue (
   output logic [5:0]      next_terminal,
   output logic            next_aborted,
 
+  // LIVE BURST
+  // The last started burst, whose state the front end still carries while its record is not saved.
+  input  logic [$clog2(DEPTH)-1:0] live_slot,
+  output logic            live_pending,
+  output logic [5:0]      live_terminal,
+
   // LOOKUP
   input  logic [5:0]      lookup_terminal,
   output logic            lookup_hit,
   output logic [31:0]     lookup_state
 );
 
-  // RECORDS
-  logic [3:0]       valid;
-  logic [3:0]       closing;
-  logic [3:0][5:0]  terminal;
-  logic [3:0][9:0]  length;
-  logic [3:0]       bank;
-  logic [3:0]       aborted;
-  logic [3:0]       failed;
-  logic [3:0]       good;
-  logic [3:0]       complete;
-  logic [3:0]       saved;
-  logic [3:0]       committed;
-  logic [3:0]       touched;
-  logic [3:0][8:0]  end_pointer;
-  logic [3:0][31:0] state;
-  logic [1:0]       head;
-  logic [1:0]       next;
-  logic [2:0]       count;
+  localparam int SLOT = $clog2(DEPTH);
 
-  assign tail_slot = head + count[1:0];
-  assign next      = head + 2'd1;
-  assign full      = count == 3'd4;
-  assign empty     = count == 3'd0;
+  // RECORDS
+  logic [DEPTH-1:0]       valid;
+  logic [DEPTH-1:0]       closing;
+  logic [DEPTH-1:0][5:0]  terminal;
+  logic [DEPTH-1:0][9:0]  length;
+  logic [DEPTH-1:0]       bank;
+  logic [DEPTH-1:0]       aborted;
+  logic [DEPTH-1:0]       failed;
+  logic [DEPTH-1:0]       good;
+  logic [DEPTH-1:0]       complete;
+  logic [DEPTH-1:0]       saved;
+  logic [DEPTH-1:0]       committed;
+  logic [DEPTH-1:0]       touched;
+  logic [DEPTH-1:0][8:0]  end_pointer;
+  logic [DEPTH-1:0][31:0] state;
+  logic [SLOT-1:0]        head;
+  logic [SLOT-1:0]        next;
+  logic [SLOT:0]          count;
+
+  assign tail_slot = head + count[SLOT-1:0];
+  assign next      = head + SLOT'(1);
+  assign full      = count == (SLOT+1)'(DEPTH);
+  assign empty     = count == '0;
+
+  // A host write of the pushed terminal in the push clock or the clock before marks the new record. The
+  // write side loads the front end's state at the end of the push clock from a word formed a clock
+  // earlier, so such a write reaches neither the memory word it reads nor the word it loads.
+  logic       touch_held;
+  logic [5:0] touch_held_terminal;
+  logic       push_touched;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      touch_held <= 1'b0;
+    end else begin
+      touch_held <= host_touch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    touch_held_terminal <= host_terminal;
+  end
+
+  assign push_touched = (host_touch && host_terminal == push_terminal)
+                        || (touch_held && touch_held_terminal == push_terminal);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,7 +133,7 @@ module burst_queue (
       count     <= '0;
     end else begin
       // Drain and host writes
-      for (int slot = 0; slot < 4; slot++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
         if (abort_all && valid[slot]) begin
           aborted[slot]  <= 1'b1;
           complete[slot] <= 1'b1;
@@ -132,7 +164,7 @@ module burst_queue (
       end
       if (pop && valid[head]) begin
         valid[head] <= 1'b0;
-        head        <= head + 2'd1;
+        head        <= head + SLOT'(1);
       end
 
       // Push
@@ -146,15 +178,15 @@ module burst_queue (
         complete[tail_slot]  <= push_closing;
         saved[tail_slot]     <= 1'b0;
         committed[tail_slot] <= 1'b0;
-        touched[tail_slot]   <= 1'b0;
+        touched[tail_slot]   <= push_touched;
       end
 
-      count <= count + 3'(push && !full) - 3'(pop && valid[head]);
+      count <= count + (SLOT+1)'(push && !full) - (SLOT+1)'(pop && valid[head]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 4; slot++) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
       if (abort_all && valid[slot] && !complete[slot]) begin
         end_pointer[slot] <= bank_write_pointer[bank[slot]];
       end
@@ -189,26 +221,40 @@ module burst_queue (
                                && !aborted[head] && !committed[head];
 
   // NEXT VIEW
-  assign next_valid    = valid[next] && count > 3'd1;
+  assign next_valid    = valid[next] && count > (SLOT+1)'(1);
   assign next_closing  = closing[next];
   assign next_terminal = terminal[next];
   assign next_aborted  = aborted[next];
 
   // LOOKUP
-  // The newest saved record of the terminal wins, unless its burst failed or was aborted.
+  // The newest saved record of the terminal wins, unless its burst failed or was aborted. Matches are
+  // found by slot, turned to ages from the head, and the newest age is read back by slot.
+  logic [DEPTH-1:0] match;
+  logic [DEPTH-1:0] match_age;
+  logic [SLOT-1:0]  newest_age;
+
   always_comb begin
-    lookup_hit   = 1'b0;
-    lookup_state = state[head];
-    for (int age = 0; age < 4; age++) begin
-      if (3'(age) < count) begin
-        if (!closing[head + 2'(age)] && saved[head + 2'(age)] && !failed[head + 2'(age)]
-            && !aborted[head + 2'(age)] && !touched[head + 2'(age)]
-            && terminal[head + 2'(age)] == lookup_terminal) begin
-          lookup_hit   = 1'b1;
-          lookup_state = state[head + 2'(age)];
-        end
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      match[slot] = valid[slot] && !closing[slot] && saved[slot] && !failed[slot] && !aborted[slot]
+                    && !touched[slot] && terminal[slot] == lookup_terminal;
+    end
+    for (int age = 0; age < DEPTH; age++) begin
+      match_age[age] = match[head + SLOT'(age)];
+    end
+    newest_age = '0;
+    for (int age = 0; age < DEPTH; age++) begin
+      if (match_age[age]) begin
+        newest_age = SLOT'(age);
       end
     end
   end
+
+  assign lookup_hit   = |match;
+  assign lookup_state = state[head + newest_age];
+
+  // LIVE BURST VIEW
+  assign live_pending  = valid[live_slot] && !closing[live_slot] && !complete[live_slot]
+                         && !aborted[live_slot] && !failed[live_slot] && !touched[live_slot];
+  assign live_terminal = terminal[live_slot];
 
 endmodule

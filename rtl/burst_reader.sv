@@ -210,12 +210,13 @@ module burst_reader #(
     state_read     = carrier_fetch;
     state_write    = 1'b0;
     state_terminal = target_terminal;
+    // A host write of the terminal marks the record, and no write-back request follows the mark.
     if (state == WRITEBACK) begin
-      tap_write      = !tap_written_done;
-      tap_read       = !tap_written_done && tap_through;
+      tap_write      = !tap_written_done && !head_touched;
+      tap_read       = !tap_written_done && !head_touched && tap_through;
       tap_terminal   = head_terminal;
-      state_write    = !state_written_done;
-      state_read     = !state_written_done && carrier_through;
+      state_write    = !state_written_done && !head_touched;
+      state_read     = !state_written_done && !head_touched && carrier_through;
       state_terminal = head_terminal;
     end
   end
@@ -276,8 +277,9 @@ module burst_reader #(
   assign release_valid   = finish_now && !head_closing;
   assign release_bank    = head_bank;
   assign release_pointer = head_end;
-  assign writeback_done  = state == WRITEBACK && (tap_written_done || (tap_write && tap_grant))
-                           && (state_written_done || (state_write && state_grant));
+  assign writeback_done  = state == WRITEBACK
+                           && (head_touched || ((tap_written_done || (tap_write && tap_grant))
+                                                && (state_written_done || (state_write && state_grant))));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

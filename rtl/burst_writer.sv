@@ -1,5 +1,7 @@
 // Write side of burst control, from map entries to buffer writes.
-module burst_writer (
+module burst_writer #(
+  parameter int QUEUE_DEPTH = 16
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            flush,
@@ -40,16 +42,19 @@ module burst_writer (
   output logic [9:0]      push_length,
   output logic            push_bank,
   input  logic            queue_full,
-  input  logic [1:0]      tail_slot,
-  output logic [1:0]      symbol_slot,
+  input  logic [$clog2(QUEUE_DEPTH)-1:0] tail_slot,
+  output logic [$clog2(QUEUE_DEPTH)-1:0] symbol_slot,
   output logic            symbol_abort,
-  output logic [1:0]      save_slot,
+  output logic [$clog2(QUEUE_DEPTH)-1:0] save_slot,
   output logic            symbol_save,
   output logic [31:0]     symbol_state,
   output logic [8:0]      symbol_end,
   input  logic            symbol_suppressed,
   input  logic            symbol_bank,
   input  logic            save_bank,
+  output logic [$clog2(QUEUE_DEPTH)-1:0] live_slot,
+  input  logic            live_pending,
+  input  logic [5:0]      live_terminal,
   output logic [5:0]      lookup_terminal,
   input  logic            lookup_hit,
   input  logic [31:0]     lookup_state,
@@ -75,6 +80,8 @@ module burst_writer (
   output logic            overflow_event,
   output logic            busy
 );
+
+  localparam int SLOT = $clog2(QUEUE_DEPTH);
 
   // FRAME TIMER
   // index_next is the frame index that the next accepted beat gets, unless it opens a frame.
@@ -106,6 +113,9 @@ module burst_writer (
   logic [1:0]  prep_tag;
   logic [16:0] prep_end;
   logic        prep_missed;        // start reached while the queue was full
+  logic        full_seen;          // a beat of this frame was taken while the queue was full
+  logic [15:0] full_index;         // the index of the last such beat
+  logic [1:0]  full_tag;
   logic        start_match;
   logic        active_valid;
   logic        load;
@@ -135,6 +145,25 @@ module burst_writer (
     end
   end
 
+  // An entry whose start went by while the queue was full, waiting here or in the map FIFO, is lost to
+  // the backlog and counted as an overflow, not as late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_seen <= 1'b0;
+    end else if (flush || frame_strobe) begin
+      full_seen <= 1'b0;
+    end else if (beat_valid && queue_full) begin
+      full_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && !beat_frame && queue_full) begin
+      full_index <= index_next;
+      full_tag   <= frame_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
       prep_terminal <= head_data[31:26];
@@ -153,18 +182,21 @@ module burst_writer (
   logic        start_passed;
   logic        overlap;
   logic        old_frame;
+  logic        start_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_match  <= 1'b0;
-      start_passed <= 1'b0;
-      overlap      <= 1'b0;
-      old_frame    <= 1'b0;
+      start_match   <= 1'b0;
+      start_passed  <= 1'b0;
+      overlap       <= 1'b0;
+      old_frame     <= 1'b0;
+      start_blocked <= 1'b0;
     end else begin
-      start_match  <= index_next == prep_start;
-      start_passed <= index_next > prep_start;
-      overlap      <= last_end_valid && {1'b0, prep_start} <= last_end;
-      old_frame    <= prep_tag != frame_tag;
+      start_match   <= index_next == prep_start;
+      start_passed  <= index_next > prep_start;
+      overlap       <= last_end_valid && {1'b0, prep_start} <= last_end;
+      old_frame     <= prep_tag != frame_tag;
+      start_blocked <= full_seen && full_tag == prep_tag && prep_start <= full_index;
     end
   end
 
@@ -231,11 +263,23 @@ module burst_writer (
     end
   end
 
-  // The newest saved state of the same terminal still waiting for its header wins.
+  // A burst of the same terminal as the last started one, whose record is not saved yet, continues from
+  // the state that the front end carries. Otherwise the newest saved state of the same terminal still
+  // waiting for its header wins, and the restored word serves when there is none.
+  logic live_started;
+  logic chain;
+
   assign lookup_terminal = prep_terminal;
+  assign chain           = live_started && live_pending && live_terminal == prep_terminal;
 
   always_ff @(posedge clk) begin
-    fe_load_state <= lookup_hit ? lookup_state : restore_word;
+    if (chain) begin
+      fe_load_state <= fe_state;
+    end else if (lookup_hit) begin
+      fe_load_state <= lookup_state;
+    end else begin
+      fe_load_state <= restore_word;
+    end
   end
 
   // BEAT TAGS
@@ -255,6 +299,7 @@ module burst_writer (
     if (!rst_n) begin
       active_valid   <= 1'b0;
       last_end_valid <= 1'b0;
+      live_started   <= 1'b0;
       parity         <= 1'b0;
       remaining      <= '0;
       final_beat     <= 1'b0;
@@ -277,12 +322,18 @@ module burst_writer (
       end else if (activate) begin
         last_end_valid <= 1'b1;
       end
+      if (flush) begin
+        live_started <= 1'b0;
+      end else if (activate) begin
+        live_started <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (activate) begin
-      last_end <= prep_end;
+      last_end  <= prep_end;
+      live_slot <= tail_slot;
     end
   end
 
@@ -293,12 +344,13 @@ module burst_writer (
   assign push_length   = prep_length;
   assign push_bank     = parity;
 
-  assign late_event     = drop_done && !flush && !prep_missed;
-  assign overflow_event = (drop_done && !flush && prep_missed) || symbol_abort;
+  assign late_event     = drop_done && !flush && !prep_missed && !(start_blocked && !overlap && !old_frame);
+  assign overflow_event = (drop_done && !flush && (prep_missed || (start_blocked && !overlap && !old_frame)))
+                          || symbol_abort;
 
   // SLOTS OF STARTED BURSTS
   // Two places cover a front-end latency of up to two bursts.
-  logic [1:0][1:0] started_slot;
+  logic [1:0][SLOT-1:0] started_slot;
   logic [1:0]      started_count;
   logic            symbol_open;
   logic            symbol_take;
@@ -327,7 +379,7 @@ module burst_writer (
   // SYMBOL WRITES
   logic       symbol_write;
   logic [2:0] save_wait;
-  logic [1:0] open_slot;
+  logic [SLOT-1:0] open_slot;
 
   assign symbol_slot = symbol_take ? started_slot[0] : open_slot;
 

@@ -49,7 +49,7 @@ module demod_datapath #(
   // SLOT TAGS
   logic [STAGES-1:0] tag_shift;     // the slot moved the delay line
   logic [STAGES-1:0] tag_output;    // the slot yields an output symbol
-  logic [3:0]        tag_payload;
+  logic [4:0]        tag_payload;
   logic [2:0]        tag_last;
   logic [2:0]        tag_modulation [3];
   logic              payload;
@@ -65,7 +65,7 @@ module demod_datapath #(
     end else if (rd_start) begin
       tag_shift   <= {tag_shift[STAGES-2:0], rd_valid};
       tag_output  <= {tag_output[STAGES-2:0], rd_valid & (rd_kind != 2'd0)};
-      tag_payload <= {tag_payload[2:0], payload};
+      tag_payload <= {tag_payload[3:0], payload};
       tag_last    <= {tag_last[1:0], payload & rd_last};
     end
 
@@ -127,6 +127,7 @@ module demod_datapath #(
   );
 
   // CARRIER LOOP AND SLICER
+  // The integrator takes payload symbols only, so the header's phase pull-in leaves no frequency behind.
   carrier_loop u_carrier_loop (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -139,7 +140,7 @@ module demod_datapath #(
     .emit_last          (tag_last[2]),
     .kp_shift           (kp_shift),
     .ki_shift           (ki_shift),
-    .integrate          (phase[0] & tag_output[4]),
+    .integrate          (phase[0] & tag_payload[4]),
     .accumulate         (phase[1] & tag_output[4]),
     .quad_valid         (quad_valid),
     .quad_rot           (quad_rot),

@@ -1,7 +1,6 @@
 // Single-port 256x48 SRAM with registered inputs and captured outputs.
 module sram_256x48 (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        test_en,
   input  logic        read,
   input  logic        write,
@@ -17,16 +16,13 @@ module sram_256x48 (
   logic [7:0]  address_q;
   logic [47:0] data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_q <= 1'b0;
-      read_q   <= 1'b0;
-      write_q  <= 1'b0;
-    end else begin
-      enable_q <= read || write;
-      read_q   <= read;
-      write_q  <= write;
-    end
+  // The controls have no reset. rst_n stops the core clock, and an access made pending by the last edge
+  // that passes the gate is then held, whole, for the first edge after the release, so no edge at the
+  // macro meets a control that the reset changes.
+  always_ff @(posedge clk) begin
+    enable_q <= read || write;
+    read_q   <= read;
+    write_q  <= write;
   end
 
   // Address and data load only on an access. They share the macro's clock net, because a gated clock

@@ -104,7 +104,6 @@ module state_store (
 
   sram_64x64 u_sram (
     .clk         (clk),
-    .rst_n       (rst_n),
     .test_en     (test_en),
     .read        (read_q),
     .write       (write_q),

@@ -96,7 +96,6 @@ module symbol_buffer (
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     sram_256x48 u_sram (
       .clk        (clk),
-      .rst_n      (rst_n),
       .test_en    (test_en),
       .read       (read_enable[bank]),
       .write      (write_enable[bank]),

@@ -105,7 +105,6 @@ module tap_store #(
 
     sram_64x64 u_sram (
       .clk         (clk),
-      .rst_n       (rst_n),
       .test_en     (test_en),
       .read        (burst_read_q || (host_select && !host_write_q)),
       .write       (burst_write_q || (host_select && host_write_q)),
