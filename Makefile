@@ -143,7 +143,7 @@ ci-flow: place
 # SIGNOFF_OUT gives the run a folder of its own, so that two builds can be judged side by side.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OUT ?=
-signoff: all check-scan check-reset-x check-mutant-proofs check-loop-latency check-switch check-switch-timed check-floorplan check-views
+signoff: all check-scan check-reset-x check-mutant-proofs check-loop-latency check-macro-inputs check-switch check-switch-timed check-floorplan check-views
 	cat $(BUILD)/reports/skew.txt
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) --record
 
@@ -151,7 +151,7 @@ clean:
 	rm -rf $(BUILD)
 
 # OWN CHECKS
-.PHONY: check-scan check-reset-x check-mutant-proofs check-loop-latency check-switch check-switch-timed check-floorplan check-views ci
+.PHONY: check-scan check-reset-x check-mutant-proofs check-loop-latency check-macro-inputs check-switch check-switch-timed check-floorplan check-views ci
 check-scan: place
 	$(PYTHON_EXE) scripts/scan_shift_sim.py --odb $(BUILD)/6_place.odb --build $(BUILD)/checks/scan
 
@@ -163,6 +163,9 @@ check-mutant-proofs:
 
 check-loop-latency:
 	$(PYTHON_EXE) scripts/carrier_loop_latency.py
+
+check-macro-inputs:
+	$(PYTHON_EXE) scripts/macro_inputs_check.py
 
 check-switch:
 	$(PYTHON_EXE) scripts/clock_switch_sim.py

@@ -1629,7 +1629,7 @@ Control mutants 94 and 95 were set aside by the check's rule in this run and dra
 been proved equivalent in the run before this change.
 
 Our own scripts cover what the sign-off command does not measure. Each is seen to fail once on a bad
-input, given in the third column. The Makefile has a ``check-`` target for each of the first six.
+input, given in the third column. The Makefile has a ``check-`` target for each of the first seven.
 
 .. list-table::
    :header-rows: 1
@@ -1663,6 +1663,12 @@ input, given in the third column. The Makefile has a ``check-`` target for each 
      - ``python3 scripts/carrier_loop_latency.py``
      - ``--extra-stages 4``, four more coefficient registers (16 clocks)
      - 12 clocks, passes
+   * - SRAM macro controls, address, data and mask driven only by registers on the macro's clock net
+       without asynchronous reset (Yosys on the RTL)
+     - ``python3 scripts/macro_inputs_check.py``
+     - ``tests/cases/macro_inputs_async_clear.sv``, a symbol bank wrapper with its controls cleared by
+       ``rst_n``, address and data on a gated clock and a gate on ``A_REN``
+     - 9 macros, 63 pin classes, passes
    * - Scan shift simulation through every chain of the placed netlist (Verilator)
      - ``python3 scripts/scan_shift_sim.py``
      - ``--broken``, two scan inputs of chain 0 swapped
