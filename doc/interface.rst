@@ -522,9 +522,11 @@ AHB-Lite slave
 - ``haddr[15:8]`` = 0x01 selects the core window, which is served on the core clock. The transfer holds
   ``hreadyout`` low until the core has answered, typically about 10 ``hclk`` cycles (est.) and at most 64
   outside a plan switch and the first cycles after ``hresetn``.
-- Accesses to the core window get ERROR while the core is in reset (``STATUS[2]`` = 0), and an access
-  waiting when ``rst_n`` falls ends with ERROR. No effect of it remains, because the core reset clears
-  every core-side register.
+- Accesses to the core window get ERROR while the core is in reset (``STATUS[2]`` = 0). An access
+  waiting when ``rst_n`` falls ends with ERROR, unless the core performed it before the fall. It can
+  then end with OKAY up to four ``hclk`` cycles after the fall, and a read returns the value from before
+  the reset. The reset clears every core-side register, but a ``MEM_CMD`` write that ends with ERROR may
+  or may not have reached the memory.
 - Reads of unmapped addresses, in either window or above 0x1FF, return 0 with OKAY, and writes there are
   ignored. Writes to read-only registers are ignored, and write-only registers read 0.
 - ``hrdata`` is defined only in the last cycle of a read with OKAY, and reads 0 otherwise.
@@ -978,7 +980,8 @@ Requests that meet
    * - ``CNT_CLEAR`` write and a counted event in the same clock
      - The clear wins and the event is not counted.
    * - ``rst_n`` during a core-window access
-     - The access ends with ERROR.
+     - The access ends with ERROR, or with OKAY when the core performed it before the fall (AHB-Lite
+       slave).
    * - ``hresetn`` during a core-window access
      - The access is lost on the AHB side. The core may have performed it.
    * - ``dec_ready`` low beyond the hold allowance
