@@ -517,8 +517,9 @@ AHB-Lite slave
   not decoded, since AHB requires word transfers to be aligned.
 - ERROR is the usual two-cycle response, ``hreadyout`` low with ``hresp`` high, then both high.
 - ``haddr[15:8]`` = 0x00 selects the sector registers on ``hclk``. Reads there have no wait state.
-  Writes have one wait state, and up to six when they follow another write to the sector registers
-  within a few cycles, while the core copies the earlier value.
+  Writes have one wait state, and up to six while the core copies the configuration, that is when
+  they start within four ``hclk`` cycles of a write to ``HDR_THRESH``, ``AGC_TARGET``, ``LMS_CTRL`` or
+  ``MOD_TABLE`` or of ``STATUS[2]`` rising.
 - ``haddr[15:8]`` = 0x01 selects the core window, which is served on the core clock. The transfer holds
   ``hreadyout`` low until the core has answered, typically about 10 ``hclk`` cycles (est.) and at most 64
   outside a plan switch and the first cycles after ``hresetn``.
