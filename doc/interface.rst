@@ -780,7 +780,8 @@ A burst starts from its terminal's stored words and trains them. What it stores 
 ends.
 
 - Taps and the carrier half are written when the burst ends with an accepted header and is not aborted
-  (length 0 included).
+  (length 0 included). The LMS updates the taps on payload symbols only, so a header-only burst stores
+  its taps unchanged.
 - The front-end half is written when the header is accepted and the write side has finished the
   burst. It is not written for a refused header. It is the gain, delay and burst count that the
   burst's own symbols leave, at every guard from 3 symbol periods up, and the next burst's restored

@@ -24,8 +24,8 @@ Data flow
 - The equalizer output passes the carrier loop's rotator and the slicer. Header symbols go to the header
   decoder as soft values, payload decisions go to the decision FIFO at the east edge.
 - At the header/payload boundary the read side waits for the header decoder. The header names the
-  payload constellation and the carrier quadrant. The modulation, LMS step and loop gains switch at the
-  first payload symbol without reacquisition.
+  payload constellation and the carrier quadrant. The modulation, LMS step and loop gains switch, and
+  the LMS starts, at the first payload symbol without reacquisition.
 - Burst control restores each terminal's taps and carrier state from the tap and state memories at burst
   start, and writes the trained values back at the end.
 
@@ -382,7 +382,8 @@ symbol ``n+3`` produces output ``n``. The reference tap of an untrained terminal
   sum, which is limited to 16 bits. The real part leaves one clock before the imaginary part.
 - The update is ``w[k] += (e(n-D) * conj(x[2(n-D) + r - k])) >> s``, with ``e`` the slicer error
   rotated back by the carrier phase and ``s`` the LMS step shift of that symbol's modulation.
-  ``LMS_CTRL`` enables it.
+  ``LMS_CTRL`` enables it. It runs on payload symbols only, so a header-only burst stores its taps
+  unchanged.
 - ``D`` = 3. The delay line carries ``2D`` = 6 stages past the last tap, and tap ``k`` takes its
   regressor from position ``k + 1 + 2D``, which holds ``x[2(n-D) + r - k]`` when the error of symbol
   ``n - D`` arrives.
@@ -587,8 +588,8 @@ Read side
   tags of a slot describe the output symbol three symbols earlier.
 - After the slot of header output 15 (which reads index ``start + 18``), it issues bubbles until the header
   decoder answers. On success it corrects the NCO and resumes with the slot of payload output 0, where
-  the modulation, LMS step and loop gains switch. On failure it skips the payload in the bank and
-  queues a code-7 word.
+  the modulation, LMS step and loop gains switch and the LMS starts. On failure it skips the payload in
+  the bank and queues a code-7 word.
 - At burst end it waits until no symbol is in flight, writes the taps and the carrier half back, and
   loads the next terminal.
 
