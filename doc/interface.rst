@@ -429,15 +429,19 @@ Constellation and bit mapping
   Note that the header maps bit 0 to +128, the opposite way.
 - The slicer works on the carrier-corrected equalizer output z at the front-end scale, four times the
   input scale at unity AGC gain. With ``u = z * scale / 65536``, where ``scale`` is the slicer scale of
-  the modulation in ``MOD_TABLE``, the decision is ``L = clamp(round((u + K - 1) / 2), 0, K-1)``. The
-  default scales place the levels at the odd integers of u.
+  the modulation in ``MOD_TABLE``, the decision is ``L = clamp(floor((u + K) / 2), 0, K-1)``, so a value
+  on a decision boundary takes the upper level. The default scales place the levels at the odd integers
+  of u.
 
 Soft metric
 ~~~~~~~~~~~
 
-Each axis has a 6-bit metric ``min(63, floor(32 * d / (4a)))``, where d is the distance of z from the
-nearest decision boundary on that axis and ``4a`` is the level step at the front-end scale. A clean
-symbol reads about 32. Outside the outer levels the metric grows with the distance and saturates at 63.
+Each axis has a 6-bit metric ``min(63, floor(32 * d))`` in level units after the slicer scale, where d
+is the distance of u from the nearest decision boundary on that axis. The boundaries lie at the even
+integers of u between the outer levels. At the default scales a level lies one unit of u from its
+boundary (4a at the front-end scale, where the level step is 8a), so a clean symbol reads about 32. At
+another scale the metric follows the boundaries that the slicer uses, and a clean QPSK symbol at scale
+160 reads about 40. Outside the outer levels the metric grows with the distance and saturates at 63.
 
 Words of a burst and closing words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

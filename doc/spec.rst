@@ -493,7 +493,7 @@ limit still allows.
 Slicer and decision output
 --------------------------
 
-- Levels sit at the odd integers of ``u``. The slicer takes the integer part of ``u / 2``, clamps it
+- Levels sit at the odd integers of ``u``. The slicer takes the floor of ``u / 2``, clamps it
   to the levels of the modulation and forms the soft metric from the distance to the nearest boundary,
   in one registered stage.
 - The header uses the QPSK entry of the table whatever ``rd_mod`` carries, and the slicer forms its
