@@ -747,7 +747,8 @@ Every terminal has one 64-bit word in each of seven memories, at its terminal nu
      - bursts seen by the timing loop, saturating at 3 (the loop gain halves with each of the first three)
    * - 
      - [15:2]
-     - timing delay, signed, 8192 is one T/2 sample (range -1 to +1)
+     - timing delay, signed, 8192 is one T/2 sample (range -1 to +1). It is where the core interpolates,
+       relative to the received samples, and positive is later, so samples taken late by t settle at -t.
    * - 
      - [31:16]
      - AGC gain, Q4.12 (1.0 = 0x1000)
