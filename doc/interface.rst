@@ -776,7 +776,9 @@ Access and contents
   frequency, timing delay and burst count 0). Writing 0 to S[1:0] makes the timing loop
   acquire at its fast gain again, for example after a terminal's channel has changed.
 - A read returns the stored word. The taps and state of a burst in progress are never visible, only what
-  its write-back stores at the end.
+  its write-back stores. The front-end half of S is stored once the header is accepted and the write side
+  has finished the burst, and the taps and the carrier half at the burst's end. A read between the two
+  returns the new front-end half with the old carrier half.
 
 Training write-back
 ~~~~~~~~~~~~~~~~~~~
