@@ -391,7 +391,8 @@ symbol ``n+3`` produces output ``n``. The reference tap of an untrained terminal
   cleared the delay line, because a bubble or a clear leaves the regressor misaligned.
 - The taps are loaded in one clock at burst start and read out for the write-back at the end. A load
   comes only while no symbol is in flight in the datapath.
-- From 8 to 12 taps, tap halves of the memories stay unused. At 13 or 14 the stored width would fall to
+- With fewer than 12 taps, the write-back stores 0 in the memory halves that hold no tap, so at 8 taps a
+  burst turns software's words in T4 and T5 into 0. At 13 or 14 the stored width would fall to
   ``floor(192 / TAPS)`` bits per axis with a new memory layout.
 
 Slot timing
