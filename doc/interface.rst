@@ -791,8 +791,10 @@ ends.
   its taps unchanged.
 - The front-end half is written when the header is accepted and the write side has finished the
   burst. It is not written for a refused header. It is the gain, delay and burst count that the
-  burst's own symbols leave, at every guard from 3 symbol periods up, and the next burst's restored
-  state is not changed by the burst before.
+  burst's symbols leave, at every guard from 3 symbol periods up, and the next burst's restored state
+  is not changed by the burst before. The interpolation of the burst's first and last symbols also
+  reads the beat before the burst and the beat after it, so the same burst leaves a delay a few units
+  apart, and a gain one unit apart, after different neighbouring beats.
 - When the same terminal's next burst starts before the earlier burst's header is judged, the next
   burst starts from the earlier burst's pending front-end half, not from the stored word. If that
   header is then refused, the pending value is discarded, but the burst that had already started
