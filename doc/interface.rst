@@ -957,9 +957,11 @@ Requests that meet
    * - AHB write to a terminal's tap or state word that completes at least eight core clocks before the
        terminal's header symbol 0 is taken
      - The burst starts from the written word and writes back its training as usual.
-   * - The same write completing less than eight core clocks before header symbol 0 is taken
+   * - The same write completing less than eight core clocks before header symbol 0 is taken, to N core
+       clocks after it (N = 10 in plan A, 8 in plan B)
      - Free, either as the row above or as the row below.
-   * - AHB write to a terminal's word from its header symbol 0 until its last look-ahead beat is taken
+   * - AHB write to a terminal's word from N core clocks after its header symbol 0 is taken until its
+       last look-ahead beat is taken
      - The write is performed. The burst's training is not written back to any of that terminal's
        words.
    * - AHB write to a terminal's word after that, until 64 core clocks after the burst's ``last`` word
