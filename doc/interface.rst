@@ -316,9 +316,10 @@ With ``u0 = u1 = 0`` every header symbol has equal I and Q bits. The five codewo
      - ``+ + + + - - - - + + + + - - - -``
 
 The core accepts a header at any carrier phase. It reads the quadrant of the received constellation
-from the received ``u0`` and ``u1`` and corrects the carrier before the first payload symbol. A header is
-accepted when the received ``u5`` is 0, the code is 0 to 4 and the decoder's peak reaches
-``HDR_THRESH``. A clean header at the nominal level gives a peak of 2048.
+from the received ``u0`` and ``u1`` and corrects the carrier before the first payload symbol. The payload
+of every modulation is decided whatever the carrier phase at the header. A header is accepted when the
+received ``u5`` is 0, the code is 0 to 4 and the decoder's peak reaches ``HDR_THRESH``. A clean header
+at the nominal level gives a peak of 2048.
 
 When several codewords give the same peak, the decoder takes the one with the lowest index
 ``u[5:1]`` (``u5`` as the most significant bit), whatever the signs of their correlations. For example, a

@@ -477,8 +477,9 @@ clock to spare. The coefficient register loads in the same clock as the imaginar
 ``n+3`` at the rotator input. One more clock would move the correction to symbol ``n+4``, which the
 limit still allows.
 
-- The PI filter adds ``e >> ki`` to the frequency and ``frequency + (e >> kp)`` to the phase, once per
-  output symbol, with the shifts of that symbol's modulation (QPSK for the header). The integrator keeps
+- The PI filter adds ``frequency + (e >> kp)`` to the phase once per output symbol, with the ``kp``
+  shift of that symbol's modulation (QPSK for the header). It adds ``e >> ki`` to the frequency once per
+  payload symbol only, so the header's phase pull-in leaves no frequency behind. The integrator keeps
   12 bits below the 16-bit frequency that is stored.
 - No multicycle path is allowed inside the loop. A loop longer than 14 clocks loses lock with 1024-QAM
   gains across a switch, so the limit is not relaxed.
