@@ -582,6 +582,10 @@ Write side
   the burst and writes indices ``start`` to ``start + 16 + length + 2`` into the burst's bank.
 - A bank holds 256 symbols. When the next symbol would overrun it, the burst is aborted, counted and
   later closed with code 7. Its decisions up to the point of the abort still go out.
+- The burst queue holds the records of 16 bursts between the write side and the read side, and the
+  write side starts a burst only while it has room. An entry whose start passes while the queue is full,
+  whether prepared or still in the map FIFO, is closed with code 7 and counted in ``CNT_OVERFLOW``, not
+  as late, unless it overlaps the burst before or its frame has ended.
 
 Read side
 ~~~~~~~~~
@@ -1203,7 +1207,7 @@ cannot see:
   the read register, so each strobe reaches the core in the wait, and ``map_ready`` must stay low. Each
   switch sends two or three such strobes.
 - A late entry behind a held burst (plan_b, before its switch). One burst, then a burst that the FEC
-  holds, so that it waits at an odd place of the four-entry burst queue, an overlapping entry closed
+  holds, so that it waits at an odd place of the burst queue, an overlapping entry closed
   with code 7, a 4-symbol burst of terminal 22 and that terminal's next burst 12 symbol periods later.
   The next burst must start from the pending front-end half, so ``S[1:0]`` counts both bursts. The late
   entry is counted and leaves its terminal's words as they were. The case runs first after power-on, so
