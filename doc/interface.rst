@@ -795,14 +795,14 @@ ends.
   its taps unchanged.
 - The front-end half is written when the header is accepted and the write side has finished the
   burst. It is not written for a refused header. It is the gain, delay and burst count that the
-  burst's symbols leave, at every guard from 3 symbol periods up, and the next burst's restored state
-  is not changed by the burst before. The interpolation of the burst's first and last symbols also
-  reads the beat before the burst and the beat after it, so the same burst leaves a delay a few units
-  apart, and a gain one unit apart, after different neighbouring beats.
+  burst's symbols leave, at every guard from 3 symbol periods up, and a burst of another terminal just
+  before does not change the state that the next burst restores. The interpolation of the burst's
+  first and last symbols also reads the beat before the burst and the beat after it, so the same burst
+  leaves a delay a few units apart, and a gain one unit apart, after different neighbouring beats.
 - When the same terminal's next burst starts before the earlier burst's header is judged, the next
-  burst starts from the earlier burst's pending front-end half, not from the stored word. If that
-  header is then refused, the pending value is discarded, but the burst that had already started
-  used it.
+  burst continues from the earlier burst's front-end state, not from the stored word, at every guard
+  from 3 symbol periods up. If that header is then refused, the earlier state is discarded, but the
+  burst that had already started used it.
 - Nothing is written when an AHB write has reached any memory word of that terminal during the burst.
   The exact window is given in the table of Requests that meet.
 - A burst aborted by overflow or by a plan switch after its header was accepted leaves its taps and

@@ -626,8 +626,12 @@ Write-back
   symbols and the decoder's answer. The saved value is held pending until the header result, then
   written when the header was accepted and no AHB write reached the terminal, and discarded otherwise.
 - When the same terminal's next burst starts before the earlier header is judged, its restore takes
-  the pending value, not the stored word. If that header is then refused, the pending value is
-  discarded, but the burst that already started has used it. This is a known limitation.
+  the pending value, not the stored word. When the earlier burst has not been saved yet (guards below
+  about 8 symbol periods), the write side loads the state that the front end carries instead, so the
+  next burst continues from the earlier one at every guard from 3 up. At guards of 3 to 6 the earlier
+  burst's last loop steps are still in the pipeline then and reach only its saved copy (Front end). If
+  that header is then refused, the pending value is discarded, but the burst that already started has
+  used it. This is a known limitation.
 - The state macro S has three requesters, the write side, the read side and AHB, served in that order.
   The tap macros serve the read side before AHB. AHB waits in both cases. Half-word writes of S use the
   bit mask.
