@@ -130,7 +130,7 @@ Resets
 ~~~~~~
 
 - ``rst_n`` asserts asynchronously and is released by a ``reset_sync`` on the core clock. It also resets
-  the clock-switch flops as described above.
+  the clock-switch flops as described above. It reaches no register of the SRAM wrappers (Memories).
 - ``hresetn`` resets the AHB slave directly, with no release synchronizer, together with the AHB side
   of the register handshake and the synchronizers of the drain acknowledge and port state. The AHB
   fabric releases it on ``hclk`` as AHB-Lite requires, so the slave takes a transfer whose address phase
@@ -717,7 +717,10 @@ The word formats of T0 to T5 and S are given in the Interface document, section 
 - The host read lane of the tap store is registered as well. An AHB read of a tap memory therefore
   takes two more core clocks than the macro access alone, and a read of S one more.
 - The wrappers register address, data and lane mask with an enable on the macro's clock, and capture
-  DOUT every clock without an enable.
+  DOUT every clock without an enable. Their input registers, the macro controls included, have no
+  reset. ``rst_n`` stops the core clock, so an access made pending by the last edge before the stop is
+  held and performed whole at the first edge after the release. No macro edge meets a control that the
+  reset changes, and the tap and state memories keep their words through ``rst_n`` alone.
 
 
 Floorplan
