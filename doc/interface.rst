@@ -268,7 +268,9 @@ frame and clear of the burst before it, is never late. An entry taken after that
 Between the two the outcome is free.
 
 A late entry is dropped, counted in ``CNT_MAP_LATE`` and closed by one code-7 word in its place among the
-bursts. It does not touch the terminal's memories.
+bursts. It does not touch the terminal's memories. An entry in the current frame and clear of the burst
+before it, whose start passes while the read side is 16 entries behind the write side, is dropped in the
+same way but counted in ``CNT_OVERFLOW`` (Throughput and guard).
 
 
 Bursts on air
@@ -316,9 +318,10 @@ With ``u0 = u1 = 0`` every header symbol has equal I and Q bits. The five codewo
      - ``+ + + + - - - - + + + + - - - -``
 
 The core accepts a header at any carrier phase. It reads the quadrant of the received constellation
-from the received ``u0`` and ``u1`` and corrects the carrier before the first payload symbol. A header is
-accepted when the received ``u5`` is 0, the code is 0 to 4 and the decoder's peak reaches
-``HDR_THRESH``. A clean header at the nominal level gives a peak of 2048.
+from the received ``u0`` and ``u1`` and corrects the carrier before the first payload symbol. The payload
+of every modulation is decided whatever the carrier phase at the header. A header is accepted when the
+received ``u5`` is 0, the code is 0 to 4 and the decoder's peak reaches ``HDR_THRESH``. A clean header
+at the nominal level gives a peak of 2048.
 
 When several codewords give the same peak, the decoder takes the one with the lowest index
 ``u[5:1]`` (``u5`` as the most significant bit), whatever the signs of their correlations. For example, a
@@ -429,15 +432,19 @@ Constellation and bit mapping
   Note that the header maps bit 0 to +128, the opposite way.
 - The slicer works on the carrier-corrected equalizer output z at the front-end scale, four times the
   input scale at unity AGC gain. With ``u = z * scale / 65536``, where ``scale`` is the slicer scale of
-  the modulation in ``MOD_TABLE``, the decision is ``L = clamp(round((u + K - 1) / 2), 0, K-1)``. The
-  default scales place the levels at the odd integers of u.
+  the modulation in ``MOD_TABLE``, the decision is ``L = clamp(floor((u + K) / 2), 0, K-1)``, so a value
+  on a decision boundary takes the upper level. The default scales place the levels at the odd integers
+  of u.
 
 Soft metric
 ~~~~~~~~~~~
 
-Each axis has a 6-bit metric ``min(63, floor(32 * d / (4a)))``, where d is the distance of z from the
-nearest decision boundary on that axis and ``4a`` is the level step at the front-end scale. A clean
-symbol reads about 32. Outside the outer levels the metric grows with the distance and saturates at 63.
+Each axis has a 6-bit metric ``min(63, floor(32 * d))`` in level units after the slicer scale, where d
+is the distance of u from the nearest decision boundary on that axis. The boundaries lie at the even
+integers of u between the outer levels. At the default scales a level lies one unit of u from its
+boundary (4a at the front-end scale, where the level step is 8a), so a clean symbol reads about 32. At
+another scale the metric follows the boundaries that the slicer uses, and a clean QPSK symbol at scale
+160 reads about 40. Outside the outer levels the metric grows with the distance and saturates at 63.
 
 Words of a burst and closing words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,7 +472,7 @@ they were taken. Words of different entries never interleave. A closing word has
    * - late or overlapping entry
      - one code-7 closing word
      - ``CNT_MAP_LATE``
-   * - bank overflow
+   * - overflow (Throughput and guard)
      - the first decisions of the payload (possibly none), then one code-7 closing word
      - ``CNT_OVERFLOW``
    * - plan switch drain
@@ -502,7 +509,8 @@ Throughput and guard
 - With every guard at 32 or more and the FEC within the allowance, no burst is aborted and every mapped
   payload symbol gets its decision.
 - Guards from 3 to 31 symbol periods are accepted but carry no throughput promise. The backlog then
-  grows, and a burst that would overrun a 256-symbol bank is aborted.
+  grows. A burst is aborted when it would overrun a 256-symbol bank, or when it would start while the
+  read side is 16 entries behind the write side, and is then counted in ``CNT_OVERFLOW``.
 - Hold beyond the allowance also builds backlog. The banks absorb about 220 symbol periods of excess hold
   (est.) before a burst is aborted.
 
@@ -517,14 +525,17 @@ AHB-Lite slave
   not decoded, since AHB requires word transfers to be aligned.
 - ERROR is the usual two-cycle response, ``hreadyout`` low with ``hresp`` high, then both high.
 - ``haddr[15:8]`` = 0x00 selects the sector registers on ``hclk``. Reads there have no wait state.
-  Writes have one wait state, and up to six when they follow another write to the sector registers
-  within a few cycles, while the core copies the earlier value.
+  Writes have one wait state, and up to six while the core copies the configuration, that is when
+  they start within four ``hclk`` cycles of a write to ``HDR_THRESH``, ``AGC_TARGET``, ``LMS_CTRL`` or
+  ``MOD_TABLE`` or of ``STATUS[2]`` rising.
 - ``haddr[15:8]`` = 0x01 selects the core window, which is served on the core clock. The transfer holds
   ``hreadyout`` low until the core has answered, typically about 10 ``hclk`` cycles (est.) and at most 64
   outside a plan switch and the first cycles after ``hresetn``.
-- Accesses to the core window get ERROR while the core is in reset (``STATUS[2]`` = 0), and an access
-  waiting when ``rst_n`` falls ends with ERROR. No effect of it remains, because the core reset clears
-  every core-side register.
+- Accesses to the core window get ERROR while the core is in reset (``STATUS[2]`` = 0). An access
+  waiting when ``rst_n`` falls ends with ERROR, unless the core performed it before the fall. It can
+  then end with OKAY up to four ``hclk`` cycles after the fall, and a read returns the value from before
+  the reset. The reset clears every core-side register, but a ``MEM_CMD`` write that ends with ERROR may
+  or may not have reached the memory.
 - Reads of unmapped addresses, in either window or above 0x1FF, return 0 with OKAY, and writes there are
   ignored. Writes to read-only registers are ignored, and write-only registers read 0.
 - ``hrdata`` is defined only in the last cycle of a read with OKAY, and reads 0 otherwise.
@@ -616,7 +627,7 @@ Sector configuration is reset only when ``rst_n`` and ``hresetn`` are both low (
    * - 0x110
      - ``CNT_OVERFLOW``
      - RO
-     - [15:0] bursts aborted by bank overflow
+     - [15:0] bursts aborted by overflow (Throughput and guard)
      - 0
      - ``rst_n``, ``CNT_CLEAR``
    * - 0x114
@@ -740,7 +751,8 @@ Every terminal has one 64-bit word in each of seven memories, at its terminal nu
      - bursts seen by the timing loop, saturating at 3 (the loop gain halves with each of the first three)
    * - 
      - [15:2]
-     - timing delay, signed, 8192 is one T/2 sample (range -1 to +1)
+     - timing delay, signed, 8192 is one T/2 sample (range -1 to +1). It is where the core interpolates,
+       relative to the received samples, and positive is later, so samples taken late by t settle at -t.
    * - 
      - [31:16]
      - AGC gain, Q4.12 (1.0 = 0x1000)
@@ -768,7 +780,9 @@ Access and contents
   frequency, timing delay and burst count 0). Writing 0 to S[1:0] makes the timing loop
   acquire at its fast gain again, for example after a terminal's channel has changed.
 - A read returns the stored word. The taps and state of a burst in progress are never visible, only what
-  its write-back stores at the end.
+  its write-back stores. The front-end half of S is stored once the header is accepted and the write side
+  has finished the burst, and the taps and the carrier half at the burst's end. A read between the two
+  returns the new front-end half with the old carrier half.
 
 Training write-back
 ~~~~~~~~~~~~~~~~~~~
@@ -777,20 +791,23 @@ A burst starts from its terminal's stored words and trains them. What it stores 
 ends.
 
 - Taps and the carrier half are written when the burst ends with an accepted header and is not aborted
-  (length 0 included).
+  (length 0 included). The LMS updates the taps on payload symbols only, so a header-only burst stores
+  its taps unchanged.
 - The front-end half is written when the header is accepted and the write side has finished the
   burst. It is not written for a refused header. It is the gain, delay and burst count that the
-  burst's own symbols leave, at every guard from 3 symbol periods up, and the next burst's restored
-  state is not changed by the burst before.
+  burst's symbols leave, at every guard from 3 symbol periods up, and a burst of another terminal just
+  before does not change the state that the next burst restores. The interpolation of the burst's
+  first and last symbols also reads the beat before the burst and the beat after it, so the same burst
+  leaves a delay a few units apart, and a gain one unit apart, after different neighbouring beats.
 - When the same terminal's next burst starts before the earlier burst's header is judged, the next
-  burst starts from the earlier burst's pending front-end half, not from the stored word. If that
-  header is then refused, the pending value is discarded, but the burst that had already started
-  used it.
+  burst continues from the earlier burst's front-end state, not from the stored word, at every guard
+  from 3 symbol periods up. If that header is then refused, the earlier state is discarded, but the
+  burst that had already started used it.
 - Nothing is written when an AHB write has reached any memory word of that terminal during the burst.
   The exact window is given in the table of Requests that meet.
 - A burst aborted by overflow or by a plan switch after its header was accepted leaves its taps and
   carrier half unchanged, and its front-end half may hold either the old or the trained value.
-- Late entries and refused headers leave every word unchanged.
+- Late entries, entries dropped by overflow and refused headers leave every word unchanged.
 
 
 Plan switch
@@ -944,9 +961,11 @@ Requests that meet
    * - AHB write to a terminal's tap or state word that completes at least eight core clocks before the
        terminal's header symbol 0 is taken
      - The burst starts from the written word and writes back its training as usual.
-   * - The same write completing less than eight core clocks before header symbol 0 is taken
+   * - The same write completing less than eight core clocks before header symbol 0 is taken, to N core
+       clocks after it (N = 10 in plan A, 8 in plan B)
      - Free, either as the row above or as the row below.
-   * - AHB write to a terminal's word from its header symbol 0 until its last look-ahead beat is taken
+   * - AHB write to a terminal's word from N core clocks after its header symbol 0 is taken until its
+       last look-ahead beat is taken
      - The write is performed. The burst's training is not written back to any of that terminal's
        words.
    * - AHB write to a terminal's word after that, until 64 core clocks after the burst's ``last`` word
@@ -963,7 +982,8 @@ Requests that meet
    * - AHB access to another terminal while a burst is waiting to start
      - No effect on the burst.
    * - Map entry late, overlapping, or of an ended frame
-     - Dropped, counted in ``CNT_MAP_LATE``, closed by one code-7 word in its place.
+     - Dropped, counted in ``CNT_MAP_LATE`` (in ``CNT_OVERFLOW`` when its start passed while the read side
+       was 16 entries behind), closed by one code-7 word in its place.
    * - Map entry taken one to three clocks after a strobe beat
      - Its frame is free.
    * - Beat less than four clocks after the previous taken beat
@@ -978,8 +998,9 @@ Requests that meet
    * - ``CNT_CLEAR`` write and a counted event in the same clock
      - The clear wins and the event is not counted.
    * - ``rst_n`` during a core-window access
-     - The access ends with ERROR.
+     - The access ends with ERROR, or with OKAY when the core performed it before the fall (AHB-Lite
+       slave).
    * - ``hresetn`` during a core-window access
      - The access is lost on the AHB side. The core may have performed it.
    * - ``dec_ready`` low beyond the hold allowance
-     - Backlog grows. A burst that would overrun its bank is aborted with code 7.
+     - Backlog grows, and a burst can be aborted by overflow (Throughput and guard).

@@ -24,8 +24,8 @@ Data flow
 - The equalizer output passes the carrier loop's rotator and the slicer. Header symbols go to the header
   decoder as soft values, payload decisions go to the decision FIFO at the east edge.
 - At the header/payload boundary the read side waits for the header decoder. The header names the
-  payload constellation and the carrier quadrant. The modulation, LMS step and loop gains switch at the
-  first payload symbol without reacquisition.
+  payload constellation and the carrier quadrant. The modulation, LMS step and loop gains switch, and
+  the LMS starts, at the first payload symbol without reacquisition.
 - Burst control restores each terminal's taps and carrier state from the tap and state memories at burst
   start, and writes the trained values back at the end.
 
@@ -130,7 +130,7 @@ Resets
 ~~~~~~
 
 - ``rst_n`` asserts asynchronously and is released by a ``reset_sync`` on the core clock. It also resets
-  the clock-switch flops as described above.
+  the clock-switch flops as described above. It reaches no register of the SRAM wrappers (Memories).
 - ``hresetn`` resets the AHB slave directly, with no release synchronizer, together with the AHB side
   of the register handshake and the synchronizers of the drain acknowledge and port state. The AHB
   fabric releases it on ``hclk`` as AHB-Lite requires, so the slave takes a transfer whose address phase
@@ -382,7 +382,8 @@ symbol ``n+3`` produces output ``n``. The reference tap of an untrained terminal
   sum, which is limited to 16 bits. The real part leaves one clock before the imaginary part.
 - The update is ``w[k] += (e(n-D) * conj(x[2(n-D) + r - k])) >> s``, with ``e`` the slicer error
   rotated back by the carrier phase and ``s`` the LMS step shift of that symbol's modulation.
-  ``LMS_CTRL`` enables it.
+  ``LMS_CTRL`` enables it. It runs on payload symbols only, so a header-only burst stores its taps
+  unchanged.
 - ``D`` = 3. The delay line carries ``2D`` = 6 stages past the last tap, and tap ``k`` takes its
   regressor from position ``k + 1 + 2D``, which holds ``x[2(n-D) + r - k]`` when the error of symbol
   ``n - D`` arrives.
@@ -390,7 +391,8 @@ symbol ``n+3`` produces output ``n``. The reference tap of an untrained terminal
   cleared the delay line, because a bubble or a clear leaves the regressor misaligned.
 - The taps are loaded in one clock at burst start and read out for the write-back at the end. A load
   comes only while no symbol is in flight in the datapath.
-- From 8 to 12 taps, tap halves of the memories stay unused. At 13 or 14 the stored width would fall to
+- With fewer than 12 taps, the write-back stores 0 in the memory halves that hold no tap, so at 8 taps a
+  burst turns software's words in T4 and T5 into 0. At 13 or 14 the stored width would fall to
   ``floor(192 / TAPS)`` bits per axis with a new memory layout.
 
 Slot timing
@@ -475,8 +477,9 @@ clock to spare. The coefficient register loads in the same clock as the imaginar
 ``n+3`` at the rotator input. One more clock would move the correction to symbol ``n+4``, which the
 limit still allows.
 
-- The PI filter adds ``e >> ki`` to the frequency and ``frequency + (e >> kp)`` to the phase, once per
-  output symbol, with the shifts of that symbol's modulation (QPSK for the header). The integrator keeps
+- The PI filter adds ``frequency + (e >> kp)`` to the phase once per output symbol, with the ``kp``
+  shift of that symbol's modulation (QPSK for the header). It adds ``e >> ki`` to the frequency once per
+  payload symbol only, so the header's phase pull-in leaves no frequency behind. The integrator keeps
   12 bits below the 16-bit frequency that is stored.
 - No multicycle path is allowed inside the loop. A loop longer than 14 clocks loses lock with 1024-QAM
   gains across a switch, so the limit is not relaxed.
@@ -492,7 +495,7 @@ limit still allows.
 Slicer and decision output
 --------------------------
 
-- Levels sit at the odd integers of ``u``. The slicer takes the integer part of ``u / 2``, clamps it
+- Levels sit at the odd integers of ``u``. The slicer takes the floor of ``u / 2``, clamps it
   to the levels of the modulation and forms the soft metric from the distance to the nearest boundary,
   in one registered stage.
 - The header uses the QPSK entry of the table whatever ``rd_mod`` carries, and the slicer forms its
@@ -579,6 +582,10 @@ Write side
   the burst and writes indices ``start`` to ``start + 16 + length + 2`` into the burst's bank.
 - A bank holds 256 symbols. When the next symbol would overrun it, the burst is aborted, counted and
   later closed with code 7. Its decisions up to the point of the abort still go out.
+- The burst queue holds the records of 16 bursts between the write side and the read side, and the
+  write side starts a burst only while it has room. An entry whose start passes while the queue is full,
+  whether prepared or still in the map FIFO, is closed with code 7 and counted in ``CNT_OVERFLOW``, not
+  as late, unless it overlaps the burst before or its frame has ended.
 
 Read side
 ~~~~~~~~~
@@ -587,8 +594,8 @@ Read side
   tags of a slot describe the output symbol three symbols earlier.
 - After the slot of header output 15 (which reads index ``start + 18``), it issues bubbles until the header
   decoder answers. On success it corrects the NCO and resumes with the slot of payload output 0, where
-  the modulation, LMS step and loop gains switch. On failure it skips the payload in the bank and
-  queues a code-7 word.
+  the modulation, LMS step and loop gains switch and the LMS starts. On failure it skips the payload in
+  the bank and queues a code-7 word.
 - At burst end it waits until no symbol is in flight, writes the taps and the carrier half back, and
   loads the next terminal.
 
@@ -619,8 +626,12 @@ Write-back
   symbols and the decoder's answer. The saved value is held pending until the header result, then
   written when the header was accepted and no AHB write reached the terminal, and discarded otherwise.
 - When the same terminal's next burst starts before the earlier header is judged, its restore takes
-  the pending value, not the stored word. If that header is then refused, the pending value is
-  discarded, but the burst that already started has used it. This is a known limitation.
+  the pending value, not the stored word. When the earlier burst has not been saved yet (guards below
+  about 8 symbol periods), the write side loads the state that the front end carries instead, so the
+  next burst continues from the earlier one at every guard from 3 up. At guards of 3 to 6 the earlier
+  burst's last loop steps are still in the pipeline then and reach only its saved copy (Front end). If
+  that header is then refused, the pending value is discarded, but the burst that already started has
+  used it. This is a known limitation.
 - The state macro S has three requesters, the write side, the read side and AHB, served in that order.
   The tap macros serve the read side before AHB. AHB waits in both cases. Half-word writes of S use the
   bit mask.
@@ -706,7 +717,10 @@ The word formats of T0 to T5 and S are given in the Interface document, section 
 - The host read lane of the tap store is registered as well. An AHB read of a tap memory therefore
   takes two more core clocks than the macro access alone, and a read of S one more.
 - The wrappers register address, data and lane mask with an enable on the macro's clock, and capture
-  DOUT every clock without an enable.
+  DOUT every clock without an enable. Their input registers, the macro controls included, have no
+  reset. ``rst_n`` stops the core clock, so an access made pending by the last edge before the stop is
+  held and performed whole at the first edge after the release. No macro edge meets a control that the
+  reset changes, and the tap and state memories keep their words through ``rst_n`` alone.
 
 
 Floorplan
@@ -1200,7 +1214,7 @@ cannot see:
   the read register, so each strobe reaches the core in the wait, and ``map_ready`` must stay low. Each
   switch sends two or three such strobes.
 - A late entry behind a held burst (plan_b, before its switch). One burst, then a burst that the FEC
-  holds, so that it waits at an odd place of the four-entry burst queue, an overlapping entry closed
+  holds, so that it waits at an odd place of the burst queue, an overlapping entry closed
   with code 7, a 4-symbol burst of terminal 22 and that terminal's next burst 12 symbol periods later.
   The next burst must start from the pending front-end half, so ``S[1:0]`` counts both bursts. The late
   entry is counted and leaves its terminal's words as they were. The case runs first after power-on, so
