@@ -720,7 +720,10 @@ The word formats of T0 to T5 and S are given in the Interface document, section 
   DOUT every clock without an enable. Their input registers, the macro controls included, have no
   reset. ``rst_n`` stops the core clock, so an access made pending by the last edge before the stop is
   held and performed whole at the first edge after the release. No macro edge meets a control that the
-  reset changes, and the tap and state memories keep their words through ``rst_n`` alone.
+  reset changes, and the tap and state memories keep their words through ``rst_n`` alone. After
+  power-up the controls are unknown until the first core clock edge, so that edge can make one access
+  of undefined kind. It comes before the core window opens, while the memories' words are still
+  undefined.
 
 
 Floorplan
