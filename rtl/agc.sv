@@ -4,6 +4,7 @@ module agc (
   input  logic               rst_n,
   input  logic [15:0]        cfg_agc_target,
   input  logic [15:0]        load_gain,
+  input  logic               load_chain,
   input  logic               y_ahead,
   input  logic               y_ahead_first,
   input  logic               y_valid,
@@ -203,11 +204,17 @@ module agc (
       accumulator_stepped = accumulator_next[25:0];
   end
 
+  // A burst that continues its terminal's previous burst takes the saved copy once that burst's
+  // symbols are through.
+  logic chained;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       accumulator <= {16'h1000, 10'd0};
     else if (gain_load)
       accumulator <= {load_gain, 10'd0};
+    else if (finishing & first_done & chained)
+      accumulator <= adapt ? accumulator_stepped : accumulator_base;
     else if (adapt & ~finishing)
       accumulator <= accumulator_stepped;
   end
@@ -222,12 +229,16 @@ module agc (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finishing         <= 1'b0;
+      chained           <= 1'b0;
       saved_accumulator <= {16'h1000, 10'd0};
     end else begin
       if (gain_load)
         finishing <= 1'b1;
       else if (first_done)
         finishing <= 1'b0;
+
+      if (gain_load)
+        chained <= load_chain;
 
       saved_accumulator <= adapt ? accumulator_stepped : accumulator_base;
     end

@@ -21,6 +21,7 @@ module burst_writer #(
   output logic            beat_first,
   output logic            beat_last,
   output logic [31:0]     fe_load_state,
+  output logic            fe_load_chain,
   input  logic            sym_valid,
   input  logic [47:0]     sym_data,
   input  logic            sym_window,
@@ -264,7 +265,7 @@ module burst_writer #(
   end
 
   // A burst of the same terminal as the last started one, whose record is not saved yet, continues from
-  // the state that the front end carries. Otherwise the newest saved state of the same terminal still
+  // the state that the front end carries, and takes that burst's last loop steps once they are out. Otherwise the newest saved state of the same terminal still
   // waiting for its header wins, and the restored word serves when there is none.
   logic live_started;
   logic chain;
@@ -273,6 +274,7 @@ module burst_writer #(
   assign chain           = live_started && live_pending && live_terminal == prep_terminal;
 
   always_ff @(posedge clk) begin
+    fe_load_chain <= chain;
     if (chain) begin
       fe_load_state <= fe_state;
     end else if (lookup_hit) begin

@@ -14,6 +14,7 @@ module front_end (
   input  logic        beat_first,
   input  logic        beat_last,
   input  logic [31:0] fe_load_state,
+  input  logic        fe_load_chain,
   output logic        smp_drop,
   output logic        sym_valid,
   output logic [47:0] sym_data,
@@ -30,6 +31,7 @@ module front_end (
   logic [39:0] job_next_beat;
   logic [2:0]  job_tags;
   logic [15:0] load_gain;
+  logic        load_chain;
 
   sample_input u_sample_input (
     .clk           (clk),
@@ -42,6 +44,7 @@ module front_end (
     .beat_first    (beat_first),
     .beat_last     (beat_last),
     .fe_load_gain  (fe_load_state[31:16]),
+    .fe_load_chain (fe_load_chain),
     .beat_valid    (beat_valid),
     .beat_frame    (beat_frame),
     .smp_drop      (smp_drop),
@@ -50,7 +53,8 @@ module front_end (
     .job_this_beat (job_this_beat),
     .job_next_beat (job_next_beat),
     .job_tags      (job_tags),
-    .load_gain     (load_gain)
+    .load_gain     (load_gain),
+    .load_chain    (load_chain)
   );
 
   // INTERPOLATOR CLOCK
@@ -103,6 +107,7 @@ module front_end (
     .rst_n          (rst_n),
     .cfg_agc_target (cfg_agc_target),
     .load_gain      (load_gain),
+    .load_chain     (load_chain),
     .y_ahead        (y_ahead),
     .y_ahead_first  (y_ahead_first),
     .y_valid        (y_valid),
@@ -128,6 +133,7 @@ module front_end (
     .rst_n           (rst_n),
     .beat_load       (beat_load),
     .load_state      (fe_load_state[15:0]),
+    .load_chain      (fe_load_chain),
     .job_delay       (job_delay),
     .sample_valid    (sample_valid),
     .sample_index    (sample_index),

@@ -230,6 +230,7 @@ module kholm_demod #(
   logic        beat_first;
   logic        beat_last;
   logic [31:0] fe_load_state;
+  logic        fe_load_chain;
   logic        smp_drop;
   logic        sym_valid;
   logic [47:0] sym_data;
@@ -253,6 +254,7 @@ module kholm_demod #(
     .beat_first     (beat_first),
     .beat_last      (beat_last),
     .fe_load_state  (fe_load_state),
+    .fe_load_chain  (fe_load_chain),
     .smp_drop       (smp_drop),
     .sym_valid      (sym_valid),
     .sym_data       (sym_data),
@@ -307,6 +309,7 @@ module kholm_demod #(
     .beat_first         (beat_first),
     .beat_last          (beat_last),
     .fe_load_state      (fe_load_state),
+    .fe_load_chain      (fe_load_chain),
     .smp_drop           (smp_drop),
     .sym_valid          (sym_valid),
     .sym_data           (sym_data),

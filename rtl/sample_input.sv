@@ -12,6 +12,7 @@ module sample_input (
   input  logic        beat_first,
   input  logic        beat_last,
   input  logic [15:0] fe_load_gain,
+  input  logic        fe_load_chain,
   output logic        beat_valid,
   output logic        beat_frame,
   output logic        smp_drop,
@@ -20,7 +21,8 @@ module sample_input (
   output logic [39:0] job_this_beat,
   output logic [39:0] job_next_beat,
   output logic [2:0]  job_tags,        // {last, first, window}
-  output logic [15:0] load_gain
+  output logic [15:0] load_gain,
+  output logic        load_chain
 );
 
   // PIN REGISTERS
@@ -73,14 +75,17 @@ module sample_input (
       this_beat <= '0;
       job_tags  <= '0;
       load_gain <= 16'h1000;
+      load_chain <= 1'b0;
     end else begin
       if (beat_valid) begin
         this_beat <= pin_data[39:0];
         job_tags  <= {beat_last, beat_first, beat_window};
       end
 
-      if (beat_load)
-        load_gain <= fe_load_gain;
+      if (beat_load) begin
+        load_gain  <= fe_load_gain;
+        load_chain <= fe_load_chain;
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module timing_recovery (
   input  logic               rst_n,
   input  logic               beat_load,
   input  logic [15:0]        load_state,
+  input  logic               load_chain,
   output logic [8:0]         job_delay,          // {integer part is -1, fraction[7:0]}
   input  logic               sample_valid,
   input  logic [1:0]         sample_index,
@@ -71,19 +72,23 @@ module timing_recovery (
   // From a burst's first beat until its first symbol leaves, the steps still in the loop belong to
   // the burst before. They take that burst's loop gain and go to the saved copy that the write side
   // reads, while the loaded delay serves the new burst. Outside that window the copy follows the
-  // delay.
+  // delay. A burst that continues its terminal's previous burst takes the copy as the window ends.
   logic               finishing;
+  logic               chained;
   logic signed [21:0] saved_delay;
   logic [1:0]         saved_bursts;
   logic [1:0]         bursts_counted;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       finishing <= 1'b0;
-    else if (beat_load)
+      chained   <= 1'b0;
+    end else if (beat_load) begin
       finishing <= 1'b1;
-    else if (sym_valid & sym_first)
+      chained   <= load_chain;
+    end else if (sym_valid & sym_first) begin
       finishing <= 1'b0;
+    end
   end
 
   assign bursts_counted = (saved_bursts == 2'd3) ? 2'd3 : saved_bursts + 2'd1;
@@ -139,6 +144,8 @@ module timing_recovery (
     end else if (beat_load) begin
       bursts <= load_state[1:0];
       delay  <= {load_state[15], load_state[15:2], 7'd0};
+    end else if (finishing & sym_valid & sym_first & chained) begin
+      delay <= step_valid ? delay_stepped : delay_base;
     end else if (step_valid & ~finishing) begin
       delay <= delay_stepped;
     end
