@@ -1307,6 +1307,20 @@ a release.
        Header), on untrained terminals, with a 64-QAM burst between them. Both must decode as QPSK and
        give their payload, with ``CNT_BURSTS`` at 3 and ``CNT_HDR_FAIL`` at 0.
      - passes
+   * - same_terminal_guard
+     - two QPSK bursts of terminal 12 at 0.9 of the nominal level, the second 150 symbols long at guards
+       3 to 14, behind an accepted 150-symbol burst and behind refused 0- and 3-symbol bursts. ``S``
+       must count 2 bursts at every guard, and after two accepted bursts hold a gain within one unit
+       and a delay within 8 units of the pair at guard 14 (Interface, Training write-back).
+     - count 2 at every guard. Gain 0x101F and delay 33 and 21 at guards 3 and 4, against 0x1021 and 41
+       at guard 14, so the run fails
+   * - short_guard_queue
+     - 2-symbol QPSK bursts of terminals 0 to 3, every entry offered at once after the strobe: ten at
+       guard 3 (starts 50 to 239), twelve at guard 32 behind a 4000-clock hold of ``dec_ready`` and 24
+       behind a 6000-clock hold. The first two sets must complete with ``CNT_OVERFLOW`` and
+       ``CNT_MAP_LATE`` 0. In the third, no entry taken eight or more clocks ahead of its start may be
+       late, and every entry closed with code 7 must be counted in ``CNT_OVERFLOW``.
+     - passes. 23 of 24 complete in the third set, at a peak bank occupancy of 168
 
 plan_during_switch simulates 55 us, clear_with_event 17 us, counter_saturation 637 us,
 quiet_window_beats 26 us, reset_first_beats 19 us, decision_clock 21 us and header_tie 16 us, against

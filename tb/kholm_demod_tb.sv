@@ -1092,6 +1092,8 @@ module kholm_demod_tb;
       "scan": return 160000;
       "counter_saturation": return 1600000;
       "reset_at_switch_end": return 500000;
+      "same_terminal_guard": return 1300000;
+      "short_guard_queue": return 330000;
       default: return 270000;
     endcase
   endfunction
@@ -1138,6 +1140,8 @@ module kholm_demod_tb;
       "counter_saturation": run_counter_saturation();
       "decision_clock": run_decision_clock();
       "header_tie": run_header_tie();
+      "same_terminal_guard": run_same_terminal_guard();
+      "short_guard_queue": run_short_guard_queue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     summary();
@@ -2945,6 +2949,193 @@ module kholm_demod_tb;
     wait_traffic(20000);
     counter_expect(REG_CNT_BURSTS, 3, "CNT_BURSTS after headers with equal peaks");
     counter_expect(REG_CNT_HDR_FAIL, 0, "CNT_HDR_FAIL after headers with equal peaks");
+  endtask
+
+  // SAME TERMINAL AT SHORT GUARDS
+  // Two QPSK bursts of terminal 12 in one frame, the second g symbol periods after the last payload
+  // symbol of the first. A burst that starts before the header of the one before is judged starts
+  // from that burst's pending front-end half (Kholm-DEMOD interface, Training write-back), so S
+  // counts two bursts at every guard from 3 up, also when the first header is refused. The same
+  // pair may leave a gain one unit and a delay a few units apart after different neighbouring beats.
+  localparam int GUARD_DELAY_TOLERANCE = 8;
+
+  task automatic guard_pair(input int first_length, input int first_header, input int gap, output logic [31:0] front_end);
+    logic [63:0] word;
+    init_terminal(12);
+    open_frame(beat_next + 8);
+    void'(add_burst(12, MOD_QPSK, first_length, first_header));
+    void'(add_burst(12, MOD_QPSK, 150, HDR_GOOD, gap));
+    wait_traffic(20000);
+    mem_read(MEMORY_S, 12, word);
+    front_end = word[31:0];
+  endtask
+
+  function automatic int stored_delay(logic [31:0] front_end);
+    return int'($signed(front_end[15:2]));
+  endfunction
+
+  task automatic run_same_terminal_guard();
+    logic [31:0] front_end [15];
+    logic [31:0] reference;
+    int first_lengths [2] = '{0, 3};
+    power_on();
+    set_terminal(12, 0.9, 0.0, 0.0);
+
+    // two accepted bursts, against the pair at guard 14
+    for (int gap = 3; gap <= 14; gap++)
+      guard_pair(150, HDR_GOOD, gap, front_end[gap]);
+    reference = front_end[14];
+    for (int gap = 3; gap <= 14; gap++) begin
+      int gain_step;
+      int delay_step;
+      gain_step = int'(front_end[gap][31:16]) - int'(reference[31:16]);
+      delay_step = stored_delay(front_end[gap]) - stored_delay(reference);
+      $display("guard %0d: gain %h, delay %0d, %0d bursts", gap, front_end[gap][31:16], stored_delay(front_end[gap]), front_end[gap][1:0]);
+      if (front_end[gap][1:0] != 2'd2)
+        fail($sformatf("S of terminal 12 counts %0d bursts after two accepted bursts at guard %0d", front_end[gap][1:0], gap));
+      if (gain_step > 1 || gain_step < -1)
+        fail($sformatf("gain %h after two bursts at guard %0d, %h at guard 14", front_end[gap][31:16], gap, reference[31:16]));
+      if (delay_step > GUARD_DELAY_TOLERANCE || delay_step < -GUARD_DELAY_TOLERANCE)
+        fail($sformatf("delay %0d after two bursts at guard %0d, %0d at guard 14", stored_delay(front_end[gap]), gap, stored_delay(reference)));
+    end
+
+    // a short first burst whose header is refused
+    foreach (first_lengths[n])
+      for (int gap = 3; gap <= 14; gap++) begin
+        logic [31:0] word;
+        guard_pair(first_lengths[n], HDR_RESERVED, gap, word);
+        $display("refused %0d-symbol burst, guard %0d: gain %h, delay %0d, %0d bursts", first_lengths[n], gap,
+                 word[31:16], stored_delay(word), word[1:0]);
+        if (word[1:0] != 2'd2)
+          fail($sformatf("S of terminal 12 counts %0d bursts after a refused %0d-symbol burst and an accepted one at guard %0d",
+                         word[1:0], first_lengths[n], gap));
+      end
+    counter_expect(REG_CNT_HDR_FAIL, 24, "CNT_HDR_FAIL");
+  endtask
+
+  // SHORT GUARDS AND THE BURST QUEUE
+  // The MAC offers every entry of a frame at once. An entry taken at least eight clocks before its
+  // start beat, in the current frame and clear of the burst before, is never late (Kholm-DEMOD
+  // interface, Late and overlapping entries), and at guards from 3 up a burst is aborted only when
+  // it would overrun a bank (Throughput and guard), so an entry that does not complete here must be
+  // counted in CNT_OVERFLOW.
+  int take_margin [int];                // clocks from the entry's transfer to its start beat, at least
+
+  task automatic watch_takes();
+    int next;
+    next = 0;
+    forever begin
+      @(negedge core_clock);
+      #(2.0 * SETTLE);
+      while (next < bursts.size() && (bursts[next].pushed || bursts[next].cancelled)) begin
+        if (bursts[next].pushed)
+          take_margin[next] = CLOCKS_PER_BEAT * (burst_beat(next) - beat_next) + 1;
+        next++;
+      end
+    end
+  endtask
+
+  // count QPSK bursts for terminals 0 to 3 in turn, in a new frame, the first at index 50
+  function automatic int queue_bursts(int count, int length, int gap);
+    int first;
+    open_frame(beat_next + 8);
+    last_end = frame_beat + 50 - gap;
+    first = bursts.size();
+    for (int n = 0; n < count; n++)
+      void'(add_burst(n % 4, MOD_QPSK, length, HDR_GOOD, gap));
+    return first;
+  endfunction
+
+  task automatic queue_verdict(input string name, input int first, input int count, input bit all_complete);
+    logic [31:0] core_status;
+    logic [31:0] late;
+    logic [31:0] overflow;
+    logic [31:0] counted;
+    int completed;
+    int aborted;
+    int first_aborted;
+    int not_early;
+    int least_margin;
+    completed = 0;
+    aborted = 0;
+    first_aborted = -1;
+    not_early = 0;
+    least_margin = MAX_BEATS * CLOCKS_PER_BEAT;
+    for (int i = first; i < first + count; i++) begin
+      if (!take_margin.exists(i)) begin
+        fail($sformatf("%s: entry %0d never taken", name, i - first));
+        continue;
+      end
+      if (take_margin[i] < least_margin)
+        least_margin = take_margin[i];
+      if (take_margin[i] < 8)
+        not_early++;
+      if (bursts[i].aborted) begin
+        aborted++;
+        if (first_aborted < 0)
+          first_aborted = i - first;
+      end
+      else if (bursts[i].closed) begin
+        completed++;
+      end
+    end
+    reg_read(REG_CORE_STATUS, core_status);
+    reg_read(REG_CNT_MAP_LATE, late);
+    reg_read(REG_CNT_OVERFLOW, overflow);
+    reg_read(REG_CNT_BURSTS, counted);
+    $display("%s: %0d of %0d entries complete, %0d closed with code 7%s, CNT_BURSTS %0d, CNT_OVERFLOW %0d, CNT_MAP_LATE %0d",
+             name, completed, count, aborted, first_aborted < 0 ? "" : $sformatf(" from entry %0d on", first_aborted),
+             counted[15:0], overflow[15:0], late[15:0]);
+    $display("%s: peak bank occupancy %0d, every entry taken at least %0d clocks before its start beat, %0d less than 8",
+             name, core_status[15:8], least_margin, not_early);
+
+    if (int'(late[15:0]) > not_early)
+      fail($sformatf("%s: CNT_MAP_LATE %0d with %0d entries taken less than eight clocks before their start beat",
+                     name, late[15:0], not_early));
+    if (int'(overflow[15:0]) + int'(late[15:0]) != aborted)
+      fail($sformatf("%s: %0d entries closed with code 7, CNT_OVERFLOW %0d and CNT_MAP_LATE %0d", name, aborted, overflow[15:0], late[15:0]));
+    if (int'(counted[15:0]) != completed)
+      fail($sformatf("%s: CNT_BURSTS %0d, %0d bursts complete", name, counted[15:0], completed));
+    if (all_complete && completed != count)
+      fail($sformatf("%s: %0d of %0d bursts complete", name, completed, count));
+    if (all_complete && not_early > 0)
+      fail($sformatf("%s: %0d entries taken less than eight clocks before their start beat", name, not_early));
+  endtask
+
+  task automatic run_short_guard_queue();
+    int first;
+    power_on();
+    for (int t = 0; t <= 3; t++)
+      init_terminal(t);
+    fork
+      watch_takes();
+    join_none
+
+    // ten 2-symbol bursts at guard 3, starts 50, 71 and on to 239
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    first = queue_bursts(10, 2, 3);
+    wait_traffic(20000);
+    queue_verdict("guard 3", first, 10, 1'b1);
+
+    // twelve at guard 32 behind a 4000-clock hold
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    first = queue_bursts(12, 2, GUARD);
+    wait_beat(burst_beat(first));
+    hold_force_until = core_cycle + 4000;
+    wait_traffic(30000);
+    queue_verdict("guard 32 behind a hold", first, 12, 1'b1);
+
+    // Twenty-four behind a hold past the last start, more than the burst queue holds. Each may
+    // complete or end as an overflow.
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    first = queue_bursts(24, 2, GUARD);
+    for (int i = first; i < first + 24; i++)
+      bursts[i].outcome = EXP_EITHER;
+    wait_beat(burst_beat(first));
+    hold_force_until = core_cycle + 6000;
+    wait_traffic(40000);
+    queue_verdict("twenty-four behind a hold", first, 24, 1'b0);
+    disable fork;
   endtask
 
   // TWO TERMINALS UNDER FEC HOLD
