@@ -1307,6 +1307,18 @@ a release.
        Header), on untrained terminals, with a 64-QAM burst between them. Both must decode as QPSK and
        give their payload, with ``CNT_BURSTS`` at 3 and ``CNT_HDR_FAIL`` at 0.
      - passes
+   * - ahb_write_at_header
+     - a ``MEM_CMD`` write of S and then of T3 of a terminal, completing at times swept one core clock at
+       a time from 14 core clocks before header symbol 0 of its QPSK burst is taken to 16 after, one
+       burst per point, in plan A and plan B. The terminal's words must then equal either those that a
+       burst leaves with the word written long before, or the words as written, and a write that
+       completes eight or more core clocks ahead must be used. Each point's outcome is printed.
+     - passes
+   * - ahb_write_after_burst
+     - a ``MEM_CMD`` write of each of a terminal's seven words, completing at times swept one core clock
+       at a time from the last look-ahead beat of its QPSK burst to 64 core clocks after the burst's
+       ``last`` word is first presented, one burst per point. Every write must read back as written.
+     - passes
 
 plan_during_switch simulates 55 us, clear_with_event 17 us, counter_saturation 637 us,
 quiet_window_beats 26 us, reset_first_beats 19 us, decision_clock 21 us and header_tie 16 us, against

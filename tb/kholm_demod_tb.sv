@@ -1092,6 +1092,8 @@ module kholm_demod_tb;
       "scan": return 160000;
       "counter_saturation": return 1600000;
       "reset_at_switch_end": return 500000;
+      "ahb_write_at_header": return 4500000;
+      "ahb_write_after_burst": return 23000000;
       default: return 270000;
     endcase
   endfunction
@@ -1138,6 +1140,8 @@ module kholm_demod_tb;
       "counter_saturation": run_counter_saturation();
       "decision_clock": run_decision_clock();
       "header_tie": run_header_tie();
+      "ahb_write_at_header": run_ahb_write_at_header();
+      "ahb_write_after_burst": run_ahb_write_after_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     summary();
@@ -2945,6 +2949,407 @@ module kholm_demod_tb;
     wait_traffic(20000);
     counter_expect(REG_CNT_BURSTS, 3, "CNT_BURSTS after headers with equal peaks");
     counter_expect(REG_CNT_HDR_FAIL, 0, "CNT_HDR_FAIL after headers with equal peaks");
+  endtask
+
+  // AHB WRITES AROUND THEIR TERMINAL'S BURST
+  // The Kholm-DEMOD interface (Requests that meet) gives the outcome of an AHB write to a terminal's
+  // word by the time at which the transfer completes. The MEM_CMD transfer completes at the rising hclk
+  // edge after the falling edge at which the bench sees HREADYOUT high in its data phase. Each point is
+  // one burst of its own, placed so that a rising hclk edge falls near the target time, and MEM_CMD goes
+  // out at the bus cycle that completes on that edge when the core does not make it wait.
+  localparam int POINT_LENGTH = 40;
+  localparam int POINT_TRIES = 3;
+
+  real core_period;                  // as simulated, after rounding to the time precision
+  real bus_period;
+  real bus_edge_ref;                 // a rising hclk edge
+  real beat_edge_ref;                // the rising core edge that took beat beat_ref
+  int beat_ref;
+  logic [31:0] point_seed;           // every point's burst carries the same payload
+
+  task automatic measure_clocks();
+    real first;
+    @(posedge core_clock);
+    first = $realtime;
+    repeat (110) @(posedge core_clock);
+    core_period = ($realtime - first) / 110.0;
+    @(posedge bus_clock);
+    first = $realtime;
+    repeat (60) @(posedge bus_clock);
+    bus_period = ($realtime - first) / 60.0;
+    bus_edge_ref = $realtime;
+  endtask
+
+  task automatic beat_taken(input int beat, output real taken);
+    taken = -1.0;
+    while (taken < 0.0) begin
+      @(posedge core_clock);
+      if (smp_valid && beat_next - 1 == beat) begin
+        taken = $realtime;
+      end
+      else if (beat_next - 1 > beat) begin
+        fail($sformatf("beat %0d went out before the bench watched for it", beat));
+        taken = $realtime;
+      end
+    end
+  endtask
+
+  task automatic last_word_presented(output real presented);
+    presented = -1.0;
+    while (presented < 0.0) begin
+      real edge_time;
+      @(posedge core_clock);
+      edge_time = $realtime;
+      #SETTLE;
+      if (dec_valid && dec_data[25])
+        presented = edge_time;
+    end
+  endtask
+
+  // The stream sends a beat every four core clocks from here on, so later beats are taken at known
+  // times.
+  task automatic mark_beat();
+    beat_ref = beat_next;
+    beat_taken(beat_ref, beat_edge_ref);
+  endtask
+
+  // The timeline holds MAX_BEATS beats, so a long sweep sends its beats from index 0 again once no
+  // burst is open. Every beat from there on is silent until the next burst opens a frame of its own.
+  task automatic rewind_timeline();
+    if (beat_next < MAX_BEATS - 2000)
+      return;
+    if (!traffic_done() || map_next < bursts.size())
+      fail("timeline rewound with a burst open");
+    clear_timeline(0);
+    beat_next = 0;
+    map_closed_until = -1;
+  endtask
+
+  function automatic real beat_time(int beat);
+    return beat_edge_ref + real'(CLOCKS_PER_BEAT * (beat - beat_ref)) * core_period;
+  endfunction
+
+  // Start beat, from earliest on, that puts a rising hclk edge nearest to the target, which is given
+  // in core clocks after the beat that lies offset symbols into the burst.
+  function automatic int placed_start(int earliest, int offset, real target_clocks);
+    int best;
+    real best_miss;
+    best = earliest;
+    best_miss = 1.0e9;
+    for (int start = earliest; start < earliest + 12; start++) begin
+      real miss;
+      miss = beat_time(start + offset) + target_clocks * core_period - bus_edge_ref;
+      miss = miss - bus_period * $floor(miss / bus_period + 0.5);
+      if (miss < 0.0)
+        miss = -miss;
+      if (miss < best_miss) begin
+        best = start;
+        best_miss = miss;
+      end
+    end
+    return best;
+  endfunction
+
+  // A QPSK burst turned by +90 degrees, the same at every point, with its header symbol 0 at start.
+  function automatic int point_burst(int terminal, int start);
+    int index;
+    schedule_random = point_seed;
+    index = add_burst(terminal, MOD_QPSK, POINT_LENGTH, HDR_GOOD, start - last_end, 1);
+    return index;
+  endfunction
+
+  // MEM_CMD = 2 issued at the bus cycle that completes nearest to the target at the given delay
+  // from the address phase. Returns the completion and the delay seen.
+  task automatic timed_write_command(input real target, input real delay, output real completed, output real seen);
+    real address_phase;
+    logic [31:0] unused;
+    bit error;
+    while (ahb_busy)
+      @(negedge bus_clock);
+    do
+      @(negedge bus_clock);
+    while ($realtime + bus_period + delay < target - 0.5 * bus_period);
+    address_phase = $realtime + bus_period;
+    ahb_access(1'b1, REG_MEM_CMD, 32'h2, 3'b010, unused, error);
+    if (error)
+      fail("ERROR response to a MEM_CMD write");
+    @(posedge bus_clock);
+    completed = $realtime;
+    seen = completed - address_phase;
+  endtask
+
+  task automatic stage_word(input int memory, input int terminal, input logic [63:0] value);
+    reg_write(REG_MEM_ADDR, 32'((memory << 8) | terminal));
+    reg_write(REG_MEM_DATA_LO, value[31:0]);
+    reg_write(REG_MEM_DATA_HI, value[63:32]);
+  endtask
+
+  function automatic bit same_words(input logic [63:0] first [7], input logic [63:0] second [7]);
+    for (int memory = 0; memory <= MEMORY_S; memory++)
+      if (first[memory] !== second[memory])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string words_text(input logic [63:0] words [7]);
+    string text;
+    text = "";
+    for (int memory = 0; memory <= MEMORY_S; memory++)
+      text = {text, $sformatf(" %s %h", memory == MEMORY_S ? "S" : $sformatf("T%0d", memory), words[memory])};
+    return text;
+  endfunction
+
+  // SWEEP POINTS
+  // A point aims at one core clock of a sweep, k to k + 1 core clocks after the edge that the sweep is
+  // measured from, with the shortest delay seen so far. A point that lands elsewhere is tried again
+  // at two other places in that clock. A transfer that must wait for the core can jump a clock, so a
+  // clock that no write reached is accepted when a try aimed at it waited longer than the shortest
+  // delay and completed after it.
+  real quiet_delay;
+  bit reached [int];
+  bit jumped [int];
+
+  task automatic sweep_reset();
+    reached.delete();
+    jumped.delete();
+  endtask
+
+  function automatic real aim(int clock, int attempt);
+    return real'(clock) + (attempt == 0 ? 0.5 : (attempt == 1 ? 0.2 : 0.8));
+  endfunction
+
+  function automatic void sweep_record(int clock, real offset, real seen);
+    int landed;
+    landed = int'($floor(offset));
+    reached[landed] = 1'b1;
+    if (seen > quiet_delay + 0.5 * bus_period && landed > clock)
+      jumped[clock] = 1'b1;
+    if (seen < quiet_delay)
+      quiet_delay = seen;
+  endfunction
+
+  function automatic bit sweep_done(int clock);
+    return reached.exists(clock);
+  endfunction
+
+  task automatic sweep_verdict(input string what, input int first, input int last);
+    string passed;
+    passed = "";
+    for (int clock = first; clock <= last; clock++)
+      if (!reached.exists(clock)) begin
+        if (jumped.exists(clock))
+          passed = {passed, $sformatf(" %0d", clock)};
+        else
+          fail($sformatf("%s: no write completed %0d to %0d core clocks after the reference edge", what, clock, clock + 1));
+      end
+    if (passed != "")
+      $display("%s: writes aimed at core clocks%s waited for the core and completed later", what, passed);
+  endtask
+
+  // WRITE AT HEADER SYMBOL 0
+  // A write that completes at least eight core clocks before header symbol 0 is taken is used by the
+  // burst, which writes back its training. From header symbol 0 on the write is performed and the
+  // burst writes nothing back. A reference burst with the word written long before gives what "used"
+  // means, since every point sends the same burst from the same words. After each point the
+  // terminal's seven words must equal either the reference burst's words or the words as written, and
+  // a write that completed eight or more core clocks ahead must have been used.
+  task automatic header_write_point(input int terminal, input int memory, input logic [63:0] start_words [7],
+                                    input logic [63:0] written, input bit reference, input real target_clocks,
+                                    output real offset, output real completed, output real seen,
+                                    output logic [63:0] words [7]);
+    int start;
+    int index;
+    real header_time;
+    rewind_timeline();
+    for (int m = 0; m <= MEMORY_S; m++)
+      mem_write(m, terminal, start_words[m]);
+    stage_word(memory, terminal, written);
+    if (reference)
+      timed_write_command($realtime, 0.0, completed, seen);
+
+    mark_beat();
+    start = placed_start(beat_next + LEAD_BEATS, 0, target_clocks);
+    index = point_burst(terminal, start);
+    fork
+      beat_taken(burst_beat(index), header_time);
+      if (!reference)
+        timed_write_command(beat_time(burst_beat(index)) + target_clocks * core_period, quiet_delay, completed, seen);
+    join
+    wait_traffic(4000);
+    offset = (completed - header_time) / core_period;
+    read_terminal(terminal, words);
+  endtask
+
+  task automatic header_write_sweep(input string plan, input int terminal, input int memory,
+                                    input logic [63:0] start_words [7], input logic [63:0] written);
+    logic [63:0] reference_words [7];
+    logic [63:0] stood [7];
+    logic [63:0] words [7];
+    string name;
+    real offset;
+    real completed;
+    real seen;
+    real last_used;
+    real first_stood;
+    int points;
+
+    name = memory == MEMORY_S ? "S" : $sformatf("T%0d", memory);
+    stood = start_words;
+    stood[memory] = written;
+    sweep_reset();
+    header_write_point(terminal, memory, start_words, written, 1'b1, 0.0, offset, completed, seen, reference_words);
+    quiet_delay = seen;
+    $display("plan %s, %s of terminal %0d written %h %0.0f core clocks before the burst, reference:%s", plan, name,
+             terminal, written, -offset, words_text(reference_words));
+    if (offset > -64.0)
+      fail($sformatf("plan %s: reference write only %0.1f core clocks before header symbol 0", plan, -offset));
+    if (same_words(reference_words, stood))
+      fail($sformatf("plan %s: the reference burst wrote nothing back", plan));
+    if (memory == MEMORY_S && reference_words[MEMORY_S][1:0] != 2'd3)
+      fail($sformatf("plan %s: the reference burst counts %0d bursts from a written count of %0d", plan,
+                     reference_words[MEMORY_S][1:0], written[1:0]));
+
+    $display("plan %s, %s write: completion in core clocks from the beat of header symbol 0, time, outcome", plan, name);
+    last_used = -1.0e9;
+    first_stood = 1.0e9;
+    points = 0;
+    for (int clock = -14; clock <= 16; clock++)
+      for (int attempt = 0; attempt < POINT_TRIES && !sweep_done(clock); attempt++) begin
+        string waited;
+        header_write_point(terminal, memory, start_words, written, 1'b0, aim(clock, attempt), offset, completed,
+                           seen, words);
+        waited = seen > quiet_delay + 0.5 * bus_period ? $sformatf(", waited %0.0f hclk", (seen - quiet_delay) / bus_period) : "";
+        sweep_record(clock, offset, seen);
+        points++;
+        if (same_words(words, reference_words)) begin
+          $display("  %6.2f  %10.1f ns  used by the burst%s", offset, completed, waited);
+          if (offset > last_used)
+            last_used = offset;
+        end
+        else if (same_words(words, stood)) begin
+          $display("  %6.2f  %10.1f ns  written word stands%s", offset, completed, waited);
+          if (offset < first_stood)
+            first_stood = offset;
+          if (offset <= -8.0)
+            fail($sformatf("plan %s: %s write completing %0.2f core clocks before header symbol 0 not used by the burst",
+                           plan, name, -offset));
+        end
+        else begin
+          $display("  %6.2f  %10.1f ns  neither:%s%s", offset, completed, words_text(words), waited);
+          fail($sformatf("plan %s: %s write completing %0.2f core clocks from header symbol 0 leaves%s",
+                         plan, name, offset, words_text(words)));
+        end
+      end
+    sweep_verdict($sformatf("plan %s, %s write", plan, name), -12, 14);
+    $display("plan %s, %s write: %0d points, the last used by the burst completed at %s core clocks, the first that stood at %s",
+             plan, name, points, last_used > -1.0e8 ? $sformatf("%0.2f", last_used) : "none",
+             first_stood < 1.0e8 ? $sformatf("%0.2f", first_stood) : "none");
+  endtask
+
+  task automatic header_write_sweeps(input string plan);
+    logic [63:0] start_words [7];
+    default_words(start_words);
+    start_words[3] = 64'h0000_0000_0000_3000;
+    header_write_sweep(plan, 45, MEMORY_S, start_words, 64'h0000_0000_1000_0002);
+    header_write_sweep(plan, 45, 3, start_words, 64'h0000_0000_0000_3800);
+  endtask
+
+  task automatic run_ahb_write_at_header();
+    power_on();
+    point_seed = schedule_random;
+    measure_clocks();
+    open_frame(beat_next + 8);
+    header_write_sweeps("A");
+
+    switch_plan(1'b1);
+    last_end = beat_next;
+    open_frame(beat_next + 8);
+    map_closed_until = frame_beat;
+    measure_clocks();
+    header_write_sweeps("B");
+  endtask
+
+  // WRITE AFTER THE LAST LOOK-AHEAD BEAT
+  // From the last look-ahead beat until 64 core clocks after the burst's last word is first presented
+  // at the decision port, a write is performed and stands. The sweep covers that window one core clock
+  // at a time for each of the seven words, and each write must read back as written.
+  task automatic after_burst_point(input int terminal, input int memory, input logic [63:0] start_words [7],
+                                   input logic [63:0] written, input real target_clocks,
+                                   output real after_look_ahead, output real after_last, output real seen,
+                                   output logic [63:0] word);
+    int start;
+    int index;
+    int look_ahead;
+    real look_ahead_time;
+    real last_time;
+    real completed;
+    rewind_timeline();
+    for (int m = 0; m <= MEMORY_S; m++)
+      mem_write(m, terminal, start_words[m]);
+    stage_word(memory, terminal, written);
+
+    look_ahead = HEADER_SYMBOLS + POINT_LENGTH + LOOK_AHEAD - 1;
+    mark_beat();
+    start = placed_start(beat_next + LEAD_BEATS, look_ahead, target_clocks);
+    index = point_burst(terminal, start);
+    fork
+      beat_taken(burst_beat(index) + look_ahead, look_ahead_time);
+      last_word_presented(last_time);
+      timed_write_command(beat_time(burst_beat(index) + look_ahead) + target_clocks * core_period, quiet_delay,
+                          completed, seen);
+    join
+    wait_traffic(4000);
+    after_look_ahead = (completed - look_ahead_time) / core_period;
+    after_last = (completed - last_time) / core_period;
+    mem_read(memory, terminal, word);
+  endtask
+
+  task automatic run_ahb_write_after_burst();
+    logic [63:0] start_words [7];
+    logic [63:0] written;
+    logic [63:0] word;
+    real after_look_ahead;
+    real after_last;
+    real seen;
+    real span;
+    int points;
+    int failures;
+    power_on();
+    point_seed = schedule_random;
+    measure_clocks();
+    open_frame(beat_next + 8);
+    default_words(start_words);
+    start_words[3] = 64'h0000_0000_0000_3000;
+
+    span = -1.0;
+    for (int memory = 0; memory <= MEMORY_S; memory++) begin
+      string name;
+      name = memory == MEMORY_S ? "S" : $sformatf("T%0d", memory);
+      points = 0;
+      failures = 0;
+      quiet_delay = 11.5 * bus_period;
+      sweep_reset();
+      for (int clock = 0; span < 0.0 || real'(clock) < span + 64.0; clock++)
+        for (int attempt = 0; attempt < POINT_TRIES && !sweep_done(clock); attempt++) begin
+          written = 64'h070E_151C_232A_3138 ^ {40'h0, 8'(memory), 16'(points)};
+          after_burst_point(43, memory, start_words, written, aim(clock, attempt), after_look_ahead, after_last,
+                            seen, word);
+          sweep_record(clock, after_look_ahead, seen);
+          points++;
+          if (span < 0.0)
+            span = after_look_ahead - after_last;
+          if (word != written) begin
+            failures++;
+            $display("  %s write %h completing %0.2f core clocks after the last look-ahead beat, %0.2f after the last word: reads %h",
+                     name, written, after_look_ahead, after_last, word);
+            fail($sformatf("%s of terminal 43 written %h, %0.2f core clocks after the last word, reads back %h",
+                           name, written, after_last, word));
+          end
+        end
+      sweep_verdict($sformatf("%s write", name), 0, int'($ceil(span + 64.0)) - 1);
+      $display("%s writes: %0d points from the last look-ahead beat to %0.1f core clocks after it, 64 after the last word, %0d not read back as written",
+               name, points, span + 64.0, failures);
+    end
   endtask
 
   // TWO TERMINALS UNDER FEC HOLD
