@@ -3132,7 +3132,7 @@ module kholm_demod_tb;
     return reached.exists(clock);
   endfunction
 
-  task automatic sweep_verdict(input string what, input int first, input int last);
+  task automatic sweep_verdict(input string what, input string edge_name, input int first, input int last);
     string passed;
     passed = "";
     for (int clock = first; clock <= last; clock++)
@@ -3140,7 +3140,7 @@ module kholm_demod_tb;
         if (jumped.exists(clock))
           passed = {passed, $sformatf(" %0d", clock)};
         else
-          fail($sformatf("%s: no write completed %0d to %0d core clocks after the reference edge", what, clock, clock + 1));
+          fail($sformatf("%s: no write completed %0d to %0d core clocks after %s", what, clock, clock + 1, edge_name));
       end
     if (passed != "")
       $display("%s: writes aimed at core clocks%s waited for the core and completed later", what, passed);
@@ -3240,7 +3240,7 @@ module kholm_demod_tb;
                          plan, name, offset, words_text(words)));
         end
       end
-    sweep_verdict($sformatf("plan %s, %s write", plan, name), -12, 14);
+    sweep_verdict($sformatf("plan %s, %s write", plan, name), "the beat of header symbol 0", -12, 14);
     $display("plan %s, %s write: %0d points, the last used by the burst completed at %s core clocks, the first that stood at %s",
              plan, name, points, last_used > -1.0e8 ? $sformatf("%0.2f", last_used) : "none",
              first_stood < 1.0e8 ? $sformatf("%0.2f", first_stood) : "none");
@@ -3346,7 +3346,7 @@ module kholm_demod_tb;
                            name, written, after_last, word));
           end
         end
-      sweep_verdict($sformatf("%s write", name), 0, int'($ceil(span + 64.0)) - 1);
+      sweep_verdict($sformatf("%s write", name), "the last look-ahead beat", 0, int'($ceil(span + 64.0)) - 1);
       $display("%s writes: %0d points from the last look-ahead beat to %0.1f core clocks after it, 64 after the last word, %0d not read back as written",
                name, points, span + 64.0, failures);
     end
