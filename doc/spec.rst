@@ -1338,6 +1338,18 @@ a release.
        ``CNT_MAP_LATE`` 0. In the third, no entry taken eight or more clocks ahead of its start may be
        late, and every entry closed with code 7 must be counted in ``CNT_OVERFLOW``.
      - passes. 23 of 24 complete in the third set, at a peak bank occupancy of 168
+   * - ahb_write_at_header
+     - a ``MEM_CMD`` write of S and then of T3 of a terminal, completing at times swept one core clock at
+       a time from 14 core clocks before header symbol 0 of its QPSK burst is taken to 16 after, one
+       burst per point, in plan A and plan B. The terminal's words must then equal either those that a
+       burst leaves with the word written long before, or the words as written, and a write that
+       completes eight or more core clocks ahead must be used. Each point's outcome is printed.
+     - passes
+   * - ahb_write_after_burst
+     - a ``MEM_CMD`` write of each of a terminal's seven words, completing at times swept one core clock
+       at a time from the last look-ahead beat of its QPSK burst to 64 core clocks after the burst's
+       ``last`` word is first presented, one burst per point. Every write must read back as written.
+     - passes
 
 plan_during_switch simulates 55 us, clear_with_event 17 us, counter_saturation 637 us,
 quiet_window_beats 26 us, reset_first_beats 19 us, decision_clock 21 us and header_tie 16 us, against
