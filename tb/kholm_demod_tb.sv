@@ -1092,6 +1092,7 @@ module kholm_demod_tb;
       "scan": return 160000;
       "counter_saturation": return 1600000;
       "reset_at_switch_end": return 500000;
+      "carrier_phase": return $test$plusargs("carrier_full") ? 200000000 : 10000000;
       default: return 270000;
     endcase
   endfunction
@@ -1138,6 +1139,7 @@ module kholm_demod_tb;
       "counter_saturation": run_counter_saturation();
       "decision_clock": run_decision_clock();
       "header_tie": run_header_tie();
+      "carrier_phase": run_carrier_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     summary();
@@ -2945,6 +2947,110 @@ module kholm_demod_tb;
     wait_traffic(20000);
     counter_expect(REG_CNT_BURSTS, 3, "CNT_BURSTS after headers with equal peaks");
     counter_expect(REG_CNT_HDR_FAIL, 0, "CNT_HDR_FAIL after headers with equal peaks");
+  endtask
+
+  // CARRIER PHASE AT THE HEADER
+  // Terminal 28 starts every burst from the default words, so its stored phase and frequency are 0,
+  // while the whole burst arrives turned by theta. The header pulls the phase in with the QPSK gains
+  // and the payload must then be decided right at every theta (Kholm-DEMOD interface, Header). A
+  // phase is not a frequency, so the stored step must stay near the true one. A step of 2 units leaves
+  // 1024-QAM a steady lag of 2 << 5 = 64 phase units (0.35 degree), a fifth of a level at the corner,
+  // and the same lag at 3 units would already cost the small margin that the loop transients need.
+  // The offset of 5 units per symbol is that of the terminals run, which every modulation's loop
+  // must acquire from a stored step of 0.
+  localparam int CARRIER_TERMINAL = 28;
+  localparam int CARRIER_LENGTH = 300;
+  localparam int CARRIER_OFFSET = 5;           // phase units per symbol
+  localparam int CARRIER_STEP_TOLERANCE = 2;   // phase units per symbol
+  localparam int CHECK_COUNTED = 2;            // errors counted and judged by the run
+
+  function automatic string modulation_name(int mod);
+    case (mod)
+      0: return "QPSK";
+      1: return "16-QAM";
+      2: return "64-QAM";
+      3: return "256-QAM";
+      default: return "1024-QAM";
+    endcase
+  endfunction
+
+  // One burst runs at a time, so once it is closed the stream goes back to the start of the timeline
+  // and a new frame opens there. The sweep then fits in MAX_BEATS.
+  function automatic void rewind_timeline();
+    clear_timeline(0);
+    beat_next = 0;
+    open_frame(8);
+  endfunction
+
+  // One burst of the terminal from its default words, with the carrier turned by theta degrees at
+  // header symbol 0 and turning by offset phase units per symbol. The received rotation is the
+  // negative of the NCO's own step, which S[63:48] holds.
+  task automatic carrier_burst(input int mod, input int length, input real theta, input int offset, output bit bad);
+    int index;
+    int wrong;
+    int step;
+    logic [63:0] word;
+
+    rewind_timeline();
+    init_terminal(CARRIER_TERMINAL);
+    set_terminal(CARRIER_TERMINAL, 1.0, theta / 360.0, real'(offset) / 65536.0);
+    index = add_burst(CARRIER_TERMINAL, mod, length);
+    if (length == 0)
+      bursts[index].outcome = EXP_ABORT;
+    else
+      bursts[index].check = CHECK_COUNTED;
+    wait_traffic(20000);
+    mem_read(MEMORY_S, CARRIER_TERMINAL, word);
+    step = int'($signed(word[63:48]));
+    wrong = bursts[index].errors_first + bursts[index].errors_second + length - bursts[index].words;
+
+    bad = wrong > 0 || step + offset > CARRIER_STEP_TOLERANCE || step + offset < -CARRIER_STEP_TOLERANCE;
+    $display("carrier %-8s theta %5.1f offset %0d: %3d of %3d decisions wrong, stored step %0d%s",
+             length == 0 ? "header" : modulation_name(mod), theta, offset, wrong, length, step, bad ? " FAIL" : "");
+    if (bad)
+      fail($sformatf("%s burst at theta %0.1f degrees, offset %0d: %0d of %0d decisions wrong, stored step %0d, expected %0d within %0d",
+                     length == 0 ? "header-only" : modulation_name(mod), theta, offset, wrong, length, step, -offset,
+                     CARRIER_STEP_TOLERANCE));
+  endtask
+
+  // The short set holds the angles near the QPSK decision boundary and a few in every quadrant.
+  // +carrier_full=1 sweeps every degree.
+  task automatic run_carrier_phase();
+    real angles [$];
+    int points;
+    int failed;
+    bit bad;
+
+    if ($test$plusargs("carrier_full"))
+      for (int degree = 0; degree < 360; degree++)
+        angles.push_back(real'(degree));
+    else
+      angles = '{0.0, 5.0, 8.0, 10.0, 20.0, 25.0, 30.0, 40.0, 44.0, 45.0, 46.0, 70.0, 100.0, 135.0, 160.0,
+                 200.0, 225.0, 250.0, 290.0, 315.0, 340.0, 355.0};
+    power_on();
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    points = 0;
+    failed = 0;
+
+    // header only
+    foreach (angles[a]) begin
+      carrier_burst(MOD_1024, 0, angles[a], 0, bad);
+      points++;
+      failed += bad;
+    end
+
+    // every modulation, without and with a frequency offset
+    for (int offset = 0; offset <= CARRIER_OFFSET; offset += CARRIER_OFFSET)
+      for (int mod = MOD_QPSK; mod <= MOD_1024; mod++)
+        foreach (angles[a]) begin
+          carrier_burst(mod, CARRIER_LENGTH, angles[a], offset, bad);
+          points++;
+          failed += bad;
+        end
+
+    $display("carrier phase: %0d of %0d bursts failed", failed, points);
+    counter_expect(REG_CNT_BURSTS, points, "CNT_BURSTS after the carrier phase bursts");
+    counter_expect(REG_CNT_HDR_FAIL, 0, "CNT_HDR_FAIL after the carrier phase bursts");
   endtask
 
   // TWO TERMINALS UNDER FEC HOLD
