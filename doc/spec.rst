@@ -1307,6 +1307,12 @@ a release.
        Header), on untrained terminals, with a 64-QAM burst between them. Both must decode as QPSK and
        give their payload, with ``CNT_BURSTS`` at 3 and ``CNT_HDR_FAIL`` at 0.
      - passes
+   * - carrier_phase
+     - one terminal from its default words, each burst turned by a fixed angle: header-only bursts and
+       300-symbol payloads of every modulation at 22 angles around the circle (every degree with
+       ``+carrier_full=1``), without and with a carrier offset of 5 phase units per symbol. Every
+       decision must be right and ``S[63:48]`` within 2 of the true step.
+     - passes
 
 plan_during_switch simulates 55 us, clear_with_event 17 us, counter_saturation 637 us,
 quiet_window_beats 26 us, reset_first_beats 19 us, decision_clock 21 us and header_tie 16 us, against

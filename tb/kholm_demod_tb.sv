@@ -2951,13 +2951,12 @@ module kholm_demod_tb;
 
   // CARRIER PHASE AT THE HEADER
   // Terminal 28 starts every burst from the default words, so its stored phase and frequency are 0,
-  // while the whole burst arrives turned by theta. The header pulls the phase in with the QPSK gains
-  // and the payload must then be decided right at every theta (Kholm-DEMOD interface, Header). A
-  // phase is not a frequency, so the stored step must stay near the true one. A step of 2 units leaves
-  // 1024-QAM a steady lag of 2 << 5 = 64 phase units (0.35 degree), a fifth of a level at the corner,
-  // and the same lag at 3 units would already cost the small margin that the loop transients need.
-  // The offset of 5 units per symbol is that of the terminals run, which every modulation's loop
-  // must acquire from a stored step of 0.
+  // while the whole burst arrives turned by theta. The header pulls the phase in, and the payload
+  // must then be decided right at every theta (Kholm-DEMOD interface, Header). A phase is not a
+  // frequency, so the stored step must stay within 2 units of the true one. A false step of 2 units
+  // leaves 1024-QAM a steady lag of 2 << 5 = 64 phase units (0.35 degree), which moves a corner point
+  // by a fifth of its distance to the decision boundary. The offset of 5 units per symbol is that of
+  // the terminals run, and every modulation's loop must acquire it from a stored step of 0.
   localparam int CARRIER_TERMINAL = 28;
   localparam int CARRIER_LENGTH = 300;
   localparam int CARRIER_OFFSET = 5;           // phase units per symbol
