@@ -3543,6 +3543,8 @@ module kholm_demod_tb;
       $display("%s writes: %0d points from the last look-ahead beat to %0.1f core clocks after it, 64 after the last word, %0d not read back as written",
                name, points, span + 64.0, failures);
     end
+  endtask
+
   // CARRIER PHASE AT THE HEADER
   // Terminal 28 starts every burst from the default words, so its stored phase and frequency are 0,
   // while the whole burst arrives turned by theta. The header pulls the phase in, and the payload
@@ -3569,7 +3571,7 @@ module kholm_demod_tb;
 
   // One burst runs at a time, so once it is closed the stream goes back to the start of the timeline
   // and a new frame opens there. The sweep then fits in MAX_BEATS.
-  function automatic void rewind_timeline();
+  function automatic void restart_timeline();
     clear_timeline(0);
     beat_next = 0;
     open_frame(8);
@@ -3584,7 +3586,7 @@ module kholm_demod_tb;
     int step;
     logic [63:0] word;
 
-    rewind_timeline();
+    restart_timeline();
     init_terminal(CARRIER_TERMINAL);
     set_terminal(CARRIER_TERMINAL, 1.0, theta / 360.0, real'(offset) / 65536.0);
     index = add_burst(CARRIER_TERMINAL, mod, length);
