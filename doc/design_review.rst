@@ -492,3 +492,71 @@ is treated like a finding: a run that catches it, or a proof that it cannot chan
      - none needed: the tags are a renaming, and they are only compared for equality
      - proof ``frame_tag_renaming`` (map FIFO and write side)
      - equal
+
+Defects of Release 1.0
+----------------------
+
+Six defects of Release 1.0 were shown with legal inputs, each against a rule of the Interface
+document, the specification or the requirements. Each was mended at its cause and has a bench run or
+check that fails on the Release 1.0 RTL and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 14 13
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - RD-1
+     - high
+     - A ``MEM_CMD`` write of S granted in the clock before header symbol 0 is taken, or in that clock,
+       reached neither the restored word that the front end loads nor the burst's record, so the burst
+       wrote its training back over it (S read burst count 1).
+     - The burst queue marks a new record touched when a host write of its terminal is granted in the
+       push clock or the clock before. The Interface document gives the band by grant (Requests that
+       meet).
+     - ahb_write_at_header (extra bench)
+     - passes; fails on Release 1.0
+   * - RD-2
+     - high
+     - A host write granted in the clock in which the read side left DRAIN (or CLOSE) for WRITEBACK, or
+       a four-lane tap write that held the tap port then, was written over by the write-back 16 to 20
+       core clocks after the burst's last word.
+     - No write-back request follows the touched mark while in WRITEBACK.
+     - ahb_write_after_burst (extra bench)
+     - passes; fails on Release 1.0
+   * - RD-3
+     - high
+     - The same terminal's next burst at guards 3 to 7 loaded the stored word, because the earlier
+       record is saved only about 21 clocks after its last look-ahead beat. The earlier burst's training
+       was lost (count 1, gain 0x1010).
+     - A burst of the last started terminal whose record is not saved loads the front end's own state
+       and takes the earlier burst's last loop steps from the saved copies as its first symbol leaves
+       the loops (``fe_load_chain``).
+     - same_terminal_guard (extra bench)
+     - passes; fails on Release 1.0
+   * - RD-4
+     - medium
+     - Ten 2-symbol bursts at guard 3 filled the four-record burst queue at a bank occupancy of 42, so
+       three were aborted, and an entry that waited in the map FIFO was counted late.
+     - The queue holds 16 records. An entry whose start passes while the queue is full is counted in
+       ``CNT_OVERFLOW``, not ``CNT_MAP_LATE``.
+     - short_guard_queue (extra bench)
+     - passes; fails on Release 1.0
+   * - RD-5
+     - high
+     - A header at a carrier phase off by more than a few degrees wound the loop integrator (a false step
+       of -13 at 10 degrees), and 1024-QAM, 256-QAM and 64-QAM payloads failed.
+     - The integrator takes payload symbols only.
+     - carrier_phase (extra bench), carrier-loop latency (12 clocks)
+     - passes; fails on Release 1.0
+   * - RD-6
+     - medium
+     - ``rst_n`` cleared the SRAM controls asynchronously, racing the last core clock edge at the
+       macros, so a pending macro write could be cut.
+     - The SRAM wrappers' input registers have no reset, so the controls change on clock edges only.
+     - ``scripts/macro_inputs_check.py``
+     - passes; 27 of 63 pin classes fail on Release 1.0
