@@ -1634,14 +1634,18 @@ and ``rst_n`` taken at the clock edge, and ABC (``dprove``) decides it. For a lo
 loads a free value into the register at every reset, which covers any value that it held before. In
 ``interpolator`` and ``plan_sequencer`` every other register is reset, so this also covers a reset that
 sees no clock edge. The write side and the burst queue hold registers without a reset, and for their
-clusters that case is argued and not modelled.
+clusters that case is argued and not modelled. Among them, ``full_index`` and ``full_tag`` of
+``burst_writer`` are read only together with ``full_seen``, which is reset and is set only in a clock
+that writes both. A port of a cluster's module that the cluster leaves unconnected, or connects at
+another width, stops the build of the proof.
 
 - Mutant 12. ``saved_bursts`` reaches ``timing_state`` directly, so the module alone differs in the
   clock after a reset. The write side passes ``timing_state`` on as the burst's front-end state, and the
   burst queue stores it only four clocks after a last symbol. The proof therefore runs on the cluster of
   ``timing_recovery``, ``burst_writer`` and ``burst_queue``, wired as in ``front_end`` and
   ``burst_control`` (``tests/proofs/saved_state_cluster.sv``), with the AGC half of the state and every
-  input of the timing loop free. It is decided equal in about 5 s.
+  input of the timing loop free, ``load_chain`` among them. With the 16-record burst queue and its
+  live-burst view, the miter has 2,836 flops and 39,700 AND nodes and is decided equal in about 10 s.
 - Mutant 15. The proof runs on ``interpolator`` alone and is decided equal in about 60 s. The stale
   value reaches ``s2_horner`` in the first clock after a reset, while ``s2_mu`` loads 0, so the second
   Horner step never carries it on.
@@ -1650,20 +1654,25 @@ clusters that case is argued and not modelled.
   decided equal in under 1 s.
 - Mutant 111. The tags of the mutant run 0, 3, 2, 1, the negatives of the true ones modulo four. The tag
   is written and compared in ``burst_writer`` and stored with each entry in ``map_fifo``, so the cluster
-  is those two, wired as in ``burst_control`` (``tests/proofs/frame_tag_cluster.sv``). The miter stayed
+  is those two, wired as in ``burst_control`` (``tests/proofs/frame_tag_cluster.sv``). The burst queue
+  lies outside the cluster, so its lookup and its live-burst view are free inputs. The miter stayed
   undecided in ABC, within the 60 s limit of ``dprove`` and in a trial of about three minutes, so this
   proof uses matched induction instead (Yosys ``equiv_make``, ``equiv_simple`` and ``equiv_induct``).
-  Every register and output is matched with its twin by name, except the tag registers and nets. In
-  their place the proof adds a plain view of each tag to both copies, the tag itself in the original and
-  its negative in the mutated copy, and matches those. All 1,139 matches, the 32 outputs among them, are
-  proved by induction, and they hold at the start of zeros. It takes about 2 s.
+  Every register and output is matched with its twin by name, except the tag registers and nets: the
+  frame tag, the tags of the map FIFO's entries and of its head, the prepared entry's tag and
+  ``full_tag``, the tag of the last beat taken while the burst queue was full. In their place the proof
+  adds a plain view of each tag to both copies, the tag itself in the original and its negative in the
+  mutated copy, and matches those. With the 16-record burst queue and its live-burst view, all 1,194
+  matches, the 34 outputs among them, are proved by induction, and they hold at the start of zeros. It
+  takes about 2 s.
 
 Each proof is seen to fail on a bad input in ``tests/cases/``: the interpolator with ``s1_mu`` also
 free at reset (outputs differ in frame 5), the sequencer with both comparisons held at 1, so the
 request falls in the first clock of the wait (frame 3), the timing loop with ``finishing`` set by the
-reset, so the loop reads the stale count (frame 6), and the frame tag counting 0, 2, 0, 2, where 4 of
-the 1,139 matches are not proved. With the same step of two, the miter of ABC finds outputs that differ
-in frame 4.
+reset, so the loop reads the stale count (frame 27, found by the random simulation of ``dprove``), and
+the frame tag counting 0, 2, 0, 2, where 4 of the 1,194 matches are not proved. With the same step of
+two, the miter of ABC finds outputs that differ in frame 4. A fifth case leaves ``load_chain`` of the
+timing loop unconnected in its cluster, and the proof stops at the build.
 
 The runs and proofs for the survivors have known limits:
 
@@ -1671,7 +1680,8 @@ The runs and proofs for the survivors have known limits:
   first run of the RTL, not derived from another document.
 - header_tie makes one tie, index 0 against 8, 16 and 24, on untrained terminals.
 - The cluster wrappers in ``tests/proofs/`` are wired by hand as in ``front_end`` and
-  ``burst_control``, and do not follow a change of that wiring.
+  ``burst_control``. A port left unconnected or at another width stops the proof, but a change of the
+  signal that drives a port in those modules is not followed.
 - The failing case of the frame-tag proof shows matches that are not proved, not a counterexample.
 
 Control mutants 94 and 95 were set aside by the check's rule in this run and drawn again. Mutant 95 had
@@ -1706,7 +1716,8 @@ input, given in the third column. The Makefile has a ``check-`` target for each 
      - 43 clocks with a write in each bank, 49 decision words, passes
    * - Equivalence proofs of mutants 12, 15, 21 and 111, original RTL against a mutated copy
      - ``python3 scripts/mutant_proofs.py``
-     - the four cases ``tests/cases/proof_*.toml``, each a change that reaches an output
+     - the five cases ``tests/cases/proof_*.toml``, four of them a change that reaches an output and one
+       a cluster with a port left unconnected
      - 4 of 4 equal, passes
    * - Carrier-loop latency from the datapath unit bench, at most 14 clocks
      - ``python3 scripts/carrier_loop_latency.py``

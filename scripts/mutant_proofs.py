@@ -6,8 +6,10 @@ that make the mutated copy. The changes are applied to a scratch copy in the bui
 rtl/. Yosys builds a miter of the two tops from a start of zeros with rst_n as a free input, and ABC
 (dprove) decides it. A proof with method "induction" instead matches the two copies signal by signal
 (equiv_make) and proves every match at once by temporal induction (equiv_induct); named views that a
-proof adds to both copies relate registers whose encoding differs. The script prints one PROOF line per proof and exits 0 only when every proof is
-decided equal. A proof that is undecided, not equal, or that fails to build or to parse exits 1.
+proof adds to both copies relate registers whose encoding differs. A port of a cluster's module that is
+left unconnected or connected at another width fails the build. The script prints one PROOF line per
+proof and exits 0 only when every proof is decided equal. A proof that is undecided, not equal, or that
+fails to build or to parse exits 1.
 """
 import argparse
 import re
@@ -18,6 +20,11 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+
+# A port that a cluster leaves unconnected, or connects at another width, stops the build: the RTL's
+# ports have changed and the cluster no longer matches the design.
+PORT_CHECKS = ("-Werror=unconnected-input-port -Werror=unconnected-output-port "
+               "-Werror=port-width-trunc -Werror=port-width-expand")
 
 
 def load(path):
@@ -74,8 +81,8 @@ def yosys_script(proof, gold, gate, work):
     gold_files = " ".join(str(gold / Path(name).name) for name in proof["files"])
     gate_files = " ".join(str(gate / Path(name).name) for name in proof["files"])
     lines = [
-        f"read_slang {gold_files} --top {top}",
-        f"read_slang {gate_files} --top {top}_mutant",
+        f"read_slang {gold_files} --top {top} {PORT_CHECKS}",
+        f"read_slang {gate_files} --top {top}_mutant {PORT_CHECKS}",
         "proc",
         "memory",
     ]
@@ -108,8 +115,8 @@ def induction_script(proof, gold, gate, work):
     gate_files = " ".join(str(gate / Path(name).name) for name in proof["files"])
     (work / "unmatched.txt").write_text("\n".join(proof.get("unmatched", [])) + "\n")
     lines = [
-        f"read_slang {gold_files} --top {top}",
-        f"read_slang {gate_files} --top {top}_mutant",
+        f"read_slang {gold_files} --top {top} {PORT_CHECKS}",
+        f"read_slang {gate_files} --top {top}_mutant {PORT_CHECKS}",
         "proc",
         "memory",
         "async2sync",
@@ -127,13 +134,21 @@ def induction_script(proof, gold, gate, work):
     return "\n".join(lines) + "\n"
 
 
+def build_errors(output, log_path):
+    """The last lines of a failed Yosys run and every error that slang gave while reading."""
+    lines = output.strip().splitlines()[-10:]
+    log = log_path.read_text() if log_path.is_file() else ""
+    lines += [line for line in log.splitlines() if ": error: " in line and line not in lines]
+    return "\n".join(lines)
+
+
 def run_induction(proof, label, gold, gate, work):
     script = work / "equiv.ys"
     script.write_text(induction_script(proof, gold, gate, work))
     result = subprocess.run(["yosys", "-l", str(work / "yosys.log"), str(script)], capture_output=True, text=True)
     log = (work / "yosys.log").read_text() if (work / "yosys.log").is_file() else ""
     if result.returncode != 0:
-        print("\n".join((result.stdout + result.stderr).strip().splitlines()[-10:]))
+        print(build_errors(result.stdout + result.stderr, work / "yosys.log"))
         print(f"{label}: error, the induction did not run")
         return False
 
@@ -176,7 +191,7 @@ def run_proof(path, build, timeout):
     result = subprocess.run(["yosys", "-q", "-l", str(work / "yosys.log"), str(script)],
                             capture_output=True, text=True)
     if result.returncode != 0 or not (work / "miter.aig").is_file():
-        print("\n".join((result.stdout + result.stderr).strip().splitlines()[-10:]))
+        print(build_errors(result.stdout + result.stderr, work / "yosys.log"))
         print(f"{label}: error, the miter did not build")
         return False
     inputs = re.findall(r"Number of input wire bits:\s+(\d+)", (work / "yosys.log").read_text())
@@ -195,7 +210,9 @@ def run_proof(path, build, timeout):
         print(f"{label}: equal ({figures})")
         return True
     frame = re.search(r"asserted in frame (\d+)", output)
-    if re.search(r"^Networks are not equivalent\.", output, re.MULTILINE | re.IGNORECASE):
+    # dprove reports a difference as "NOT EQUIVALENT." or names the engine that found it, as in
+    # "NOT EQUIVALENT after simulation."
+    if re.search(r"^Networks are not equivalent( after [a-z ]+)?\.", output, re.MULTILINE | re.IGNORECASE):
         where = f", outputs differ in frame {frame.group(1)}" if frame else ""
         print(f"{label}: not equal{where} ({figures})")
         return False

@@ -62,7 +62,9 @@ function_lane() {
   run mutant_proofs_bad fail --expect '^PROOF proof_interpolator_mu_reset .*: not equal' \
     --expect '^PROOF proof_plan_sequencer_early_release .*: not equal' \
     --expect '^PROOF proof_timing_finishing_after_reset .*: not equal' \
-    --expect '^PROOF proof_frame_tag_skip .*: not proved' --expect '^0 of 4 proofs equal' \
+    --expect '^PROOF proof_frame_tag_skip .*: not proved' \
+    --expect "input port 'load_chain' has no connection" \
+    --expect '^PROOF proof_cluster_unwired .*: error, the miter did not build' --expect '^0 of 5 proofs equal' \
     python3 scripts/mutant_proofs.py --build build/checks/mutant_proofs_bad tests/cases/proof_*.toml
   run carrier_loop_latency pass python3 scripts/carrier_loop_latency.py
   run carrier_loop_latency_long fail --expect 'above the limit of 14' python3 scripts/carrier_loop_latency.py --extra-stages 4

@@ -1,5 +1,9 @@
-// Map FIFO and write side of burst control, wired as in burst_control.
-module frame_tag_cluster (
+// Map FIFO and write side of burst control, wired as in burst_control. The burst queue lies outside, so
+// its lookup and live-burst view are inputs.
+module frame_tag_cluster #(
+  localparam int QUEUE_DEPTH = 16,
+  localparam int QUEUE_SLOT  = $clog2(QUEUE_DEPTH)
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             map_open,
@@ -15,6 +19,7 @@ module frame_tag_cluster (
   output logic             beat_first,
   output logic             beat_last,
   output logic [31:0]      fe_load_state,
+  output logic             fe_load_chain,
   input  logic             sym_valid,
   input  logic [47:0]      sym_data,
   input  logic             sym_window,
@@ -32,16 +37,19 @@ module frame_tag_cluster (
   output logic [9:0]       push_length,
   output logic             push_bank,
   input  logic             queue_full,
-  input  logic [1:0]       tail_slot,
-  output logic [1:0]       symbol_slot,
+  input  logic [QUEUE_SLOT-1:0] tail_slot,
+  output logic [QUEUE_SLOT-1:0] symbol_slot,
   output logic             symbol_abort,
-  output logic [1:0]       save_slot,
+  output logic [QUEUE_SLOT-1:0] save_slot,
   output logic             symbol_save,
   output logic [31:0]      symbol_state,
   output logic [8:0]       symbol_end,
   input  logic             symbol_suppressed,
   input  logic             symbol_bank,
   input  logic             save_bank,
+  output logic [QUEUE_SLOT-1:0] live_slot,
+  input  logic             live_pending,
+  input  logic [5:0]       live_terminal,
   output logic [5:0]       lookup_terminal,
   input  logic             lookup_hit,
   input  logic [31:0]      lookup_state,
@@ -85,7 +93,7 @@ module frame_tag_cluster (
     .level      (map_level)
   );
 
-  burst_writer u_burst_writer (
+  burst_writer #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_burst_writer (
     .clk                     (clk),
     .rst_n                   (rst_n),
     .flush                   (flush),
@@ -101,6 +109,7 @@ module frame_tag_cluster (
     .beat_first              (beat_first),
     .beat_last               (beat_last),
     .fe_load_state           (fe_load_state),
+    .fe_load_chain           (fe_load_chain),
     .sym_valid               (sym_valid),
     .sym_data                (sym_data),
     .sym_window              (sym_window),
@@ -128,6 +137,9 @@ module frame_tag_cluster (
     .symbol_suppressed       (symbol_suppressed),
     .symbol_bank             (symbol_bank),
     .save_bank               (save_bank),
+    .live_slot               (live_slot),
+    .live_pending            (live_pending),
+    .live_terminal           (live_terminal),
     .lookup_terminal         (lookup_terminal),
     .lookup_hit              (lookup_hit),
     .lookup_state            (lookup_state),

@@ -1,9 +1,14 @@
-// Timing loop, write side and burst queue, wired as in front_end and burst_control.
-module saved_state_cluster (
+// Timing loop, write side and burst queue, wired as in front_end and burst_control, with every input of
+// the timing loop free.
+module saved_state_cluster #(
+  localparam int QUEUE_DEPTH = 16,
+  localparam int QUEUE_SLOT  = $clog2(QUEUE_DEPTH)
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                timing_beat_load,
   input  logic [15:0]         timing_load_state,
+  input  logic                timing_load_chain,
   output logic [8:0]          timing_job_delay,
   input  logic                timing_sample_valid,
   input  logic [1:0]          timing_sample_index,
@@ -26,6 +31,7 @@ module saved_state_cluster (
   output logic                beat_first,
   output logic                beat_last,
   output logic [31:0]         fe_load_state,
+  output logic                fe_load_chain,
   input  logic                sym_valid,
   input  logic [47:0]         sym_data,
   input  logic                sym_window,
@@ -74,10 +80,13 @@ module saved_state_cluster (
   logic [9:0]          push_length;
   logic                push_bank;
   logic                queue_full;
-  logic [1:0]          tail_slot;
-  logic [1:0]          symbol_slot;
+  logic [QUEUE_SLOT-1:0] tail_slot;
+  logic [QUEUE_SLOT-1:0] symbol_slot;
   logic                symbol_abort;
-  logic [1:0]          save_slot;
+  logic [QUEUE_SLOT-1:0] save_slot;
+  logic [QUEUE_SLOT-1:0] live_slot;
+  logic                live_pending;
+  logic [5:0]          live_terminal;
   logic                symbol_save;
   logic [31:0]         symbol_state;
   logic [8:0]          symbol_end;
@@ -101,6 +110,7 @@ module saved_state_cluster (
     .rst_n               (rst_n),
     .beat_load           (timing_beat_load),
     .load_state          (timing_load_state),
+    .load_chain          (timing_load_chain),
     .job_delay           (timing_job_delay),
     .sample_valid        (timing_sample_valid),
     .sample_index        (timing_sample_index),
@@ -112,7 +122,7 @@ module saved_state_cluster (
     .timing_state        (timing_state)
   );
 
-  burst_writer u_burst_writer (
+  burst_writer #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_burst_writer (
     .clk                 (clk),
     .rst_n               (rst_n),
     .flush               (flush),
@@ -128,6 +138,7 @@ module saved_state_cluster (
     .beat_first          (beat_first),
     .beat_last           (beat_last),
     .fe_load_state       (fe_load_state),
+    .fe_load_chain       (fe_load_chain),
     .sym_valid           (sym_valid),
     .sym_data            (sym_data),
     .sym_window          (sym_window),
@@ -155,6 +166,9 @@ module saved_state_cluster (
     .symbol_suppressed   (symbol_suppressed),
     .symbol_bank         (symbol_bank),
     .save_bank           (save_bank),
+    .live_slot           (live_slot),
+    .live_pending        (live_pending),
+    .live_terminal       (live_terminal),
     .lookup_terminal     (lookup_terminal),
     .lookup_hit          (lookup_hit),
     .lookup_state        (lookup_state),
@@ -177,7 +191,7 @@ module saved_state_cluster (
     .busy                (writer_busy)
   );
 
-  burst_queue u_burst_queue (
+  burst_queue #(.DEPTH(QUEUE_DEPTH)) u_burst_queue (
     .clk                 (clk),
     .rst_n               (rst_n),
     .push                (push),
@@ -220,6 +234,9 @@ module saved_state_cluster (
     .next_closing        (next_closing),
     .next_terminal       (next_terminal),
     .next_aborted        (next_aborted),
+    .live_slot           (live_slot),
+    .live_pending        (live_pending),
+    .live_terminal       (live_terminal),
     .lookup_terminal     (lookup_terminal),
     .lookup_hit          (lookup_hit),
     .lookup_state        (lookup_state)
