@@ -1680,8 +1680,7 @@ The runs and proofs for the survivors have known limits:
   first run of the RTL, not derived from another document.
 - header_tie makes one tie, index 0 against 8, 16 and 24, on untrained terminals.
 - The cluster wrappers in ``tests/proofs/`` are wired by hand as in ``front_end`` and
-  ``burst_control``. A port left unconnected or at another width stops the proof, but a change of the
-  signal that drives a port in those modules is not followed.
+  ``burst_control``, and do not follow a change of the signal that drives a port there.
 - The failing case of the frame-tag proof shows matches that are not proved, not a counterexample.
 
 Control mutants 94 and 95 were set aside by the check's rule in this run and drawn again. Mutant 95 had
