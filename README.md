@@ -102,6 +102,12 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
   symbol in the first drain clock and `plan_sequencer` keeps the drain request up into the next switch
   (design review, RTL changes after freeze, with the fault look FL-1 to FL-9). No latency or port changed.
   Run R29 is the first flow run on it.
+- The RTL changed after Release 1.0 to mend six defects that legal inputs showed (design review,
+  RD-1 to RD-6): host writes at the start and end of a burst that the write-back lost, the training of
+  a terminal's earlier burst lost at guards of 3 to 7 symbol periods, a four-record burst queue that
+  aborted short bursts with room in the banks, a carrier integrator wound up by the header's phase
+  pull-in, and SRAM controls cleared asynchronously by `rst_n`. The burst queue now holds 16 records.
+  No port or latency changed.
 - `TAPS` stays 12 although 8 would come nearer the estimated 32,000 cells: the six tap macros hold 384 bits
   per terminal, and eight taps would leave two of them empty (`runs/trial_synthesis.rst`).
 - `hresetn` resets the AHB slave without a release synchronizer, so the fabric must release it on `hclk`
@@ -127,7 +133,7 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | `make views` | Hand-off views: GDS, LEF, Liberty for each mode at each corner (nine files), netlist, SPEF per corner, SDC per mode; `make check-views` reads each back with the tool that uses it |
 | `make skew` | Per-mode clock skew and insertion table over every sink of the routed database |
 | `make signoff` | Every stage from a clean checkout, the own checks and the skew table, then `signoff run signoff/kholm_demod.toml --record` on that build (`SIGNOFF_OUT=folder` for a run beside another, `SIGNOFF_THREADS` for its cores) |
-| `make check-switch`, `check-switch-timed`, `check-reset-x`, `check-mutant-proofs`, `check-loop-latency`, `check-scan`, `check-floorplan`, `check-views` | The own checks one by one (`check-switch-timed` simulates the built switch with SDF delays of the final database at slow and fast) |
+| `make check-switch`, `check-switch-timed`, `check-reset-x`, `check-mutant-proofs`, `check-loop-latency`, `check-macro-inputs`, `check-scan`, `check-floorplan`, `check-views` | The own checks one by one (`check-switch-timed` simulates the built switch with SDF delays of the final database at slow and fast) |
 
 `build/` is expected to be a link to a folder outside the checkout (for example under `/var/cache`).
 The flow runs at 8 threads (`FLOW_THREADS` in the Makefile), and the release build uses that count for every stage; results repeat exactly only at a fixed count.
@@ -142,11 +148,11 @@ Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; kit cells only inside the clock, synchronizer and SRAM wrappers |
-| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench, twelve more in its extra bench, which counts for the mutant and coverage checks only |
+| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench, seventeen more in its extra bench, which counts for the mutant and coverage checks only |
 | `model/` | Python reference model and the generator of `tests/cases/channel_*.hex` |
 | `constraints/` | SDC for `func_a`, `func_b`, `shift` and the flow |
 | `flow/` | OpenROAD and Yosys stages, floorplan, macro and pin placement, grid, scan stitching, clock tree, routing, views |
-| `scripts/` | Own checks: clock-switch simulation (zero-delay and timed), four-state reset run, equivalence proofs of surviving mutants, carrier-loop latency, scan shift, floorplan and scan rules, views read-back; the layout picture, pin order, skew document, cell count and wire RC comparison |
+| `scripts/` | Own checks: clock-switch simulation (zero-delay and timed), four-state reset run, equivalence proofs of surviving mutants, carrier-loop latency, SRAM macro inputs, scan shift, floorplan and scan rules, views read-back; the layout picture, pin order, skew document, cell count and wire RC comparison |
 | `tests/` | Unit benches, the benches of the own checks, the mutant proofs (`tests/proofs/`), CI runner and test inputs (`tests/cases/`) |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, integration notes, design review, pin order, clock-switch results, clock skew and insertion table |
