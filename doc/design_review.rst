@@ -441,7 +441,9 @@ Surviving mutants
 
 The mutant check of the sign-off command left six survivors on the RTL after the changes above. Each
 is treated like a finding: a run that catches it, or a proof that it cannot change an output
-(specification, Verification). The number is the mutant's in the check's draw.
+(specification, Verification). The numbers are those of the check's draw on the RTL after the
+Release 1.0 defects were mended (Defects of Release 1.0). The change of MU-111 is not in that draw,
+and its proof stays.
 
 .. list-table::
    :header-rows: 1
@@ -453,33 +455,33 @@ is treated like a finding: a run that catches it, or a proof that it cannot chan
      - Fix
      - Covered by
      - Status
-   * - MU-12
+   * - MU-11
      - low
      - ``saved_bursts`` of the timing loop never reset. It shows at ``timing_state`` in the clock after a
        reset, before its first load.
      - none needed: the write side stores ``timing_state`` only four clocks after a last symbol
      - proof ``timing_saved_bursts_reset`` (timing loop, write side, burst queue)
      - equal
-   * - MU-15
+   * - MU-14
      - low
      - ``s1_square`` of the interpolator never reset
      - none needed: ``s2_mu`` is 0 when the stale value reaches ``s2_horner``
      - proof ``interpolator_square_reset``
      - equal
-   * - MU-21
+   * - MU-20
      - low
      - the first end-of-wait comparison of ``plan_sequencer`` held at 1 for ``drain_req``
      - none needed: when the plans agree both branches lower the request at the same clock
      - proof ``plan_sequencer_wait``
      - equal
-   * - MU-92
+   * - MU-93
      - low
      - ``~upper_a`` inverted in ``best_keep``, so of two equal peaks in different groups the header
        decoder keeps the later one. The Interface document gave no rule for a tie.
      - The Interface document now states that the lowest index wins a tie (Header).
      - header_tie (extra bench)
      - passes; fails with the mutant
-   * - MU-105
+   * - MU-106
      - low
      - ``phase`` of the burst reader never reset, so the decisions move within the symbol period after
        a reset. The Interface document did not fix that clock.

@@ -1329,8 +1329,7 @@ a release.
        3 to 14, behind an accepted 150-symbol burst and behind refused 0- and 3-symbol bursts. ``S``
        must count 2 bursts at every guard, and after two accepted bursts hold a gain within one unit
        and a delay within 8 units of the pair at guard 14 (Interface, Training write-back).
-     - count 2 at every guard. Gain 0x101F and delay 33 and 21 at guards 3 and 4, against 0x1021 and 41
-       at guard 14, so the run fails
+     - passes. After two accepted bursts ``S`` holds gain 0x1021 and a delay of 41 to 48 at every guard
    * - short_guard_queue
      - 2-symbol QPSK bursts of terminals 0 to 3, every entry offered at once after the strobe: ten at
        guard 3 (starts 50 to 239), twelve at guard 32 behind a 4000-clock hold of ``dec_ready`` and 24
@@ -1358,13 +1357,17 @@ a release.
      - passes
 
 plan_during_switch simulates 55 us, clear_with_event 17 us, counter_saturation 637 us,
-quiet_window_beats 26 us, reset_first_beats 19 us, decision_clock 21 us and header_tie 16 us, against
+quiet_window_beats 26 us, reset_first_beats 19 us, decision_clock 21 us and header_tie 21 us, against
 1,523 us for the twelve. The dropped
 beat is the one counted event that needs no burst, and at three drops in four clocks the counter
-saturates after about 87,400 clocks, so counter_saturation is the longest run of the testbench. It
+saturates after about 87,400 clocks, so counter_saturation is the longest of these runs. It
 takes about 0.8 s of wall time. Every check of the first three runs was seen to fail once with its
 expected value changed in a scratch copy of the bench, and quiet_window_beats failed on the RTL before
 the fix described below.
+
+same_terminal_guard simulates 511 us and short_guard_queue 130 us. The three sweeps are the longest
+runs of the testbench, at about 2 ms for ahb_write_at_header, 4 ms for carrier_phase and 9 ms for
+ahb_write_after_burst (the simulator gives these to the millisecond).
 
 reset_at_switch_end simulates 221 us, plan_write_in_release 177 us, plan_set_back 53 us,
 reset_core_ports 41 us and reset_ahb_ports 37 us. In reset_at_switch_end the releases that waited for
@@ -1382,9 +1385,7 @@ first-cycle checks, the core-window check of reset_at_switch_end and the ``STATU
 plan_write_in_release and plan_set_back were each seen to fail once with the condition inverted in a
 scratch copy of the bench.
 
-The sign-off command (``--only lock,design,bench,coverage,mutants``) passed with these five runs and
-the five before them as the extra bench. Its mutant check caught 27 of 30 and 17 of 20, with the same
-six survivors as listed below, so the five runs catch no mutant that the others miss.
+In the function checks below, no mutant is caught by these five runs alone.
 
 These runs have known limits:
 
@@ -1528,8 +1529,8 @@ Neither change moves a latency or a port. The AHB unit bench checks that a write
 wait gives exactly one fall of the drain request over both switches, and fails on the sequencer
 before the fix.
 
-The same command measured coverage and mutants on the testbench as it stands, with all twelve runs
-above as the extra bench (the function checks of CI on commit ``fc87fb1``):
+The same command measured coverage and mutants on this RTL and testbench, with all 17 runs above as
+the extra bench (the function checks on commit ``912b2ef``):
 
 .. list-table::
    :header-rows: 1
@@ -1539,22 +1540,25 @@ above as the extra bench (the function checks of CI on commit ``fc87fb1``):
      - Result
      - Verdict
    * - line and branch coverage of the bench
-     - 99.0 % of lines (1,646 of 1,662), 97.2 % of branches (740 of 761)
+     - 99.3 % of lines (1,684 of 1,696), 97.5 % of branches (756 of 775)
      - passes
    * - mutants over all modules
-     - 27 of 30 caught, 1 of the others proved equivalent
+     - 27 of 30 caught, and 1 more (26) proved equivalent
      - passes
    * - mutants in the control logic
-     - 19 of 20 caught, 2 set aside by the check's rule and drawn again
+     - 20 of 20 caught, 95 and 96 set aside by the check's rule and drawn again
      - passes
 
-The twelve runs alone reach 98.7 % of lines and 96.8 % of branches, and catch 27 of 30 and 17 of 20
-mutants, which is what counts at a release, against bars of 26 and 14. Sign-off run R29 read the same
-figures, with every caught mutant caught by one of the twelve runs (``runs/signoff_r29.rst``). The
-extra bench now catches two mutants that the twelve miss, 92 with header_tie and 105 with
-decision_clock, and the three survivors over all modules and the one in the control logic are those
-proved equal below. Before the late entry and the equal regressors joined plan_b and
-terminals as cases, the twelve runs caught 25 of 30, and the extra bench caught the other two:
+The twelve runs alone reach 98.2 % of lines and 95.9 % of branches, and catch 26 of 30 and 18 of 20
+mutants, which is what counts at a release, against bars of 26 and 14. Over all modules they therefore
+meet the bar with nothing to spare. The extra bench catches the three mutants that the twelve miss,
+one over all modules and two in the control logic. The three survivors over all modules are those
+proved equal below, and the control logic has none. The bench took 542 s, coverage 558 s and the
+mutants 938 s at ``-j 4``, beside a layout run.
+
+The late entry and the equal regressors are cases of plan_b and terminals that each target one mutant.
+Mutant 2 is in the draw on this RTL. The other is mutant 7 of an earlier draw on the four-record burst
+queue:
 
 - Mutant 2 forces bit 12 of a carry term to 0 in the first compressor level of tap 0's first product,
   so that product comes out half an LSB low whenever three of its partial-product bits line up. In the
@@ -1562,21 +1566,23 @@ terminals as cases, the twelve runs caught 25 of 30, and the extra bench caught 
   changes no checked decision, and no run predicts a trained tap exactly. By the update rule
   (Equalizer), taps that start equal and see equal regressors stay equal, so the equal-regressor case
   compares tap 0 with taps 2, 4, 8 and 10. With the mutant applied to a scratch copy of the RTL, outside
-  the bench, tap 0 read 2 to 3 LSB below the others after each burst. terminals now catches it.
-- Mutant 7 forces bit 0 of the queue head to 0 in one index of the lookup. In the netlist that the
-  mutant check writes, that adder selects only the closing flag at age 2, so with an odd head the
-  lookup reads the closing flag of the record at age 1 in place of the one at age 2. The second backlog
-  case of short_bursts has an odd head (place 3, the held burst of terminal 31) and the short burst of
-  terminal 35 at age 2. The record at age 1, however, is terminal 30's 10-symbol burst, an ordinary
-  entry whose closing flag is 0 like that of the short burst, so the lookup gives the same answer. The
-  late-entry case puts an overlapping entry at age 1, whose record carries the closing flag, so the
-  mutant loses the pending half and ``S[1:0]`` counts one burst. plan_b now catches it. The same
-  change made to the lookup's closing flag at age 2 in a scratch copy of the RTL fails plan_b at that
-  check.
+  the bench, tap 0 read 2 to 3 LSB below the others after each burst. terminals catches it.
+- Mutant 7 of that draw forced bit 0 of the queue head to 0 in one index of the lookup. In the
+  netlist that the mutant check wrote, that adder selected only the closing flag at age 2, so with an
+  odd head the lookup read the closing flag of the record at age 1 in place of the one at age 2. The
+  second backlog case of short_bursts has an odd head (place 3, the held burst of terminal 31) and
+  the short burst of terminal 35 at age 2. The record at age 1, however, is terminal 30's 10-symbol
+  burst, an ordinary entry whose closing flag is 0 like that of the short burst, so the lookup gives
+  the same answer. The late-entry case puts an overlapping entry at age 1, whose record carries the
+  closing flag, so the mutant loses the pending half and ``S[1:0]`` counts one burst. plan_b caught it.
+  The same change made to the lookup's closing flag at age 2 in a scratch copy of the RTL fails plan_b
+  at that check.
 
-Six mutants survived the run before these runs and proofs were added. Each now has a run of the
-extra bench that catches it or a proof that it cannot change an output. The mutant check itself still
-lists 12, 15, 21 and 111 as survivors, because its own proof does not decide them:
+Every mutant that the twelve runs miss and the check does not prove equivalent has a run of the extra
+bench that catches it or a proof that it cannot change an output. The mutant check lists 11, 14 and 20
+as survivors, because its own proof does not decide them. The numbers are those of the function checks
+on this RTL. The frame-tag change (111) comes from an earlier draw and is not in this one, and its
+proof stays:
 
 .. list-table::
    :header-rows: 1
@@ -1586,38 +1592,49 @@ lists 12, 15, 21 and 111 as survivors, because its own proof does not decide the
      - Change
      - Answer
      - Result
-   * - 12
+   * - 8
+     - ``host_terminal == push_terminal`` held at 0 in the first term of ``push_touched`` of
+       ``burst_queue``
+     - run ahb_write_at_header
+     - fails with the mutant, passes without
+   * - 11
      - ``saved_bursts`` of ``timing_recovery`` never reset
      - proof ``timing_saved_bursts_reset``
      - equal
-   * - 15
+   * - 14
      - ``s1_square`` of ``interpolator`` never reset
      - proof ``interpolator_square_reset``
      - equal
-   * - 21
+   * - 20
      - the first end-of-wait comparison of ``plan_sequencer`` held at 1 in the logic of ``drain_req``
      - proof ``plan_sequencer_wait``
      - equal
-   * - 92
+   * - 93
      - ``~upper_a`` inverted in ``best_keep`` of ``header_decoder``
      - run header_tie
      - fails with the mutant, passes without
-   * - 105
+   * - 106
      - ``phase`` of ``burst_reader`` never reset
      - run decision_clock
      - fails with the mutant, passes without
-   * - 111
+   * - 111 (earlier draw)
      - bit 1 of the frame tag's increment inverted in ``burst_writer``
      - proof ``frame_tag_renaming``
      - equal
 
-Mutant 92 changes which of two equal peaks from different groups of the transform the header decoder
+Mutant 8 keeps a host write of the pushed terminal that is granted in the push clock itself from
+marking the new record, while a grant in the clock before still marks it. The burst then writes its
+training back over the host word. In the mutant check, ahb_write_at_header fails at one point in each
+plan, with an S write completing 9.58 core clocks after header symbol 0 in plan A and 8.52 in plan B
+leaving words that are neither the burst's nor those written. Without the mutant the run passes.
+
+Mutant 93 changes which of two equal peaks from different groups of the transform the header decoder
 keeps when the later one has ``u5`` at 0. The Interface document now gives the rule for a tie (Header), the
 lowest index wins, and header_tie sends a header that ties index 0 with index 8. With the mutant applied
 to a scratch copy of the RTL, the first tie burst decodes as code 4, and header_tie fails on its
 modulation and on every decision of it. Without the mutant it passes.
 
-Mutant 105 starts the read side's four-clock slot at whatever phase the counter held when ``rst_n``
+Mutant 106 starts the read side's four-clock slot at whatever phase the counter held when ``rst_n``
 fell. Decisions keep their content and order, so only their clock within the symbol period moves. The
 Interface document now fixes that clock against the release of ``rst_n`` (Throughput and guard), and
 decision_clock checks it after three releases. Two resets one clock apart in the symbol period cannot
@@ -1639,23 +1656,24 @@ clusters that case is argued and not modelled. Among them, ``full_index`` and ``
 that writes both. A port of a cluster's module that the cluster leaves unconnected, or connects at
 another width, stops the build of the proof.
 
-- Mutant 12. ``saved_bursts`` reaches ``timing_state`` directly, so the module alone differs in the
+- Mutant 11. ``saved_bursts`` reaches ``timing_state`` directly, so the module alone differs in the
   clock after a reset. The write side passes ``timing_state`` on as the burst's front-end state, and the
   burst queue stores it only four clocks after a last symbol. The proof therefore runs on the cluster of
   ``timing_recovery``, ``burst_writer`` and ``burst_queue``, wired as in ``front_end`` and
   ``burst_control`` (``tests/proofs/saved_state_cluster.sv``), with the AGC half of the state and every
   input of the timing loop free, ``load_chain`` among them. With the 16-record burst queue and its
   live-burst view, the miter has 2,836 flops and 39,700 AND nodes and is decided equal in about 10 s.
-- Mutant 15. The proof runs on ``interpolator`` alone and is decided equal in about 60 s. The stale
+- Mutant 14. The proof runs on ``interpolator`` alone and is decided equal in about 60 s. The stale
   value reaches ``s2_horner`` in the first clock after a reset, while ``s2_mu`` loads 0, so the second
   Horner step never carries it on.
-- Mutant 21. The proof runs on ``plan_sequencer`` alone. The mutated copy keeps both comparisons for the
+- Mutant 20. The proof runs on ``plan_sequencer`` alone. The mutated copy keeps both comparisons for the
   state and takes the request from a branch of its own that holds the first comparison at 1. It is
   decided equal in under 1 s.
-- Mutant 111. The tags of the mutant run 0, 3, 2, 1, the negatives of the true ones modulo four. The tag
-  is written and compared in ``burst_writer`` and stored with each entry in ``map_fifo``, so the cluster
-  is those two, wired as in ``burst_control`` (``tests/proofs/frame_tag_cluster.sv``). The burst queue
-  lies outside the cluster, so its lookup and its live-burst view are free inputs. The miter stayed
+- The frame-tag change (111). The tags of the mutant run 0, 3, 2, 1, the negatives of the true ones
+  modulo four. The tag is written and compared in ``burst_writer`` and stored with each entry in
+  ``map_fifo``, so the cluster is those two, wired as in ``burst_control``
+  (``tests/proofs/frame_tag_cluster.sv``). The burst queue lies outside the cluster, so its lookup and
+  its live-burst view are free inputs. The miter stayed
   undecided in ABC, within the 60 s limit of ``dprove`` and in a trial of about three minutes, so this
   proof uses matched induction instead (Yosys ``equiv_make``, ``equiv_simple`` and ``equiv_induct``).
   Every register and output is matched with its twin by name, except the tag registers and nets: the
@@ -1682,9 +1700,6 @@ The runs and proofs for the survivors have known limits:
 - The cluster wrappers in ``tests/proofs/`` are wired by hand as in ``front_end`` and
   ``burst_control``, and do not follow a change of the signal that drives a port there.
 - The failing case of the frame-tag proof shows matches that are not proved, not a counterexample.
-
-Control mutants 94 and 95 were set aside by the check's rule in this run and drawn again. Mutant 95 had
-been proved equivalent in the run before this change.
 
 Our own scripts cover what the sign-off command does not measure. Each is seen to fail once on a bad
 input, given in the third column. The Makefile has a ``check-`` target for each of the first seven.
@@ -1713,7 +1728,8 @@ input, given in the third column. The Makefile has a ``check-`` target for each 
        ``drain_req`` without its reset, ``--drop-parity-reset``, the write side's bank parity without
        its reset, and ``--no-map``, no map entry sent
      - 43 clocks with a write in each bank, 49 decision words, passes
-   * - Equivalence proofs of mutants 12, 15, 21 and 111, original RTL against a mutated copy
+   * - Equivalence proofs of mutants 11, 14 and 20 and of the frame-tag change, original RTL against a
+       mutated copy
      - ``python3 scripts/mutant_proofs.py``
      - the five cases ``tests/cases/proof_*.toml``, four of them a change that reaches an output and one
        a cluster with a port left unconnected
