@@ -318,7 +318,7 @@ was made for it.
    * - FL-9
      - medium
      - Nothing in the twelve sign-off runs guards the change: only plan_during_switch (extra bench) and
-       the AHB unit bench see it, and with the fix mutants 21 and 105 no longer change a checked output
+       the AHB unit bench see it, and with the fix mutants 21 and 105 (of the draw on that RTL) no longer change a checked output
        of the twelve runs.
      - plan_b and reset_core now put a frame strobe on every beat in the switch wait and require
        ``map_ready`` to stay low, which fails with the drain request cleared in the first clock of the

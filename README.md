@@ -35,9 +35,9 @@ Routed figures are from run R31, the build of Release 1.0, as the sign-off comma
 | Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.2 % at the floorplan, 69.5 % routed | run R31 |
 | Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | sign-off run R31 |
 | Static IR drop | at most 3 % per rail | 0.121 % at worst (VDD) at 102.2 mW on the workload run | sign-off run R31 |
-| Bench | every run passes | 18 of 18 sign-off items (the twelve runs); gate-level simulation 24 of 24; the twelve runs of the extra bench pass | sign-off run R31 |
-| Coverage | 90 % of lines and branches | 98.7 % lines, 96.8 % branches by the twelve runs; 99.0 % and 97.2 % with the extra bench | sign-off run R31 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30 and 17 of 20 by the twelve runs; 27 of 30 and 19 of 20 with the extra bench, which catches 92 and 105. Survivors 12, 15, 21 and 111 are proved unable to change an output (`scripts/mutant_proofs.py`) | sign-off run R31 |
+| Bench | every run passes | 18 of 18 sign-off items (the twelve runs); gate-level simulation 24 of 24; the seventeen runs of the extra bench pass | sign-off run R32 |
+| Coverage | 90 % of lines and branches | 98.2 % lines, 95.9 % branches by the twelve runs; 99.3 % and 97.5 % with the extra bench | function checks on the mended RTL (commit `912b2ef`) |
+| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 18 of 20 by the twelve runs; 27 of 30 and 20 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`) | function checks on the mended RTL (commit `912b2ef`) |
 | Cells | 64,000 planned (at most 1.5 times synthesized) | 73,529 synthesized; 93,921 placed | sign-off run R31 (`runs/cell_count.rst` for where they come from, run R10) |
 
 ## Status
