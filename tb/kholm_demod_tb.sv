@@ -1097,6 +1097,9 @@ module kholm_demod_tb;
       "ahb_write_at_header": return 4500000;
       "ahb_write_after_burst": return 23000000;
       "carrier_phase": return $test$plusargs("carrier_full") ? 200000000 : 10000000;
+      "overflow_across_strobe": return 230000;
+      "late_behind_full_queue": return 200000;
+      "reset_in_tap_write": return 120000;
       default: return 270000;
     endcase
   endfunction
@@ -1148,6 +1151,9 @@ module kholm_demod_tb;
       "ahb_write_at_header": run_ahb_write_at_header();
       "ahb_write_after_burst": run_ahb_write_after_burst();
       "carrier_phase": run_carrier_phase();
+      "overflow_across_strobe": run_overflow_across_strobe();
+      "late_behind_full_queue": run_late_behind_full_queue();
+      "reset_in_tap_write": run_reset_in_tap_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     summary();
@@ -3909,6 +3915,148 @@ module kholm_demod_tb;
     void'(add_burst(60, 1, 300));
     wait_traffic(60000);
     frequency_expect(60, 24, 2, "reset gains");
+  endtask
+
+  // OVERFLOW ACROSS A FRAME STROBE
+  // Behind a hold of dec_ready the burst queue fills, and the starts of the last entries of the frame
+  // pass while it is full, one of them prepared and the others still in the map FIFO. The hold lasts
+  // past the next frame strobe, so every one of them is dropped after its frame has ended. The write
+  // side counts such an entry the same way whether it was prepared or still in the map FIFO
+  // (Kholm-DEMOD specification, Write side), so the entries closed with code 7 must all be counted in
+  // one counter.
+  task automatic run_overflow_across_strobe();
+    int first;
+    int strobe_beat;
+    int dropped;
+    logic [31:0] late;
+    logic [31:0] overflow;
+    power_on();
+    for (int t = 0; t <= 3; t++)
+      init_terminal(t);
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    first = queue_bursts(28, 2, GUARD);
+    for (int i = first; i < first + 28; i++)
+      bursts[i].outcome = EXP_EITHER;
+    strobe_beat = last_end + 40;
+    open_frame(strobe_beat);
+    wait_beat(burst_beat(first));
+    hold_force_until = core_cycle + CLOCKS_PER_BEAT * (strobe_beat - beat_next) + 2000;
+    wait_beat(strobe_beat - 2);
+    for (int i = first; i < first + 28; i++)
+      if (!bursts[i].pushed)
+        fail($sformatf("entry %0d not taken before the next frame strobe", i - first));
+    wait_traffic(40000);
+
+    dropped = 0;
+    for (int i = first; i < first + 28; i++)
+      if (bursts[i].aborted)
+        dropped++;
+    reg_read(REG_CNT_MAP_LATE, late);
+    reg_read(REG_CNT_OVERFLOW, overflow);
+    $display("overflow across a strobe: %0d of 28 entries closed with code 7, CNT_OVERFLOW %0d, CNT_MAP_LATE %0d",
+             dropped, overflow[15:0], late[15:0]);
+    if (dropped == 0)
+      fail("no entry closed with code 7, so the queue never held up an entry");
+    if (int'(overflow[15:0]) + int'(late[15:0]) != dropped)
+      fail($sformatf("%0d entries closed with code 7, CNT_OVERFLOW %0d and CNT_MAP_LATE %0d", dropped, overflow[15:0], late[15:0]));
+    if (overflow[15:0] != 0 && late[15:0] != 0)
+      fail($sformatf("entries dropped in the same way split between CNT_OVERFLOW %0d and CNT_MAP_LATE %0d",
+                     overflow[15:0], late[15:0]));
+  endtask
+
+  // ENTRIES TAKEN LATE BEHIND A FILLING QUEUE
+  // dec_ready is held from the first of 22 bursts at guard 32, so the read side stops once the decision
+  // FIFO is full and the burst queue holds 15 records after the last of them starts. The MAC then offers
+  // two more entries only after both their start beats. Both are late (Kholm-DEMOD interface, Late and
+  // overlapping entries). The first one's code-7 record fills the queue after the second one's start
+  // has passed, so neither start passes while the read side is 16 entries behind, and both must be
+  // counted in CNT_MAP_LATE.
+  task automatic run_late_behind_full_queue();
+    int first;
+    int early;
+    int behind;
+    logic [31:0] late;
+    logic [31:0] overflow;
+    power_on();
+    for (int t = 0; t <= 3; t++)
+      init_terminal(t);
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    first = queue_bursts(22, 2, GUARD);
+    early = add_burst(2, MOD_QPSK, 2, HDR_GOOD, 7);
+    behind = add_burst(3, MOD_QPSK, 2, HDR_GOOD, 4);
+    bursts[early].push_after = burst_beat(behind) + 8;
+    bursts[behind].push_after = burst_beat(behind) + 8;
+    for (int i = first; i < bursts.size(); i++)
+      bursts[i].outcome = EXP_EITHER;
+    wait_beat(burst_beat(first));
+    hold_force_until = core_cycle + CLOCKS_PER_BEAT * (burst_beat(behind) - beat_next) + 1500;
+    wait_traffic(40000);
+
+    reg_read(REG_CNT_MAP_LATE, late);
+    reg_read(REG_CNT_OVERFLOW, overflow);
+    $display("entries taken after their starts at %0d and %0d: CNT_MAP_LATE %0d, CNT_OVERFLOW %0d",
+             bursts[early].start, bursts[behind].start, late[15:0], overflow[15:0]);
+    if (!bursts[early].aborted || !bursts[behind].aborted)
+      fail("an entry taken after its start beat was not closed with code 7");
+    if (late[15:0] != 2 || overflow[15:0] != 0)
+      fail($sformatf("two entries taken after their start beats gave CNT_MAP_LATE %0d and CNT_OVERFLOW %0d, not 2 and 0",
+                     late[15:0], overflow[15:0]));
+  endtask
+
+  // RESET DURING A TAP WRITE
+  // rst_n falls k core clocks after the address phase of the MEM_CMD write of a tap word, k from 0 to
+  // 23. A write that rst_n cuts may or may not have reached the memory (Kholm-DEMOD interface, AHB-Lite
+  // slave), so the word must read back either as it was or as written.
+  task automatic run_reset_in_tap_write();
+    logic [63:0] previous;
+    logic [63:0] written;
+    logic [63:0] word;
+    logic [31:0] value;
+    logic [31:0] status;
+    bit error;
+    int polls;
+    int torn;
+    previous = 64'h1111_2222_3333_4444;
+    written = 64'hCCCC_DDDD_AAAA_BBBB;
+    torn = 0;
+    power_on();
+    for (int k = 0; k < 24; k++) begin
+      mem_write(3, 5, previous);
+      reg_write(REG_MEM_ADDR, 32'((3 << 8) | 5));
+      reg_write(REG_MEM_DATA_LO, written[31:0]);
+      reg_write(REG_MEM_DATA_HI, written[63:32]);
+      error = 1'b0;
+      fork
+        ahb_access(1'b1, REG_MEM_CMD, 32'h2, 3'b010, value, error);
+        begin
+          do begin
+            @(negedge bus_clock);
+            #(2.0 * SETTLE);
+          end while (!(htrans === 2'b10 && hwrite === 1'b1 && haddr === REG_MEM_CMD));
+          repeat (k) @(negedge core_clock);
+          assert_core_reset();
+        end
+      join
+      wait_core(16);
+      @(negedge bus_clock);
+      rst_n = 1'b1;
+      expect_reset_word = 1'b1;
+      release_cycle = core_cycle;
+      map_closed_until = beat_next - 1;
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        polls++;
+      end while (!status[2] && polls < 100);
+      mem_read(3, 5, word);
+      $display("rst_n %0d core clocks after the MEM_CMD address phase: %s, T3 of terminal 5 reads %h", k,
+               error ? "ERROR" : "OKAY", word);
+      if (word != previous && word != written) begin
+        torn++;
+        fail($sformatf("rst_n %0d core clocks after the MEM_CMD address phase leaves %h, neither %h nor %h", k, word, previous, written));
+      end
+    end
+    $display("reset during a tap write: %0d of 24 points leave a word that is neither the old one nor the written one", torn);
   endtask
 
 endmodule
