@@ -562,3 +562,63 @@ check that fails on the Release 1.0 RTL and passes on the mended one.
      - The SRAM wrappers' input registers have no reset, so the controls change on clock edges only.
      - ``scripts/macro_inputs_check.py``
      - passes; 27 of 63 pin classes fail on Release 1.0
+
+Fault look at the Release 1.0 mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mended RTL was read for faults from the requirements, the specification, the Interface document
+and the changed modules, by working cases clock by clock. The findings are FL-20 to FL-24. None is
+mended in this layout. Each run named below fails on the mended RTL and stays outside the sign-off
+bench and its extra bench as a listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 34 30 14 13
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - FL-20
+     - high
+     - The SRAM wrappers' input registers have no reset, but their inputs come from request registers of
+       ``state_store`` and ``tap_store`` that ``rst_n`` clears asynchronously. A clear that lands in the
+       window of the last edge before the clock stops can leave ``write_q`` set with lanes and data
+       from another request, and the macro then writes that mix at the first edge after the release.
+     - none in this layout. The order must hold by construction one stage further up, or the clear of
+       those registers must be timed against the last edge.
+     - ``scripts/macro_inputs_check.py`` stops at the wrapper registers and does not see it
+     - open
+   * - FL-21
+     - medium
+     - With ``dec_ready`` held past a frame strobe and the queue full, the prepared entry is counted in
+       ``CNT_OVERFLOW`` and the entries still in the map FIFO in ``CNT_MAP_LATE``, since the full mark
+       clears at the strobe.
+     - none in this layout
+     - overflow_across_strobe (not in the bench): 1 overflow and 4 late of 5 alike entries
+     - open
+   * - FL-22
+     - medium
+     - An entry offered after its start beat, behind a queue that filled after that start, is counted in
+       ``CNT_OVERFLOW`` and not as late, because the full mark tests any full beat at or after the
+       start.
+     - none in this layout
+     - late_behind_full_queue (not in the bench): ``CNT_MAP_LATE`` 1 and ``CNT_OVERFLOW`` 1, expected 2
+       and 0
+     - open
+   * - FL-23
+     - medium
+     - ``rst_n`` during the four-lane ``MEM_CMD`` write of a tap word leaves the lanes already written,
+       so the word reads back torn after the ERROR response.
+     - The Interface document states that such a tap word can be left partly written (AHB-Lite slave).
+     - reset_in_tap_write (not in the bench): 3 of 24 points torn
+     - the document states it; the run fails by its own rule
+   * - FL-24
+     - low
+     - The last payload symbol of a burst is filtered with the loop shifts of the slot after it, which
+       are QPSK's when that slot is empty (about 0.2 units of stored frequency).
+     - none in this layout
+     - a trace of a 6-symbol 1024-QAM burst
+     - open

@@ -535,7 +535,8 @@ AHB-Lite slave
   waiting when ``rst_n`` falls ends with ERROR, unless the core performed it before the fall. It can
   then end with OKAY up to four ``hclk`` cycles after the fall, and a read returns the value from before
   the reset. The reset clears every core-side register, but a ``MEM_CMD`` write that ends with ERROR may
-  or may not have reached the memory.
+  or may not have reached the memory. A tap word written in four lanes can be left with only some of
+  its lanes written.
 - Reads of unmapped addresses, in either window or above 0x1FF, return 0 with OKAY, and writes there are
   ignored. Writes to read-only registers are ignored, and write-only registers read 0.
 - ``hrdata`` is defined only in the last cycle of a read with OKAY, and reads 0 otherwise.

@@ -1750,10 +1750,13 @@ input, given in the third column. The Makefile has a ``check-`` target for each 
      - all eight chains pass
    * - Floorplan check of the placed database and the flow settings: utilization, outline, macro rows
        and orientation, keep-outs, spine, pin sides and layers, routing layers, grid pins, scan chains,
-       balance over the core-tree chains and chain ends
+       balance over the core-tree chains and chain ends. An item listed in ``signoff/pending`` as
+       ``floorplan_`` and its name is printed OPEN, and a listed item that passes or does not exist fails
      - ``openroad -no_init -exit -python scripts/check_floorplan.py``
-     - ``tests/cases/floorplan_misplaced.tcl``, T0 turned over and ``smp_valid`` on the east edge
-     - 
+     - ``tests/cases/floorplan_misplaced.tcl``, T0 turned over and ``smp_valid`` on the east edge;
+       ``tests/cases/floorplan_pending_unknown``, a pending row for an item the check does not have
+     - 23 items pass, and the utilization at the floorplan (59.2 %, against 56 +- 2 %) is open on the
+       mended RTL
    * - Per-mode skew and insertion table over every sink, flops and SRAM CLK pins, from the routed
        database
      - ``make skew``

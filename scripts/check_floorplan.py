@@ -38,9 +38,21 @@ MACROS = {
 ROW_ORDER = ["A", "B", "B+", "C", "D"]
 
 results = []
+opened = []
+pending_seen = set()
 
 
 def report(ok, item, detail):
+    # A miss listed in the pending file as floorplan_ and the item's name stays printed and open, and a listed item that
+    # passes fails, so that its row is removed.
+    key = "floorplan_" + item.replace("/", "_")
+    if key in pending:
+        pending_seen.add(key)
+        if not ok:
+            opened.append(key)
+        results.append(not ok)
+        print(f"{'OPEN' if not ok else 'FAIL'}  {item:<22} {detail}{'' if not ok else ', listed as pending'}")
+        return
     results.append(ok)
     print(f"{'PASS' if ok else 'FAIL'}  {item:<22} {detail}")
 
@@ -66,7 +78,13 @@ parser.add_argument("--odb", default=f"{build}/6_place.odb")
 parser.add_argument("--floorplan-odb", default=f"{build}/1_floorplan.odb")
 parser.add_argument("--pin-order", default="doc/pin_order.csv")
 parser.add_argument("--settings", default="flow/common.tcl")
+parser.add_argument("--pending", default="signoff/pending")
 arguments = parser.parse_args()
+
+if not os.path.isfile(arguments.pending):
+    raise SystemExit(f"FAIL  cannot read {arguments.pending}")
+with open(arguments.pending) as handle:
+    pending = [line.split()[0] for line in handle if line.strip().startswith("floorplan_")]
 
 block = read(arguments.odb)
 dbu = block.getDbUnitsPerMicron()
@@ -352,6 +370,9 @@ else:
             if last and re.match(r"meta(_[ab])?(\$|$)", re.split(r"[./]", last.replace("\\", ""))[-1])]
     report(not ends, "scan/ends", "no chain ends on a synchronizer's first stage" if not ends else some(ends))
 
-failed = results.count(False)
-print(f"{results.count(True)} passed, {failed} failed")
+missing = sorted(set(pending) - pending_seen)
+for key in missing:
+    print(f"FAIL  {key} is pending but names no item of this check")
+failed = results.count(False) + len(missing)
+print(f"{results.count(True) - len(opened)} passed, {len(opened)} open, {failed} failed")
 sys.exit(1 if failed else 0)

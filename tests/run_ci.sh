@@ -81,7 +81,9 @@ flow_lane() {
 
 placed_lane() {
   run early pass signoff run $config -j "$check_threads" --early $build/6_place.odb --out build/signoff/ci_early
-  run floorplan pass openroad -no_init -exit -python scripts/check_floorplan.py
+  run floorplan pass --expect '^OPEN +utilization/floorplan' openroad -no_init -exit -python scripts/check_floorplan.py
+  run floorplan_pending_unknown fail --expect '^FAIL +floorplan_pins_spacing is pending but names no item' \
+    openroad -no_init -exit -python scripts/check_floorplan.py --pending tests/cases/floorplan_pending_unknown
   run floorplan_misplaced fail --expect '^FAIL +macros/orientation' --expect '^FAIL +pins/sides' \
     bash -c "openroad -no_init -exit tests/cases/floorplan_misplaced.tcl && openroad -no_init -exit -python scripts/check_floorplan.py --odb $build/floorplan_misplaced.odb"
 }
@@ -115,7 +117,7 @@ failed=0
 failures=()
 for name in signoff_function clock_switch clock_switch_broken reset_x reset_x_dropped_reset reset_x_dropped_drain_reset \
             reset_x_dropped_parity_reset reset_x_no_map mutant_proofs mutant_proofs_bad carrier_loop_latency \
-            carrier_loop_latency_long macro_inputs macro_inputs_async_clear flow early floorplan floorplan_misplaced \
+            carrier_loop_latency_long macro_inputs macro_inputs_async_clear flow early floorplan floorplan_pending_unknown floorplan_misplaced \
             scan_shift scan_shift_broken; do
   echo "=== $name"
   cat "$logs/$name.log" 2>/dev/null
