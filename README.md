@@ -63,6 +63,28 @@ after freeze). Both runs are in the extra bench and pass, as does `reset_first_b
 
 Open items, none of which blocks sign-off:
 
+- The SRAM wrappers' controls no longer meet an asynchronous clear, but their inputs come from
+  request registers of `state_store` and `tap_store` that `rst_n` clears. A clear inside the window
+  of the last core clock edge before the clock stops can leave a mixed request that the macro performs
+  at the first edge after the release (design review, FL-20, high). The macro input check stops at the
+  wrapper registers and does not see it.
+- Counter classification behind a full burst queue: across a frame strobe the prepared entry counts as
+  an overflow and the entries still in the map FIFO as late (FL-21), and an entry offered after its
+  start behind a queue that filled later counts as an overflow (FL-22). Bench runs
+  `overflow_across_strobe` and `late_behind_full_queue` fail on them and stay outside the bench.
+- A reset during a four-lane tap write leaves the word partly written. The Interface document states
+  it, and bench run `reset_in_tap_write` fails on it (FL-23). The last payload symbol of a burst is
+  filtered with the next slot's loop shifts (FL-24, low).
+- The burst queue holds 16 records. More than 16 waiting bursts, possible only with short bursts at
+  guards below 32 or behind a long `dec_ready` hold, abort the next one with room left in the banks
+  (short_guard_queue: 23 of 24 complete at a peak bank occupancy of 168).
+- The floorplan utilization of the mended RTL is 59.2 % on the outline of RTL freeze, against
+  56 +- 2 % (`signoff/pending`, printed OPEN by the floorplan check).
+- carrier_phase holds the stored step to within 2 of the true one. With the offset, 256-QAM and
+  1024-QAM store -3 against -5, at the edge of that band, because their slow loops do not finish
+  acquiring in 300 symbols.
+- After power-up the SRAM controls are unknown until the first core clock edge, which can make one
+  access before the core window opens, while the memories are still undefined.
 - Routed setup in func_a is 1.8 ns below the clock-tree stage's figure (0.000 ns after the tree,
   -1.845 ns after routing in R30). The placement and global-route estimates do not see the detours
   across Row B, so eight ECO stages, 2.4 h of the 3.5 h flow in run R31, carry the closure.
