@@ -668,3 +668,23 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,332,670
      - signoff_r31
+   * - R32a
+     - ``acd711c``, the first RTL of the mends after Release 1.0 (without the same-terminal hand-over of the last loop steps), every stage from synthesis at 8 threads
+     - stopped in the first ECO stage, when same_terminal_guard failed at guards 3 and 4 on this RTL; routed -1.651 ns
+     - -1.651
+     - -405.9
+     - -0.222
+     - 0
+     - 
+     - 1,438,620
+     - signoff_r32
+   * - R32
+     - {R32_COMMIT}, the RTL of the mends after Release 1.0; every stage from synthesis at 8 threads in an empty build folder
+     - {R32_VERDICT} (``runs/signoff_r32.rst``)
+     - {R32_WNS}
+     - {R32_TNS}
+     - {R32_HOLD}
+     - 0
+     - {R32_DRC}
+     - {R32_AREA}
+     - signoff_r32
