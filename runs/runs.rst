@@ -679,12 +679,12 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 1,438,620
      - signoff_r32
    * - R32
-     - {R32_COMMIT}, the RTL of the mends after Release 1.0; every stage from synthesis at 8 threads in an empty build folder
-     - {R32_VERDICT} (``runs/signoff_r32.rst``)
-     - {R32_WNS}
-     - {R32_TNS}
-     - {R32_HOLD}
+     - ``d8305ec`` (RTL of the mends after Release 1.0, flow of Release 1.0); every stage from synthesis at 8 threads, each rerun since the synthesis input changed
+     - sign-off: FAIL on slack (-0.096 ns, 5 endpoints) and on the register comparison of rtl, both in ``signoff/pending`` (``runs/signoff_r32.rst``)
+     - -0.096
+     - -0.192
+     - +0.054 (flow, fast)
      - 0
-     - {R32_DRC}
-     - {R32_AREA}
+     - 0 (router), 0 antenna
+     - 1,450,355
      - signoff_r32

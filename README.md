@@ -18,29 +18,38 @@ routing channels.
 
 ## Targets and results
 
-Routed figures are from run R31, the build of Release 1.0, as the sign-off command judged them in `make signoff` (`runs/signoff_r31.rst`), except where a row names another run.
+The current design is run R32, the layout of the RTL that mends the defects of Release 1.0 (`runs/signoff_r32.rst`). It is not signed off: setup at slow in func_a misses by 0.096 ns. Rows that name R31 give Release 1.0's figures and were not measured again on R32.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | setup +0.046 ns in func_a (the interpolator's Horner multiply); func_b +1.098 ns, shift +2.804 ns; every corner met | sign-off run R31 |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | missed: setup -0.096 ns in func_a on 5 endpoints (the write side's chained load of the front-end state); every other mode and corner of the slack check passes (R31: +0.046 ns) | sign-off run R32 |
 | Hold, every corner | 0 ns or more | met in every mode and corner, +0.043 ns at worst (shift, fast), +0.050 ns at fast in func_a and func_b, +0.166 ns at slow | sign-off run R31 |
 | Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R31 |
 | Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R31 |
 | Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` in `make signoff` on R31 |
 | Switch output pulse, high and low | at least 3.3 ns | 3.552 ns (low, at a band's first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.622 ns at the switch output) | `scripts/clock_switch_timed_sim.py` in `make signoff` on R31 (`doc/clock_switch.rst` for the method, run R19) |
 | Longest clock switch | at most 8 `clk_b` cycles | 4.322 at slow, 4.185 at fast | `scripts/clock_switch_timed_sim.py` in `make signoff` on R31 |
-| Clock insertion delay | at most 2.7 ns | 2.558 ns on the core tree in func_a, 2.469 ns in func_b, 1.125 ns on the AHB tree | run R31, `make skew` (`doc/clock_skew.rst`) |
-| Clock skew per functional mode | at most 0.6 ns | 0.301 ns on the core tree, 0.067 ns on the AHB tree | run R31, `make skew` |
+| Clock insertion delay | at most 2.7 ns | 2.588 ns on the core tree in func_a, 2.611 ns in func_b, 1.184 ns on the AHB tree | run R32, `make skew` (`doc/clock_skew.rst`) |
+| Clock skew per functional mode | at most 0.6 ns | 0.268 ns on the core tree, 0.075 ns on the AHB tree | run R32, `make skew` |
 | Clock slew | at most 150 ps at typical | 70.9 ps at worst over 7,580 clock pins | sign-off run R31 |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um, 56.2 % at the floorplan, 69.5 % routed | run R31 |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 59.2 % on the mended RTL (open, `signoff/pending`), 73.9 % routed | runs R31 and R32 |
 | Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | sign-off run R31 |
 | Static IR drop | at most 3 % per rail | 0.121 % at worst (VDD) at 102.2 mW on the workload run | sign-off run R31 |
 | Bench | every run passes | 18 of 18 sign-off items (the twelve runs); gate-level simulation 24 of 24; the seventeen runs of the extra bench pass | sign-off run R32 |
 | Coverage | 90 % of lines and branches | 98.2 % lines, 95.9 % branches by the twelve runs; 99.3 % and 97.5 % with the extra bench | function checks on the mended RTL (commit `912b2ef`) |
 | Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 18 of 20 by the twelve runs; 27 of 30 and 20 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`) | function checks on the mended RTL (commit `912b2ef`) |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | 73,529 synthesized; 93,921 placed | sign-off run R31 (`runs/cell_count.rst` for where they come from, run R10) |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | 78,156 synthesized; 101,115 placed | run R32 (R31: 73,529 and 93,921) |
 
 ## Status
+
+**Run R32** is the layout of the RTL that mends the six defects of Release 1.0 (design review, RD-1 to
+RD-6; commit `d8305ec`), built from synthesis with the flow of Release 1.0 (`runs/signoff_r32.rst`).
+The sign-off command read **FAIL** on two checks, both listed in `signoff/pending`: setup at slow in
+func_a misses by 0.096 ns on 5 endpoints, all on the write side's new chained load of the front-end
+state, and the register-by-register comparison of the final netlist with the RTL reads 122 registers of
+the unchanged header decoder as differing, while equivalence and the gate-level runs pass on the same
+netlist. Every other check that ended passed, and every own check passes. The integration notes and the
+clock-switch document still give Release 1.0's figures.
 
 **Release 1.0** is commit `d21edf9`, built as run R31 (`runs/signoff_r31.rst`). Its design is that of
 run R30c: every stage from synthesis on the RTL with the plan-switch and quiet-window corrections, a
