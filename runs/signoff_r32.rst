@@ -77,7 +77,7 @@ The sign-off command read FAIL on two checks. Both stand in ``signoff/pending`` 
 Every other check that had ended by then passed: lock, design, size, structure, grid, equiv, antenna,
 placement, crossings, macros, bench (18 of 18), power, parasitics, electrical (28 of 28), corners,
 coverage, ir, constrained, clocks, exceptions, sdc, lvs (11 of 11), gatesim (24 of 24), routing and
-mutants. {R32_DRC_TEXT}
+mutants. drc passed with no marker (3 of 3 items, 2,957 s). The command's last line read SIGNOFF FAIL with 27 checks passed, rtl and slack failed, and frozen, rebuilt, levels, faults and record not applicable. The pending rows for rtl and slack were written after the run had started, so the run did not read them.
 
 The own checks all passed: scan shift through all eight chains, the four-state reset check, the four
 mutant proofs, the carrier-loop latency (12 clocks), the SRAM macro input check (9 macros, 63 pin
