@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths eco_setup eco_setup2 eco_last final gds views skew ci-flow signoff clean
+.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths eco_setup eco_setup2 eco_last eco_skew final gds views skew ci-flow signoff clean
 
 all: gds views skew
 
@@ -117,8 +117,14 @@ eco_last: eco_setup2
 	$(call stage,eco_last,$(FLOW_COMMON) flow/extract_setup.tcl flow/eco_last.tcl flow/eco_last_sizing.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup2.odb,9_eco_last.odb,\
 	  export SETUP_STAGE=eco_last SETUP_INPUT=9_eco_setup2.odb && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_last.tcl)
 
-final: eco_last
-	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_last.odb,final.odb,$(OPENROAD) flow/finish.tcl)
+# Registers that still miss setup, with room on their own paths, take a later clock from a new leaf
+# buffer (flow/eco_skew.tcl).
+eco_skew: eco_last
+	$(call stage,eco_skew,$(FLOW_COMMON) flow/extract_setup.tcl flow/eco_skew.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_last.odb,9_eco_skew.odb,\
+	  export SETUP_STAGE=eco_skew SETUP_INPUT=9_eco_last.odb && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_skew.tcl)
+
+final: eco_skew
+	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_skew.odb,final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: final
 	$(call stage,gds,flow/gds.py $(BUILD)/final.def,final.gds,$(PYTHON_EXE) flow/gds.py)

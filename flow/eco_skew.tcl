@@ -1,0 +1,196 @@
+# USEFUL SKEW FOR THE LAST SETUP MISSES
+# After the sizing stage a few register paths can still miss at slow. On run R32 it ended at -0.096 ns on
+# five endpoints, all of them fe_load_state of the write side (prep_terminal through the live-terminal
+# compare and the queue lookup, about 40 gates), and sizing had nothing left to gain there. Those registers
+# are clocked 0.27 ns before the registers that launch the path, while their own outputs have more than
+# 4.9 ns to spare. Each such register therefore takes its clock from one new delay cell on its leaf net, placed
+# among its loads, so that it captures later. A register is moved only when every path that it launches
+# keeps skew_room at slow and every path into it keeps hold_room at fast, and the stage stops with an
+# error when a register with a miss cannot be moved or a miss remains on the new timing graph.
+# Only the changed leaf nets, the new nets and the nets on a non-default rule are routed again.
+source flow/common.tcl
+load_stage 9_eco_last.odb 1
+set block [ord::get_db_block]
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_skew_$corner.spef
+}
+write_stage_report eco_skew_before
+
+set margin 0.05      ;# ns, setup slack aimed at on the timing graph
+set skew_room 1.0    ;# ns, setup slack that a moved register's own paths must keep at slow
+set hold_room 0.15   ;# ns, hold slack that paths into a moved register must have at fast
+set skew_cell sg13g2_dlygate4sd1_1
+
+# Worst slack of the paths from (-from) or to (-to) one pin.
+proc pin_slack {option pin delay scene} {
+  set worst 1e9
+  foreach path_end [sta::find_timing_paths $option $pin -path_delay $delay -group_path_count 1 \
+                      -endpoint_path_count 1 -scenes $scene] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REGISTERS TO MOVE
+# Path ends are freed by the next path search, so the endpoints are listed before any register is judged.
+set endpoints {}
+foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                    -slack_max $margin -scenes slow] {
+  lappend endpoints [list [[$path_end vertex] pin] [get_property $path_end slack]]
+}
+set moved_registers [dict create]
+foreach endpoint $endpoints {
+  lassign $endpoint pin slack
+  set sta_inst [$pin instance]
+  set inst [sta::sta_to_db_inst $sta_inst]
+  set name [get_full_name $sta_inst]
+  if {[dict exists $moved_registers $name]} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"
+      || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    if {$slack < 0.0} {
+      error "skew ECO: endpoint [get_full_name $pin] misses setup and is not a register on a clock net"
+    }
+    continue
+  }
+  set launch [pin_slack -from [get_pins $name/CLK] max slow]
+  set hold 1e9
+  foreach data [get_pins -of_objects $sta_inst -filter "direction==input"] {
+    if {[get_property $data lib_pin_name] ne "CLK"} {
+      set hold [expr {min($hold, [pin_slack -to $data min fast])}]
+    }
+  }
+  set room [expr {$launch >= $skew_room && $hold >= $hold_room}]
+  puts [format "skew ECO: %s setup %.3f ns, launched paths %.3f ns, hold in %.3f ns%s" $name $slack $launch \
+    $hold [expr {$room ? "" : ", left as it is"}]]
+  if {!$room} {
+    if {$slack < 0.0} {
+      error "skew ECO: register $name misses setup and has no room for a later clock"
+    }
+    continue
+  }
+  dict set moved_registers $name [list [[[$inst findITerm CLK] getNet] getName] [$inst getName] $sta_inst]
+}
+if {[dict size $moved_registers] == 0} {
+  puts "skew ECO: no register to move"
+}
+
+# NEW LEAF BUFFERS
+# Every register with a miss on one leaf net shares one buffer, placed at the centre of those registers.
+set leaves [dict create]
+dict for {name register} $moved_registers {
+  dict lappend leaves [lindex $register 0] $name
+}
+set dirty [dict create]
+set buffers {}
+dict for {leaf names} $leaves {
+  set x 0
+  set y 0
+  foreach name $names {
+    lassign [[$block findInst [lindex [dict get $moved_registers $name] 1]] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set x [ord::dbu_to_microns [expr {$x / [llength $names]}]]
+  set y [ord::dbu_to_microns [expr {$y / [llength $names]}]]
+  set pins [lmap name $names {get_pins $name/CLK}]
+  set buffer [get_full_name [insert_buffer -buffer_cell $skew_cell -load_pins $pins -net $leaf \
+                               -buffer_name eco_skew -location [list $x $y]]]
+  set buffer_inst [$block findInst $buffer]
+  if {$buffer_inst eq "NULL"} {
+    error "skew ECO: the new buffer $buffer on $leaf is not in the database"
+  }
+  lappend buffers $buffer
+  foreach iterm [$buffer_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $net setSigType CLOCK
+      dict set dirty [$net getName] $net
+    }
+  }
+  puts [format "skew ECO: %s on %s at (%.1f, %.1f) um for %d registers" $buffer $leaf $x $y [llength $names]]
+}
+
+# The new timing graph still has every new net without parasitics, so the margin is judged again on the
+# extracted database of the next stage; here the stage only stops on a miss that the move did not mend.
+foreach name [dict keys $moved_registers] {
+  set setup [pin_slack -to [get_pins $name/D] max slow]
+  set hold 1e9
+  foreach data [get_pins -of_objects [lindex [dict get $moved_registers $name] 2] -filter "direction==input"] {
+    if {[get_property $data lib_pin_name] ne "CLK"} {
+      set hold [expr {min($hold, [pin_slack -to $data min fast])}]
+    }
+  }
+  puts [format "skew ECO: %s now setup %.3f ns at slow, hold in %.3f ns at fast" $name $setup $hold]
+  if {$setup < 0.0 || $hold < 0.05} {
+    error "skew ECO: register $name still misses after its clock buffer (setup $setup, hold $hold)"
+  }
+}
+
+# Unchanged cells are locked while the new buffers are legalized around them.
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    error "skew ECO: legalization moved the old cell $name"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set dirty [$net getName] $net
+  }
+}
+foreach net [dict values $dirty] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "skew ECO: [llength $buffers] leaf buffers, [dict size $moved_registers] registers, [dict size $dirty] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_skew.rpt
+check_placement -verbose
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -droute_end_iter 64 -output_drc $build/reports/eco_skew_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas -report_file $build/reports/eco_skew_antenna_$round.rpt]} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -droute_end_iter 64 -output_drc $build/reports/eco_skew_drc.rpt -verbose 1
+}
+source flow/route_notch.tcl
+set notches [repair_metal2_notches]
+
+write_db $build/9_eco_skew.odb
+set handle [open $build/reports/eco_skew.txt w]
+puts $handle "leaf buffers [llength $buffers]  registers [dict size $moved_registers]  nets routed again [dict size $dirty]"
+dict for {name register} $moved_registers {
+  puts $handle "register $name from [lindex $register 0]"
+}
+puts $handle "metal2 notches patched $notches"
+puts $handle "antenna violations [check_antennas]"
+puts $handle "router violations [llength [lsearch -all [split [exec cat $build/reports/eco_skew_drc.rpt] \n] violation*]]"
+close $handle
+puts [exec cat $build/reports/eco_skew.txt]
