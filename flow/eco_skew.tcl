@@ -5,7 +5,8 @@
 # are clocked 0.27 ns before the registers that launch the path, while their own outputs have more than
 # 4.9 ns to spare. Each such register therefore takes its clock from one new delay cell on its leaf net, placed
 # among its loads, so that it captures later. A register is moved only when every path that it launches
-# keeps skew_room at slow and every path into it keeps hold_room at fast, and the stage stops with an
+# keeps skew_room at slow, every path into it keeps hold_room at fast and its clock stays within the
+# insertion delay of the requirements, and the stage stops with an
 # error when a register with a miss cannot be moved or a miss remains on the new timing graph.
 # Only the changed leaf nets, the new nets and the nets on a non-default rule are routed again.
 source flow/common.tcl
@@ -21,6 +22,24 @@ set margin 0.05      ;# ns, setup slack aimed at on the timing graph
 set skew_room 1.0    ;# ns, setup slack that a moved register's own paths must keep at slow
 set hold_room 0.15   ;# ns, hold slack that paths into a moved register must have at fast
 set skew_cell sg13g2_dlygate4sd1_1
+# The requirements hold the clock tree to 2.7 ns of insertion delay at slow in each functional mode. A
+# register is moved only while its latest clock arrival stays insertion_room below that with the delay
+# cell (about 0.2 ns at slow), and the stage checks the new arrival against insertion_limit less 0.03 ns.
+set insertion_limit 2.7   ;# ns
+set insertion_room 0.3    ;# ns
+set functional_clocks {clk_a clk_b}
+
+# Latest arrival at slow of the functional clocks at a register's clock pin.
+proc clock_arrival {pin} {
+  set latest 0.0
+  dict for {key times} [clock_latencies $pin] {
+    lassign $key clock corner
+    if {$corner eq "slow" && $clock in $::functional_clocks} {
+      set latest [expr {max($latest, [lindex $times 1])}]
+    }
+  }
+  return $latest
+}
 
 # Worst slack of the paths from (-from) or to (-to) one pin.
 proc pin_slack {option pin delay scene} {
@@ -67,9 +86,10 @@ foreach endpoint $endpoints {
       set hold [expr {min($hold, [pin_slack -to $data min fast])}]
     }
   }
-  set room [expr {$launch >= $skew_room && $hold >= $hold_room}]
-  puts [format "skew ECO: %s setup %.3f ns, launched paths %.3f ns, hold in %.3f ns%s" $name $slack $launch \
-    $hold [expr {$room ? "" : ", left as it is"}]]
+  set arrival [clock_arrival [get_pins $name/CLK]]
+  set room [expr {$launch >= $skew_room && $hold >= $hold_room && $arrival + $insertion_room <= $insertion_limit}]
+  puts [format "skew ECO: %s setup %.3f ns, launched paths %.3f ns, hold in %.3f ns, clock at %.3f ns%s" $name \
+    $slack $launch $hold $arrival [expr {$room ? "" : ", left as it is"}]]
   if {!$room} {
     if {$slack < 0.0} {
       error "skew ECO: register $name misses setup and has no room for a later clock"
@@ -128,9 +148,11 @@ foreach name [dict keys $moved_registers] {
       set hold [expr {min($hold, [pin_slack -to $data min fast])}]
     }
   }
-  puts [format "skew ECO: %s now setup %.3f ns at slow, hold in %.3f ns at fast" $name $setup $hold]
-  if {$setup < 0.0 || $hold < 0.05} {
-    error "skew ECO: register $name still misses after its clock buffer (setup $setup, hold $hold)"
+  set arrival [clock_arrival [get_pins $name/CLK]]
+  puts [format "skew ECO: %s now setup %.3f ns at slow, hold in %.3f ns at fast, clock at %.3f ns" $name $setup \
+    $hold $arrival]
+  if {$setup < 0.0 || $hold < 0.05 || $arrival > $insertion_limit - 0.03} {
+    error "skew ECO: register $name misses after its clock buffer (setup $setup, hold $hold, clock at $arrival)"
   }
 }
 
