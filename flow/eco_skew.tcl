@@ -3,7 +3,7 @@
 # five endpoints, all of them fe_load_state of the write side (prep_terminal through the live-terminal
 # compare and the queue lookup, about 40 gates), and sizing had nothing left to gain there. Those registers
 # are clocked 0.27 ns before the registers that launch the path, while their own outputs have more than
-# 4.9 ns to spare. Each such register therefore takes its clock from one new delay cell on its leaf net, placed
+# 4.9 ns to spare. Each such register therefore takes its clock from one new delay cell or buffer on its leaf net, placed
 # among its loads, so that it captures later. A register is moved only when every path that it launches
 # keeps skew_room at slow, every path into it keeps hold_room at fast and its clock stays within the
 # insertion delay of the requirements, and the stage stops with an
@@ -21,12 +21,14 @@ write_stage_report eco_skew_before
 set margin 0.05      ;# ns, setup slack aimed at on the timing graph
 set skew_room 1.0    ;# ns, setup slack that a moved register's own paths must keep at slow
 set hold_room 0.15   ;# ns, hold slack that paths into a moved register must have at fast
-set skew_cell sg13g2_dlygate4sd1_1
-# The requirements hold the clock tree to 2.7 ns of insertion delay at slow in each functional mode. A
-# register is moved only while its latest clock arrival stays insertion_room below that with the delay
-# cell (about 0.2 ns at slow), and the stage checks the new arrival against insertion_limit less 0.03 ns.
-set insertion_limit 2.7   ;# ns
-set insertion_room 0.3    ;# ns
+# The requirements hold the clock tree to 2.7 ns of insertion delay at slow in each functional mode, and
+# insertion_margin is kept below that on the timing graph, whose new nets have no parasitics yet. A leaf
+# group takes the delay cell (about 0.2 ns at slow) where its latest clock arrival then stays under that,
+# and a buf_1 (about 0.11 ns) otherwise; a register is moved only where the buf_1 would fit.
+set skew_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set least_delay 0.12       ;# ns, at slow, of the last of skew_cells
+set insertion_limit 2.7    ;# ns
+set insertion_margin 0.05  ;# ns
 set functional_clocks {clk_a clk_b}
 
 # Latest arrival at slow of the functional clocks at a register's clock pin.
@@ -87,7 +89,7 @@ foreach endpoint $endpoints {
     }
   }
   set arrival [clock_arrival [get_pins $name/CLK]]
-  set room [expr {$launch >= $skew_room && $hold >= $hold_room && $arrival + $insertion_room <= $insertion_limit}]
+  set room [expr {$launch >= $skew_room && $hold >= $hold_room && $arrival + $least_delay <= $insertion_limit - $insertion_margin}]
   puts [format "skew ECO: %s setup %.3f ns, launched paths %.3f ns, hold in %.3f ns, clock at %.3f ns%s" $name \
     $slack $launch $hold $arrival [expr {$room ? "" : ", left as it is"}]]
   if {!$room} {
@@ -121,7 +123,7 @@ dict for {leaf names} $leaves {
   set x [ord::dbu_to_microns [expr {$x / [llength $names]}]]
   set y [ord::dbu_to_microns [expr {$y / [llength $names]}]]
   set pins [lmap name $names {get_pins $name/CLK}]
-  set buffer [get_full_name [insert_buffer -buffer_cell $skew_cell -load_pins $pins -net $leaf \
+  set buffer [get_full_name [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins $pins -net $leaf \
                                -buffer_name eco_skew -location [list $x $y]]]
   set buffer_inst [$block findInst $buffer]
   if {$buffer_inst eq "NULL"} {
@@ -135,7 +137,25 @@ dict for {leaf names} $leaves {
       dict set dirty [$net getName] $net
     }
   }
-  puts [format "skew ECO: %s on %s at (%.1f, %.1f) um for %d registers" $buffer $leaf $x $y [llength $names]]
+  foreach cell $skew_cells {
+    if {[[$buffer_inst getMaster] getName] ne $cell} {
+      replace_cell [get_cells $buffer] $cell
+    }
+    # A path search brings the timing graph up to date before the arrivals are read from it.
+    pin_slack -to [lindex $pins 0] max slow
+    set latest 0.0
+    foreach pin $pins {
+      set latest [expr {max($latest, [clock_arrival $pin])}]
+    }
+    if {$latest <= $insertion_limit - $insertion_margin} {
+      break
+    }
+  }
+  if {$latest > $insertion_limit - $insertion_margin} {
+    error "skew ECO: clock at $latest ns behind $buffer on $leaf even with [lindex $skew_cells end]"
+  }
+  puts [format "skew ECO: %s (%s) on %s at (%.1f, %.1f) um for %d registers, clock at %.3f ns" $buffer \
+    [[$buffer_inst getMaster] getName] $leaf $x $y [llength $names] $latest]
 }
 
 # The new timing graph still has every new net without parasitics, so the margin is judged again on the
@@ -151,7 +171,7 @@ foreach name [dict keys $moved_registers] {
   set arrival [clock_arrival [get_pins $name/CLK]]
   puts [format "skew ECO: %s now setup %.3f ns at slow, hold in %.3f ns at fast, clock at %.3f ns" $name $setup \
     $hold $arrival]
-  if {$setup < 0.0 || $hold < 0.05 || $arrival > $insertion_limit - 0.03} {
+  if {$setup < 0.0 || $hold < 0.05 || $arrival > $insertion_limit - $insertion_margin} {
     error "skew ECO: register $name misses after its clock buffer (setup $setup, hold $hold, clock at $arrival)"
   }
 }
