@@ -106,6 +106,9 @@ if {[dict size $moved_registers] == 0} {
 
 # NEW LEAF BUFFERS
 # Every register with a miss on one leaf net shares one buffer, placed at the centre of those registers.
+# The incremental global route starts before the first edit, so that it sees every new and changed net.
+remove_fillers
+global_route -start_incremental
 set leaves [dict create]
 dict for {name register} $moved_registers {
   dict lappend leaves [lindex $register 0] $name
@@ -177,8 +180,6 @@ foreach name [dict keys $moved_registers] {
 }
 
 # Unchanged cells are locked while the new buffers are legalized around them.
-remove_fillers
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
