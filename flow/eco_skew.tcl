@@ -223,6 +223,12 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $build/reports/eco
   global_connect
   detailed_route -droute_end_iter 64 -output_drc $build/reports/eco_skew_drc.rpt -verbose 1
 }
+# Every net that this stage routed again must have its wire.
+foreach net [dict values $dirty] {
+  if {[$net getWire] eq "NULL"} {
+    error "skew ECO: net [$net getName] has no wire after detailed routing"
+  }
+}
 source flow/route_notch.tcl
 set notches [repair_metal2_notches]
 
