@@ -688,3 +688,23 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,450,355
      - signoff_r32
+   * - R33a
+     - ``e70c5d2``; R32's build folder with the new stage ``eco_skew`` (a delay cell on the clock of each register below 0.05 ns with room on its own paths), then ``final``, ``views`` and ``skew`` at 8 threads
+     - final database at +0.050 ns; stopped when the skew table read 2.716 ns of insertion in func_a and 2.739 ns in func_b (limit 2.7) on ``fe_load_state[15]``, the delay cell put on a register of the late band
+     - +0.050
+     - 0
+     - +0.054 (flow, fast)
+     - 0
+     - 0 (router), 0 antenna
+     - 1,450,457
+     - signoff_r33
+   * - R33b
+     - ``1105cb8``; ``eco_skew`` keeping each clock 0.05 ns under the insertion limit, which chose a buf_1 on all seven leaves
+     - final database at +0.032 ns; the sign-off command's parasitics check failed on one new clock net without a wire (its edits came before the incremental global route started), and the run was stopped
+     - +0.032
+     - 0
+     - +0.054 (flow, fast)
+     - 0
+     - 0 (router), 0 antenna
+     - 1,450,406
+     - signoff_r33

@@ -10,7 +10,7 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the final database of run R31, drawn by `scripts/layout_picture.py --odb
+The picture shows the final database of run R33, drawn by `scripts/layout_picture.py --odb
 build/kholm_demod/final.odb`: macros blue with their pin edge dark, registers coloured by unit (equalizer
 green, carrier loop and slicer blue, front end orange, header decoder violet, burst control red, AHB side
 olive), other gates grey. The white strips beside the macro rows at the west and east edges are the 20 um
@@ -72,11 +72,20 @@ after freeze). Both runs are in the extra bench and pass, as does `reset_first_b
 
 Open items, none of which blocks sign-off:
 
+- The next layout, from synthesis, waits on branch `next-layout`, which no layout has yet been run
+  on. It holds three mends: the synthesis maps register arrays to flops before its memory passes, so
+  that the register comparison of rtl pairs the header decoder's registers (on the synthesized netlist
+  the check's register item passed, 8,381 of 8,472 proved and the rest equal over random cycles); the
+  write side loads the front-end state from a lookup and compare registered a clock earlier, which cuts
+  the path that `eco_skew` mends in R33; and the FL-20 mend below. Until it is laid out, rtl stays in
+  `signoff/pending`.
 - The SRAM wrappers' controls no longer meet an asynchronous clear, but their inputs come from
   request registers of `state_store` and `tap_store` that `rst_n` clears. A clear inside the window
   of the last core clock edge before the clock stops can leave a mixed request that the macro performs
-  at the first edge after the release (design review, FL-20, high). The macro input check stops at the
-  wrapper registers and does not see it.
+  at the first edge after the release (design review, FL-20, high). Branch `next-layout` mends it:
+  no register in front of the tap and state wrappers has an asynchronous clear, the memory enable's
+  register alone takes the core reset, and the macro input check looks one register stage further up
+  (it fails on main's RTL, 42 of 42 pin classes). The mend adds 448 flops.
 - Counter classification behind a full burst queue: across a frame strobe the prepared entry counts as
   an overflow and the entries still in the map FIFO as late (FL-21), and an entry offered after its
   start behind a queue that filled later counts as an overflow (FL-22). Bench runs
@@ -98,7 +107,8 @@ Open items, none of which blocks sign-off:
   -1.845 ns after routing in R30). The placement and global-route estimates do not see the detours
   across Row B, so eight ECO stages, 2.4 h of the 3.5 h flow in run R31, carry the closure.
 - The long-net ECO (`flow/eco_nets.tcl`) puts a macro driver's buffer at the macro's origin, and
-  `eco_last` repairs the result. Every ECO pass routes all non-default-rule nets again, and the lock,
+  `eco_last` repairs the result. `eco_skew` mends the last setup misses with a later clock on nine
+  registers of R33, a repair that the next layout makes unneeded by cutting the path in the RTL. Every ECO pass routes all non-default-rule nets again, and the lock,
   legalize and reroute block is repeated in several ECO scripts.
 - The block holds 6,430 tie cells and about 8,400 placement buffers in 93,921 cells
   (`runs/cell_count.rst`, run R10).
@@ -160,7 +170,7 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the own checks with their failing cases, the flow through global placement and sign-off's early check on the placed database; independent checks run side by side (`CHECK_THREADS` for the sign-off command's cores) |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make eco_fix`, `make eco_clock`, `make eco_paths`, `make eco_setup`, `make eco_setup2`, `make eco_last`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `make BUILD=build/NAME ...` builds in another folder |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make eco_fix`, `make eco_clock`, `make eco_paths`, `make eco_setup`, `make eco_setup2`, `make eco_last`, `make eco_skew`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `make BUILD=build/NAME ...` builds in another folder |
 | `make views` | Hand-off views: GDS, LEF, Liberty for each mode at each corner (nine files), netlist, SPEF per corner, SDC per mode; `make check-views` reads each back with the tool that uses it |
 | `make skew` | Per-mode clock skew and insertion table over every sink of the routed database |
 | `make signoff` | Every stage from a clean checkout, the own checks and the skew table, then `signoff run signoff/kholm_demod.toml --record` on that build (`SIGNOFF_OUT=folder` for a run beside another, `SIGNOFF_THREADS` for its cores) |
