@@ -708,3 +708,13 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,450,406
      - signoff_r33
+   * - R33
+     - ``af75ec8``; R32's build folder through ``eco_skew`` (a buf_1 on the leaf clock of nine registers), ``final``, ``views`` and ``skew`` at 8 threads
+     - sign-off: OPEN, 28 checks passed, the register comparison of rtl open in ``signoff/pending`` (``runs/signoff_r33.rst``)
+     - +0.033
+     - 0
+     - +0.054
+     - 0
+     - 0 (router), 0 antenna
+     - 1,450,406
+     - signoff_r33

@@ -18,38 +18,42 @@ routing channels.
 
 ## Targets and results
 
-The current design is run R32, the layout of the RTL that mends the defects of Release 1.0 (`runs/signoff_r32.rst`). It is not signed off: setup at slow in func_a misses by 0.096 ns. Rows that name R31 give Release 1.0's figures and were not measured again on R32.
+The current design is run R33, the layout of the RTL that mends the defects of Release 1.0 with the last setup misses mended by `eco_skew` (`runs/signoff_r33.rst`). It is not signed off: the sign-off command reads SIGNOFF OPEN, with the register comparison of rtl open in `signoff/pending`. Rows that name R31 give Release 1.0's figures and were not measured again.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | missed: setup -0.096 ns in func_a on 5 endpoints (the write side's chained load of the front-end state); every other mode and corner of the slack check passes (R31: +0.046 ns) | sign-off run R32 |
-| Hold, every corner | 0 ns or more | met in every mode and corner, +0.043 ns at worst (shift, fast), +0.050 ns at fast in func_a and func_b, +0.166 ns at slow | sign-off run R31 |
-| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R31 |
-| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R31 |
-| Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` in `make signoff` on R31 |
-| Switch output pulse, high and low | at least 3.3 ns | 3.552 ns (low, at a band's first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.622 ns at the switch output) | `scripts/clock_switch_timed_sim.py` in `make signoff` on R31 (`doc/clock_switch.rst` for the method, run R19) |
-| Longest clock switch | at most 8 `clk_b` cycles | 4.322 at slow, 4.185 at fast | `scripts/clock_switch_timed_sim.py` in `make signoff` on R31 |
-| Clock insertion delay | at most 2.7 ns | 2.588 ns on the core tree in func_a, 2.611 ns in func_b, 1.184 ns on the AHB tree | run R32, `make skew` (`doc/clock_skew.rst`) |
-| Clock skew per functional mode | at most 0.6 ns | 0.268 ns on the core tree, 0.075 ns on the AHB tree | run R32, `make skew` |
-| Clock slew | at most 150 ps at typical | 70.9 ps at worst over 7,580 clock pins | sign-off run R31 |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 59.2 % on the mended RTL (open, `signoff/pending`), 73.9 % routed | runs R31 and R32 |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | sign-off run R31 |
-| Static IR drop | at most 3 % per rail | 0.121 % at worst (VDD) at 102.2 mW on the workload run | sign-off run R31 |
-| Bench | every run passes | 18 of 18 sign-off items (the twelve runs); gate-level simulation 24 of 24; the seventeen runs of the extra bench pass | sign-off run R32 |
-| Coverage | 90 % of lines and branches | 98.2 % lines, 95.9 % branches by the twelve runs; 99.3 % and 97.5 % with the extra bench | function checks on the mended RTL (commit `912b2ef`) |
-| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 18 of 20 by the twelve runs; 27 of 30 and 20 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`) | function checks on the mended RTL (commit `912b2ef`) |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | 78,156 synthesized; 101,115 placed | run R32 (R31: 73,529 and 93,921) |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | met: setup +0.033 ns in func_a (the write side's load of the front-end state, after `eco_skew`); plan B +1.005 ns, shift +2.792 ns | sign-off run R33 |
+| Hold, every corner | 0 ns or more | met in every mode and corner, +0.054 ns at worst (fast, func_a, func_b and shift), +0.204 ns at slow | sign-off run R33 |
+| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R33 |
+| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R33 |
+| Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` among the own checks on R33 |
+| Switch output pulse, high and low | at least 3.3 ns | 3.593 ns (low, at a band's first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.631 ns at the switch output) | `scripts/clock_switch_timed_sim.py` among the own checks on R33 (`doc/clock_switch.rst` for the method, run R19) |
+| Longest clock switch | at most 8 `clk_b` cycles | 4.412 at slow, 4.081 at fast | `scripts/clock_switch_timed_sim.py` among the own checks on R33 |
+| Clock insertion delay | at most 2.7 ns | 2.605 ns on the core tree in func_a, 2.611 ns in func_b, 1.184 ns on the AHB tree | run R33, `make skew` (`doc/clock_skew.rst`) |
+| Clock skew per functional mode | at most 0.6 ns | 0.285 ns on the core tree in func_a, 0.268 ns in func_b, 0.075 ns on the AHB tree | run R33, `make skew` |
+| Clock slew | at most 150 ps at typical | 69.4 ps at worst | sign-off run R33 |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 59.2 % on the mended RTL (open, `signoff/pending`), 73.9 % routed | runs R31, R32 and R33 |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | sign-off run R33 |
+| Static IR drop | at most 3 % per rail | 0.132 % at worst (1.578 mV) at 112.5 mW on the workload run | sign-off run R33 |
+| Bench | every run passes | 18 of 18 sign-off items (the twelve runs); gate-level simulation 24 of 24; the seventeen runs of the extra bench pass | sign-off run R33 |
+| Coverage | 90 % of lines and branches | 98.2 % lines, 95.9 % branches by the twelve runs; 99.3 % and 97.5 % with the extra bench | function checks on the mended RTL (commit `912b2ef`); sign-off run R33 reads 99.3 % and 97.5 % |
+| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 18 of 20 by the twelve runs; 27 of 30 and 20 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`) | function checks on the mended RTL (commit `912b2ef`); sign-off run R33 reads 27 of 30 and 20 of 20 |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | 78,156 synthesized; 101,122 in the final database | run R33, on the synthesis of R32 (R31: 73,529 and 93,921) |
 
 ## Status
 
-**Run R32** is the layout of the RTL that mends the six defects of Release 1.0 (design review, RD-1 to
-RD-6; commit `d8305ec`), built from synthesis with the flow of Release 1.0 (`runs/signoff_r32.rst`).
-The sign-off command read **FAIL** on two checks, both listed in `signoff/pending`: setup at slow in
-func_a misses by 0.096 ns on 5 endpoints, all on the write side's new chained load of the front-end
-state, and the register-by-register comparison of the final netlist with the RTL reads 122 registers of
-the unchanged header decoder as differing, while equivalence and the gate-level runs pass on the same
-netlist. Every other check that ended passed, and every own check passes. The integration notes and the
-clock-switch document still give Release 1.0's figures.
+**Run R33** is the layout of the RTL that mends the six defects of Release 1.0 (design review, RD-1 to
+RD-6; commit `d8305ec`): run R32, built from synthesis with the flow of Release 1.0, taken through the
+new stage `eco_skew` (flow of commit `af75ec8`, `runs/signoff_r33.rst`). R32 missed setup at slow in
+func_a by 0.096 ns on five registers of the write side's load of the front-end state. `eco_skew` gives
+each register with a miss, whose own paths have room, a later clock from a buf_1 on its leaf net, within
+the insertion limit; nine registers took one, and setup reads +0.033 ns. The sign-off command read
+**SIGNOFF OPEN** with 28 checks passed: only the register-by-register comparison of rtl is open, listed
+in `signoff/pending` with its cause (the synthesis's memory passes widened the header decoder's register
+arrays, so the netlist's names pair with the wrong RTL bits; equivalence and the gate-level runs pass on
+the same netlist). Its mend is in the synthesis script of branch `next-layout` and needs a new layout
+from synthesis. Every own check passes. The integration notes and the clock-switch document still give
+Release 1.0's figures.
 
 **Release 1.0** is commit `d21edf9`, built as run R31 (`runs/signoff_r31.rst`). Its design is that of
 run R30c: every stage from synthesis on the RTL with the plan-switch and quiet-window corrections, a
@@ -112,8 +116,10 @@ Open items, none of which blocks sign-off:
   legalize and reroute block is repeated in several ECO scripts.
 - The block holds 6,430 tie cells and about 8,400 placement buffers in 93,921 cells
   (`runs/cell_count.rst`, run R10).
-- The worst path is the interpolator's Horner multiply (30 gates, +0.046 ns at slow in func_a), whose
-  capture clock arrives 0.23 ns before its launch clock.
+- The worst path of R33 runs from `prep_terminal` of the write side through the live-terminal compare
+  and the queue lookup to `fe_load_state` (about 40 gates, +0.033 ns at slow in func_a), whose capture
+  clock a buf_1 of `eco_skew` delays. In Release 1.0 it was the interpolator's Horner multiply (30
+  gates, +0.046 ns), whose capture clock arrives 0.23 ns before its launch clock.
 - The release build folder was filled on `27d08d6` and judged on `d21edf9` with every stage unchanged,
   not built again from an empty folder of `d21edf9` itself (`runs/signoff_r31.rst`).
 - The bench runs for the review findings and the survivors have listed limits (specification,
