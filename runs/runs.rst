@@ -718,3 +718,13 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,450,406
      - signoff_r33
+   * - N1
+     - ``fd99a0c`` (branch ``next-layout``: synthesis naming, registered lookup, FL-20 mend); a trial from synthesis to the clock tree at 8 threads in a build folder of its own
+     - clock tree; floorplan utilization 59.9 %; the sign-off command's rtl check alone on the clock-tree database: registers 8,847 of 8,937 proved and 0 differences over 64 random runs of 20,000 cycles (it then fails only on the pending row, which must go at the next layout); equiv 6 of 6
+     - -0.177
+     - -3.167
+     - 0
+     - 
+     - 
+     - 1,469,403
+     - 

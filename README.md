@@ -82,7 +82,9 @@ Open items, none of which blocks sign-off:
   the check's register item passed, 8,381 of 8,472 proved and the rest equal over random cycles); the
   write side loads the front-end state from a lookup and compare registered a clock earlier, which cuts
   the path that `eco_skew` mends in R33; and the FL-20 mend below. Until it is laid out, rtl stays in
-  `signoff/pending`.
+  `signoff/pending`. Trial N1 of that branch, from synthesis to the clock tree, reads -0.177 ns after
+  the tree (R32: -0.311 ns) and 59.9 % at the floorplan, and the sign-off command's rtl check on its
+  clock-tree database proves 8,847 of 8,937 registers with no difference over the random cycles.
 - The SRAM wrappers' controls no longer meet an asynchronous clear, but their inputs come from
   request registers of `state_store` and `tap_store` that `rst_n` clears. A clear inside the window
   of the last core clock edge before the clock stops can leave a mixed request that the macro performs
