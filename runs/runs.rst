@@ -720,11 +720,11 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - signoff_r33
    * - N1
      - ``fd99a0c`` (branch ``next-layout``: synthesis naming, registered lookup, FL-20 mend); a trial from synthesis to the clock tree at 8 threads in a build folder of its own
-     - clock tree; floorplan utilization 59.9 %; the sign-off command's rtl check alone on the clock-tree database: registers 8,847 of 8,937 proved and 0 differences over 64 random runs of 20,000 cycles (it then fails only on the pending row, which must go at the next layout); equiv 6 of 6
-     - -0.177
-     - -3.167
+     - global route, no overflow; floorplan utilization 59.9 %; -0.177 ns (TNS -3.167 ns) after the tree against R32's -0.311 ns, and at global route -1.958 ns (TNS -923.7 ns) against R32's -1.572 ns (-1,098.1 ns), the worst paths on the equalizer's error broadcast across Row B as in R32; the sign-off command's rtl check alone on the clock-tree database: registers 8,847 of 8,937 proved and 0 differences over 64 random runs of 20,000 cycles (it then fails only on the pending row, which must go at the next layout); equiv 6 of 6
+     - -1.958
+     - -923.7
+     - 0
      - 0
      - 
-     - 
-     - 1,469,403
+     - 1,471,471
      - 
