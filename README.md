@@ -77,14 +77,18 @@ after freeze). Both runs are in the extra bench and pass, as does `reset_first_b
 Open items, none of which blocks sign-off:
 
 - The next layout, from synthesis, waits on branch `next-layout`, which no layout has yet been run
-  on. It holds three mends: the synthesis maps register arrays to flops before its memory passes, so
+  on. Its main mends: the synthesis maps register arrays to flops before its memory passes, so
   that the register comparison of rtl pairs the header decoder's registers (on the synthesized netlist
   the check's register item passed, 8,381 of 8,472 proved and the rest equal over random cycles); the
   write side loads the front-end state from a lookup and compare registered a clock earlier, which cuts
-  the path that `eco_skew` mends in R33; and the FL-20 mend below. Until it is laid out, rtl stays in
-  `signoff/pending`. Trial N1 of that branch, from synthesis to the clock tree, reads -0.177 ns after
-  the tree (R32: -0.311 ns) and 59.9 % at the floorplan, and the sign-off command's rtl check on its
-  clock-tree database proves 8,847 of 8,937 registers with no difference over the random cycles.
+  the path that `eco_skew` mends in R33; the FL-20 mend below; and the FL-21 and FL-22 counter mend.
+  Its 34 bench and extra-bench runs pass on its RTL, with four new runs for the new lookup and the
+  counters. The function checks on it before the counter mend (commit `0f2eef2`) pass with 27 of 30
+  and 19 of 20 mutants caught, the survivors proved or set aside in that branch's specification,
+  Verification. Until it is laid out, rtl stays in `signoff/pending`. Trial N1 of that branch before
+  the counter mend (commit `fd99a0c`), from synthesis to global route, reads -0.177 ns after the tree
+  (R32: -0.311 ns), 59.9 % at the floorplan and no overflow, and the sign-off command's rtl check on
+  its clock-tree database proves 8,847 of 8,937 registers with no difference over the random cycles.
 - The SRAM wrappers' controls no longer meet an asynchronous clear, but their inputs come from
   request registers of `state_store` and `tap_store` that `rst_n` clears. A clear inside the window
   of the last core clock edge before the clock stops can leave a mixed request that the macro performs
@@ -95,7 +99,10 @@ Open items, none of which blocks sign-off:
 - Counter classification behind a full burst queue: across a frame strobe the prepared entry counts as
   an overflow and the entries still in the map FIFO as late (FL-21), and an entry offered after its
   start behind a queue that filled later counts as an overflow (FL-22). Bench runs
-  `overflow_across_strobe` and `late_behind_full_queue` fail on them and stay outside the bench.
+  `overflow_across_strobe` and `late_behind_full_queue` fail on them and stay outside the bench of
+  main. Branch `next-layout` mends both with an overflow mark on each waiting entry, and there both runs
+  pass and join the extra bench. An entry dropped only because its restore word is not back yet is
+  still counted late.
 - A reset during a four-lane tap write leaves the word partly written. The Interface document states
   it, and bench run `reset_in_tap_write` fails on it (FL-23). The last payload symbol of a burst is
   filtered with the next slot's loop shifts (FL-24, low).
