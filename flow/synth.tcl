@@ -37,6 +37,12 @@ yosys proc
 setattr -set keep 1 {c:$driver$*.u_tap.phase}
 select -assert-count 12 {c:$driver$*.u_tap.phase} a:keep %i
 
+# Register arrays are mapped to flops before the memory passes of synth. Those passes merge ports
+# with constant addresses into wide ports and can then widen the words, after which flop names no
+# longer give the RTL word and bit that the register comparison pairs them by.
+memory_collect
+memory_map
+
 # COARSE SYNTHESIS
 synth -flatten -booth -top $top -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $top -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -165,23 +165,29 @@ module burst_control #(
   logic        map_head_valid;
   logic [31:0] map_head_data;
   logic [1:0]  map_head_tag;
+  logic        map_head_missed;
   logic        map_pop;
+  logic        blocked_beat;
+  logic [15:0] beat_index;
   logic [1:0]  frame_tag;
   logic [2:0]  map_level;
 
   map_fifo u_map_fifo (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .open       (map_open),
-    .map_valid  (map_valid),
-    .map_data   (map_data),
-    .map_ready  (map_ready),
-    .frame_tag  (frame_tag),
-    .pop        (map_pop),
-    .head_valid (map_head_valid),
-    .head_data  (map_head_data),
-    .head_tag   (map_head_tag),
-    .level      (map_level)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .open         (map_open),
+    .map_valid    (map_valid),
+    .map_data     (map_data),
+    .map_ready    (map_ready),
+    .frame_tag    (frame_tag),
+    .pop          (map_pop),
+    .blocked_beat (blocked_beat),
+    .beat_index   (beat_index),
+    .head_valid   (map_head_valid),
+    .head_data    (map_head_data),
+    .head_tag     (map_head_tag),
+    .head_missed  (map_head_missed),
+    .level        (map_level)
   );
 
   // BURST QUEUE
@@ -309,7 +315,10 @@ module burst_control #(
     .head_valid          (map_head_valid),
     .head_data           (map_head_data),
     .head_tag            (map_head_tag),
+    .head_missed         (map_head_missed),
     .pop                 (map_pop),
+    .blocked_beat        (blocked_beat),
+    .beat_index          (beat_index),
     .frame_tag           (frame_tag),
     .frame_strobe        (frame_strobe),
     .beat_valid          (beat_valid),

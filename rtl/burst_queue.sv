@@ -227,30 +227,56 @@ module burst_queue #(
   assign next_aborted  = aborted[next];
 
   // LOOKUP
-  // The newest saved record of the terminal wins, unless its burst failed or was aborted. Matches are
-  // found by slot, turned to ages from the head, and the newest age is read back by slot.
+  // The newest saved record of the terminal wins, unless its burst failed or was aborted. The record is
+  // chosen a clock ahead, with the record saved in this clock taking part, and the choice is registered.
+  // When the chosen record is taken out in that clock (host write, failed header, pop, abort), no other
+  // record of the terminal is left usable, so the hit is checked again when the choice is used. The
+  // lookup terminal and the records' terminals hold still in the two clocks before a burst starts.
+  logic [DEPTH-1:0] open_record;      // valid, not closing, failed, aborted or touched
+  logic [DEPTH-1:0] usable;
+  logic [DEPTH-1:0] saving;
   logic [DEPTH-1:0] match;
-  logic [DEPTH-1:0] match_age;
-  logic [SLOT-1:0]  newest_age;
+  logic [DEPTH-1:0] below_head;       // slots past the wrap, newer than those from the head up
+  logic [DEPTH-1:0] newer_match;
+  logic [DEPTH-1:0] lookup_select;
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      match[slot] = valid[slot] && !closing[slot] && saved[slot] && !failed[slot] && !aborted[slot]
-                    && !touched[slot] && terminal[slot] == lookup_terminal;
+      open_record[slot] = valid[slot] && !closing[slot] && !failed[slot] && !aborted[slot] && !touched[slot];
+      usable[slot]      = open_record[slot] && saved[slot];
+      saving[slot]      = symbol_save && !complete[slot] && save_slot == SLOT'(slot);
+      match[slot]       = open_record[slot] && (saved[slot] || saving[slot])
+                          && terminal[slot] == lookup_terminal;
+      below_head[slot]  = SLOT'(slot) < head;
     end
-    for (int age = 0; age < DEPTH; age++) begin
-      match_age[age] = match[head + SLOT'(age)];
-    end
-    newest_age = '0;
-    for (int age = 0; age < DEPTH; age++) begin
-      if (match_age[age]) begin
-        newest_age = SLOT'(age);
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      newer_match[slot] = 1'b0;
+      for (int other = 0; other < DEPTH; other++) begin
+        if (other > slot) begin
+          newer_match[slot] = newer_match[slot] || (match[other] && (below_head[other] || !below_head[slot]));
+        end else if (other < slot) begin
+          newer_match[slot] = newer_match[slot] || (match[other] && below_head[other] && !below_head[slot]);
+        end
       end
     end
   end
 
-  assign lookup_hit   = |match;
-  assign lookup_state = state[head + newest_age];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_select <= '0;
+    end else begin
+      lookup_select <= match & ~newer_match;
+    end
+  end
+
+  always_comb begin
+    lookup_state = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      lookup_state = lookup_state | ({32{lookup_select[slot]}} & state[slot]);
+    end
+  end
+
+  assign lookup_hit = (lookup_select & usable) != '0;
 
   // LIVE BURST VIEW
   assign live_pending  = valid[live_slot] && !closing[live_slot] && !complete[live_slot]

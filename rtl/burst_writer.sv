@@ -10,7 +10,10 @@ module burst_writer #(
   input  logic            head_valid,
   input  logic [31:0]     head_data,
   input  logic [1:0]      head_tag,
+  input  logic            head_missed,
   output logic            pop,
+  output logic            blocked_beat,
+  output logic [15:0]     beat_index,
   output logic [1:0]      frame_tag,
   output logic            frame_strobe,
 
@@ -113,10 +116,7 @@ module burst_writer #(
   logic [9:0]  prep_length;
   logic [1:0]  prep_tag;
   logic [16:0] prep_end;
-  logic        prep_missed;        // start reached while the queue was full
-  logic        full_seen;          // a beat of this frame was taken while the queue was full
-  logic [15:0] full_index;         // the index of the last such beat
-  logic [1:0]  full_tag;
+  logic        prep_missed;        // start beat taken while waiting for room in the queue
   logic        start_match;
   logic        active_valid;
   logic        load;
@@ -127,6 +127,10 @@ module burst_writer #(
   assign load = head_valid && !prep_valid;
   assign pop  = load;
 
+  // Beats that mark a missed start, here and in the map FIFO
+  assign blocked_beat = beat_valid && !beat_frame && queue_full && !active_valid;
+  assign beat_index   = index_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prep_valid   <= 1'b0;
@@ -136,32 +140,15 @@ module burst_writer #(
       prep_settled <= prep_valid && !activate && !drop_done;
       if (load) begin
         prep_valid  <= 1'b1;
-        prep_missed <= 1'b0;
-      end else if (activate || drop_done) begin
-        prep_valid <= 1'b0;
+        prep_missed <= head_missed;
+      end else begin
+        if (activate || drop_done) begin
+          prep_valid <= 1'b0;
+        end
+        if (prep_valid && blocked_beat && prep_tag == frame_tag && prep_start == index_next) begin
+          prep_missed <= 1'b1;
+        end
       end
-      if (prep_settled && beat_valid && !beat_frame && start_match && queue_full && !active_valid) begin
-        prep_missed <= 1'b1;
-      end
-    end
-  end
-
-  // An entry whose start went by while the queue was full, waiting here or in the map FIFO, is lost to
-  // the backlog and counted as an overflow, not as late.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      full_seen <= 1'b0;
-    end else if (flush || frame_strobe) begin
-      full_seen <= 1'b0;
-    end else if (beat_valid && queue_full) begin
-      full_seen <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_valid && !beat_frame && queue_full) begin
-      full_index <= index_next;
-      full_tag   <= frame_tag;
     end
   end
 
@@ -183,30 +170,31 @@ module burst_writer #(
   logic        start_passed;
   logic        overlap;
   logic        old_frame;
-  logic        start_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_match   <= 1'b0;
-      start_passed  <= 1'b0;
-      overlap       <= 1'b0;
-      old_frame     <= 1'b0;
-      start_blocked <= 1'b0;
+      start_match  <= 1'b0;
+      start_passed <= 1'b0;
+      overlap      <= 1'b0;
+      old_frame    <= 1'b0;
     end else begin
-      start_match   <= index_next == prep_start;
-      start_passed  <= index_next > prep_start;
-      overlap       <= last_end_valid && {1'b0, prep_start} <= last_end;
-      old_frame     <= prep_tag != frame_tag;
-      start_blocked <= full_seen && full_tag == prep_tag && prep_start <= full_index;
+      start_match  <= index_next == prep_start;
+      start_passed <= index_next > prep_start;
+      overlap      <= last_end_valid && {1'b0, prep_start} <= last_end;
+      old_frame    <= prep_tag != frame_tag;
     end
   end
 
   // DROPPED ENTRIES
+  // An entry whose start beat was taken while it waited for room in the queue is counted as an
+  // overflow, also when its frame has ended since.
   logic late;
+  logic overflowed;
 
-  assign late      = old_frame || overlap || start_passed;
-  assign drop      = prep_settled && (flush || late);
-  assign drop_done = drop && !queue_full;
+  assign late       = old_frame || overlap || start_passed;
+  assign drop       = prep_settled && (flush || late);
+  assign drop_done  = drop && !queue_full;
+  assign overflowed = prep_missed && !overlap;
 
   // RESTORE WORD
   // Writes to the prepared terminal's front-end half are forwarded, and a read still in
@@ -265,13 +253,25 @@ module burst_writer #(
   end
 
   // A burst of the same terminal as the last started one, whose record is not saved yet, continues from
-  // the state that the front end carries, and takes that burst's last loop steps once they are out. Otherwise the newest saved state of the same terminal still
-  // waiting for its header wins, and the restored word serves when there is none.
+  // the state that the front end carries, and takes that burst's last loop steps once they are out.
+  // Otherwise the newest saved state of the same terminal still waiting for its header wins, and the
+  // restored word serves when there is none. The terminal compare is registered. The live slot and the
+  // prepared terminal settle at least two clocks before a burst starts, so it is current when used.
   logic live_started;
+  logic live_same;
   logic chain;
 
   assign lookup_terminal = prep_terminal;
-  assign chain           = live_started && live_pending && live_terminal == prep_terminal;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_same <= 1'b0;
+    end else begin
+      live_same <= live_started && live_terminal == prep_terminal;
+    end
+  end
+
+  assign chain = live_same && live_pending;
 
   always_ff @(posedge clk) begin
     fe_load_chain <= chain;
@@ -346,9 +346,8 @@ module burst_writer #(
   assign push_length   = prep_length;
   assign push_bank     = parity;
 
-  assign late_event     = drop_done && !flush && !prep_missed && !(start_blocked && !overlap && !old_frame);
-  assign overflow_event = (drop_done && !flush && (prep_missed || (start_blocked && !overlap && !old_frame)))
-                          || symbol_abort;
+  assign late_event     = drop_done && !flush && !overflowed;
+  assign overflow_event = (drop_done && !flush && overflowed) || symbol_abort;
 
   // SLOTS OF STARTED BURSTS
   // Two places cover a front-end latency of up to two bursts.

@@ -1,6 +1,7 @@
 // Single-port 64x64 SRAM with registered inputs and captured outputs.
 module sram_64x64 (
   input  logic        clk,
+  input  logic        rst_n,             // core reset, taken by the memory enable only
   input  logic        test_en,
   input  logic        read,
   input  logic        write,
@@ -20,10 +21,12 @@ module sram_64x64 (
   logic [63:0] mask;
 
   // The controls have no reset. rst_n stops the core clock, and an access made pending by the last edge
-  // that passes the gate is then held, whole, for the first edge after the release, so no edge at the
-  // macro meets a control that the reset changes.
+  // that passes the gate is then held, whole, for the first edge after the release. Only the memory
+  // enable takes rst_n, so at that last edge one flop decides between the whole access and none. A
+  // request that the same edge left in the store's request registers is dropped at the first edge
+  // after the release, where rst_n is still low.
   always_ff @(posedge clk) begin
-    enable_q <= read || write;
+    enable_q <= (read || write) && rst_n;
     read_q   <= read;
     write_q  <= write;
   end

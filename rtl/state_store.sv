@@ -37,15 +37,18 @@ module state_store (
   assign host_grant    = (host_read || host_write) && !writer_access && !reader_access;
 
   // REQUEST REGISTERS
-  // A granted request reaches the macro one clock after its grant, so the data multiplexer
-  // switches on flops and not on the decode of the burst sides.
-  logic       read_q;
-  logic       write_q;
-  logic       writer_q;
-  logic       reader_q;
-  logic [5:0] address_q;
+  // A granted request and its write data are registered in the grant clock and reach the macro one
+  // clock later, so the wrapper loads only from flops. These registers have no asynchronous reset,
+  // because the wrapper loads them at the last edge before rst_n stops the clock, and a clear racing
+  // that edge could mix one request's write with another's lanes, address or data.
+  logic        read_q;
+  logic        write_q;
+  logic        writer_q;
+  logic        reader_q;
+  logic [5:0]  address_q;
+  logic [63:0] data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q   <= 1'b0;
       write_q  <= 1'b0;
@@ -68,47 +71,25 @@ module state_store (
     end
   end
 
-  // Write data is taken a clock after the grant, so every source must hold its word over that
-  // clock. The write side keeps it until its record leaves the queue, the read side writes back
-  // only while nothing is in flight, and the host keeps it until its acknowledge has crossed back.
-  logic [31:0] previous_writer_data;
-  logic [31:0] previous_reader_data;
-  logic [63:0] previous_host_data;
-
+  // The write side owns the front-end half and the read side the carrier half.
   always_ff @(posedge clk) begin
-    previous_writer_data <= writer_data;
-    previous_reader_data <= reader_data;
-    previous_host_data   <= host_data;
-  end
-
-  always @(posedge clk) begin
-    if (write_q && writer_q) begin
-      assert (writer_data == previous_writer_data);
-    end
-    if (write_q && reader_q) begin
-      assert (reader_data == previous_reader_data);
-    end
-    if (write_q && !writer_q && !reader_q) begin
-      assert (host_data == previous_host_data);
-    end
+    data_q[31:0]  <= writer_access ? writer_data : host_data[31:0];
+    data_q[63:32] <= reader_access ? reader_data : host_data[63:32];
   end
 
   // PORT
-  // The write side owns the front-end half and the read side the carrier half.
-  logic [63:0] data;
-  logic [3:0]  lanes;
+  logic [3:0] lanes;
 
-  assign data[31:0]  = writer_q ? writer_data : host_data[31:0];
-  assign data[63:32] = reader_q ? reader_data : host_data[63:32];
-  assign lanes       = writer_q ? 4'b0011 : reader_q ? 4'b1100 : 4'hF;
+  assign lanes = writer_q ? 4'b0011 : reader_q ? 4'b1100 : 4'hF;
 
   sram_64x64 u_sram (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_en     (test_en),
     .read        (read_q),
     .write       (write_q),
     .address     (address_q),
-    .write_data  (data),
+    .write_data  (data_q),
     .write_lanes (lanes),
     .read_data   (read_data)
   );

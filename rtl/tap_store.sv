@@ -38,6 +38,9 @@ module tap_store #(
   // REQUEST REGISTERS
   // A granted request reaches the macros one clock after its grant. The data and address
   // multiplexers of all six macros then switch on flops, and the read side's decode ends here.
+  // These registers have no asynchronous reset, because the wrappers load them at the last edge
+  // before rst_n stops the clock, and a clear racing that edge could mix one request's write with
+  // another's address, lanes or data.
   logic        burst_read_q;
   logic        burst_write_q;
   logic [5:0]  burst_terminal_q;
@@ -48,7 +51,7 @@ module tap_store #(
   logic [3:0]  host_lanes_q;
   logic [15:0] host_data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       burst_read_q  <= 1'b0;
       burst_write_q <= 1'b0;
@@ -83,18 +86,12 @@ module tap_store #(
     end
   end
 
-  // The taps are taken a clock after the write grant. The read side writes back only once no
-  // symbol is in flight, so they hold still over that clock.
-  logic [TAPS*32-1:0] previous_taps;
+  // The wrappers take the taps from a copy made every clock, so a write-back carries the taps of its
+  // grant clock. The equalizer's own tap registers are cleared asynchronously by rst_n.
+  logic [MACROS-1:0][63:0] stored_word_q;
 
   always_ff @(posedge clk) begin
-    previous_taps <= tap_state;
-  end
-
-  always @(posedge clk) begin
-    if (burst_write_q) begin
-      assert (tap_state == previous_taps);
-    end
+    stored_word_q <= stored_word;
   end
 
   // MACROS
@@ -105,11 +102,12 @@ module tap_store #(
 
     sram_64x64 u_sram (
       .clk         (clk),
+      .rst_n       (rst_n),
       .test_en     (test_en),
       .read        (burst_read_q || (host_select && !host_write_q)),
       .write       (burst_write_q || (host_select && host_write_q)),
       .address     (host_select ? host_terminal_q : burst_terminal_q),
-      .write_data  (host_select ? {4{host_data_q}} : stored_word[index]),
+      .write_data  (host_select ? {4{host_data_q}} : stored_word_q[index]),
       .write_lanes (host_select ? host_lanes_q : 4'hF),
       .read_data   (captured[index])
     );

@@ -245,6 +245,8 @@ module kholm_demod_tb;
   logic [25:0] dec_previous;
   bit early_beat;                 // one beat two clocks after a regular one
   int drop_left;                  // beats still to send between regular ones, each dropped
+  int late_beat;                  // a beat sent late_left clocks after its regular place
+  int late_left;
   int drops_sent;
   int hold_mode;                  // 0 ready, 1 random within the allowance
   int hold_left;
@@ -328,6 +330,8 @@ module kholm_demod_tb;
     dec_previous = '0;
     early_beat = 1'b0;
     drop_left = 0;
+    late_beat = -1;
+    late_left = 0;
     drops_sent = 0;
     hold_mode = 0;
     hold_left = 0;
@@ -538,6 +542,7 @@ module kholm_demod_tb;
   task automatic port_step();
     int beats_before;
     int current;
+    bit beat_held;
 
     core_cycle++;
     beats_before = beat_next;
@@ -553,7 +558,12 @@ module kholm_demod_tb;
       map_next++;
 
     // sample beat
-    if (stream_on && beat_phase == 0) begin
+    beat_held = stream_on && beat_phase == 0 && beat_next == late_beat && late_left > 0;
+    if (beat_held) begin
+      smp_valid = 1'b0;
+      late_left--;
+    end
+    else if (stream_on && beat_phase == 0) begin
       smp_valid = 1'b1;
       smp_data = beat_word(beat_next);
       if (strobe_every_beat)
@@ -576,7 +586,8 @@ module kholm_demod_tb;
     else begin
       smp_valid = 1'b0;
     end
-    beat_phase = (beat_phase + 1) % CLOCKS_PER_BEAT;
+    if (!beat_held)
+      beat_phase = (beat_phase + 1) % CLOCKS_PER_BEAT;
 
     // burst map
     map_valid = 1'b0;
@@ -1093,6 +1104,7 @@ module kholm_demod_tb;
       "counter_saturation": return 1600000;
       "reset_at_switch_end": return 500000;
       "same_terminal_guard": return 1300000;
+      "same_terminal_late_beat": return 1000000;
       "short_guard_queue": return 330000;
       "ahb_write_at_header": return 4500000;
       "ahb_write_after_burst": return 23000000;
@@ -1147,6 +1159,7 @@ module kholm_demod_tb;
       "decision_clock": run_decision_clock();
       "header_tie": run_header_tie();
       "same_terminal_guard": run_same_terminal_guard();
+      "same_terminal_late_beat": run_same_terminal_late_beat();
       "short_guard_queue": run_short_guard_queue();
       "ahb_write_at_header": run_ahb_write_at_header();
       "ahb_write_after_burst": run_ahb_write_after_burst();
@@ -3023,6 +3036,71 @@ module kholm_demod_tb;
                          word[1:0], first_lengths[n], gap));
       end
     counter_expect(REG_CNT_HDR_FAIL, 24, "CNT_HDR_FAIL");
+  endtask
+
+  // The same pairs at guards 6 to 9, with header symbol 0 of the second burst taken up to three clocks
+  // late, which the sample port allows (Kholm-DEMOD interface, Samples). The first burst's save then
+  // falls in every clock from just after the load of the second burst's front-end half to several
+  // clocks before it.
+  task automatic late_guard_pair(input int first_length, input int first_header, input int gap, input int late,
+                                 output logic [31:0] front_end);
+    logic [63:0] word;
+    int second;
+    init_terminal(12);
+    open_frame(beat_next + 8);
+    void'(add_burst(12, MOD_QPSK, first_length, first_header));
+    second = add_burst(12, MOD_QPSK, 150, HDR_GOOD, gap);
+    late_beat = burst_beat(second);
+    late_left = late;
+    wait_traffic(20000);
+    late_beat = -1;
+    mem_read(MEMORY_S, 12, word);
+    front_end = word[31:0];
+  endtask
+
+  task automatic run_same_terminal_late_beat();
+    logic [31:0] reference;
+    int first_lengths [2] = '{0, 3};
+    power_on();
+    set_terminal(12, 0.9, 0.0, 0.0);
+    guard_pair(150, HDR_GOOD, 14, reference);
+    $display("guard 14: gain %h, delay %0d, %0d bursts", reference[31:16], stored_delay(reference), reference[1:0]);
+
+    // two accepted bursts
+    for (int gap = 6; gap <= 9; gap++)
+      for (int late = 0; late <= 3; late++) begin
+        logic [31:0] word;
+        int gain_step;
+        int delay_step;
+        late_guard_pair(150, HDR_GOOD, gap, late, word);
+        gain_step = int'(word[31:16]) - int'(reference[31:16]);
+        delay_step = stored_delay(word) - stored_delay(reference);
+        $display("guard %0d, %0d clocks late: gain %h, delay %0d, %0d bursts", gap, late, word[31:16],
+                 stored_delay(word), word[1:0]);
+        if (word[1:0] != 2'd2)
+          fail($sformatf("S of terminal 12 counts %0d bursts after two accepted bursts at guard %0d, %0d clocks late",
+                         word[1:0], gap, late));
+        if (gain_step > 1 || gain_step < -1)
+          fail($sformatf("gain %h after two bursts at guard %0d, %0d clocks late, %h at guard 14",
+                         word[31:16], gap, late, reference[31:16]));
+        if (delay_step > GUARD_DELAY_TOLERANCE || delay_step < -GUARD_DELAY_TOLERANCE)
+          fail($sformatf("delay %0d after two bursts at guard %0d, %0d clocks late, %0d at guard 14",
+                         stored_delay(word), gap, late, stored_delay(reference)));
+      end
+
+    // a short first burst whose header is refused
+    foreach (first_lengths[n])
+      for (int gap = 6; gap <= 9; gap++)
+        for (int late = 0; late <= 3; late++) begin
+          logic [31:0] word;
+          late_guard_pair(first_lengths[n], HDR_RESERVED, gap, late, word);
+          $display("refused %0d-symbol burst, guard %0d, %0d clocks late: gain %h, delay %0d, %0d bursts",
+                   first_lengths[n], gap, late, word[31:16], stored_delay(word), word[1:0]);
+          if (word[1:0] != 2'd2)
+            fail($sformatf("S of terminal 12 counts %0d bursts after a refused %0d-symbol burst and an accepted one at guard %0d, %0d clocks late",
+                           word[1:0], first_lengths[n], gap, late));
+        end
+    counter_expect(REG_CNT_HDR_FAIL, 32, "CNT_HDR_FAIL");
   endtask
 
   // SHORT GUARDS AND THE BURST QUEUE

@@ -68,11 +68,21 @@ function_lane() {
     python3 scripts/mutant_proofs.py --build build/checks/mutant_proofs_bad tests/cases/proof_*.toml
   run carrier_loop_latency pass python3 scripts/carrier_loop_latency.py
   run carrier_loop_latency_long fail --expect 'above the limit of 14' python3 scripts/carrier_loop_latency.py --extra-stages 4
-  run macro_inputs pass python3 scripts/macro_inputs_check.py
+  run macro_inputs pass --expect '^MACRO INPUTS PASS: .* also one stage up$' python3 scripts/macro_inputs_check.py
   run macro_inputs_async_clear fail --expect 'g_bank\[0\]\.u_sram\.u_macro A_MEN: FAIL, .* asynchronous reset' \
     --expect 'g_bank\[0\]\.u_sram\.u_macro A_ADDR: FAIL, .* on another clock net' \
     --expect 'g_bank\[0\]\.u_sram\.u_macro A_REN: FAIL, bit 0 from \$logic_and' --expect '^MACRO INPUTS FAIL' \
     python3 scripts/macro_inputs_check.py --replace tests/cases/macro_inputs_async_clear.sv --build build/checks/macro_inputs_case
+  run macro_inputs_request_clear fail \
+    --expect 'u_state_store\.u_sram\.u_macro A_WEN one stage up: FAIL, .*u_state_store\.write_q' \
+    --expect 'u_state_store\.u_sram\.u_macro A_DIN one stage up: FAIL, .*u_core_registers\.memory_data' \
+    --expect '^MACRO INPUTS FAIL' python3 scripts/macro_inputs_check.py --replace tests/cases/macro_inputs_request_clear.sv \
+    --build build/checks/macro_inputs_request_clear
+  run macro_inputs_reset_in_write fail \
+    --expect 'u_state_store\.u_sram\.u_macro A_MEN one stage up: FAIL, the register does not load 0' \
+    --expect 'u_state_store\.u_sram\.u_macro A_WEN one stage up: FAIL, the core reset .* reaches' \
+    --expect '^MACRO INPUTS FAIL' python3 scripts/macro_inputs_check.py --replace tests/cases/macro_inputs_reset_in_write.sv \
+    --build build/checks/macro_inputs_reset_in_write
 }
 
 flow_lane() {
@@ -117,7 +127,8 @@ failed=0
 failures=()
 for name in signoff_function clock_switch clock_switch_broken reset_x reset_x_dropped_reset reset_x_dropped_drain_reset \
             reset_x_dropped_parity_reset reset_x_no_map mutant_proofs mutant_proofs_bad carrier_loop_latency \
-            carrier_loop_latency_long macro_inputs macro_inputs_async_clear flow early floorplan floorplan_pending_unknown floorplan_misplaced \
+            carrier_loop_latency_long macro_inputs macro_inputs_async_clear macro_inputs_request_clear macro_inputs_reset_in_write \
+            flow early floorplan floorplan_pending_unknown floorplan_misplaced \
             scan_shift scan_shift_broken; do
   echo "=== $name"
   cat "$logs/$name.log" 2>/dev/null

@@ -75,22 +75,28 @@ module frame_tag_cluster #(
   logic        head_valid;
   logic [31:0] head_data;
   logic [1:0]  head_tag;
+  logic        head_missed;
   logic        pop;
+  logic        blocked_beat;
+  logic [15:0] beat_index;
   logic [1:0]  frame_tag;
 
   map_fifo u_map_fifo (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .open       (map_open),
-    .map_valid  (map_valid),
-    .map_data   (map_data),
-    .map_ready  (map_ready),
-    .frame_tag  (frame_tag),
-    .pop        (pop),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_tag   (head_tag),
-    .level      (map_level)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .open         (map_open),
+    .map_valid    (map_valid),
+    .map_data     (map_data),
+    .map_ready    (map_ready),
+    .frame_tag    (frame_tag),
+    .pop          (pop),
+    .blocked_beat (blocked_beat),
+    .beat_index   (beat_index),
+    .head_valid   (head_valid),
+    .head_data    (head_data),
+    .head_tag     (head_tag),
+    .head_missed  (head_missed),
+    .level        (map_level)
   );
 
   burst_writer #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_burst_writer (
@@ -100,7 +106,10 @@ module frame_tag_cluster #(
     .head_valid              (head_valid),
     .head_data               (head_data),
     .head_tag                (head_tag),
+    .head_missed             (head_missed),
     .pop                     (pop),
+    .blocked_beat            (blocked_beat),
+    .beat_index              (beat_index),
     .frame_tag               (frame_tag),
     .frame_strobe            (frame_strobe),
     .beat_valid              (beat_valid),
