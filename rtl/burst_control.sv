@@ -78,7 +78,7 @@ module burst_control #(
 );
 
   localparam int FIFO_DEPTH  = 16;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 32;
   localparam int QUEUE_SLOT  = $clog2(QUEUE_DEPTH);
 
   // PORT STATE
@@ -197,6 +197,7 @@ module burst_control #(
   logic [9:0]      push_length;
   logic            push_bank;
   logic            queue_full;
+  logic            closing_room;
   logic            queue_empty;
   logic [QUEUE_SLOT-1:0] tail_slot;
   logic [QUEUE_SLOT-1:0] symbol_slot;
@@ -229,6 +230,7 @@ module burst_control #(
   logic [8:0]      head_end;
   logic            head_touched;
   logic            head_commit_pending;
+  logic [9:0]      head_trail;
   logic [31:0]     head_state;
   logic            next_valid;
   logic            next_closing;
@@ -247,6 +249,7 @@ module burst_control #(
     .push_length         (push_length),
     .push_bank           (push_bank),
     .full                (queue_full),
+    .closing_room        (closing_room),
     .empty               (queue_empty),
     .tail_slot           (tail_slot),
     .symbol_slot         (symbol_slot),
@@ -276,6 +279,7 @@ module burst_control #(
     .head_end            (head_end),
     .head_touched        (head_touched),
     .head_commit_pending (head_commit_pending),
+    .head_trail          (head_trail),
     .head_state          (head_state),
     .next_valid          (next_valid),
     .next_closing        (next_closing),
@@ -345,6 +349,7 @@ module burst_control #(
     .push_length         (push_length),
     .push_bank           (push_bank),
     .queue_full          (queue_full),
+    .closing_room        (closing_room),
     .tail_slot           (tail_slot),
     .symbol_slot         (symbol_slot),
     .symbol_abort        (symbol_abort),
@@ -443,6 +448,7 @@ module burst_control #(
     .head_end               (head_end),
     .head_touched           (head_touched),
     .head_commit_pending    (head_commit_pending),
+    .head_trail             (head_trail),
     .header_good            (header_good),
     .header_failed          (header_failed),
     .pop                    (queue_pop),

@@ -12,6 +12,7 @@ module burst_queue #(
   input  logic [9:0]      push_length,
   input  logic            push_bank,
   output logic            full,
+  output logic            closing_room,      // a closing push is taken in this clock
   output logic            empty,
   output logic [$clog2(DEPTH)-1:0] tail_slot,
 
@@ -50,6 +51,7 @@ module burst_queue #(
   output logic            head_touched,
   output logic            head_commit_pending,
   output logic [31:0]     head_state,
+  output logic [9:0]      head_trail,
 
   // NEXT
   output logic            next_valid,
@@ -86,6 +88,7 @@ module burst_queue #(
   logic [DEPTH-1:0]       touched;
   logic [DEPTH-1:0][8:0]  end_pointer;
   logic [DEPTH-1:0][31:0] state;
+  logic [DEPTH-1:0][9:0]  trail;             // closing words that follow the record's own words
   logic [SLOT-1:0]        head;
   logic [SLOT-1:0]        next;
   logic [SLOT:0]          count;
@@ -94,6 +97,20 @@ module burst_queue #(
   assign next      = head + SLOT'(1);
   assign full      = count == (SLOT+1)'(DEPTH);
   assign empty     = count == '0;
+
+  // CLOSINGS
+  // A closing entry adds one to the trail of the newest record when that record is not the head, whose
+  // trail the read side may already be giving out, and its trail is below 1023. Otherwise it takes a
+  // record of its own. Closing entries therefore take at most two records, both at the head, and every
+  // other record is a started burst.
+  logic [SLOT-1:0] newest;
+  logic            merge;
+  logic            push_record;
+
+  assign newest       = tail_slot - SLOT'(1);
+  assign merge        = push_closing && count > (SLOT+1)'(1) && trail[newest] != 10'h3FF;
+  assign closing_room = merge || !full;
+  assign push_record  = push && !merge && !full;
 
   // A host write of the pushed terminal in the push clock or the clock before marks the new record. The
   // write side loads the front end's state at the end of the push clock from a word formed a clock
@@ -168,7 +185,7 @@ module burst_queue #(
       end
 
       // Push
-      if (push && !full) begin
+      if (push_record) begin
         valid[tail_slot]     <= 1'b1;
         closing[tail_slot]   <= push_closing;
         bank[tail_slot]      <= push_bank;
@@ -181,7 +198,7 @@ module burst_queue #(
         touched[tail_slot]   <= push_touched;
       end
 
-      count <= count + (SLOT+1)'(push && !full) - (SLOT+1)'(pop && valid[head]);
+      count <= count + (SLOT+1)'(push_record) - (SLOT+1)'(pop && valid[head]);
     end
   end
 
@@ -195,9 +212,13 @@ module burst_queue #(
       state[save_slot]       <= symbol_state;
       end_pointer[save_slot] <= symbol_end;
     end
-    if (push && !full) begin
+    if (push_record) begin
       terminal[tail_slot] <= push_terminal;
       length[tail_slot]   <= push_length;
+      trail[tail_slot]    <= '0;
+    end
+    if (push && merge) begin
+      trail[newest] <= trail[newest] + 10'd1;
     end
   end
 
@@ -217,6 +238,7 @@ module burst_queue #(
   assign head_end            = end_pointer[head];
   assign head_touched        = touched[head];
   assign head_state          = state[head];
+  assign head_trail          = trail[head];
   assign head_commit_pending = valid[head] && saved[head] && good[head] && !touched[head]
                                && !aborted[head] && !committed[head];
 

@@ -16,6 +16,7 @@ module burst_reader #(
   input  logic [8:0]      head_end,
   input  logic            head_touched,
   input  logic            head_commit_pending,
+  input  logic [9:0]      head_trail,
   output logic            header_good,
   output logic            header_failed,
   output logic            pop,
@@ -263,14 +264,21 @@ module burst_reader #(
   // SEQUENCE
   logic load_now;
   logic close_now;
+  logic finish_ready;
+  logic trail_now;
   logic finish_now;
   logic writeback_done;
+  logic [9:0] trail_sent;
 
-  assign load_now   = state == LOAD && !head_aborted && taps_ready && carrier_ready && drained;
-  assign close_now  = state == CLOSE && drained && fifo_level < 5'(DEPTH);
-  assign finish_now = state == FINISH && head_complete && !head_commit_pending;
+  // A record's trail of closing words goes out after its own words, one a clock while the decision FIFO
+  // has room, and the record leaves the queue after the last of them.
+  assign load_now     = state == LOAD && !head_aborted && taps_ready && carrier_ready && drained;
+  assign close_now    = state == CLOSE && drained && fifo_level < 5'(DEPTH);
+  assign finish_ready = state == FINISH && head_complete && !head_commit_pending;
+  assign trail_now    = finish_ready && trail_sent != head_trail && fifo_level < 5'(DEPTH);
+  assign finish_now   = finish_ready && trail_sent == head_trail;
 
-  assign closing_push    = close_now;
+  assign closing_push    = close_now || trail_now;
   assign closing_word    = {1'b1, 3'd7, 22'h0};
   assign burst_mod       = mod;
   assign pop             = finish_now;
@@ -302,6 +310,7 @@ module burst_reader #(
       hdr_start          <= 1'b0;
       good_event         <= 1'b0;
       failure_event      <= 1'b0;
+      trail_sent         <= '0;
     end else begin
       header_good   <= 1'b0;
       header_failed <= 1'b0;
@@ -311,6 +320,9 @@ module burst_reader #(
       hdr_start     <= 1'b0;
       good_event    <= 1'b0;
       failure_event <= 1'b0;
+      if (trail_now) begin
+        trail_sent <= trail_sent + 10'd1;
+      end
 
       // Symbols in flight and quiet time
       in_flight <= in_flight + 5'(fetch && payload) - 5'(out_valid);
@@ -330,6 +342,7 @@ module burst_reader #(
       case (state)
         IDLE: begin
           fetch_index        <= '0;
+          trail_sent         <= '0;
           close_good         <= 1'b0;
           tap_written_done   <= 1'b0;
           state_written_done <= 1'b0;

@@ -46,6 +46,7 @@ module burst_writer #(
   output logic [9:0]      push_length,
   output logic            push_bank,
   input  logic            queue_full,
+  input  logic            closing_room,
   input  logic [$clog2(QUEUE_DEPTH)-1:0] tail_slot,
   output logic [$clog2(QUEUE_DEPTH)-1:0] symbol_slot,
   output logic            symbol_abort,
@@ -121,6 +122,8 @@ module burst_writer #(
   logic        active_valid;
   logic        load;
   logic        activate;
+  logic        start_beat;
+  logic        bank_drop;
   logic        drop;
   logic        drop_done;
 
@@ -137,12 +140,12 @@ module burst_writer #(
       prep_settled <= 1'b0;
       prep_missed  <= 1'b0;
     end else begin
-      prep_settled <= prep_valid && !activate && !drop_done;
+      prep_settled <= prep_valid && !activate && !drop_done && !bank_drop;
       if (load) begin
         prep_valid  <= 1'b1;
         prep_missed <= head_missed;
       end else begin
-        if (activate || drop_done) begin
+        if (activate || drop_done || bank_drop) begin
           prep_valid <= 1'b0;
         end
         if (prep_valid && blocked_beat && prep_tag == frame_tag && prep_start == index_next) begin
@@ -193,7 +196,7 @@ module burst_writer #(
 
   assign late       = old_frame || overlap || start_passed;
   assign drop       = prep_settled && (flush || late);
-  assign drop_done  = drop && !queue_full;
+  assign drop_done  = drop && closing_room;
   assign overflowed = prep_missed && !overlap;
 
   // RESTORE WORD
@@ -290,8 +293,12 @@ module burst_writer #(
   logic [10:0] remaining;
   logic        final_beat;
 
-  assign activate = prep_settled && restore_ready && !drop && start_match && !queue_full
-                    && !active_valid && beat_valid && !beat_frame;
+  // A burst whose bank is full at its start beat would overrun it with its first symbol. It is dropped
+  // there as an overflow, takes its place in the bank order and does not reach the front end.
+  assign start_beat = prep_settled && restore_ready && !drop && start_match && !active_valid
+                      && beat_valid && !beat_frame;
+  assign activate   = start_beat && !queue_full && !bank_full[parity];
+  assign bank_drop  = start_beat && bank_full[parity] && closing_room;
 
   assign beat_first  = activate;
   assign beat_window = activate || (beat_valid && active_valid);
@@ -311,8 +318,10 @@ module burst_writer #(
       end else if (activate) begin
         active_valid <= 1'b1;
       end
+      if (activate || bank_drop) begin
+        parity <= !parity;
+      end
       if (activate) begin
-        parity     <= !parity;
         remaining  <= 11'd18 + 11'(prep_length);
         final_beat <= 1'b0;
       end else if (beat_valid && active_valid) begin
@@ -321,7 +330,7 @@ module burst_writer #(
       end
       if (flush || frame_strobe) begin
         last_end_valid <= 1'b0;
-      end else if (activate) begin
+      end else if (activate || bank_drop) begin
         last_end_valid <= 1'b1;
       end
       if (flush) begin
@@ -333,21 +342,23 @@ module burst_writer #(
   end
 
   always_ff @(posedge clk) begin
+    if (activate || bank_drop) begin
+      last_end <= prep_end;
+    end
     if (activate) begin
-      last_end  <= prep_end;
       live_slot <= tail_slot;
     end
   end
 
   // QUEUE PUSH
-  assign push          = activate || drop_done;
+  assign push          = activate || drop_done || bank_drop;
   assign push_closing  = !activate;
   assign push_terminal = prep_terminal;
   assign push_length   = prep_length;
   assign push_bank     = parity;
 
   assign late_event     = drop_done && !flush && !overflowed;
-  assign overflow_event = (drop_done && !flush && overflowed) || symbol_abort;
+  assign overflow_event = (drop_done && !flush && overflowed) || bank_drop || symbol_abort;
 
   // SLOTS OF STARTED BURSTS
   // Two places cover a front-end latency of up to two bursts.

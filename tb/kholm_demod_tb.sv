@@ -1106,6 +1106,7 @@ module kholm_demod_tb;
       "same_terminal_guard": return 1300000;
       "same_terminal_late_beat": return 1000000;
       "short_guard_queue": return 330000;
+      "queue_records": return 600000;
       "ahb_write_at_header": return 4500000;
       "ahb_write_after_burst": return 23000000;
       "carrier_phase": return $test$plusargs("carrier_full") ? 200000000 : 10000000;
@@ -1161,6 +1162,7 @@ module kholm_demod_tb;
       "same_terminal_guard": run_same_terminal_guard();
       "same_terminal_late_beat": run_same_terminal_late_beat();
       "short_guard_queue": run_short_guard_queue();
+      "queue_records": run_queue_records();
       "ahb_write_at_header": run_ahb_write_at_header();
       "ahb_write_after_burst": run_ahb_write_after_burst();
       "carrier_phase": run_carrier_phase();
@@ -3225,6 +3227,109 @@ module kholm_demod_tb;
     hold_force_until = core_cycle + 6000;
     wait_traffic(40000);
     queue_verdict("twenty-four behind a hold", first, 24, 1'b0);
+    disable fork;
+  endtask
+
+  // RECORDS BETWEEN THE WRITE SIDE AND THE READ SIDE
+  // At guards from 3 up a burst is aborted only when it would overrun a 256-symbol bank (Kholm-DEMOD
+  // interface, Throughput and guard), and an entry is late only by the rules of Late and overlapping
+  // entries. The peak bank occupancy in CORE_STATUS[15:8] reads 255 once a bank has been full, so a
+  // train whose peak stays below that must come out complete, with CNT_OVERFLOW and CNT_MAP_LATE at 0.
+  task automatic bank_verdict(input string name, input int first, input int count);
+    logic [31:0] core_status;
+    reg_read(REG_CORE_STATUS, core_status);
+    if (core_status[15:8] == 8'd255)
+      fail($sformatf("%s: a bank was full, so the train does not show the rule", name));
+    queue_verdict(name, first, count, 1'b1);
+    counter_expect(REG_CNT_OVERFLOW, 0, $sformatf("%s: CNT_OVERFLOW", name));
+    counter_expect(REG_CNT_MAP_LATE, 0, $sformatf("%s: CNT_MAP_LATE", name));
+  endtask
+
+  // An entry that overlaps the burst at index `earlier`, offered right behind it, with no symbols on air
+  // of its own, so the bursts around it keep their symbols.
+  function automatic int add_overlapping_entry(int terminal, int earlier);
+    burst_t b;
+    b = bursts[earlier];
+    b.terminal = terminal;
+    b.length = 0;
+    b.header = HDR_SILENT;
+    b.start = bursts[earlier].start + 1;
+    b.outcome = EXP_ABORT;
+    b.level_base = level_i.size();
+    b.hold_enable = 1'b0;
+    bursts.push_back(b);
+    return bursts.size() - 1;
+  endfunction
+
+  task automatic run_queue_records();
+    int first;
+    int burst;
+    int late_entries;
+    logic [31:0] late;
+    logic [31:0] overflow;
+    power_on();
+    for (int t = 0; t <= 3; t++)
+      init_terminal(t);
+    for (int t = 10; t <= 12; t++)
+      init_terminal(t);
+    fork
+      watch_takes();
+    join_none
+
+    // 44 bursts of 2 payload symbols at guard 3, starts 50, 71 and on
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    first = queue_bursts(44, 2, 3);
+    wait_traffic(60000);
+    bank_verdict("44 bursts of 2 symbols at guard 3", first, 44);
+
+    // 40 header-only bursts at guard 3, each 19 symbols in its bank; each closes with one code-7 word
+    // and counts in CNT_BURSTS (Words of a burst and closing words)
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    first = queue_bursts(40, 0, 3);
+    for (int i = first; i < first + 40; i++)
+      bursts[i].outcome = EXP_ABORT;
+    wait_traffic(60000);
+    begin
+      logic [31:0] core_status;
+      reg_read(REG_CORE_STATUS, core_status);
+      $display("40 header-only bursts at guard 3: peak bank occupancy %0d", core_status[15:8]);
+      if (core_status[15:8] == 8'd255)
+        fail("40 header-only bursts at guard 3: a bank was full, so the train does not show the rule");
+    end
+    for (int i = first; i < first + 40; i++)
+      if (!bursts[i].closed)
+        fail($sformatf("header-only burst %0d not closed", i - first));
+    counter_expect(REG_CNT_BURSTS, 40, "40 header-only bursts at guard 3: CNT_BURSTS");
+    counter_expect(REG_CNT_OVERFLOW, 0, "40 header-only bursts at guard 3: CNT_OVERFLOW");
+    counter_expect(REG_CNT_MAP_LATE, 0, "40 header-only bursts at guard 3: CNT_MAP_LATE");
+
+    // 30 bursts of 2 payload symbols at guard 10, each followed by three entries that overlap it, so the
+    // code-7 words of 90 late entries wait among the bursts while the backlog grows
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    open_frame(beat_next + 8);
+    last_end = frame_beat + 50 - 10;
+    first = bursts.size();
+    for (int n = 0; n < 30; n++) begin
+      burst = add_burst(n % 4, MOD_QPSK, 2, HDR_GOOD, 10);
+      for (int k = 0; k < 3; k++)
+        void'(add_overlapping_entry(10 + k, burst));
+    end
+    wait_traffic(80000);
+    late_entries = 0;
+    for (int i = first; i < bursts.size(); i++)
+      if (bursts[i].header == HDR_SILENT) begin
+        late_entries++;
+        if (!bursts[i].aborted)
+          fail($sformatf("overlapping entry %0d not closed with code 7", i - first));
+      end else if (!bursts[i].closed || bursts[i].aborted)
+        fail($sformatf("burst %0d behind overlapping entries not complete", i - first));
+    reg_read(REG_CNT_MAP_LATE, late);
+    reg_read(REG_CNT_OVERFLOW, overflow);
+    $display("30 bursts at guard 10 with %0d overlapping entries: CNT_MAP_LATE %0d, CNT_OVERFLOW %0d",
+             late_entries, late[15:0], overflow[15:0]);
+    if (int'(late[15:0]) != late_entries || overflow[15:0] != 0)
+      fail($sformatf("%0d overlapping entries gave CNT_MAP_LATE %0d and CNT_OVERFLOW %0d, not %0d and 0",
+                     late_entries, late[15:0], overflow[15:0], late_entries));
     disable fork;
   endtask
 
