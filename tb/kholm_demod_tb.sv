@@ -1110,7 +1110,7 @@ module kholm_demod_tb;
       "ahb_write_at_header": return 4500000;
       "ahb_write_after_burst": return 23000000;
       "carrier_phase": return $test$plusargs("carrier_full") ? 200000000 : 10000000;
-      "overflow_across_strobe": return 230000;
+      "overflow_across_strobe": return 400000;
       "late_behind_full_queue": return 200000;
       "reset_in_tap_write": return 120000;
       default: return 270000;
@@ -3217,8 +3217,8 @@ module kholm_demod_tb;
     wait_traffic(30000);
     queue_verdict("guard 32 behind a hold", first, 12, 1'b1);
 
-    // Twenty-four behind a hold past the last start, more than the burst queue holds. Each may
-    // complete or end as an overflow.
+    // Twenty-four behind a hold past the last start, 504 symbols for the two banks. Each may complete
+    // or end as an overflow, and all must complete unless a bank was full.
     reg_write(REG_CNT_CLEAR, 32'h1);
     first = queue_bursts(24, 2, GUARD);
     for (int i = first; i < first + 24; i++)
@@ -3226,7 +3226,11 @@ module kholm_demod_tb;
     wait_beat(burst_beat(first));
     hold_force_until = core_cycle + 6000;
     wait_traffic(40000);
-    queue_verdict("twenty-four behind a hold", first, 24, 1'b0);
+    begin
+      logic [31:0] core_status;
+      reg_read(REG_CORE_STATUS, core_status);
+      queue_verdict("twenty-four behind a hold", first, 24, core_status[15:8] != 8'd255);
+    end
     disable fork;
   endtask
 
@@ -4101,12 +4105,12 @@ module kholm_demod_tb;
   endtask
 
   // OVERFLOW ACROSS A FRAME STROBE
-  // Behind a hold of dec_ready the burst queue fills, and the starts of the last entries of the frame
-  // pass while it is full, one of them prepared and the others still in the map FIFO. The hold lasts
-  // past the next frame strobe, so every one of them is dropped after its frame has ended. The write
-  // side counts such an entry the same way whether it was prepared or still in the map FIFO
-  // (Kholm-DEMOD specification, Write side), so the entries closed with code 7 must all be counted in
-  // one counter.
+  // Behind a hold of dec_ready that lasts past the next frame strobe, the frame's bursts of 40 payload
+  // symbols fill both banks, and the later ones would overrun them. Each of those is aborted and
+  // counted in CNT_OVERFLOW (Kholm-DEMOD interface, Throughput and guard), whether its entry was
+  // prepared or still in the map FIFO at its start, and none of the entries is late, since each was
+  // taken long before its start in its own frame. The entries closed with code 7 must therefore all be
+  // counted in CNT_OVERFLOW.
   task automatic run_overflow_across_strobe();
     int first;
     int strobe_beat;
@@ -4117,7 +4121,7 @@ module kholm_demod_tb;
     for (int t = 0; t <= 3; t++)
       init_terminal(t);
     reg_write(REG_CNT_CLEAR, 32'h1);
-    first = queue_bursts(28, 2, GUARD);
+    first = queue_bursts(28, 40, GUARD);
     for (int i = first; i < first + 28; i++)
       bursts[i].outcome = EXP_EITHER;
     strobe_beat = last_end + 40;
@@ -4139,21 +4143,17 @@ module kholm_demod_tb;
     $display("overflow across a strobe: %0d of 28 entries closed with code 7, CNT_OVERFLOW %0d, CNT_MAP_LATE %0d",
              dropped, overflow[15:0], late[15:0]);
     if (dropped == 0)
-      fail("no entry closed with code 7, so the queue never held up an entry");
-    if (int'(overflow[15:0]) + int'(late[15:0]) != dropped)
-      fail($sformatf("%0d entries closed with code 7, CNT_OVERFLOW %0d and CNT_MAP_LATE %0d", dropped, overflow[15:0], late[15:0]));
-    if (overflow[15:0] != 0 && late[15:0] != 0)
-      fail($sformatf("entries dropped in the same way split between CNT_OVERFLOW %0d and CNT_MAP_LATE %0d",
-                     overflow[15:0], late[15:0]));
+      fail("no entry closed with code 7, so no bank overran");
+    if (int'(overflow[15:0]) != dropped || late[15:0] != 0)
+      fail($sformatf("%0d entries closed with code 7, CNT_OVERFLOW %0d and CNT_MAP_LATE %0d, not %0d and 0",
+                     dropped, overflow[15:0], late[15:0], dropped));
   endtask
 
-  // ENTRIES TAKEN LATE BEHIND A FILLING QUEUE
+  // ENTRIES TAKEN LATE BEHIND A BACKLOG
   // dec_ready is held from the first of 22 bursts at guard 32, so the read side stops once the decision
-  // FIFO is full and the burst queue holds 15 records after the last of them starts. The MAC then offers
-  // two more entries only after both their start beats. Both are late (Kholm-DEMOD interface, Late and
-  // overlapping entries). The first one's code-7 record fills the queue after the second one's start
-  // has passed, so neither start passes while the read side is 16 entries behind, and both must be
-  // counted in CNT_MAP_LATE.
+  // FIFO is full and the burst queue holds many records after the last of them starts. The MAC then
+  // offers two more entries only after both their start beats. Both are late (Kholm-DEMOD interface,
+  // Late and overlapping entries), so both must be counted in CNT_MAP_LATE and none in CNT_OVERFLOW.
   task automatic run_late_behind_full_queue();
     int first;
     int early;

@@ -1,7 +1,7 @@
 // Map FIFO and write side of burst control, wired as in burst_control. The burst queue lies outside, so
 // its lookup and live-burst view are inputs.
 module frame_tag_cluster #(
-  localparam int QUEUE_DEPTH = 16,
+  localparam int QUEUE_DEPTH = 32,
   localparam int QUEUE_SLOT  = $clog2(QUEUE_DEPTH)
 ) (
   input  logic             clk,
@@ -37,6 +37,7 @@ module frame_tag_cluster #(
   output logic [9:0]       push_length,
   output logic             push_bank,
   input  logic             queue_full,
+  input  logic             closing_room,
   input  logic [QUEUE_SLOT-1:0] tail_slot,
   output logic [QUEUE_SLOT-1:0] symbol_slot,
   output logic             symbol_abort,
@@ -136,6 +137,7 @@ module frame_tag_cluster #(
     .push_length             (push_length),
     .push_bank               (push_bank),
     .queue_full              (queue_full),
+    .closing_room            (closing_room),
     .tail_slot               (tail_slot),
     .symbol_slot             (symbol_slot),
     .symbol_abort            (symbol_abort),

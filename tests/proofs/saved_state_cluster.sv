@@ -1,7 +1,7 @@
 // Timing loop, write side and burst queue, wired as in front_end and burst_control, with every input of
 // the timing loop free.
 module saved_state_cluster #(
-  localparam int QUEUE_DEPTH = 16,
+  localparam int QUEUE_DEPTH = 32,
   localparam int QUEUE_SLOT  = $clog2(QUEUE_DEPTH)
 ) (
   input  logic                clk,
@@ -83,6 +83,8 @@ module saved_state_cluster #(
   logic [9:0]          push_length;
   logic                push_bank;
   logic                queue_full;
+  logic                closing_room;
+  logic [9:0]          head_trail;
   logic [QUEUE_SLOT-1:0] tail_slot;
   logic [QUEUE_SLOT-1:0] symbol_slot;
   logic                symbol_abort;
@@ -162,6 +164,7 @@ module saved_state_cluster #(
     .push_length         (push_length),
     .push_bank           (push_bank),
     .queue_full          (queue_full),
+    .closing_room        (closing_room),
     .tail_slot           (tail_slot),
     .symbol_slot         (symbol_slot),
     .symbol_abort        (symbol_abort),
@@ -206,6 +209,7 @@ module saved_state_cluster #(
     .push_length         (push_length),
     .push_bank           (push_bank),
     .full                (queue_full),
+    .closing_room        (closing_room),
     .empty               (queue_empty),
     .tail_slot           (tail_slot),
     .symbol_slot         (symbol_slot),
@@ -236,6 +240,7 @@ module saved_state_cluster #(
     .head_touched        (head_touched),
     .head_commit_pending (head_commit_pending),
     .head_state          (head_state),
+    .head_trail          (head_trail),
     .next_valid          (next_valid),
     .next_closing        (next_closing),
     .next_terminal       (next_terminal),
