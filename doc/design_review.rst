@@ -544,9 +544,9 @@ check that fails on the Release 1.0 RTL and passes on the mended one.
      - medium
      - Ten 2-symbol bursts at guard 3 filled the four-record burst queue at a bank occupancy of 42, so
        three were aborted, and an entry that waited in the map FIFO was counted late.
-     - The queue holds 16 records. An entry whose start passes while the queue is full is counted in
-       ``CNT_OVERFLOW``, not ``CNT_MAP_LATE``.
-     - short_guard_queue (extra bench)
+     - The queue holds 32 records, and closing entries add to the trail of the newest record in place
+       of a record each (QR-1).
+     - short_guard_queue, queue_records (extra bench)
      - passes; fails on Release 1.0
    * - RD-5
      - high
@@ -567,9 +567,10 @@ Fault look at the Release 1.0 mends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mended RTL was read for faults from the requirements, the specification, the Interface document
-and the changed modules, by working cases clock by clock. The findings are FL-20 to FL-24. None is
-mended in this layout. Each run named below fails on the mended RTL and stays outside the sign-off
-bench and its extra bench as a listed miss.
+and the changed modules, by working cases clock by clock. The findings are FL-20 to FL-24. FL-20 to
+FL-22 are mended in the RTL of the current layout, and the runs that show them are in the extra bench.
+FL-23 and FL-24 are not mended, and the run named for FL-23 fails and stays outside the sign-off bench
+and its extra bench as a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -587,27 +588,33 @@ bench and its extra bench as a listed miss.
        ``state_store`` and ``tap_store`` that ``rst_n`` clears asynchronously. A clear that lands in the
        window of the last edge before the clock stops can leave ``write_q`` set with lanes and data
        from another request, and the macro then writes that mix at the first edge after the release.
-     - none in this layout. The order must hold by construction one stage further up, or the clear of
-       those registers must be timed against the last edge.
-     - ``scripts/macro_inputs_check.py`` stops at the wrapper registers and does not see it
-     - open
+     - The request registers in front of the wrappers have no asynchronous reset, and the write data is
+       registered beside them. The memory enable alone takes ``rst_n``, so the last edge before the
+       clock stops makes one flop choose between the whole access and none.
+     - ``scripts/macro_inputs_check.py`` traces each macro input one stage up from the wrapper
+       registers; ``tests/cases/macro_inputs_request_clear.sv`` and
+       ``tests/cases/macro_inputs_reset_in_write.sv`` fail it in CI
+     - passes; 42 of 42 pin classes fail one stage up on the RTL of run R33 (commit ``3b544ca``)
    * - FL-21
      - medium
      - With ``dec_ready`` held past a frame strobe and the queue full, the prepared entry is counted in
        ``CNT_OVERFLOW`` and the entries still in the map FIFO in ``CNT_MAP_LATE``, since the full mark
        clears at the strobe.
-     - none in this layout
-     - overflow_across_strobe (not in the bench): 1 overflow and 4 late of 5 alike entries
-     - open
+     - Each entry in the map FIFO and the prepared entry carry their own mark of a start passed while the
+       queue was full. With QR-1 the queue is full only after a bank would overrun, so entries are
+       dropped at a full bank as overflows at their start beats instead.
+     - overflow_across_strobe (extra bench), restated with 40-symbol bursts that fill both banks
+     - passes: 20 of 28 entries closed with code 7, ``CNT_OVERFLOW`` 20; on commit ``5d37901``, the RTL
+       before QR-1, 7 of the 20 are counted in neither counter
    * - FL-22
      - medium
      - An entry offered after its start beat, behind a queue that filled after that start, is counted in
        ``CNT_OVERFLOW`` and not as late, because the full mark tests any full beat at or after the
        start.
-     - none in this layout
-     - late_behind_full_queue (not in the bench): ``CNT_MAP_LATE`` 1 and ``CNT_OVERFLOW`` 1, expected 2
-       and 0
-     - open
+     - The mark is set only for a beat at the entry's own start. With QR-1 the queue does not fill in
+       this case at all.
+     - late_behind_full_queue (extra bench)
+     - passes: ``CNT_MAP_LATE`` 2, ``CNT_OVERFLOW`` 0
    * - FL-23
      - medium
      - ``rst_n`` during the four-lane ``MEM_CMD`` write of a tap word leaves the lanes already written,
@@ -622,3 +629,33 @@ bench and its extra bench as a listed miss.
      - none in this layout
      - a trace of a 6-symbol 1024-QAM burst
      - open
+
+Short bursts behind the burst queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 34 30 14 13
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - QR-1
+     - high
+     - 44 QPSK bursts of 2 payload symbols at guard 3, every entry offered at once: bursts 35 to 44 were
+       closed with code 7 and counted in ``CNT_OVERFLOW`` at a peak bank occupancy of 168, because the
+       16-record queue ran out long before a bank would overrun. Closing entries took a record each as
+       well.
+     - 32 records. A closing entry adds one to the trail of the newest record unless that record is the
+       head, and the read side gives the trail out after the record's own words. A burst whose bank is
+       full at its start beat is dropped there as an overflow. A record then holds at least 19 places of
+       a bank, so records do not run out before a bank would overrun (specification, Write side; the
+       count is argued, not proved).
+     - queue_records (extra bench): the 44 bursts, 40 header-only bursts at guard 3, and 30 bursts at
+       guard 10 each followed by three overlapping entries
+     - passes: 44 of 44 complete at a peak of 210; 40 of 40 at a peak of 144; 90 late and 0 overflows.
+       On commit ``5d37901``, the RTL before the mend, 34 of 44 complete (``CNT_OVERFLOW`` 10, peak
+       168), and 79 late and 21 overflows with three bursts lost

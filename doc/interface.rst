@@ -268,9 +268,7 @@ frame and clear of the burst before it, is never late. An entry taken after that
 Between the two the outcome is free.
 
 A late entry is dropped, counted in ``CNT_MAP_LATE`` and closed by one code-7 word in its place among the
-bursts. It does not touch the terminal's memories. An entry in the current frame and clear of the burst
-before it, whose start passes while the read side is 16 entries behind the write side, is dropped in the
-same way but counted in ``CNT_OVERFLOW`` (Throughput and guard).
+bursts. It does not touch the terminal's memories.
 
 
 Bursts on air
@@ -472,7 +470,7 @@ they were taken. Words of different entries never interleave. A closing word has
    * - late or overlapping entry
      - one code-7 closing word
      - ``CNT_MAP_LATE``
-   * - overflow (Throughput and guard)
+   * - bank overflow (Throughput and guard)
      - the first decisions of the payload (possibly none), then one code-7 closing word
      - ``CNT_OVERFLOW``
    * - plan switch drain
@@ -509,8 +507,9 @@ Throughput and guard
 - With every guard at 32 or more and the FEC within the allowance, no burst is aborted and every mapped
   payload symbol gets its decision.
 - Guards from 3 to 31 symbol periods are accepted but carry no throughput promise. The backlog then
-  grows. A burst is aborted when it would overrun a 256-symbol bank, or when it would start while the
-  read side is 16 entries behind the write side, and is then counted in ``CNT_OVERFLOW``.
+  grows, and a burst that would overrun a 256-symbol bank is aborted and counted in ``CNT_OVERFLOW``.
+  No burst is aborted for any other reason, whatever the lengths of the bursts (0 included) and however
+  many late entries lie between them.
 - Hold beyond the allowance also builds backlog. The banks absorb about 220 symbol periods of excess hold
   (est.) before a burst is aborted.
 
@@ -628,7 +627,7 @@ Sector configuration is reset only when ``rst_n`` and ``hresetn`` are both low (
    * - 0x110
      - ``CNT_OVERFLOW``
      - RO
-     - [15:0] bursts aborted by overflow (Throughput and guard)
+     - [15:0] bursts aborted by bank overflow (Throughput and guard)
      - 0
      - ``rst_n``, ``CNT_CLEAR``
    * - 0x114
@@ -808,7 +807,7 @@ ends.
   The exact window is given in the table of Requests that meet.
 - A burst aborted by overflow or by a plan switch after its header was accepted leaves its taps and
   carrier half unchanged, and its front-end half may hold either the old or the trained value.
-- Late entries, entries dropped by overflow and refused headers leave every word unchanged.
+- Late entries, bursts aborted by bank overflow and refused headers leave every word unchanged.
 
 
 Plan switch
@@ -983,8 +982,7 @@ Requests that meet
    * - AHB access to another terminal while a burst is waiting to start
      - No effect on the burst.
    * - Map entry late, overlapping, or of an ended frame
-     - Dropped, counted in ``CNT_MAP_LATE`` (in ``CNT_OVERFLOW`` when its start passed while the read side
-       was 16 entries behind), closed by one code-7 word in its place.
+     - Dropped, counted in ``CNT_MAP_LATE``, closed by one code-7 word in its place.
    * - Map entry taken one to three clocks after a strobe beat
      - Its frame is free.
    * - Beat less than four clocks after the previous taken beat
@@ -1004,4 +1002,4 @@ Requests that meet
    * - ``hresetn`` during a core-window access
      - The access is lost on the AHB side. The core may have performed it.
    * - ``dec_ready`` low beyond the hold allowance
-     - Backlog grows, and a burst can be aborted by overflow (Throughput and guard).
+     - Backlog grows. A burst that would overrun its bank is aborted with code 7.

@@ -581,11 +581,24 @@ Write side
 - For a burst, the write side loads the terminal's front-end half on header symbol 0, tags the beats of
   the burst and writes indices ``start`` to ``start + 16 + length + 2`` into the burst's bank.
 - A bank holds 256 symbols. When the next symbol would overrun it, the burst is aborted, counted and
-  later closed with code 7. Its decisions up to the point of the abort still go out.
-- The burst queue holds the records of 16 bursts between the write side and the read side, and the
-  write side starts a burst only while it has room. An entry whose start passes while the queue is full,
-  whether prepared or still in the map FIFO, is closed with code 7 and counted in ``CNT_OVERFLOW``, not
-  as late, unless it overlaps the burst before or its frame has ended.
+  later closed with code 7. Its decisions up to the point of the abort still go out. A burst whose bank
+  is full at its start beat is dropped there in the same way, counted in ``CNT_OVERFLOW``. It still takes
+  its turn in the bank order and reaches neither the front end nor the terminal's memories.
+- The burst queue holds 32 records in order between the write side and the read side. A started burst
+  takes a record. A closing entry (late, overlapping, dropped at a full bank or by a drain) adds one to
+  the trail of the newest record, unless that record is the head or its trail is at 1,023. It then
+  takes a record of its own. The read side gives out a record's trail of code-7 words after the
+  record's own words, one a clock while the decision FIFO has room, and then takes the record out.
+- Records therefore never run out before a bank would overrun. Each burst with a symbol in a bank
+  holds at least ``16 + 0 + 3`` = 19 of its 256 places until its record leaves, so a bank holds at most
+  13 whole bursts and one that is being written or was cut by the overrun. The other records are at
+  most two started bursts whose symbols have not reached a bank yet (the new one included) and two
+  closing records at the head, 32 in all. This count is argued from the RTL and not proved. A trail reaches 1,023 only when that
+  many entries are closed behind one burst while the read side waits on ``dec_ready``, and each such
+  trail then takes one record more. When the queue is full, the write side starts no burst and takes no
+  closing. An entry whose start passes then, whether prepared or still in the map FIFO, is closed with
+  code 7 once there is room and counted in ``CNT_OVERFLOW``, unless it overlaps the burst before or its
+  frame has ended.
 
 Read side
 ~~~~~~~~~
@@ -1338,13 +1351,26 @@ a release.
        must count 2 bursts at every guard, and after two accepted bursts hold a gain within one unit
        and a delay within 8 units of the pair at guard 14 (Interface, Training write-back).
      - passes. After two accepted bursts ``S`` holds gain 0x1021 and a delay of 41 to 48 at every guard
+   * - same_terminal_late_beat
+     - the pairs of same_terminal_guard at guards 6 to 9, with header symbol 0 of the second burst taken
+       0 to 3 clocks late, as the sample port allows. ``S`` must count 2 bursts, and after two accepted
+       bursts hold the gain and delay of the pair at guard 14 within the same bounds.
+     - passes
    * - short_guard_queue
      - 2-symbol QPSK bursts of terminals 0 to 3, every entry offered at once after the strobe: ten at
        guard 3 (starts 50 to 239), twelve at guard 32 behind a 4000-clock hold of ``dec_ready`` and 24
        behind a 6000-clock hold. The first two sets must complete with ``CNT_OVERFLOW`` and
        ``CNT_MAP_LATE`` 0. In the third, no entry taken eight or more clocks ahead of its start may be
-       late, and every entry closed with code 7 must be counted in ``CNT_OVERFLOW``.
-     - passes. 23 of 24 complete in the third set, at a peak bank occupancy of 168
+       late, every entry closed with code 7 must be counted in ``CNT_OVERFLOW``, and all must complete
+       unless the peak bank occupancy reads 255 (a bank was full).
+     - passes. 24 of 24 complete in the third set, at a peak bank occupancy of 169
+   * - queue_records
+     - 44 QPSK bursts of 2 payload symbols at guard 3 and 40 header-only bursts at guard 3, every entry
+       offered at once, and 30 bursts of 2 payload symbols at guard 10, each followed by three entries
+       that overlap it and send nothing on air. The first two trains must complete with
+       ``CNT_OVERFLOW`` and ``CNT_MAP_LATE`` 0 and a peak bank occupancy below 255, and in the third
+       every burst must complete and the 90 overlapping entries must be counted late.
+     - passes. Peaks of 210 and 144, and 90 late entries
    * - ahb_write_at_header
      - a ``MEM_CMD`` write of S and then of T3 of a terminal, completing at times swept one core clock at
        a time from 14 core clocks before header symbol 0 of its QPSK burst is taken to 16 after, one
@@ -1362,6 +1388,16 @@ a release.
        300-symbol payloads of every modulation at 22 angles around the circle (every degree with
        ``+carrier_full=1``), without and with a carrier offset of 5 phase units per symbol. Every
        decision must be right and ``S[63:48]`` within 2 of the true step.
+     - passes
+   * - overflow_across_strobe
+     - 28 QPSK bursts of 40 payload symbols at guard 32, with ``dec_ready`` held from the first one until
+       2000 clocks past the next frame strobe, so that both banks fill. Every entry closed with code 7
+       must be counted in ``CNT_OVERFLOW``, and none as late.
+     - passes. 20 of 28 closed with code 7, ``CNT_OVERFLOW`` 20
+   * - late_behind_full_queue
+     - 22 QPSK bursts at guard 32 behind a hold of ``dec_ready``, then two entries offered only after
+       both their start beats. Both must be closed with code 7 and counted in ``CNT_MAP_LATE``, and
+       ``CNT_OVERFLOW`` must stay 0.
      - passes
 
 plan_during_switch simulates 55 us, clear_with_event 17 us, counter_saturation 637 us,
@@ -1384,7 +1420,7 @@ the first releases that took beats at once come at 72.6 ns and 88.8 ns. The benc
 the drain request at 106.7 to 160.0 ns after the write in both directions, so the outcome changes two
 and a half to four core clocks before the earliest fall.
 
-We ran the five runs against a scratch copy of the RTL in which ``burst_control`` never raises
+The five runs were run against a scratch copy of the RTL in which ``burst_control`` never raises
 ``fe_strobe_wait``, the fault that quiet_window_beats found before the fix. reset_at_switch_end fails
 there because no release waits for the strobe in either direction. plan_write_in_release reads
 ``CNT_SMP_DROP`` 139 after its first trial, and plan_set_back reads 439 after its drain in plan A.
