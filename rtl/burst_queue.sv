@@ -90,25 +90,29 @@ module burst_queue #(
   logic [DEPTH-1:0][31:0] state;
   logic [DEPTH-1:0][9:0]  trail;             // closing words that follow the record's own words
   logic [SLOT-1:0]        head;
-  logic [SLOT-1:0]        next;
   logic [SLOT:0]          count;
+  // The head and the tail are also kept one-hot, so the head view and the writes of the head and of a
+  // new record select their record with one gate each.
+  logic [DEPTH-1:0]       head_hot;
+  logic [DEPTH-1:0]       next_hot;
+  logic [DEPTH-1:0]       tail_hot;
+  logic [DEPTH-1:0]       newest_hot;
 
-  assign tail_slot = head + count[SLOT-1:0];
-  assign next      = head + SLOT'(1);
-  assign full      = count == (SLOT+1)'(DEPTH);
+  assign tail_slot  = head + count[SLOT-1:0];
+  assign next_hot   = {head_hot[DEPTH-2:0], head_hot[DEPTH-1]};
+  assign newest_hot = {tail_hot[0], tail_hot[DEPTH-1:1]};
+  assign full       = count == (SLOT+1)'(DEPTH);
   assign empty     = count == '0;
 
   // CLOSINGS
   // A closing entry adds one to the trail of the newest record when that record is not the head, whose
   // trail the read side may already be giving out, and its trail is below 1023. Otherwise it takes a
-  // record of its own. Closing entries therefore take at most two records, both at the head, and every
-  // other record is a started burst.
-  logic [SLOT-1:0] newest;
-  logic            merge;
-  logic            push_record;
+  // record of its own. newest_trail is a copy of the newest record's trail.
+  logic [9:0] newest_trail;
+  logic       merge;
+  logic       push_record;
 
-  assign newest       = tail_slot - SLOT'(1);
-  assign merge        = push_closing && count > (SLOT+1)'(1) && trail[newest] != 10'h3FF;
+  assign merge        = push_closing && count > (SLOT+1)'(1) && newest_trail != 10'h3FF;
   assign closing_room = merge || !full;
   assign push_record  = push && !merge && !full;
 
@@ -148,6 +152,8 @@ module burst_queue #(
       touched   <= '0;
       head      <= '0;
       count     <= '0;
+      head_hot  <= DEPTH'(1);
+      tail_hot  <= DEPTH'(1);
     end else begin
       // Drain and host writes
       for (int slot = 0; slot < DEPTH; slot++) begin
@@ -170,35 +176,47 @@ module burst_queue #(
       end
 
       // Read side
-      if (header_good) begin
-        good[head] <= 1'b1;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (head_hot[slot]) begin
+          if (header_good) begin
+            good[slot] <= 1'b1;
+          end
+          if (header_failed) begin
+            failed[slot] <= 1'b1;
+          end
+          if (commit) begin
+            committed[slot] <= 1'b1;
+          end
+          if (pop && valid[slot]) begin
+            valid[slot] <= 1'b0;
+          end
+        end
       end
-      if (header_failed) begin
-        failed[head] <= 1'b1;
-      end
-      if (commit) begin
-        committed[head] <= 1'b1;
-      end
-      if (pop && valid[head]) begin
-        valid[head] <= 1'b0;
-        head        <= head + SLOT'(1);
+      if (pop && head_valid) begin
+        head     <= head + SLOT'(1);
+        head_hot <= next_hot;
       end
 
       // Push
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (push_record && tail_hot[slot]) begin
+          valid[slot]     <= 1'b1;
+          closing[slot]   <= push_closing;
+          bank[slot]      <= push_bank;
+          aborted[slot]   <= 1'b0;
+          failed[slot]    <= 1'b0;
+          good[slot]      <= 1'b0;
+          complete[slot]  <= push_closing;
+          saved[slot]     <= 1'b0;
+          committed[slot] <= 1'b0;
+          touched[slot]   <= push_touched;
+        end
+      end
       if (push_record) begin
-        valid[tail_slot]     <= 1'b1;
-        closing[tail_slot]   <= push_closing;
-        bank[tail_slot]      <= push_bank;
-        aborted[tail_slot]   <= 1'b0;
-        failed[tail_slot]    <= 1'b0;
-        good[tail_slot]      <= 1'b0;
-        complete[tail_slot]  <= push_closing;
-        saved[tail_slot]     <= 1'b0;
-        committed[tail_slot] <= 1'b0;
-        touched[tail_slot]   <= push_touched;
+        tail_hot <= {tail_hot[DEPTH-2:0], tail_hot[DEPTH-1]};
       end
 
-      count <= count + (SLOT+1)'(push_record) - (SLOT+1)'(pop && valid[head]);
+      count <= count + (SLOT+1)'(push_record) - (SLOT+1)'(pop && head_valid);
     end
   end
 
@@ -212,13 +230,20 @@ module burst_queue #(
       state[save_slot]       <= symbol_state;
       end_pointer[save_slot] <= symbol_end;
     end
-    if (push_record) begin
-      terminal[tail_slot] <= push_terminal;
-      length[tail_slot]   <= push_length;
-      trail[tail_slot]    <= '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (push_record && tail_hot[slot]) begin
+        terminal[slot] <= push_terminal;
+        length[slot]   <= push_length;
+        trail[slot]    <= '0;
+      end
+      if (push && merge && newest_hot[slot]) begin
+        trail[slot] <= newest_trail + 10'd1;
+      end
     end
-    if (push && merge) begin
-      trail[newest] <= trail[newest] + 10'd1;
+    if (push_record) begin
+      newest_trail <= '0;
+    end else if (push && merge) begin
+      newest_trail <= newest_trail + 10'd1;
     end
   end
 
@@ -228,25 +253,39 @@ module burst_queue #(
   assign save_bank         = bank[save_slot];
 
   // HEAD VIEW
-  assign head_valid          = valid[head];
-  assign head_closing        = closing[head];
-  assign head_terminal       = terminal[head];
-  assign head_length         = length[head];
-  assign head_bank           = bank[head];
-  assign head_aborted        = aborted[head];
-  assign head_complete       = complete[head];
-  assign head_end            = end_pointer[head];
-  assign head_touched        = touched[head];
-  assign head_state          = state[head];
-  assign head_trail          = trail[head];
-  assign head_commit_pending = valid[head] && saved[head] && good[head] && !touched[head]
-                               && !aborted[head] && !committed[head];
+  logic [DEPTH-1:0] pending_record;
+
+  always_comb begin
+    head_terminal = '0;
+    head_length   = '0;
+    head_end      = '0;
+    head_state    = '0;
+    head_trail    = '0;
+    next_terminal = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      pending_record[slot] = valid[slot] && saved[slot] && good[slot] && !touched[slot] && !aborted[slot]
+                             && !committed[slot];
+      head_terminal = head_terminal | ({6{head_hot[slot]}} & terminal[slot]);
+      head_length   = head_length | ({10{head_hot[slot]}} & length[slot]);
+      head_end      = head_end | ({9{head_hot[slot]}} & end_pointer[slot]);
+      head_state    = head_state | ({32{head_hot[slot]}} & state[slot]);
+      head_trail    = head_trail | ({10{head_hot[slot]}} & trail[slot]);
+      next_terminal = next_terminal | ({6{next_hot[slot]}} & terminal[slot]);
+    end
+  end
+
+  assign head_valid          = (valid & head_hot) != '0;
+  assign head_closing        = (closing & head_hot) != '0;
+  assign head_bank           = (bank & head_hot) != '0;
+  assign head_aborted        = (aborted & head_hot) != '0;
+  assign head_complete       = (complete & head_hot) != '0;
+  assign head_touched        = (touched & head_hot) != '0;
+  assign head_commit_pending = (pending_record & head_hot) != '0;
 
   // NEXT VIEW
-  assign next_valid    = valid[next] && count > (SLOT+1)'(1);
-  assign next_closing  = closing[next];
-  assign next_terminal = terminal[next];
-  assign next_aborted  = aborted[next];
+  assign next_valid    = (valid & next_hot) != '0 && count > (SLOT+1)'(1);
+  assign next_closing  = (closing & next_hot) != '0;
+  assign next_aborted  = (aborted & next_hot) != '0;
 
   // LOOKUP
   // The newest saved record of the terminal wins, unless its burst failed or was aborted. The record is

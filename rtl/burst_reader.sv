@@ -265,18 +265,21 @@ module burst_reader #(
   logic load_now;
   logic close_now;
   logic finish_ready;
+  logic finish_seen;
   logic trail_now;
   logic finish_now;
   logic writeback_done;
-  logic [9:0] trail_sent;
+  logic [9:0] trail_left;
 
   // A record's trail of closing words goes out after its own words, one a clock while the decision FIFO
-  // has room, and the record leaves the queue after the last of them.
+  // has room, and the record leaves the queue after the last of them. The trail is taken in IDLE, since
+  // a record's trail no longer changes once it is the head. finish_ready stays high in FINISH once it
+  // has risen, so the words wait for its registered copy and take no path from the queue's records.
   assign load_now     = state == LOAD && !head_aborted && taps_ready && carrier_ready && drained;
   assign close_now    = state == CLOSE && drained && fifo_level < 5'(DEPTH);
   assign finish_ready = state == FINISH && head_complete && !head_commit_pending;
-  assign trail_now    = finish_ready && trail_sent != head_trail && fifo_level < 5'(DEPTH);
-  assign finish_now   = finish_ready && trail_sent == head_trail;
+  assign trail_now    = state == FINISH && finish_seen && trail_left != 10'd0 && fifo_level < 5'(DEPTH);
+  assign finish_now   = finish_ready && trail_left == 10'd0;
 
   assign closing_push    = close_now || trail_now;
   assign closing_word    = {1'b1, 3'd7, 22'h0};
@@ -310,7 +313,8 @@ module burst_reader #(
       hdr_start          <= 1'b0;
       good_event         <= 1'b0;
       failure_event      <= 1'b0;
-      trail_sent         <= '0;
+      finish_seen        <= 1'b0;
+      trail_left         <= '0;
     end else begin
       header_good   <= 1'b0;
       header_failed <= 1'b0;
@@ -320,8 +324,9 @@ module burst_reader #(
       hdr_start     <= 1'b0;
       good_event    <= 1'b0;
       failure_event <= 1'b0;
+      finish_seen   <= finish_ready;
       if (trail_now) begin
-        trail_sent <= trail_sent + 10'd1;
+        trail_left <= trail_left - 10'd1;
       end
 
       // Symbols in flight and quiet time
@@ -342,7 +347,7 @@ module burst_reader #(
       case (state)
         IDLE: begin
           fetch_index        <= '0;
-          trail_sent         <= '0;
+          trail_left         <= head_trail;
           close_good         <= 1'b0;
           tap_written_done   <= 1'b0;
           state_written_done <= 1'b0;
