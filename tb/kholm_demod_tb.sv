@@ -1106,7 +1106,7 @@ module kholm_demod_tb;
       "same_terminal_guard": return 1300000;
       "same_terminal_late_beat": return 1000000;
       "short_guard_queue": return 330000;
-      "queue_records": return 600000;
+      "queue_records": return 1500000;
       "ahb_write_at_header": return 4500000;
       "ahb_write_after_burst": return 23000000;
       "carrier_phase": return $test$plusargs("carrier_full") ? 200000000 : 10000000;
@@ -3334,6 +3334,33 @@ module kholm_demod_tb;
     if (int'(late[15:0]) != late_entries || overflow[15:0] != 0)
       fail($sformatf("%0d overlapping entries gave CNT_MAP_LATE %0d and CNT_OVERFLOW %0d, not %0d and 0",
                      late_entries, late[15:0], overflow[15:0], late_entries));
+
+    // 20 bursts of 2 payload symbols at guard 32 behind a hold of dec_ready, the last one followed by
+    // 1,100 entries that overlap it, so that more closing words wait behind one burst than a record's
+    // trail holds (1,023, Kholm-DEMOD specification, Write side). Every entry must still give its one
+    // word in order once dec_ready rises.
+    reg_write(REG_CNT_CLEAR, 32'h1);
+    first = queue_bursts(20, 2, GUARD);
+    burst = bursts.size() - 1;
+    for (int k = 0; k < 1100; k++)
+      void'(add_overlapping_entry(10 + k % 3, burst));
+    wait_beat(burst_beat(first));
+    hold_force_until = MAX_BEATS * CLOCKS_PER_BEAT;
+    while (!bursts[bursts.size() - 1].pushed)
+      @(negedge core_clock);
+    wait_core(200);
+    hold_force_until = 0;
+    wait_traffic(40000);
+    for (int i = first; i < bursts.size(); i++)
+      if (bursts[i].header == HDR_SILENT ? !bursts[i].aborted : !bursts[i].closed || bursts[i].aborted)
+        fail($sformatf("entry %0d behind 1,100 overlapping entries: wrong outcome", i - first));
+    reg_read(REG_CNT_MAP_LATE, late);
+    reg_read(REG_CNT_OVERFLOW, overflow);
+    $display("20 bursts and 1,100 overlapping entries behind a hold: CNT_MAP_LATE %0d, CNT_OVERFLOW %0d",
+             late[15:0], overflow[15:0]);
+    if (late[15:0] != 1100 || overflow[15:0] != 0)
+      fail($sformatf("1,100 overlapping entries gave CNT_MAP_LATE %0d and CNT_OVERFLOW %0d, not 1100 and 0",
+                     late[15:0], overflow[15:0]));
     disable fork;
   endtask
 
