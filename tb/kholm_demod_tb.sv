@@ -1687,6 +1687,14 @@ module kholm_demod_tb;
     void'(add_burst(55, 1, 60, HDR_SILENT, 1));
     void'(add_burst(50, 3, 100));
 
+    // An entry that overlaps the burst before it at that burst's last look-ahead symbol, with a burst at
+    // guard 3 from that burst behind it. The overlap is known from the map entries alone, so the burst
+    // behind it is clear of the burst before it and taken long before its start, and must not be late
+    // (Kholm-DEMOD interface, Late and overlapping entries).
+    index = add_burst(50, 2, 60);
+    void'(add_overlapping_entry(55, index, HEADER_SYMBOLS + 60 + LOOK_AHEAD - 1));
+    void'(add_burst(50, 3, 60, HDR_GOOD, LOOK_AHEAD));
+
     // overflow: a long burst behind a held FEC
     overflow = add_burst(56, 1, 600);
     bursts[overflow].outcome = EXP_PREFIX;
@@ -1703,10 +1711,10 @@ module kholm_demod_tb;
     wait_traffic(100000);
 
     counter_expect(REG_CNT_HDR_FAIL, 3, "CNT_HDR_FAIL");
-    counter_expect(REG_CNT_MAP_LATE, 2, "CNT_MAP_LATE");
+    counter_expect(REG_CNT_MAP_LATE, 3, "CNT_MAP_LATE");
     counter_expect(REG_CNT_OVERFLOW, 1, "CNT_OVERFLOW");
     counter_expect(REG_CNT_SMP_DROP, 1, "CNT_SMP_DROP");
-    counter_expect(REG_CNT_BURSTS, 7, "CNT_BURSTS");
+    counter_expect(REG_CNT_BURSTS, 9, "CNT_BURSTS");
     for (int t = 51; t <= 55; t++)
       expect_terminal(t, defaults, "refused or late entry");
 
@@ -3249,15 +3257,16 @@ module kholm_demod_tb;
     counter_expect(REG_CNT_MAP_LATE, 0, $sformatf("%s: CNT_MAP_LATE", name));
   endtask
 
-  // An entry that overlaps the burst at index `earlier`, offered right behind it, with no symbols on air
-  // of its own, so the bursts around it keep their symbols.
-  function automatic int add_overlapping_entry(int terminal, int earlier);
+  // An entry that overlaps the burst at index `earlier`, starting `offset` symbols after its header
+  // symbol 0, offered right behind it, with no symbols on air of its own, so the bursts around it keep
+  // their symbols.
+  function automatic int add_overlapping_entry(int terminal, int earlier, int offset = 1);
     burst_t b;
     b = bursts[earlier];
     b.terminal = terminal;
     b.length = 0;
     b.header = HDR_SILENT;
-    b.start = bursts[earlier].start + 1;
+    b.start = bursts[earlier].start + offset;
     b.outcome = EXP_ABORT;
     b.level_base = level_i.size();
     b.hold_enable = 1'b0;
