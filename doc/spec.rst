@@ -1573,8 +1573,8 @@ Neither change moves a latency or a port. The AHB unit bench checks that a write
 wait gives exactly one fall of the drain request over both switches, and fails on the sequencer
 before the fix.
 
-The same command measured coverage and mutants on this RTL and testbench, with all 17 runs above as
-the extra bench (the function checks on commit ``912b2ef``):
+The same command measured coverage and mutants on this RTL and testbench, with the 21 runs of the
+extra bench (the function checks on commit ``5cef6b0``):
 
 .. list-table::
    :header-rows: 1
@@ -1584,49 +1584,38 @@ the extra bench (the function checks on commit ``912b2ef``):
      - Result
      - Verdict
    * - line and branch coverage of the bench
-     - 99.3 % of lines (1,684 of 1,696), 97.5 % of branches (756 of 775)
+     - 99.2 % of lines (1,723 of 1,737), 97.5 % of branches (767 of 787)
      - passes
    * - mutants over all modules
-     - 27 of 30 caught, and 1 more (26) proved equivalent
+     - 26 of 30 caught, and 1 more (26) proved equivalent
      - passes
    * - mutants in the control logic
-     - 20 of 20 caught, 95 and 96 set aside by the check's rule and drawn again
+     - 18 of 20 caught, 95 set aside by the check's rule and drawn again
      - passes
 
-The twelve runs alone reach 98.2 % of lines and 95.9 % of branches, and catch 26 of 30 and 18 of 20
+The twelve runs alone reach 98.6 % of lines and 96.6 % of branches, and catch 26 of 30 and 16 of 20
 mutants, which is what counts at a release, against bars of 26 and 14. Over all modules they therefore
-meet the bar with nothing to spare. The extra bench catches the three mutants that the twelve miss,
-one over all modules and two in the control logic. The three survivors over all modules are those
-proved equal below, and the control logic has none. The bench took 542 s, coverage 558 s and the
-mutants 938 s at ``-j 4``, beside a layout run.
+meet the bar with nothing to spare. The extra bench catches two mutants in the control logic that the
+twelve miss, 93 with header_tie and 106 with decision_clock. The bench took 647 s, coverage 669 s and
+the mutants 1,196 s at ``-j 4``, beside a layout run.
 
-The late entry and the equal regressors are cases of plan_b and terminals that each target one mutant.
-Mutant 2 is in the draw on this RTL. The other is mutant 7 of an earlier draw on the four-record burst
-queue:
+Some cases of the twelve runs each target one mutant that the other runs miss:
 
-- Mutant 2 forces bit 12 of a carry term to 0 in the first compressor level of tap 0's first product,
-  so that product comes out half an LSB low whenever three of its partial-product bits line up. In the
-  other runs this moves tap 0's training by a few LSB and the output by fractions of an LSB, which
-  changes no checked decision, and no run predicts a trained tap exactly. By the update rule
-  (Equalizer), taps that start equal and see equal regressors stay equal, so the equal-regressor case
-  compares tap 0 with taps 2, 4, 8 and 10. With the mutant applied to a scratch copy of the RTL, outside
-  the bench, tap 0 read 2 to 3 LSB below the others after each burst. terminals catches it.
-- Mutant 7 of that draw forced bit 0 of the queue head to 0 in one index of the lookup. In the
-  netlist that the mutant check wrote, that adder selected only the closing flag at age 2, so with an
-  odd head the lookup read the closing flag of the record at age 1 in place of the one at age 2. The
-  second backlog case of short_bursts has an odd head (place 3, the held burst of terminal 31) and
-  the short burst of terminal 35 at age 2. The record at age 1, however, is terminal 30's 10-symbol
-  burst, an ordinary entry whose closing flag is 0 like that of the short burst, so the lookup gives
-  the same answer. The late-entry case puts an overlapping entry at age 1, whose record carries the
-  closing flag, so the mutant loses the pending half and ``S[1:0]`` counts one burst. plan_b caught it.
-  The same change made to the lookup's closing flag at age 2 in a scratch copy of the RTL fails plan_b
-  at that check.
+- Mutant 3 of this draw leaves the last end of the overlap check unmarked when a burst starts. An
+  entry that overlaps the burst before it is then dropped only once its own start has passed. The case
+  in errors that puts such an entry at the last look-ahead symbol of the burst before, with a burst at
+  guard 3 behind it, catches it: the burst behind is then taken too late and closes with code 7, and
+  ``CNT_MAP_LATE`` reads 4.
+- The equal-regressor case of terminals: taps that start equal and see equal regressors stay equal
+  (Equalizer), so it compares tap 0 with taps 2, 4, 8 and 10 after each burst. It catches a change in
+  tap 0's first product that moves that tap's training by a few LSB and changes no checked decision.
+- The late-entry case of plan_b puts an overlapping entry next to the held burst of a backlog, so that
+  a lookup that reads the closing flag of the wrong record loses the pending half, and ``S[1:0]``
+  counts one burst too few.
 
-Every mutant that the twelve runs miss and the check does not prove equivalent has a run of the extra
-bench that catches it or a proof that it cannot change an output. The mutant check lists 11, 14 and 20
-as survivors, because its own proof does not decide them. The numbers are those of the function checks
-on this RTL. The frame-tag change (111) comes from an earlier draw and is not in this one, and its
-proof stays:
+The mutant check lists 2, 11, 14 and 20 over all modules and 96 and 100 in the control logic as
+survivors, because its own proof does not decide them. The frame-tag change (111) comes from an earlier
+draw and is not in this one, and its proof stays:
 
 .. list-table::
    :header-rows: 1
@@ -1636,11 +1625,12 @@ proof stays:
      - Change
      - Answer
      - Result
-   * - 8
-     - ``host_terminal == push_terminal`` held at 0 in the first term of ``push_touched`` of
-       ``burst_queue``
-     - run ahb_write_at_header
-     - fails with the mutant, passes without
+   * - 2
+     - ``valid`` of record 19 held at 1 where a drain takes the end pointers of ``burst_queue``
+     - argued: a record's end pointer is written at its save or at a drain before it is read, and it is
+       read only for a burst record that is complete, so a pointer taken for an empty place is never
+       read
+     - not proved
    * - 11
      - ``saved_bursts`` of ``timing_recovery`` never reset
      - proof ``timing_saved_bursts_reset``
@@ -1657,6 +1647,18 @@ proof stays:
      - ``~upper_a`` inverted in ``best_keep`` of ``header_decoder``
      - run header_tie
      - fails with the mutant, passes without
+   * - 96
+     - ``fetched`` held at 0 in the read request of ``burst_reader``
+     - argued: ``available`` is low in the clock after every fetch, so no second read follows in the
+       same slot
+     - not proved
+   * - 100
+     - ``activate`` inverted where the write side toggles the bank parity
+     - argued only for beats four clocks apart and no burst dropped at a full bank: the parity then
+       turns in every clock but a burst's start, an odd number of times between two starts, so each
+       burst still takes the other bank. Otherwise two bursts can take one bank, which changes an output
+       only when a bank fills. No run shows it.
+     - not proved, a listed weakness
    * - 106
      - ``phase`` of ``burst_reader`` never reset
      - run decision_clock
@@ -1665,12 +1667,6 @@ proof stays:
      - bit 1 of the frame tag's increment inverted in ``burst_writer``
      - proof ``frame_tag_renaming``
      - equal
-
-Mutant 8 keeps a host write of the pushed terminal that is granted in the push clock itself from
-marking the new record, while a grant in the clock before still marks it. The burst then writes its
-training back over the host word. In the mutant check, ahb_write_at_header fails at one point in each
-plan, with an S write completing 9.58 core clocks after header symbol 0 in plan A and 8.52 in plan B
-leaving words that are neither the burst's nor those written. Without the mutant the run passes.
 
 Mutant 93 changes which of two equal peaks from different groups of the transform the header decoder
 keeps when the later one has ``u5`` at 0. The Interface document now gives the rule for a tie (Header), the
@@ -1705,8 +1701,8 @@ another width, stops the build of the proof.
   burst queue stores it only four clocks after a last symbol. The proof therefore runs on the cluster of
   ``timing_recovery``, ``burst_writer`` and ``burst_queue``, wired as in ``front_end`` and
   ``burst_control`` (``tests/proofs/saved_state_cluster.sv``), with the AGC half of the state and every
-  input of the timing loop free, ``load_chain`` among them. With the 16-record burst queue and its
-  live-burst view, the miter has 2,836 flops and 39,700 AND nodes and is decided equal in about 10 s.
+  input of the timing loop free, ``load_chain`` among them. With the 32-record burst queue and its
+  live-burst view, the miter has 5,168 flops and 64,300 AND nodes and is decided equal.
 - Mutant 14. The proof runs on ``interpolator`` alone and is decided equal in about 60 s. The stale
   value reaches ``s2_horner`` in the first clock after a reset, while ``s2_mu`` loads 0, so the second
   Horner step never carries it on.
@@ -1724,7 +1720,7 @@ another width, stops the build of the proof.
   frame tag, the tags of the map FIFO's entries and of its head, the prepared entry's tag and
   ``full_tag``, the tag of the last beat taken while the burst queue was full. In their place the proof
   adds a plain view of each tag to both copies, the tag itself in the original and its negative in the
-  mutated copy, and matches those. With the 16-record burst queue and its live-burst view, all 1,194
+  mutated copy, and matches those. With the 32-record burst queue and its live-burst view, all 1,251
   matches, the 34 outputs among them, are proved by induction, and they hold at the start of zeros. It
   takes about 2 s.
 
@@ -1732,7 +1728,7 @@ Each proof is seen to fail on a bad input in ``tests/cases/``: the interpolator 
 free at reset (outputs differ in frame 5), the sequencer with both comparisons held at 1, so the
 request falls in the first clock of the wait (frame 3), the timing loop with ``finishing`` set by the
 reset, so the loop reads the stale count (frame 27, found by the random simulation of ``dprove``), and
-the frame tag counting 0, 2, 0, 2, where 4 of the 1,194 matches are not proved. With the same step of
+the frame tag counting 0, 2, 0, 2, where 8 of the 1,251 matches are not proved. With the same step of
 two, the miter of ABC finds outputs that differ in frame 4. A fifth case leaves ``load_chain`` of the
 timing loop unconnected in its cluster, and the proof stops at the build.
 
