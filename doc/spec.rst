@@ -1087,13 +1087,13 @@ passed the sign-off command. Release 1.0 is run R31, commit ``d21edf9``, whose f
 sign-off command gives SIGNOFF PASS on it in the plain run and in the release run, with setup
 +0.046 ns at slow in func_a and hold +0.043 ns at fast in shift (``runs/signoff_r31.rst``).
 
-On the RTL of the mends after Release 1.0 (run R32), the last setup misses lay on the write side's load
-of the front-end state, whose registers are clocked 0.27 ns before the registers that launch the path.
-The stage ``eco_skew`` (``flow/eco_skew.tcl``) follows ``eco_last``: a register under 0.05 ns of setup
+The stage ``eco_skew`` (``flow/eco_skew.tcl``) follows ``eco_last``. A register under 0.05 ns of setup
 slack at slow, whose own paths keep 1.0 ns at slow and whose inputs keep 0.15 ns of hold at fast, takes
 its clock from a new buffer on its leaf net, as long as its clock arrival stays 0.05 ns under the
-2.7 ns insertion limit. Run R33 is R32 through that stage, at +0.033 ns of setup at slow in func_a
-(``runs/signoff_r33.rst``).
+2.7 ns insertion limit. Run R33, on the RTL of commit ``d8305ec``, is the last routed layout, at
++0.033 ns of setup at slow in func_a after that stage (``runs/signoff_r33.rst``). The current RTL, with
+the 32-record burst queue, has no routed layout: its global route does not converge (runs R34a and R34b,
+``runs/runs.rst``).
 
 
 SRAM hold strip

@@ -719,7 +719,7 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 1,450,406
      - signoff_r33
    * - N1
-     - ``fd99a0c`` (branch ``next-layout``: synthesis naming, registered lookup, FL-20 mend); a trial from synthesis to the clock tree at 8 threads in a build folder of its own
+     - ``fd99a0c`` (branch ``next-layout``, which the repository no longer holds; its synthesis naming, registered lookup and FL-20 mend are in commit ``5d37901``); a trial from synthesis to the clock tree at 8 threads in a build folder of its own
      - global route, no overflow; floorplan utilization 59.9 %; -0.177 ns (TNS -3.167 ns) after the tree against R32's -0.311 ns, and at global route -1.958 ns (TNS -923.7 ns) against R32's -1.572 ns (-1,098.1 ns), the worst paths on the equalizer's error broadcast across Row B as in R32; the sign-off command's rtl check alone on the clock-tree database: registers 8,847 of 8,937 proved and 0 differences over 64 random runs of 20,000 cycles (it then fails only on the pending row, which must go at the next layout); equiv 6 of 6
      - -1.958
      - -923.7
@@ -727,4 +727,24 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0
      - 
      - 1,471,471
+     - 
+   * - R34a
+     - ``88a6a39`` (the RTL of ``5d37901`` with the 32-record burst queue, its trails of closing words and the drop at a full bank); every stage from synthesis at 8 threads in an empty build folder
+     - stopped after the clock tree: placement -2.164 ns (TNS -2,186.9 ns), all of the worst paths from the queue head through the 32-to-1 multiplexer of the trail and its compare into the decision FIFO's write enables; the record writes behind the merge's trail compare at -1.5 ns; floorplan 65.0 %, 87,511 cells synthesized; -1.037 ns after the tree
+     - -1.037
+     - -925.8
+     - 
+     - 
+     - 
+     - 1,548,616
+     - 
+   * - R34b
+     - ``56d850d`` (head and tail one-hot, the newest trail copied, the read side's trail from registers); every stage from synthesis at 8 threads in an empty build folder
+     - global route, stopped: placement -0.594 ns (TNS -62.4 ns, the worst on equalizer tap 4), -0.229 ns (TNS -8.5 ns) after the tree; floorplan 65.2 %, 88,109 cells synthesized; global routing did not converge (1,238 overflows after 3 rounds of congestion iterations, 330 after 8 in a trial with 8, total wire 7.73 m against 6.04 m in N1). Equalizer taps 1 to 3 lie partly below Row B (tap 3: 5.8 % in its box over T1, against 61.8 % in N1), so their nets to T1 cross the row at the east end, where Metal4 over the macros and the east channel overflow
+     - -0.229
+     - -8.5
+     - 0.000
+     - 330
+     - 
+     - 1,541,093
      - 

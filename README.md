@@ -10,50 +10,82 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the final database of run R33, drawn by `scripts/layout_picture.py --odb
-build/kholm_demod/final.odb`: macros blue with their pin edge dark, registers coloured by unit (equalizer
-green, carrier loop and slicer blue, front end orange, header decoder violet, burst control red, AHB side
-olive), other gates grey. The white strips beside the macro rows at the west and east edges are the 20 um
-routing channels.
+The picture shows the final database of run R33, the last routed layout, which is of the RTL before
+the mends of the burst queue and of FL-20 to FL-22 (commit `d8305ec`). It is drawn by
+`scripts/layout_picture.py --odb build/kholm_demod/final.odb`: macros blue with their pin edge dark,
+registers coloured by unit (equalizer green, carrier loop and slicer blue, front end orange, header
+decoder violet, burst control red, AHB side olive), other gates grey. The white strips beside the macro
+rows at the west and east edges are the 20 um routing channels.
 
 ## Targets and results
 
-The current design is run R33, the layout of the RTL that mends the defects of Release 1.0 with the last setup misses mended by `eco_skew` (`runs/signoff_r33.rst`). It is not signed off: the sign-off command reads SIGNOFF OPEN, with the register comparison of rtl open in `signoff/pending`. Rows that name R31 give Release 1.0's figures and were not measured again.
+The RTL of this commit has no routed layout yet. It mends the defects of Release 1.0 (design review,
+RD-1 to RD-6), the fault-look findings FL-20 to FL-22 and the short-burst queue limit QR-1. Its builds
+R34a and R34b (`runs/runs.rst`) reach the clock tree, at -0.229 ns after the tree in R34b, but global
+routing does not converge (open items). Rows that name R33 give the figures of the last routed layout,
+of commit `d8305ec`, and are not those of this RTL. Rows that name R31 give Release 1.0's figures. Rows
+that name commit `5cef6b0` or this RTL were measured on this RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | met: setup +0.033 ns in func_a (the write side's load of the front-end state, after `eco_skew`); plan B +1.005 ns, shift +2.792 ns | sign-off run R33 |
-| Hold, every corner | 0 ns or more | met in every mode and corner, +0.054 ns at worst (fast, func_a, func_b and shift), +0.204 ns at slow | sign-off run R33 |
-| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload`, sign-off run R33 |
-| Lost payload symbols | 0 | 0 | bench run `workload`, sign-off run R33 |
-| Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` among the own checks on R33 |
-| Switch output pulse, high and low | at least 3.3 ns | 3.593 ns (low, at a band's first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.631 ns at the switch output) | `scripts/clock_switch_timed_sim.py` among the own checks on R33 (`doc/clock_switch.rst` for the method, run R19) |
-| Longest clock switch | at most 8 `clk_b` cycles | 4.412 at slow, 4.081 at fast | `scripts/clock_switch_timed_sim.py` among the own checks on R33 |
-| Clock insertion delay | at most 2.7 ns | 2.605 ns on the core tree in func_a, 2.611 ns in func_b, 1.184 ns on the AHB tree | run R33, `make skew` (`doc/clock_skew.rst`) |
-| Clock skew per functional mode | at most 0.6 ns | 0.285 ns on the core tree in func_a, 0.268 ns in func_b, 0.075 ns on the AHB tree | run R33, `make skew` |
-| Clock slew | at most 150 ps at typical | 69.4 ps at worst | sign-off run R33 |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 59.2 % on the mended RTL (open, `signoff/pending`), 73.9 % routed | runs R31, R32 and R33 |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | sign-off run R33 |
-| Static IR drop | at most 3 % per rail | 0.132 % at worst (1.578 mV) at 112.5 mW on the workload run | sign-off run R33 |
-| Bench | every run passes | 18 of 18 sign-off items (the twelve runs); gate-level simulation 24 of 24; the seventeen runs of the extra bench pass | sign-off run R33 |
-| Coverage | 90 % of lines and branches | 98.2 % lines, 95.9 % branches by the twelve runs; 99.3 % and 97.5 % with the extra bench | function checks on the mended RTL (commit `912b2ef`); sign-off run R33 reads 99.3 % and 97.5 % |
-| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 18 of 20 by the twelve runs; 27 of 30 and 20 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`) | function checks on the mended RTL (commit `912b2ef`); sign-off run R33 reads 27 of 30 and 20 of 20 |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | 78,156 synthesized; 101,122 in the final database | run R33, on the synthesis of R32 (R31: 73,529 and 93,921) |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | this RTL: -0.229 ns after the clock tree, not routed. R33: met, setup +0.033 ns in func_a after `eco_skew`; plan B +1.005 ns, shift +2.792 ns | run R34b; sign-off run R33 |
+| Hold, every corner | 0 ns or more | R33: met in every mode and corner, +0.054 ns at worst (fast, func_a, func_b and shift), +0.204 ns at slow | sign-off run R33 |
+| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload` on this RTL (function checks on commit `5cef6b0`) |
+| Lost payload symbols | 0 | 0 | bench run `workload` on this RTL |
+| Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` on this RTL |
+| Switch output pulse, high and low | at least 3.3 ns | R33: 3.593 ns (low, at a band's first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.631 ns at the switch output) | `scripts/clock_switch_timed_sim.py` among the own checks on R33 (`doc/clock_switch.rst` for the method, run R19) |
+| Longest clock switch | at most 8 `clk_b` cycles | R33: 4.412 at slow, 4.081 at fast | `scripts/clock_switch_timed_sim.py` among the own checks on R33 |
+| Clock insertion delay | at most 2.7 ns | R33: 2.605 ns on the core tree in func_a, 2.611 ns in func_b, 1.184 ns on the AHB tree | run R33, `make skew` (`doc/clock_skew.rst`) |
+| Clock skew per functional mode | at most 0.6 ns | R33: 0.285 ns on the core tree in func_a, 0.268 ns in func_b, 0.075 ns on the AHB tree | run R33, `make skew` |
+| Clock slew | at most 150 ps at typical | R33: 69.4 ps at worst | sign-off run R33 |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 65.2 % on this RTL (open, `signoff/pending`); R33: 59.2 % at the floorplan, 73.9 % routed | runs R31, R33 and R34b |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | R33: Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | sign-off run R33 |
+| Static IR drop | at most 3 % per rail | R33: 0.132 % at worst (1.578 mV) at 112.5 mW on the workload run | sign-off run R33 |
+| Bench | every run passes | this RTL: 18 of 18 sign-off items (the twelve runs), and the 21 runs of the extra bench pass; R33: gate-level simulation 24 of 24 | function checks on commit `5cef6b0`; sign-off run R33 |
+| Coverage | 90 % of lines and branches | 98.6 % lines, 96.6 % branches by the twelve runs; 99.2 % and 97.5 % with the extra bench | function checks on commit `5cef6b0` |
+| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 16 of 20 by the twelve runs; 26 of 30 and 18 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`); 2, 96 and 100 are argued, not proved (specification, Verification) | function checks on commit `5cef6b0` |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | this RTL: 88,109 synthesized. R33: 78,156 synthesized, 101,122 in the final database | runs R34b and R33 (R31: 73,529 and 93,921) |
 
 ## Status
 
-**Run R33** is the layout of the RTL that mends the six defects of Release 1.0 (design review, RD-1 to
-RD-6; commit `d8305ec`): run R32, built from synthesis with the flow of Release 1.0, taken through the
-new stage `eco_skew` (flow of commit `af75ec8`, `runs/signoff_r33.rst`). R32 missed setup at slow in
-func_a by 0.096 ns on five registers of the write side's load of the front-end state. `eco_skew` gives
-each register with a miss, whose own paths have room, a later clock from a buf_1 on its leaf net, within
-the insertion limit; nine registers took one, and setup reads +0.033 ns. The sign-off command read
-**SIGNOFF OPEN** with 28 checks passed: only the register-by-register comparison of rtl is open, listed
-in `signoff/pending` with its cause (the synthesis's memory passes widened the header decoder's register
-arrays, so the netlist's names pair with the wrong RTL bits; equivalence and the gate-level runs pass on
-the same netlist). Its mend is in the synthesis script of branch `next-layout` and needs a new layout
-from synthesis. Every own check passes. The integration notes and the clock-switch document still give
-Release 1.0's figures.
+**This RTL** keeps the mends of the six defects of Release 1.0 and adds, since run R33:
+
+- The burst queue holds 32 records, and a closing entry (late, overlapping, dropped at a full bank or by
+  a drain) adds to the trail of code-7 words of the newest record in place of a record of its own. A
+  burst whose bank is full at its start beat is dropped there as an overflow. Records therefore run out
+  only after a bank would overrun, at every burst length from 0 (design review, QR-1; specification,
+  Write side). Bench run `queue_records` shows the 44 bursts of 2 symbols at guard 3 complete at a peak
+  bank occupancy of 210, where the RTL before closed 10 of them with code 7. The Interface document
+  states the bank rule of Release 1.0 again.
+- No register in front of the tap and state wrappers has an asynchronous clear, and the memory
+  enable's register alone takes the core reset, so the access that the first edge after a release of
+  `rst_n` makes comes whole from one request or is not made (FL-20). The macro input check traces each
+  macro input one register stage further up and fails on the RTL of R33 (42 of 42 pin classes).
+- Each waiting entry carries its own mark of a start passed while the queue was full (FL-21, FL-22).
+- The synthesis maps register arrays to flops before its memory passes, so the register comparison of
+  rtl pairs the header decoder's registers (the cause of R33's open rtl item).
+- The write side's load of the front-end state takes a lookup and compare registered a clock earlier,
+  which cuts the path that `eco_skew` mends in R33.
+
+Every bench run, the function checks and the own checks on the RTL pass on it: the twelve runs and the
+21 runs of the extra bench, coverage and mutants (commit `5cef6b0`), the carrier-loop latency (12
+clocks), the four-state reset run, the zero-delay switch simulation, the mutant proofs (4 of 4) and the
+macro input check. `reset_in_tap_write` fails, the listed miss FL-23.
+
+**Layout of this RTL.** R34a stopped after the clock tree, when its placement read -2.164 ns on the
+read side's trail compare; the queue and the read side were then retimed (one-hot head and tail). R34b
+reads -0.594 ns after placement and -0.229 ns after the tree, but its global route does not converge:
+1,238 overflows after three rounds and 330 after eight, with 7.73 m of wire against 6.04 m in trial N1
+of the RTL with 16 records. The 32 records take the floorplan from 59.9 % to 65.2 %, and the placer
+then puts part of equalizer taps 1 to 3 below Row B, while their tap macro T1 has its pins on the upper
+side, so those nets cross the row at its east end, over the macros on Metal4 and through the 20 um east
+channel (`runs/runs.rst`). Lower reserves on Metal2 and Metal3 (0.45 and 0.4) left 244 overflows, and
+a placement density of 0.78 left taps 2 and 3 at 15 % and 14 % in their boxes. No routed layout, and so
+no sign-off, exists for this RTL.
+
+**Run R33** is the layout of the RTL of commit `d8305ec` through `eco_skew` (`runs/signoff_r33.rst`).
+The sign-off command read **SIGNOFF OPEN** on it with 28 checks passed, only rtl's register comparison
+open; that item's mend is in the synthesis of this RTL.
 
 **Release 1.0** is commit `d21edf9`, built as run R31 (`runs/signoff_r31.rst`). Its design is that of
 run R30c: every stage from synthesis on the RTL with the plan-switch and quiet-window corrections, a
@@ -74,43 +106,26 @@ request up into a second switch, and after a drain `burst_control` holds the sam
 strobe beat, so beats in the quiet window are neither taken nor counted (design review, RTL changes
 after freeze). Both runs are in the extra bench and pass, as does `reset_first_beats`.
 
-Open items, none of which blocks sign-off:
+Open items:
 
-- The next layout, from synthesis, waits on branch `next-layout`, which no layout has yet been run
-  on. Its main mends: the synthesis maps register arrays to flops before its memory passes, so
-  that the register comparison of rtl pairs the header decoder's registers (on the synthesized netlist
-  the check's register item passed, 8,381 of 8,472 proved and the rest equal over random cycles); the
-  write side loads the front-end state from a lookup and compare registered a clock earlier, which cuts
-  the path that `eco_skew` mends in R33; the FL-20 mend below; and the FL-21 and FL-22 counter mend.
-  Its 34 bench and extra-bench runs pass on its RTL, with four new runs for the new lookup and the
-  counters. The function checks on it before the counter mend (commit `0f2eef2`) pass with 27 of 30
-  and 19 of 20 mutants caught, the survivors proved or set aside in that branch's specification,
-  Verification. Until it is laid out, rtl stays in `signoff/pending`. Trial N1 of that branch before
-  the counter mend (commit `fd99a0c`), from synthesis to global route, reads -0.177 ns after the tree
-  (R32: -0.311 ns), 59.9 % at the floorplan and no overflow, and the sign-off command's rtl check on
-  its clock-tree database proves 8,847 of 8,937 registers with no difference over the random cycles.
-- The SRAM wrappers' controls no longer meet an asynchronous clear, but their inputs come from
-  request registers of `state_store` and `tap_store` that `rst_n` clears. A clear inside the window
-  of the last core clock edge before the clock stops can leave a mixed request that the macro performs
-  at the first edge after the release (design review, FL-20, high). Branch `next-layout` mends it:
-  no register in front of the tap and state wrappers has an asynchronous clear, the memory enable's
-  register alone takes the core reset, and the macro input check looks one register stage further up
-  (it fails on main's RTL, 42 of 42 pin classes). The mend adds 448 flops.
-- Counter classification behind a full burst queue: across a frame strobe the prepared entry counts as
-  an overflow and the entries still in the map FIFO as late (FL-21), and an entry offered after its
-  start behind a queue that filled later counts as an overflow (FL-22). Bench runs
-  `overflow_across_strobe` and `late_behind_full_queue` fail on them and stay outside the bench of
-  main. Branch `next-layout` mends both with an overflow mark on each waiting entry, and there both runs
-  pass and join the extra bench. An entry dropped only because its restore word is not back yet is
-  still counted late.
+- This RTL has no routed layout and no sign-off. Global routing of R34b does not converge (Status), so
+  the layout needs either room for equalizer taps 0 to 3 above Row B, where their macros' pins are, or
+  more crossings of Row B at its east end, before the ECO stages can close timing. The integration
+  notes and the clock-switch document give Release 1.0's figures until then. The register comparison
+  of rtl with the new synthesis was shown on trial N1 (8,847 of 8,937 registers proved, no difference
+  over the random cycles), not yet on a layout of this RTL.
+- The count that 32 records suffice (specification, Write side) is argued from the RTL, not proved. A
+  trail holds 1,023 closing words; more entries closed behind one burst, which needs a read side held
+  by `dec_ready` for thousands of clocks, take one more record for each 1,023.
+- Mutants 2, 96 and 100 of this RTL's draw survive and are argued, not proved, unable to change an
+  output. Mutant 100 (the bank parity) can change which bursts are aborted once a bank fills when beats
+  come more than four clocks apart or a burst is dropped at a full bank, and no run shows it.
 - A reset during a four-lane tap write leaves the word partly written. The Interface document states
   it, and bench run `reset_in_tap_write` fails on it (FL-23). The last payload symbol of a burst is
   filtered with the next slot's loop shifts (FL-24, low).
-- The burst queue holds 16 records. More than 16 waiting bursts, possible only with short bursts at
-  guards below 32 or behind a long `dec_ready` hold, abort the next one with room left in the banks
-  (short_guard_queue: 23 of 24 complete at a peak bank occupancy of 168).
-- The floorplan utilization of the mended RTL is 59.2 % on the outline of RTL freeze, against
-  56 +- 2 % (`signoff/pending`, printed OPEN by the floorplan check).
+- An entry dropped only because its restore word is not back yet is counted late.
+- The floorplan utilization of this RTL is 65.2 % on the outline of RTL freeze, against 56 +- 2 %
+  (`signoff/pending`, printed OPEN by the floorplan check).
 - carrier_phase holds the stored step to within 2 of the true one. With the offset, 256-QAM and
   1024-QAM store -3 against -5, at the edge of that band, because their slow loops do not finish
   acquiring in 300 symbols.
@@ -120,9 +135,10 @@ Open items, none of which blocks sign-off:
   -1.845 ns after routing in R30). The placement and global-route estimates do not see the detours
   across Row B, so eight ECO stages, 2.4 h of the 3.5 h flow in run R31, carry the closure.
 - The long-net ECO (`flow/eco_nets.tcl`) puts a macro driver's buffer at the macro's origin, and
-  `eco_last` repairs the result. `eco_skew` mends the last setup misses with a later clock on nine
-  registers of R33, a repair that the next layout makes unneeded by cutting the path in the RTL. Every ECO pass routes all non-default-rule nets again, and the lock,
-  legalize and reroute block is repeated in several ECO scripts.
+  `eco_last` repairs the result. `eco_skew` mends the last setup misses of R33 with a later clock on
+  nine registers. This RTL cuts that path, so whether a layout of it still needs `eco_skew` is not yet
+  known, and the stage stays in the flow. Every ECO pass routes all non-default-rule nets again, and the
+  lock, legalize and reroute block is repeated in several ECO scripts.
 - The block holds 6,430 tie cells and about 8,400 placement buffers in 93,921 cells
   (`runs/cell_count.rst`, run R10).
 - The worst path of R33 runs from `prep_terminal` of the write side through the live-terminal compare
@@ -162,8 +178,9 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
   RD-1 to RD-6): host writes at the start and end of a burst that the write-back lost, the training of
   a terminal's earlier burst lost at guards of 3 to 7 symbol periods, a four-record burst queue that
   aborted short bursts with room in the banks, a carrier integrator wound up by the header's phase
-  pull-in, and SRAM controls cleared asynchronously by `rst_n`. The burst queue now holds 16 records.
-  No port or latency changed.
+  pull-in, and SRAM controls cleared asynchronously by `rst_n`. The burst queue now holds 32 records
+  with trails of closing words, the SRAM request registers have no asynchronous clear, and waiting
+  entries carry their own overflow marks (QR-1, FL-20 to FL-22). No port or latency changed.
 - `TAPS` stays 12 although 8 would come nearer the estimated 32,000 cells: the six tap macros hold 384 bits
   per terminal, and eight taps would leave two of them empty (`runs/trial_synthesis.rst`).
 - `hresetn` resets the AHB slave without a release synchronizer, so the fabric must release it on `hclk`
@@ -204,7 +221,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; kit cells only inside the clock, synchronizer and SRAM wrappers |
-| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench, seventeen more in its extra bench, which counts for the mutant and coverage checks only |
+| `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench, 21 more in its extra bench, which counts for the mutant and coverage checks only |
 | `model/` | Python reference model and the generator of `tests/cases/channel_*.hex` |
 | `constraints/` | SDC for `func_a`, `func_b`, `shift` and the flow |
 | `flow/` | OpenROAD and Yosys stages, floorplan, macro and pin placement, grid, scan stitching, clock tree, routing, views |
