@@ -63,7 +63,8 @@ that name commit `5cef6b0` or this RTL were measured on this RTL.
   macro input one register stage further up and fails on the RTL of R33 (42 of 42 pin classes).
 - Each waiting entry carries its own mark of a start passed while the queue was full (FL-21, FL-22).
 - The synthesis maps register arrays to flops before its memory passes, so the register comparison of
-  rtl pairs the header decoder's registers (the cause of R33's open rtl item).
+  rtl pairs the header decoder's registers (the cause of R33's open rtl item; rtl passes 7 of 7 on
+  R34b's clock-tree database).
 - The write side's load of the front-end state takes a lookup and compare registered a clock earlier,
   which cuts the path that `eco_skew` mends in R33.
 
@@ -111,9 +112,9 @@ Open items:
 - This RTL has no routed layout and no sign-off. Global routing of R34b does not converge (Status), so
   the layout needs either room for equalizer taps 0 to 3 above Row B, where their macros' pins are, or
   more crossings of Row B at its east end, before the ECO stages can close timing. The integration
-  notes and the clock-switch document give Release 1.0's figures until then. The register comparison
-  of rtl with the new synthesis was shown on trial N1 (8,847 of 8,937 registers proved, no difference
-  over the random cycles), not yet on a layout of this RTL.
+  notes and the clock-switch document give Release 1.0's figures until then. The sign-off command's
+  rtl check alone passes 7 of 7 items on R34b's clock-tree database (10,300 of 10,390 registers'
+  next states proved, the rest equal over 64 random runs of 20,000 cycles), not yet on a routed one.
 - The count that 32 records suffice (specification, Write side) is argued from the RTL, not proved. A
   trail holds 1,023 closing words; more entries closed behind one burst, which needs a read side held
   by `dec_ready` for thousands of clocks, take one more record for each 1,023.
