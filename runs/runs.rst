@@ -737,7 +737,7 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 
      - 
      - 1,548,616
-     - 
+     - layout_r34
    * - R34b
      - ``56d850d`` (head and tail one-hot, the newest trail copied, the read side's trail from registers); every stage from synthesis at 8 threads in an empty build folder
      - global route, stopped: placement -0.594 ns (TNS -62.4 ns, the worst on equalizer tap 4), -0.229 ns (TNS -8.5 ns) after the tree; floorplan 65.2 %, 88,109 cells synthesized; global routing did not converge (1,238 overflows after 3 rounds of congestion iterations, 330 after 8 in a trial with 8, total wire 7.73 m against 6.04 m in N1). Equalizer taps 1 to 3 lie partly below Row B (tap 3: 5.8 % in its box over T1, against 61.8 % in N1), so their nets to T1 cross the row at the east end, where Metal4 over the macros and the east channel overflow
@@ -747,4 +747,4 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 330
      - 
      - 1,541,093
-     - 
+     - layout_r34

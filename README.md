@@ -21,7 +21,7 @@ rows at the west and east edges are the 20 um routing channels.
 
 The RTL of this commit has no routed layout yet. It mends the defects of Release 1.0 (design review,
 RD-1 to RD-6), the fault-look findings FL-20 to FL-22 and the short-burst queue limit QR-1. Its builds
-R34a and R34b (`runs/runs.rst`) reach the clock tree, at -0.229 ns after the tree in R34b, but global
+R34a and R34b (`runs/layout_r34.rst`) reach the clock tree, at -0.229 ns after the tree in R34b, but global
 routing does not converge (open items). Rows that name R33 give the figures of the last routed layout,
 of commit `d8305ec`, and are not those of this RTL. Rows that name R31 give Release 1.0's figures. Rows
 that name commit `5cef6b0` or this RTL were measured on this RTL.
@@ -80,7 +80,7 @@ reads -0.594 ns after placement and -0.229 ns after the tree, but its global rou
 of the RTL with 16 records. The 32 records take the floorplan from 59.9 % to 65.2 %, and the placer
 then puts part of equalizer taps 1 to 3 below Row B, while their tap macro T1 has its pins on the upper
 side, so those nets cross the row at its east end, over the macros on Metal4 and through the 20 um east
-channel (`runs/runs.rst`). Lower reserves on Metal2 and Metal3 (0.45 and 0.4) left 244 overflows, and
+channel (`runs/layout_r34.rst`). Lower reserves on Metal2 and Metal3 (0.45 and 0.4) left 244 overflows, and
 a placement density of 0.78 left taps 2 and 3 at 15 % and 14 % in their boxes. No routed layout, and so
 no sign-off, exists for this RTL.
 
