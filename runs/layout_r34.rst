@@ -55,9 +55,11 @@ R34b: global routing does not converge
      - 5.8 %
 
 The burst queue alone synthesizes to 233,192 um2 with 32 records against 117,070 um2 with 16 (Yosys
-on ``rtl/burst_queue.sv`` alone, before scan). It takes the band above Row B where the cells of
-equalizer taps 0 to 3 belong, since T0 and T1 have their pins on that side. The placer puts taps 1 to 3
-partly below the row, so their nets to T1 cross Row B at its east end. The overflow lies there, on
+on ``rtl/burst_queue.sv`` alone, before scan). The cells of equalizer taps 0 to 3 belong in the band
+above Row B, since T0 and T1 have their pins on that side, but the placer puts taps 1 to 3 partly below
+the row, so their nets to T1 cross Row B at its east end. With the queue held out of that band the
+taps go lower still (trials below), so the cause is the denser placement as a whole and not the queue's
+own place. The overflow lies there, on
 Metal4 over T1 and T3 at x = 1,475 to 1,575 um and in the 20 um east channel, which carries 44 to 48
 nets against 24 in N1.
 
@@ -75,6 +77,10 @@ Trials on R34b's netlist, none of which cured it:
    * - inclusive regions for the queue's registers above the band and for taps 2 and 3 in their boxes
      - the global placer diverged (GPL-0305); with the queue's region alone, detailed placement failed
        its region check (DPL-0033)
+   * - an inclusive region for the queue's registers above the band (y 760 to 1,080 um) during global
+       placement alone
+     - taps 2 and 3 went wholly below Row B (0.2 % and 0.0 % in their boxes), so the queue is not what
+       pushes them there
    * - the cells of taps 1 to 3 moved into their boxes after global placement and held there while the
        rest was placed again
      - -15.1 ns at placement inside tap 3, 62,089 overflows after 3 rounds
