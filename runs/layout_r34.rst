@@ -81,6 +81,8 @@ Trials on R34b's netlist, none of which cured it:
        placement alone
      - taps 2 and 3 went wholly below Row B (0.2 % and 0.0 % in their boxes), so the queue is not what
        pushes them there
+   * - global placement without timing weights
+     - taps 2 and 3 at 20.8 % and 7.7 % in their boxes
    * - the cells of taps 1 to 3 moved into their boxes after global placement and held there while the
        rest was placed again
      - -15.1 ns at placement inside tap 3, 62,089 overflows after 3 rounds
