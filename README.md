@@ -52,9 +52,9 @@ that name commit `5cef6b0` or this RTL were measured on this RTL.
 
 - The burst queue holds 32 records, and a closing entry (late, overlapping, dropped at a full bank or by
   a drain) adds to the trail of code-7 words of the newest record in place of a record of its own. A
-  burst whose bank is full at its start beat is dropped there as an overflow. Records therefore run out
-  only after a bank would overrun, at every burst length from 0 (design review, QR-1; specification,
-  Write side). Bench run `queue_records` shows the 44 bursts of 2 symbols at guard 3 complete at a peak
+  burst whose bank is full at its start beat is dropped there as an overflow. Records therefore do not
+  run out before a bank would overrun, at every burst length from 0, by a count argued in the
+  specification (Write side) and not proved (design review, QR-1). Bench run `queue_records` shows the 44 bursts of 2 symbols at guard 3 complete at a peak
   bank occupancy of 210, where the RTL before closed 10 of them with code 7. The Interface document
   states the bank rule of Release 1.0 again.
 - No register in front of the tap and state wrappers has an asynchronous clear, and the memory
@@ -68,10 +68,10 @@ that name commit `5cef6b0` or this RTL were measured on this RTL.
 - The write side's load of the front-end state takes a lookup and compare registered a clock earlier,
   which cuts the path that `eco_skew` mends in R33.
 
-Every bench run, the function checks and the own checks on the RTL pass on it: the twelve runs and the
-21 runs of the extra bench, coverage and mutants (commit `5cef6b0`), the carrier-loop latency (12
-clocks), the four-state reset run, the zero-delay switch simulation, the mutant proofs (4 of 4) and the
-macro input check. `reset_in_tap_write` fails, the listed miss FL-23.
+The twelve runs and the 21 runs of the extra bench pass on this RTL, as do coverage and mutants
+(commit `5cef6b0`), the carrier-loop latency (12 clocks), the four-state reset run, the zero-delay switch
+simulation, the mutant proofs (4 of 4) and the macro input check. Bench run `reset_in_tap_write`, kept
+outside both benches, fails as before (FL-23).
 
 **Layout of this RTL.** R34a stopped after the clock tree, when its placement read -2.164 ns on the
 read side's trail compare; the queue and the read side were then retimed (one-hot head and tail). R34b
