@@ -81,6 +81,10 @@ Trials on R34b's netlist, none of which cured it:
        placement alone
      - taps 2 and 3 went wholly below Row B (0.2 % and 0.0 % in their boxes), so the queue is not what
        pushes them there
+   * - edge channels of 40 um in place of 20 (``EDGE_CHANNEL`` of ``flow/macros.py``), placement only
+     - taps 2 and 3 at 23.4 % and 9.4 % in their boxes; 2,028 overflows after 3 rounds on the placed
+       database against 2,038 for R34b's, spread along Row B on Metal4 over the macros and not at its
+       ends
    * - global placement without timing weights
      - taps 2 and 3 at 20.8 % and 7.7 % in their boxes
    * - the cells of taps 1 to 3 moved into their boxes after global placement and held there while the
