@@ -81,8 +81,9 @@ of the RTL with 16 records. The 32 records take the floorplan from 59.9 % to 65.
 then puts part of equalizer taps 1 to 3 below Row B, while their tap macro T1 has its pins on the upper
 side, so those nets cross the row at its east end, over the macros on Metal4 and through the 20 um east
 channel (`runs/layout_r34.rst`). Lower reserves on Metal2 and Metal3 (0.45 and 0.4) left 244 overflows, and
-a placement density of 0.78 left taps 2 and 3 at 15 % and 14 % in their boxes. No routed layout, and so
-no sign-off, exists for this RTL.
+a placement density of 0.78 left taps 2 and 3 at 15 % and 14 % in their boxes. Edge channels of 40 um
+changed nothing, since on the placed database the overflow lies along the whole of Row B. No routed
+layout, and so no sign-off, exists for this RTL.
 
 **Run R33** is the layout of the RTL of commit `d8305ec` through `eco_skew` (`runs/signoff_r33.rst`).
 The sign-off command read **SIGNOFF OPEN** on it with 28 checks passed, only rtl's register comparison
