@@ -1369,8 +1369,10 @@ a release.
        offered at once, and 30 bursts of 2 payload symbols at guard 10, each followed by three entries
        that overlap it and send nothing on air. The first two trains must complete with
        ``CNT_OVERFLOW`` and ``CNT_MAP_LATE`` 0 and a peak bank occupancy below 255, and in the third
-       every burst must complete and the 90 overlapping entries must be counted late.
-     - passes. Peaks of 210 and 144, and 90 late entries
+       every burst must complete and the 90 overlapping entries must be counted late. Last, 20 bursts
+       behind a hold of ``dec_ready``, the last one followed by 1,100 overlapping entries, more than a
+       record's trail holds, must each give their one word in order.
+     - passes. Peaks of 210 and 144, 90 late entries, and 1,100 in the last train
    * - ahb_write_at_header
      - a ``MEM_CMD`` write of S and then of T3 of a terminal, completing at times swept one core clock at
        a time from 14 core clocks before header symbol 0 of its QPSK burst is taken to 16 after, one
