@@ -805,8 +805,8 @@ ends.
   burst that had already started used it.
 - Nothing is written when an AHB write has reached any memory word of that terminal during the burst.
   The exact window is given in the table of Requests that meet.
-- A burst aborted by overflow or by a plan switch after its header was accepted leaves its taps and
-  carrier half unchanged, and its front-end half may hold either the old or the trained value.
+- A burst aborted by a plan switch after its header was accepted leaves its taps and carrier half
+  unchanged, and its front-end half may hold either the old or the trained value.
 - Late entries, bursts aborted by bank overflow and refused headers leave every word unchanged.
 
 
