@@ -38,7 +38,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[extra_bench]]
 top = "kholm_demod_tb"
 files = ["tb/demod_bench_pkg.sv", "tb/kholm_demod_tb.sv"]
-plusargs = ["+test=plan_during_switch", "+test=clear_with_event", "+test=counter_saturation", "+test=quiet_window_beats", "+test=reset_first_beats", "+test=reset_at_switch_end", "+test=reset_core_ports", "+test=reset_ahb_ports", "+test=plan_write_in_release", "+test=plan_set_back", "+test=decision_clock", "+test=header_tie", "+test=same_terminal_guard", "+test=same_terminal_late_beat", "+test=short_guard_queue", "+test=queue_records", "+test=ahb_write_at_header", "+test=ahb_write_after_burst", "+test=carrier_phase", "+test=overflow_across_strobe", "+test=late_behind_full_queue"]
+plusargs = ["+test=plan_during_switch", "+test=clear_with_event", "+test=counter_saturation", "+test=quiet_window_beats", "+test=reset_first_beats", "+test=reset_at_switch_end", "+test=reset_core_ports", "+test=reset_ahb_ports", "+test=plan_write_in_release", "+test=plan_set_back", "+test=decision_clock", "+test=header_tie", "+test=same_terminal_guard", "+test=same_terminal_late_beat", "+test=short_guard_queue", "+test=queue_records", "+test=ahb_write_at_header", "+test=ahb_write_after_burst", "+test=carrier_phase", "+test=overflow_across_strobe", "+test=late_behind_full_queue", "+test=slow_release"]
 timescale = "1ns/1ps"
 defines = ["FUNCTIONAL"]
 

@@ -1107,6 +1107,7 @@ module kholm_demod_tb;
       "same_terminal_late_beat": return 1000000;
       "short_guard_queue": return 330000;
       "queue_records": return 1500000;
+      "slow_release": return 700000;
       "ahb_write_at_header": return 4500000;
       "ahb_write_after_burst": return 23000000;
       "carrier_phase": return $test$plusargs("carrier_full") ? 200000000 : 10000000;
@@ -1163,6 +1164,7 @@ module kholm_demod_tb;
       "same_terminal_late_beat": run_same_terminal_late_beat();
       "short_guard_queue": run_short_guard_queue();
       "queue_records": run_queue_records();
+      "slow_release": run_slow_release();
       "ahb_write_at_header": run_ahb_write_at_header();
       "ahb_write_after_burst": run_ahb_write_after_burst();
       "carrier_phase": run_carrier_phase();
@@ -3370,6 +3372,167 @@ module kholm_demod_tb;
     if (late[15:0] != 1100 || overflow[15:0] != 0)
       fail($sformatf("1,100 overlapping entries gave CNT_MAP_LATE %0d and CNT_OVERFLOW %0d, not 1100 and 0",
                      late[15:0], overflow[15:0]));
+    disable fork;
+  endtask
+
+  // SLOW RELEASE AFTER A LONG HOLD
+  // Two long bursts fill both banks while dec_ready is held, short bursts follow at guard 3, and
+  // dec_ready then lets one word go in every few clocks before it rises for good. A burst is aborted
+  // only when it would overrun a 256-symbol bank (Kholm-DEMOD interface, Throughput and guard), and a
+  // 2-symbol burst needs 21 places, so a burst that ends without its decisions must meet a short
+  // window over its time on air whose peak bank occupancy reads at least 256 - 21.
+  localparam int RELEASE_WINDOW = 300;          // core clocks between CORE_STATUS reads
+  localparam int RELEASE_PEAK = 256 - 21;
+  localparam int RELEASE_MARGIN = 17 + 8;       // front end, bank write and peak register, in clocks
+
+  int window_from [$];                          // core clocks after the strobe
+  int window_to [$];
+  int window_peak [$];
+  bit windows_on;
+  bit windows_done;
+
+  // The range runs from the CNT_CLEAR transfer before the read to the end of the read, so a window
+  // covers at least the clocks between the clear taking effect and the read being sampled.
+  task automatic poll_windows(input int strobe_at_clock, input int clear_clock);
+    logic [31:0] status;
+    int next_read;
+    next_read = clear_clock + RELEASE_WINDOW;
+    while (windows_on) begin
+      while (core_cycle < next_read)
+        @(negedge core_clock);
+      reg_read(REG_CORE_STATUS, status);
+      window_from.push_back(clear_clock - strobe_at_clock);
+      window_to.push_back(core_cycle - strobe_at_clock);
+      window_peak.push_back(int'(status[15:8]));
+      clear_clock = core_cycle;
+      reg_write(REG_CNT_CLEAR, 32'h1);
+      next_read += RELEASE_WINDOW;
+    end
+    windows_done = 1'b1;
+  endtask
+
+  // dec_ready low until `slow_from` core clocks after the strobe, then high one clock in every `every`,
+  // and high from `steady_from` on
+  task automatic slow_ready(input int strobe_at_clock, input int slow_from, input int steady_from, input int every);
+    hold_force_until = strobe_at_clock + slow_from;
+    forever begin
+      @(negedge core_clock);
+      #(2.0 * SETTLE);
+      if (core_cycle >= strobe_at_clock + steady_from)
+        break;
+      if (core_cycle >= hold_force_until)
+        hold_force_until = core_cycle + every;
+    end
+    hold_force_until = 0;
+  endtask
+
+  task automatic release_train(input string name, input string tag, input int length, input int every, input int steady_from);
+    int first;
+    int count;
+    int strobe_clock;
+    int clear_clock;
+    int complete;
+    int aborted;
+    int largest;
+    int least_margin;
+    int below;
+    string peaks;
+
+    window_from.delete();
+    window_to.delete();
+    window_peak.delete();
+    clear_clock = core_cycle;
+    reg_write(REG_CNT_CLEAR, 32'h1);
+
+    // terminal 0 at index 50 and terminal 1 at 305, 236 symbols each, then bursts of terminals 2 and 3
+    open_frame(beat_next + 8);
+    last_end = frame_beat + 50 - 3;
+    first = bursts.size();
+    void'(add_burst(0, MOD_QPSK, 236, HDR_GOOD, 3));
+    void'(add_burst(1, MOD_QPSK, 236, HDR_GOOD, 3));
+    for (int n = 0; n < 90; n++)
+      void'(add_burst(2 + n % 2, MOD_QPSK, length, HDR_GOOD, 3));
+    count = bursts.size() - first;
+    for (int i = first; i < first + count; i++)
+      bursts[i].outcome = EXP_EITHER;
+
+    hold_force_until = MAX_BEATS * CLOCKS_PER_BEAT;
+    wait_beat(frame_beat);
+    strobe_clock = strobe_cycle;
+    windows_on = 1'b1;
+    windows_done = 1'b0;
+    fork
+      poll_windows(strobe_clock, clear_clock);
+      slow_ready(strobe_clock, 2990, steady_from, every);
+    join_none
+    wait_traffic(40000);
+    windows_on = 1'b0;
+    while (!windows_done)
+      @(negedge core_clock);
+
+    // verdict
+    largest = 0;
+    peaks = "";
+    foreach (window_peak[w]) begin
+      if (window_peak[w] > largest)
+        largest = window_peak[w];
+      peaks = {peaks, $sformatf(" %0d", window_peak[w])};
+    end
+    $display("%s: window peaks every %0d clocks from the strobe:%s", name, RELEASE_WINDOW, peaks);
+    if (largest < 255)
+      fail($sformatf("%s: no window read a full bank, so the long bursts did not fill the banks", name));
+    if (window_to.size() == 0 || window_to[window_to.size() - 1] < CLOCKS_PER_BEAT * (last_end - frame_beat + LOOK_AHEAD) + RELEASE_MARGIN)
+      fail($sformatf("%s: the windows end before the last burst's time on air", name));
+    complete = 0;
+    aborted = 0;
+    below = 0;
+    least_margin = MAX_BEATS * CLOCKS_PER_BEAT;
+    for (int i = first; i < first + count; i++) begin
+      int on_air_from;
+      int on_air_to;
+      int seen;
+      string spanned;
+      if (take_margin.exists(i) && take_margin[i] < least_margin)
+        least_margin = take_margin[i];
+      if (bursts[i].closed && !bursts[i].aborted) begin
+        complete++;
+        continue;
+      end
+      aborted++;
+      on_air_from = CLOCKS_PER_BEAT * bursts[i].start;
+      on_air_to = CLOCKS_PER_BEAT * (bursts[i].start + HEADER_SYMBOLS + bursts[i].length + LOOK_AHEAD - 1) + RELEASE_MARGIN;
+      seen = -1;
+      spanned = "";
+      foreach (window_peak[w])
+        if (window_from[w] <= on_air_to && window_to[w] >= on_air_from) begin
+          if (window_peak[w] > seen)
+            seen = window_peak[w];
+          spanned = {spanned, $sformatf(" %0d (clocks %0d to %0d)", window_peak[w], window_from[w], window_to[w])};
+        end
+      if (seen < RELEASE_PEAK) begin
+        below++;
+        fail($sformatf("%s: burst %0d (terminal %0d, start %0d) on air over clocks %0d to %0d, closed with code 7 after %0d of %0d decisions, window peaks%s",
+                       name, i - first, bursts[i].terminal, bursts[i].start, on_air_from, on_air_to,
+                       bursts[i].words, bursts[i].length, spanned));
+      end
+    end
+    $display("%s: %0d of %0d bursts complete, %0d closed with code 7 (%0d with every window below %0d), largest peak %0d, entries taken at least %0d clocks before their start beat",
+             name, complete, count, aborted, below, RELEASE_PEAK, largest, least_margin);
+    $display("FIGURE slow_release_%s_complete %0d", tag, complete);
+    $display("FIGURE slow_release_%s_aborted %0d", tag, aborted);
+    $display("FIGURE slow_release_%s_peak %0d", tag, largest);
+  endtask
+
+  task automatic run_slow_release();
+    power_on();
+    for (int t = 0; t <= 3; t++)
+      init_terminal(t);
+    fork
+      watch_takes();
+    join_none
+    release_train("2 symbols, ready 1 in 76", "76", 2, 76, 6990);
+    release_train("1 symbol, ready 1 in 60", "60", 1, 60, 6990);
+    release_train("2 symbols, ready 1 in 100", "100", 2, 100, 2990 + 5000);
     disable fork;
   endtask
 
