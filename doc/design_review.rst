@@ -651,11 +651,29 @@ Short bursts behind the burst queue
        well.
      - 32 records. A closing entry adds one to the trail of the newest record unless that record is the
        head, and the read side gives the trail out after the record's own words. A burst whose bank is
-       full at its start beat is dropped there as an overflow. A record then holds at least 19 places of
-       a bank, so records do not run out before a bank would overrun (specification, Write side; the
-       count is argued, not proved).
+       full at its start beat is dropped there as an overflow. With QR-2, records do not run out before
+       a bank would overrun (specification, Write side).
      - queue_records (extra bench): the 44 bursts, 40 header-only bursts at guard 3, and 30 bursts at
        guard 10 each followed by three overlapping entries
      - passes: 44 of 44 complete at a peak of 210; 40 of 40 at a peak of 144; 90 late and 0 overflows.
        On commit ``5d37901``, the RTL before the mend, 34 of 44 complete (``CNT_OVERFLOW`` 10, peak
        168), and 79 late and 21 overflows with three bursts lost
+   * - QR-2
+     - high
+     - Two bursts of 236 symbols, then 90 bursts of 2 symbols at guard 3, with ``dec_ready`` held and then
+       high one clock in 76: once the banks were full, each next burst started with one place free and
+       was cut after one or two symbols, and kept a record while it held one or two places. 24 such
+       records filled the queue, and nine later bursts were closed with code 7 and counted in
+       ``CNT_OVERFLOW`` while no window's peak bank occupancy passed 172.
+     - A burst cut before its header is whole gives no decision. Its symbols are taken back out of the
+       bank and its record becomes a closing entry, joined to the trail of the record before it. A burst
+       that starts while the newest burst's header is not whole waits in a stage of the queue until that
+       header is decided, so the record given back is always the newest. Every other burst record then
+       holds at least 19 places, and 32 records cover both banks as long as no more than 1,000 entries in
+       a row close with code 7, a bound the Interface document states (specification, Write side).
+     - slow_release (extra bench): the issue's train at one clock in 76, 1-symbol bursts at one in 60,
+       and 2-symbol bursts at one in 100; assertions in ``burst_writer`` and ``burst_queue`` in every run
+     - passes: 29 of 92, 27 of 92 and 17 of 92 complete, and every burst closed without its decisions
+       meets a 300-clock window at a peak of 235 or more. On commit ``a5614ce``, the RTL before the
+       mend, 9, 12 and 9 bursts are closed with code 7 while every window stays below 235 (peaks up to
+       172, 231 and 198)

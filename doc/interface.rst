@@ -508,8 +508,9 @@ Throughput and guard
   payload symbol gets its decision.
 - Guards from 3 to 31 symbol periods are accepted but carry no throughput promise. The backlog then
   grows, and a burst that would overrun a 256-symbol bank is aborted and counted in ``CNT_OVERFLOW``.
-  No burst is aborted for any other reason, whatever the lengths of the bursts (0 included) and however
-  many late entries lie between them.
+  No burst is aborted for any other reason, whatever the lengths of the bursts (0 included), the
+  pattern of ``dec_ready`` and the late entries between them, as long as no more than 1,000 entries in a
+  row close with code 7.
 - Hold beyond the allowance also builds backlog. The banks absorb about 220 symbol periods of excess hold
   (est.) before a burst is aborted.
 

@@ -584,21 +584,44 @@ Write side
   later closed with code 7. Its decisions up to the point of the abort still go out. A burst whose bank
   is full at its start beat is dropped there in the same way, counted in ``CNT_OVERFLOW``. It still takes
   its turn in the bank order and reaches neither the front end nor the terminal's memories.
+- A burst's header is whole once its symbol at index ``start + 18`` is in the bank. A burst aborted
+  before that gives no decision, only its code-7 word. Its symbols are taken back out of the bank (the
+  bank's write pointer returns to the burst's first place in the clock after the abort), and the rest
+  of its symbols and its front-end save are dropped.
 - The burst queue holds 32 records in order between the write side and the read side. A started burst
   takes a record. A closing entry (late, overlapping, dropped at a full bank or by a drain) adds one to
   the trail of the newest record, unless that record is the head or its trail is at 1,023. It then
   takes a record of its own. The read side gives out a record's trail of code-7 words after the
   record's own words, one a clock while the decision FIFO has room, and then takes the record out.
-- Records therefore never run out before a bank would overrun. Each burst with a symbol in a bank
-  holds at least ``16 + 0 + 3`` = 19 of its 256 places until its record leaves, so a bank holds at most
-  13 whole bursts and one that is being written or was cut by the overrun. The other records are at
-  most two started bursts whose symbols have not reached a bank yet (the new one included) and two
-  closing records at the head, 32 in all. This count is argued from the RTL and not proved. A trail reaches 1,023 only when that
-  many entries are closed behind one burst while the read side waits on ``dec_ready``, and each such
-  trail then takes one record more. When the queue is full, the write side starts no burst and takes no
-  closing. An entry whose start passes then, whether prepared or still in the map FIFO, is closed with
-  code 7 once there is room and counted in ``CNT_OVERFLOW``, unless it overlaps the burst before or its
-  frame has ended.
+- A burst aborted before its header is whole gives its record back in the clock after the abort: its
+  code-7 word and its trail join the trail of the record before it. When that record is the head, or
+  the joined trail would pass 1,022, the burst's record stays as a closing record instead. For this the
+  aborted burst's record must be the newest, so a burst that starts while the newest burst's header is
+  not whole waits in a stage and takes its record at most two clocks after that header is whole or
+  aborted. That is before its own first symbol, which comes at least one beat after the symbol at index
+  ``start + 18`` of the burst before, and at most 15 clocks after its start. Closing entries wait while
+  a burst is staged, and no burst starts then, since the next start beat is at least 19 beats away.
+  Assertions in ``burst_writer`` and ``burst_queue`` check in every bench run that each started burst
+  has its record before its first symbol and that a record given back is the newest.
+- Records therefore never run out before a bank would overrun, whatever the burst lengths, the
+  ``dec_ready`` pattern and the late entries, as long as no more than 1,000 entries in a row close with
+  code 7 (Interface, Throughput and guard). The queue then holds:
+
+  - the head;
+  - at most one burst whose header is not whole, the newest burst;
+  - at most one closing record besides the head, right behind it. A closing takes a record of its own,
+    or an aborted burst keeps one, only when the newest record is the head or the one before it is, or
+    when a trail would pass 1,022, which takes more than 1,000 entries in a row closed with code 7;
+  - bursts with a whole header. Other than the head, each of these holds all of its places in its
+    bank, at least 19, since the read side reads only the head's symbols and symbols are taken back
+    only from a burst whose header is not whole. A bank therefore holds at most 13 of them
+    (13 x 19 = 247 places, 14 x 19 = 266), 26 in the two banks.
+
+  That is at most 29 records, and a burst starts only while a record is free and the stage is empty.
+  Past the bound, each further 1,023 code-7 words behind one record take one record more.
+- When the queue is full, the write side starts no burst and takes no closing. An entry whose start
+  passes then, whether prepared or still in the map FIFO, is closed with code 7 once there is room and
+  counted in ``CNT_OVERFLOW``, unless it overlaps the burst before or its frame has ended.
 
 Read side
 ~~~~~~~~~
@@ -1373,6 +1396,15 @@ a release.
        behind a hold of ``dec_ready``, the last one followed by 1,100 overlapping entries, more than a
        record's trail holds, must each give their one word in order.
      - passes. Peaks of 210 and 144, 90 late entries, and 1,100 in the last train
+   * - slow_release
+     - two QPSK bursts of 236 payload symbols at guard 3, then 90 bursts of 2 payload symbols at guard 3
+       for two terminals in turn, every entry offered at once. ``dec_ready`` is held low for about 2,990
+       clocks, then high one clock in 76 until about 6,990 clocks, then high. ``CORE_STATUS`` is read
+       and ``CNT_CLEAR`` written every 300 clocks. Every burst that does not give its decisions must
+       meet a 300-clock window whose peak bank occupancy reads 235 or more, since a burst needs 21
+       places (Interface, Throughput and guard). The same train follows with 1-symbol bursts and one
+       clock in 60, and with 2-symbol bursts and one clock in 100 for 5,000 clocks.
+     - passes. 29, 27 and 17 of 92 complete; no burst closed below a peak of 235
    * - ahb_write_at_header
      - a ``MEM_CMD`` write of S and then of T3 of a terminal, completing at times swept one core clock at
        a time from 14 core clocks before header symbol 0 of its QPSK burst is taken to 16 after, one

@@ -200,6 +200,13 @@ module burst_control #(
   logic            closing_room;
   logic            queue_empty;
   logic [QUEUE_SLOT-1:0] tail_slot;
+  logic                  burst_pushed;
+  logic [QUEUE_SLOT-1:0] burst_slot;
+  logic                  symbol_whole;
+  logic                  symbol_cut;
+  logic                  rewind_valid;
+  logic                  rewind_bank;
+  logic [8:0]            rewind_pointer;
   logic [QUEUE_SLOT-1:0] symbol_slot;
   logic            symbol_abort;
   logic [QUEUE_SLOT-1:0] save_slot;
@@ -252,12 +259,16 @@ module burst_control #(
     .closing_room        (closing_room),
     .empty               (queue_empty),
     .tail_slot           (tail_slot),
+    .burst_pushed        (burst_pushed),
+    .burst_slot          (burst_slot),
     .symbol_slot         (symbol_slot),
     .symbol_abort        (symbol_abort),
     .save_slot           (save_slot),
     .symbol_save         (symbol_save),
     .symbol_state        (symbol_state),
     .symbol_end          (symbol_end),
+    .symbol_whole        (symbol_whole),
+    .symbol_cut          (symbol_cut),
     .symbol_suppressed   (symbol_suppressed),
     .symbol_bank         (symbol_bank),
     .save_bank           (save_bank),
@@ -343,6 +354,9 @@ module burst_control #(
     .buffer_data         (buffer_data),
     .bank_full           (bank_full),
     .write_pointer       (write_pointer),
+    .rewind_valid        (rewind_valid),
+    .rewind_bank         (rewind_bank),
+    .rewind_pointer      (rewind_pointer),
     .push                (push),
     .push_closing        (push_closing),
     .push_terminal       (push_terminal),
@@ -350,13 +364,16 @@ module burst_control #(
     .push_bank           (push_bank),
     .queue_full          (queue_full),
     .closing_room        (closing_room),
-    .tail_slot           (tail_slot),
+    .burst_pushed        (burst_pushed),
+    .burst_slot          (burst_slot),
     .symbol_slot         (symbol_slot),
     .symbol_abort        (symbol_abort),
     .save_slot           (save_slot),
     .symbol_save         (symbol_save),
     .symbol_state        (symbol_state),
     .symbol_end          (symbol_end),
+    .symbol_whole        (symbol_whole),
+    .symbol_cut          (symbol_cut),
     .symbol_suppressed   (symbol_suppressed),
     .symbol_bank         (symbol_bank),
     .save_bank           (save_bank),
@@ -404,6 +421,9 @@ module burst_control #(
     .write_data      (buffer_data),
     .write_pointer   (write_pointer),
     .bank_full       (bank_full),
+    .rewind_valid    (rewind_valid),
+    .rewind_bank     (rewind_bank),
+    .rewind_pointer  (rewind_pointer),
     .read_request    (read_request),
     .read_bank       (read_bank),
     .read_grant      (read_grant),

@@ -15,6 +15,8 @@ module burst_queue #(
   output logic            closing_room,      // a closing push is taken in this clock
   output logic            empty,
   output logic [$clog2(DEPTH)-1:0] tail_slot,
+  output logic            burst_pushed,      // a burst's record is written in this clock
+  output logic [$clog2(DEPTH)-1:0] burst_slot,
 
   // SYMBOL SIDE
   input  logic [$clog2(DEPTH)-1:0] symbol_slot,
@@ -23,6 +25,8 @@ module burst_queue #(
   input  logic            symbol_save,
   input  logic [31:0]     symbol_state,
   input  logic [8:0]      symbol_end,
+  input  logic            symbol_whole,      // the newest burst's header symbols are all written
+  input  logic            symbol_cut,        // the newest burst is cut before its header is whole
   output logic            symbol_suppressed,
   output logic            symbol_bank,
   output logic            save_bank,
@@ -98,23 +102,68 @@ module burst_queue #(
   logic [DEPTH-1:0]       tail_hot;
   logic [DEPTH-1:0]       newest_hot;
 
+  logic [DEPTH-1:0]       before_hot;        // the record before the newest
+  logic                   count_full;
+
   assign tail_slot  = head + count[SLOT-1:0];
   assign next_hot   = {head_hot[DEPTH-2:0], head_hot[DEPTH-1]};
   assign newest_hot = {tail_hot[0], tail_hot[DEPTH-1:1]};
-  assign full       = count == (SLOT+1)'(DEPTH);
-  assign empty     = count == '0;
+  assign before_hot = {tail_hot[1:0], tail_hot[DEPTH-1:2]};
+  assign count_full = count == (SLOT+1)'(DEPTH);
+  assign empty      = count == '0;
+
+  // BURSTS WHOSE HEADER IS NOT WHOLE
+  // A burst's record is tentative until the write side has written its 19 header symbols (indices start
+  // to start + 18). A burst cut by a full bank before that gives no decision, only its code-7 word, so
+  // its record is turned into a closing in the clock after the cut: its code-7 word and its trail are
+  // added to the trail of the record before it, which becomes the newest again, and the record is
+  // freed. When that record is the head or the sum would pass 1023, the cut record stays as a closing
+  // record of its own. The write side has taken the cut burst's symbols back out of its bank.
+  // A burst started while the newest record is tentative waits in the stage until the header of that
+  // record is whole or cut, so the record being freed is always the newest. Closing entries wait while
+  // a burst is staged, since their words come after it. The stage holds at most one burst and empties at
+  // most two clocks after that header is decided, by the symbol at index start + 18 or by the cut. The
+  // staged burst's first symbol comes at least one beat, four clocks, after that symbol.
+  logic [9:0] newest_trail;
+  logic       merge;
+  logic       push_record;
+  logic       tentative;
+  logic       cut_pending;
+  logic       stage_valid;
+  logic [5:0] stage_terminal;
+  logic [9:0] stage_length;
+  logic       stage_bank;
+  logic       stage_touched;
+  logic       stage_push;
+  logic       burst_push;
+  logic       direct_burst;
+  logic [9:0] before_trail;               // trail of the record before the newest, a clock late
+  logic [9:0] before_trail_next;
+  logic       fold;
+  logic       keep_cut;
+  logic [9:0] fold_trail;
+
+  assign burst_push   = push && !push_closing;
+  assign direct_burst = burst_push && !tentative && !cut_pending && !stage_valid && !count_full;
+  assign stage_push   = stage_valid && !tentative && !cut_pending;
+  assign full         = count_full || stage_valid;
+
+  // Decided on registered values alone, allowing for a closing in the same clock.
+  assign fold       = cut_pending && count >= (SLOT+1)'(3)
+                      && {1'b0, before_trail} + {1'b0, newest_trail} + 11'd2 <= 11'd1023;
+  assign keep_cut   = cut_pending && !fold;
+  assign fold_trail = before_trail + newest_trail + 10'd1 + 10'(push && push_closing);
 
   // CLOSINGS
   // A closing entry adds one to the trail of the newest record when that record is not the head, whose
   // trail the read side may already be giving out, and its trail is below 1023. Otherwise it takes a
   // record of its own. newest_trail is a copy of the newest record's trail.
-  logic [9:0] newest_trail;
-  logic       merge;
-  logic       push_record;
-
-  assign merge        = push_closing && count > (SLOT+1)'(1) && newest_trail != 10'h3FF;
-  assign closing_room = merge || !full;
-  assign push_record  = push && !merge && !full;
+  assign merge        = push_closing && !fold && count > (SLOT+1)'(1) && newest_trail != 10'h3FF;
+  assign closing_room = !stage_valid && (fold || merge || !count_full);
+  assign push_record  = (push && push_closing && !stage_valid && !fold && !merge && !count_full)
+                        || direct_burst || stage_push;
+  assign burst_pushed = direct_burst || stage_push;
+  assign burst_slot   = tail_slot;
 
   // A host write of the pushed terminal in the push clock or the clock before marks the new record. The
   // write side loads the front end's state at the end of the push clock from a word formed a clock
@@ -137,6 +186,52 @@ module burst_queue #(
 
   assign push_touched = (host_touch && host_terminal == push_terminal)
                         || (touch_held && touch_held_terminal == push_terminal);
+
+  // A staged burst keeps collecting host writes of its terminal until its record is written.
+  logic       stage_touch_now;
+  logic       record_closing;
+  logic [5:0] record_terminal;
+  logic [9:0] record_length;
+  logic       record_bank;
+  logic       record_touched;
+
+  assign stage_touch_now = host_touch && host_terminal == stage_terminal;
+  assign record_closing  = !stage_push && push_closing;
+  assign record_terminal = stage_push ? stage_terminal : push_terminal;
+  assign record_length   = stage_push ? stage_length : push_length;
+  assign record_bank     = stage_push ? stage_bank : push_bank;
+  assign record_touched  = stage_push ? stage_touched || stage_touch_now : push_touched;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tentative   <= 1'b0;
+      cut_pending <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      cut_pending <= symbol_cut;
+      if (burst_pushed) begin
+        tentative <= 1'b1;
+      end else if (abort_all || symbol_whole || symbol_cut) begin
+        tentative <= 1'b0;
+      end
+      if (stage_push) begin
+        stage_valid <= 1'b0;
+      end else if (burst_push && !direct_burst && !stage_valid && !count_full) begin
+        stage_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_push && !direct_burst && !stage_valid) begin
+      stage_terminal <= push_terminal;
+      stage_length   <= push_length;
+      stage_bank     <= push_bank;
+      stage_touched  <= push_touched;
+    end else if (stage_touch_now) begin
+      stage_touched <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,22 +296,32 @@ module burst_queue #(
       for (int slot = 0; slot < DEPTH; slot++) begin
         if (push_record && tail_hot[slot]) begin
           valid[slot]     <= 1'b1;
-          closing[slot]   <= push_closing;
-          bank[slot]      <= push_bank;
+          closing[slot]   <= record_closing;
+          bank[slot]      <= record_bank;
           aborted[slot]   <= 1'b0;
           failed[slot]    <= 1'b0;
           good[slot]      <= 1'b0;
-          complete[slot]  <= push_closing;
+          complete[slot]  <= record_closing;
           saved[slot]     <= 1'b0;
           committed[slot] <= 1'b0;
-          touched[slot]   <= push_touched;
+          touched[slot]   <= record_touched;
+        end
+        // A burst cut before its header is whole
+        if (fold && newest_hot[slot]) begin
+          valid[slot] <= 1'b0;
+        end
+        if (keep_cut && newest_hot[slot]) begin
+          closing[slot]  <= 1'b1;
+          complete[slot] <= 1'b1;
         end
       end
       if (push_record) begin
         tail_hot <= {tail_hot[DEPTH-2:0], tail_hot[DEPTH-1]};
+      end else if (fold) begin
+        tail_hot <= newest_hot;
       end
 
-      count <= count + (SLOT+1)'(push_record) - (SLOT+1)'(pop && head_valid);
+      count <= count + (SLOT+1)'(push_record) - (SLOT+1)'(fold) - (SLOT+1)'(pop && head_valid);
     end
   end
 
@@ -232,19 +337,55 @@ module burst_queue #(
     end
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (push_record && tail_hot[slot]) begin
-        terminal[slot] <= push_terminal;
-        length[slot]   <= push_length;
+        terminal[slot] <= record_terminal;
+        length[slot]   <= record_length;
         trail[slot]    <= '0;
       end
       if (push && merge && newest_hot[slot]) begin
         trail[slot] <= newest_trail + 10'd1;
       end
+      if (fold && before_hot[slot]) begin
+        trail[slot] <= fold_trail;
+      end
     end
     if (push_record) begin
       newest_trail <= '0;
+    end else if (fold) begin
+      newest_trail <= fold_trail;
     end else if (push && merge) begin
       newest_trail <= newest_trail + 10'd1;
     end
+  end
+
+  // The record before the newest changes its trail only while it is the newest, so a copy taken a
+  // clock late is current whenever a cut is folded: the cut burst's record was written at least four
+  // clocks before.
+  always_comb begin
+    before_trail_next = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      before_trail_next = before_trail_next | ({10{before_hot[slot]}} & trail[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    before_trail <= before_trail_next;
+  end
+
+  // CHECKS
+  // A cut comes only from the tentative burst, and the record folded or kept is that burst's.
+  logic [SLOT-1:0] cut_slot;
+
+  always_ff @(posedge clk)
+    if (symbol_cut)
+      cut_slot <= symbol_slot;
+
+  always @(posedge clk) begin
+    if (symbol_cut)
+      assert (tentative && !cut_pending);
+    if (cut_pending)
+      assert (valid[cut_slot] && newest_hot[cut_slot]);
+    if (stage_push)
+      assert (!push);
   end
 
   // SYMBOL SIDE VIEW

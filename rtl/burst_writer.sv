@@ -38,6 +38,9 @@ module burst_writer #(
   output logic [47:0]     buffer_data,
   input  logic [1:0]      bank_full,
   input  logic [1:0][8:0] write_pointer,
+  output logic            rewind_valid,
+  output logic            rewind_bank,
+  output logic [8:0]      rewind_pointer,
 
   // BURST QUEUE
   output logic            push,
@@ -47,13 +50,16 @@ module burst_writer #(
   output logic            push_bank,
   input  logic            queue_full,
   input  logic            closing_room,
-  input  logic [$clog2(QUEUE_DEPTH)-1:0] tail_slot,
+  input  logic            burst_pushed,
+  input  logic [$clog2(QUEUE_DEPTH)-1:0] burst_slot,
   output logic [$clog2(QUEUE_DEPTH)-1:0] symbol_slot,
   output logic            symbol_abort,
   output logic [$clog2(QUEUE_DEPTH)-1:0] save_slot,
   output logic            symbol_save,
   output logic [31:0]     symbol_state,
   output logic [8:0]      symbol_end,
+  output logic            symbol_whole,
+  output logic            symbol_cut,
   input  logic            symbol_suppressed,
   input  logic            symbol_bank,
   input  logic            save_bank,
@@ -341,12 +347,14 @@ module burst_writer #(
     end
   end
 
+  // The queue writes a started burst's record in its start clock, or a few clocks later when the burst
+  // before still has its header to write (burst_queue).
   always_ff @(posedge clk) begin
     if (activate || bank_drop) begin
       last_end <= prep_end;
     end
-    if (activate) begin
-      live_slot <= tail_slot;
+    if (burst_pushed) begin
+      live_slot <= burst_slot;
     end
   end
 
@@ -361,7 +369,8 @@ module burst_writer #(
   assign overflow_event = (drop_done && !flush && overflowed) || bank_drop || symbol_abort;
 
   // SLOTS OF STARTED BURSTS
-  // Two places cover a front-end latency of up to two bursts.
+  // Two places cover a front-end latency of up to two bursts. A record written after its start clock
+  // belongs to the newest started burst, which is then counted already.
   logic [1:0][SLOT-1:0] started_slot;
   logic [1:0]      started_count;
   logic            symbol_open;
@@ -383,8 +392,8 @@ module burst_writer #(
     if (symbol_take) begin
       started_slot[0] <= started_slot[1];
     end
-    if (activate) begin
-      started_slot[started_count[0] ^ symbol_take] <= tail_slot;
+    if (burst_pushed) begin
+      started_slot[started_count[0] ^ symbol_take ^ !activate] <= burst_slot;
     end
   end
 
@@ -392,16 +401,61 @@ module burst_writer #(
   logic       symbol_write;
   logic [2:0] save_wait;
   logic [SLOT-1:0] open_slot;
+  logic [4:0] open_position;     // symbols of the open burst so far, held at 19
+  logic [4:0] symbol_position;   // index of this symbol within its burst, held at 19
+  logic       in_header;
+  logic       open_dead;         // the open burst was cut before its header was whole
+  logic       suppressed;
+  logic [8:0] open_start;        // the bank's write pointer at the open burst's first symbol
 
-  assign symbol_slot = symbol_take ? started_slot[0] : open_slot;
+  assign symbol_slot     = symbol_take ? started_slot[0] : open_slot;
+  assign symbol_position = symbol_take ? 5'd0 : open_position;
+  assign in_header       = symbol_position < 5'd19;
+  assign suppressed      = symbol_suppressed || (open_dead && !symbol_take);
 
   // No symbol is written in the first drain clock. The queue takes a cut burst's end pointer in that
   // clock, and a write there would leave the write pointer one past the read pointer that is released.
   assign symbol_write = sym_valid && sym_window && !flush && (symbol_open || symbol_take);
-  assign buffer_write = symbol_write && !symbol_suppressed && !bank_full[symbol_bank];
+  assign buffer_write = symbol_write && !suppressed && !bank_full[symbol_bank];
   assign buffer_bank  = symbol_bank;
   assign buffer_data  = sym_data;
-  assign symbol_abort = symbol_write && !symbol_suppressed && bank_full[symbol_bank];
+  assign symbol_abort = symbol_write && !suppressed && bank_full[symbol_bank];
+
+  // A burst's header is whole with its symbol at index start + 18. A burst cut before that gives no
+  // decision: its symbols are taken back out of the bank, its record becomes a closing (burst_queue),
+  // and the rest of its symbols and its save are dropped.
+  assign symbol_whole = buffer_write && symbol_position == 5'd18;
+  assign symbol_cut   = symbol_abort && in_header;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_position <= '0;
+      open_dead     <= 1'b0;
+      rewind_valid  <= 1'b0;
+    end else begin
+      rewind_valid <= symbol_cut;
+      if (sym_valid && sym_window && (symbol_open || symbol_take)) begin
+        open_position <= in_header ? symbol_position + 5'd1 : 5'd19;
+      end
+      if (flush) begin
+        open_dead <= 1'b0;
+      end else if (symbol_cut) begin
+        open_dead <= 1'b1;
+      end else if (symbol_take) begin
+        open_dead <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (symbol_take) begin
+      open_start <= write_pointer[symbol_bank];
+    end
+    if (symbol_cut) begin
+      rewind_bank    <= symbol_bank;
+      rewind_pointer <= symbol_take ? write_pointer[symbol_bank] : open_start;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -423,7 +477,8 @@ module burst_writer #(
         end else if (sym_valid && sym_last) begin
           symbol_open <= 1'b0;
         end
-        if (sym_valid && sym_last && (symbol_open || symbol_take)) begin
+        if (sym_valid && sym_last && (symbol_open || symbol_take) && !(open_dead && !symbol_take)
+            && !symbol_cut) begin
           save_wait <= 3'd4;
           save_slot <= symbol_slot;
         end
@@ -435,6 +490,26 @@ module burst_writer #(
   assign symbol_save  = save_wait == 3'd1;
   assign symbol_state = fe_state;
   assign symbol_end   = write_pointer[save_bank];
+
+  // CHECKS
+  // Every started burst has its record before its first symbol: a staged record is written at most two
+  // clocks after the header before it is decided (burst_queue).
+  logic [1:0] recorded_count;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      recorded_count <= '0;
+    else if (flush)
+      recorded_count <= '0;
+    else
+      recorded_count <= recorded_count + 2'(burst_pushed) - 2'(symbol_take);
+
+  always @(posedge clk) begin
+    if (symbol_take)
+      assert (recorded_count != 2'd0);
+    if (burst_pushed && !activate && !flush)
+      assert (started_count != 2'd0);
+  end
 
   // STATE PORT
   assign commit         = head_commit_pending && !restore_issue;

@@ -10,6 +10,9 @@ module symbol_buffer (
   input  logic [47:0]     write_data,
   output logic [1:0][8:0] write_pointer,
   output logic [1:0]      bank_full,
+  input  logic            rewind_valid,      // takes the write pointer of a bank back
+  input  logic            rewind_bank,
+  input  logic [8:0]      rewind_pointer,
 
   // READ SIDE
   input  logic            read_request,
@@ -45,7 +48,9 @@ module symbol_buffer (
         write_pointer[bank] <= '0;
         read_pointer[bank]  <= '0;
       end else begin
-        if (write_enable[bank]) begin
+        if (rewind_valid && rewind_bank == bank) begin
+          write_pointer[bank] <= rewind_pointer;
+        end else if (write_enable[bank]) begin
           write_pointer[bank] <= write_pointer[bank] + 9'd1;
         end
         if (release_valid && release_bank == bank) begin

@@ -45,6 +45,9 @@ module saved_state_cluster #(
   output logic [47:0]         buffer_data,
   input  logic [1:0]          bank_full,
   input  logic [1:0][8:0]     write_pointer,
+  output logic                rewind_valid,
+  output logic                rewind_bank,
+  output logic [8:0]          rewind_pointer,
   output logic                writer_state_read,
   output logic                writer_state_write,
   output logic [5:0]          writer_state_terminal,
@@ -86,6 +89,10 @@ module saved_state_cluster #(
   logic                closing_room;
   logic [9:0]          head_trail;
   logic [QUEUE_SLOT-1:0] tail_slot;
+  logic                burst_pushed;
+  logic [QUEUE_SLOT-1:0] burst_slot;
+  logic                symbol_whole;
+  logic                symbol_cut;
   logic [QUEUE_SLOT-1:0] symbol_slot;
   logic                symbol_abort;
   logic [QUEUE_SLOT-1:0] save_slot;
@@ -158,6 +165,9 @@ module saved_state_cluster #(
     .buffer_data         (buffer_data),
     .bank_full           (bank_full),
     .write_pointer       (write_pointer),
+    .rewind_valid        (rewind_valid),
+    .rewind_bank         (rewind_bank),
+    .rewind_pointer      (rewind_pointer),
     .push                (push),
     .push_closing        (push_closing),
     .push_terminal       (push_terminal),
@@ -165,13 +175,16 @@ module saved_state_cluster #(
     .push_bank           (push_bank),
     .queue_full          (queue_full),
     .closing_room        (closing_room),
-    .tail_slot           (tail_slot),
+    .burst_pushed        (burst_pushed),
+    .burst_slot          (burst_slot),
     .symbol_slot         (symbol_slot),
     .symbol_abort        (symbol_abort),
     .save_slot           (save_slot),
     .symbol_save         (symbol_save),
     .symbol_state        (symbol_state),
     .symbol_end          (symbol_end),
+    .symbol_whole        (symbol_whole),
+    .symbol_cut          (symbol_cut),
     .symbol_suppressed   (symbol_suppressed),
     .symbol_bank         (symbol_bank),
     .save_bank           (save_bank),
@@ -212,12 +225,16 @@ module saved_state_cluster #(
     .closing_room        (closing_room),
     .empty               (queue_empty),
     .tail_slot           (tail_slot),
+    .burst_pushed        (burst_pushed),
+    .burst_slot          (burst_slot),
     .symbol_slot         (symbol_slot),
     .symbol_abort        (symbol_abort),
     .save_slot           (save_slot),
     .symbol_save         (symbol_save),
     .symbol_state        (symbol_state),
     .symbol_end          (symbol_end),
+    .symbol_whole        (symbol_whole),
+    .symbol_cut          (symbol_cut),
     .symbol_suppressed   (symbol_suppressed),
     .symbol_bank         (symbol_bank),
     .save_bank           (save_bank),
