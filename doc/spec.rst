@@ -1607,8 +1607,8 @@ Neither change moves a latency or a port. The AHB unit bench checks that a write
 wait gives exactly one fall of the drain request over both switches, and fails on the sequencer
 before the fix.
 
-The same command measured coverage and mutants on this RTL and testbench, with the 21 runs of the
-extra bench (the function checks on commit ``5cef6b0``):
+The same command measured coverage and mutants on this RTL and testbench, with the 22 runs of the
+extra bench (the function checks on commit ``687edc2``):
 
 .. list-table::
    :header-rows: 1
@@ -1618,7 +1618,7 @@ extra bench (the function checks on commit ``5cef6b0``):
      - Result
      - Verdict
    * - line and branch coverage of the bench
-     - 99.2 % of lines (1,723 of 1,737), 97.5 % of branches (767 of 787)
+     - 99.1 % of lines (1,810 of 1,827), 97.4 % of branches (826 of 848)
      - passes
    * - mutants over all modules
      - 26 of 30 caught, and 1 more (26) proved equivalent
@@ -1627,11 +1627,19 @@ extra bench (the function checks on commit ``5cef6b0``):
      - 18 of 20 caught, 95 set aside by the check's rule and drawn again
      - passes
 
-The twelve runs alone reach 98.6 % of lines and 96.6 % of branches, and catch 26 of 30 and 16 of 20
+The twelve runs alone reach 96.7 % of lines and 94.2 % of branches, and catch 26 of 30 and 15 of 20
 mutants, which is what counts at a release, against bars of 26 and 14. Over all modules they therefore
-meet the bar with nothing to spare. The extra bench catches two mutants in the control logic that the
-twelve miss, 93 with header_tie and 106 with decision_clock. The bench took 647 s, coverage 669 s and
-the mutants 1,196 s at ``-j 4``, beside a layout run.
+meet the bar with nothing to spare. The extra bench catches three mutants in the control logic that the
+twelve miss: 93 with header_tie, 105 (the header of a burst taken as whole at every symbol) with
+slow_release, and 109 with decision_clock. The lines and branches that only the extra bench reaches are
+mostly the write side's handling of a burst cut before its header is whole. Two branches of it are
+reached by no run: the cut record kept as a closing record (``burst_queue``), which within the bound of
+Throughput and guard needs the record before it to be the head, and the cut of a burst's first symbol
+(``burst_writer``). Neither is reached within that bound, by argument and not by proof: a record right
+behind the head is in the other bank from the head, since only a burst dropped at a full bank turns the
+bank order without a record, and a full bank needs records of its own ahead; and no other burst writes
+a bank between a burst's start beat and its first symbol. Both are kept as guards. The bench
+took 620 s, coverage 641 s and the mutants 1,140 s at ``-j 4``, beside placement trials.
 
 Some cases of the twelve runs each target one mutant that the other runs miss:
 
@@ -1647,7 +1655,7 @@ Some cases of the twelve runs each target one mutant that the other runs miss:
   a lookup that reads the closing flag of the wrong record loses the pending half, and ``S[1:0]``
   counts one burst too few.
 
-The mutant check lists 2, 11, 14 and 20 over all modules and 96 and 100 in the control logic as
+The mutant check lists 2, 11, 14 and 20 over all modules and 96 and 101 in the control logic as
 survivors, because its own proof does not decide them. The frame-tag change (111) comes from an earlier
 draw and is not in this one, and its proof stays:
 
@@ -1686,14 +1694,18 @@ draw and is not in this one, and its proof stays:
      - argued: ``available`` is low in the clock after every fetch, so no second read follows in the
        same slot
      - not proved
-   * - 100
+   * - 101
      - ``activate`` inverted where the write side toggles the bank parity
      - argued only for beats four clocks apart and no burst dropped at a full bank: the parity then
        turns in every clock but a burst's start, an odd number of times between two starts, so each
        burst still takes the other bank. Otherwise two bursts can take one bank, which changes an output
        only when a bank fills. No run shows it.
      - not proved, a listed weakness
-   * - 106
+   * - 105
+     - ``symbol_position == 18`` held at 1 in ``symbol_whole`` of ``burst_writer``
+     - run slow_release
+     - fails with the mutant, passes without
+   * - 109
      - ``phase`` of ``burst_reader`` never reset
      - run decision_clock
      - fails with the mutant, passes without

@@ -20,17 +20,18 @@ rows at the west and east edges are the 20 um routing channels.
 ## Targets and results
 
 The RTL of this commit has no routed layout yet. It mends the defects of Release 1.0 (design review,
-RD-1 to RD-6), the fault-look findings FL-20 to FL-22 and the short-burst queue limit QR-1. Its builds
-R34a and R34b (`runs/layout_r34.rst`) reach the clock tree, at -0.229 ns after the tree in R34b, but global
-routing does not converge (open items). Rows that name R33 give the figures of the last routed layout,
+RD-1 to RD-6), the fault-look findings FL-20 to FL-22 and the short-burst queue limits QR-1 and QR-2. Builds
+R34a and R34b (`runs/layout_r34.rst`), of the RTL before the mend of QR-2 (commit `56d850d`), reach the
+clock tree, at -0.229 ns after the tree in R34b, but global routing does not converge (open items). Rows
+that name R34b give that RTL's figures. Rows that name R33 give the figures of the last routed layout,
 of commit `d8305ec`, and are not those of this RTL. Rows that name R31 give Release 1.0's figures. Rows
-that name commit `5cef6b0` or this RTL were measured on this RTL.
+that name commit `687edc2` or this RTL were measured on this RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | this RTL: -0.229 ns after the clock tree, not routed. R33: met, setup +0.033 ns in func_a after `eco_skew`; plan B +1.005 ns, shift +2.792 ns | run R34b; sign-off run R33 |
 | Hold, every corner | 0 ns or more | R33: met in every mode and corner, +0.054 ns at worst (fast, func_a, func_b and shift), +0.204 ns at slow | sign-off run R33 |
-| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload` on this RTL (function checks on commit `5cef6b0`) |
+| Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload` on this RTL (function checks on commit `687edc2`) |
 | Lost payload symbols | 0 | 0 | bench run `workload` on this RTL |
 | Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` on this RTL |
 | Switch output pulse, high and low | at least 3.3 ns | R33: 3.593 ns (low, at a band's first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.631 ns at the switch output) | `scripts/clock_switch_timed_sim.py` among the own checks on R33 (`doc/clock_switch.rst` for the method, run R19) |
@@ -41,10 +42,10 @@ that name commit `5cef6b0` or this RTL were measured on this RTL.
 | Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 65.2 % on this RTL (open, `signoff/pending`); R33: 59.2 % at the floorplan, 73.9 % routed | runs R31, R33 and R34b |
 | Routing layers | signals Metal1 to Metal5, TopMetal2 unused | R33: Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | sign-off run R33 |
 | Static IR drop | at most 3 % per rail | R33: 0.132 % at worst (1.578 mV) at 112.5 mW on the workload run | sign-off run R33 |
-| Bench | every run passes | this RTL: 18 of 18 sign-off items (the twelve runs), and the 21 runs of the extra bench pass; R33: gate-level simulation 24 of 24 | function checks on commit `5cef6b0`; sign-off run R33 |
-| Coverage | 90 % of lines and branches | 98.6 % lines, 96.6 % branches by the twelve runs; 99.2 % and 97.5 % with the extra bench | function checks on commit `5cef6b0` |
-| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 16 of 20 by the twelve runs; 26 of 30 and 18 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`); 2, 96 and 100 are argued, not proved (specification, Verification) | function checks on commit `5cef6b0` |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | this RTL: 88,109 synthesized. R33: 78,156 synthesized, 101,122 in the final database | runs R34b and R33 (R31: 73,529 and 93,921) |
+| Bench | every run passes | this RTL: 18 of 18 sign-off items (the twelve runs), and the 22 runs of the extra bench pass; R33: gate-level simulation 24 of 24 | function checks on commit `687edc2`; sign-off run R33 |
+| Coverage | 90 % of lines and branches | 96.7 % lines, 94.2 % branches by the twelve runs; 99.1 % and 97.4 % with the extra bench | function checks on commit `687edc2` |
+| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 15 of 20 by the twelve runs; 26 of 30 and 18 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`); 2, 96 and 101 are argued, not proved (specification, Verification) | function checks on commit `687edc2` |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | this RTL: 89,076 synthesized (R34b's RTL: 88,109). R33: 78,156 synthesized, 101,122 in the final database | `flow/synth.tcl` on commit `687edc2`; runs R34b and R33 (R31: 73,529 and 93,921) |
 
 ## Status
 
@@ -52,11 +53,17 @@ that name commit `5cef6b0` or this RTL were measured on this RTL.
 
 - The burst queue holds 32 records, and a closing entry (late, overlapping, dropped at a full bank or by
   a drain) adds to the trail of code-7 words of the newest record in place of a record of its own. A
-  burst whose bank is full at its start beat is dropped there as an overflow. Records therefore do not
-  run out before a bank would overrun, at every burst length from 0, by a count argued in the
-  specification (Write side) and not proved (design review, QR-1). Bench run `queue_records` shows the 44 bursts of 2 symbols at guard 3 complete at a peak
-  bank occupancy of 210, where the RTL before closed 10 of them with code 7. The Interface document
-  states the bank rule of Release 1.0 again.
+  burst whose bank is full at its start beat is dropped there as an overflow (design review, QR-1). A
+  burst cut by a full bank before its header is whole gives no decision: its symbols are taken back out
+  of the bank and its record becomes a closing entry, so only bursts that hold at least 19 places of a
+  bank keep a record (QR-2). Records therefore do not run out before a bank would overrun, whatever the
+  burst lengths and the `dec_ready` pattern, as long as no more than 1,000 entries in a row close with
+  code 7 (specification, Write side, gives the count; Interface, Throughput and guard, the bound).
+  Bench run `queue_records` shows the 44 bursts of 2 symbols at guard 3 complete at a peak bank
+  occupancy of 210, where the RTL before closed 10 of them with code 7, and `slow_release` shows no
+  burst closed without its decisions while every 300-clock window's peak stays below 235, where the RTL
+  before closed 9 such bursts behind 24 records of cut bursts. The Interface document states the bank
+  rule of Release 1.0 again.
 - No register in front of the tap and state wrappers has an asynchronous clear, and the memory
   enable's register alone takes the core reset, so the access that the first edge after a release of
   `rst_n` makes comes whole from one request or is not made (FL-20). The macro input check traces each
@@ -68,8 +75,8 @@ that name commit `5cef6b0` or this RTL were measured on this RTL.
 - The write side's load of the front-end state takes a lookup and compare registered a clock earlier,
   which cuts the path that `eco_skew` mends in R33.
 
-The twelve runs and the 21 runs of the extra bench pass on this RTL, as do coverage and mutants
-(commit `5cef6b0`), the carrier-loop latency (12 clocks), the four-state reset run, the zero-delay switch
+The twelve runs and the 22 runs of the extra bench pass on this RTL, as do coverage and mutants
+(commit `687edc2`), the carrier-loop latency (12 clocks), the four-state reset run, the zero-delay switch
 simulation, the mutant proofs (4 of 4) and the macro input check. Bench run `reset_in_tap_write`, kept
 outside both benches, fails as before (FL-23).
 
@@ -116,16 +123,21 @@ Open items:
   notes and the clock-switch document give Release 1.0's figures until then. The sign-off command's
   rtl check alone passes 7 of 7 items on R34b's clock-tree database (10,300 of 10,390 registers'
   next states proved, the rest equal over 64 random runs of 20,000 cycles), not yet on a routed one.
-- The count that 32 records suffice (specification, Write side) is argued from the RTL, not proved. A
-  trail holds 1,023 closing words; more entries closed behind one burst, which needs a read side held
-  by `dec_ready` for thousands of clocks, take one more record for each 1,023.
-- Mutants 2, 96 and 100 of this RTL's draw survive and are argued, not proved, unable to change an
-  output. Mutant 100 (the bank parity) can change which bursts are aborted once a bank fills when beats
+- The record count holds up to 1,000 entries in a row closed with code 7 (Interface, Throughput and
+  guard). Past that, which needs a read side held by `dec_ready` for thousands of clocks, each further
+  1,023 closing words behind one record take one more record.
+- Mutants 2, 96 and 101 of this RTL's draw survive and are argued, not proved, unable to change an
+  output. Mutant 101 (the bank parity) can change which bursts are aborted once a bank fills when beats
   come more than four clocks apart or a burst is dropped at a full bank, and no run shows it.
 - A reset during a four-lane tap write leaves the word partly written. The Interface document states
   it, and bench run `reset_in_tap_write` fails on it (FL-23). The last payload symbol of a burst is
   filtered with the next slot's loop shifts (FL-24, low).
 - An entry dropped only because its restore word is not back yet is counted late.
+- No run reaches two guard branches of the cut before a whole header: the cut record kept as a closing
+  record, and the cut of a burst's first symbol. The specification (Verification) argues that neither
+  is reached within the bound of Throughput and guard. `slow_release` judges by `CORE_STATUS[15:8]`,
+  which is the peak of both banks, so a burst aborted in a bank with room passes when the other bank
+  reached 235 in an overlapping window.
 - The floorplan utilization of this RTL is 65.2 % on the outline of RTL freeze, against 56 +- 2 %
   (`signoff/pending`, printed OPEN by the floorplan check).
 - carrier_phase holds the stored step to within 2 of the true one. With the offset, 256-QAM and
