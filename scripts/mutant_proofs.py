@@ -90,8 +90,12 @@ def yosys_script(proof, gold, gate, work):
     # mutated top, which the original gets as well and leaves unread.
     for free in proof.get("free", []):
         lines.append(f"add -input {free['name']} {free['width']} {top}")
+    # The RTL's own assertions are checks of the bench, not outputs: a cluster's free inputs can break
+    # them in both copies alike, so they are taken out before the miter is built.
     lines += [
         "async2sync",
+        "chformal -lower",
+        "chformal -remove",
         "opt_clean",
         f"miter -equiv -flatten {top} {top}_mutant miter",
         "hierarchy -top miter",
@@ -120,6 +124,8 @@ def induction_script(proof, gold, gate, work):
         "proc",
         "memory",
         "async2sync",
+        "chformal -lower",
+        "chformal -remove",
         f"flatten {top} {top}_mutant",
         "setundef -zero",
         "opt_clean",
