@@ -90,17 +90,88 @@ row_c = snap_up(PIN_HALO, ROW_HEIGHT) + snap_up(bank_height + SIDE_HALO, ROW_HEI
 state_y = snap_down(core_height - tap_height, ROW_HEIGHT)
 row_d = core_height - state_y + snap_up(PIN_HALO, ROW_HEIGHT)
 
-# Share of the cell area in each band, from the unit estimates: E1 holds tap cells 4-11, E2 the front
-# end, tap cells 0-3, the buffer ports, carrier loop, slicer and output, E3 the burst control, AHB
-# slave, register bank and header decoder. The bands are sized for equal density, and E3 also has the
-# free west half of row D. E3 keeps at least 90 um for the state store's hold strip and the north pins.
-band_share = {"E1": 0.30, "E2": 0.57, "E3": 0.13}
+# Share of the cell area in each band, measured on this netlist. E1 holds the tap cells of T2 to T5 and
+# the logic that serves them alone: their tap memory registers, the regressor positions past the last
+# tap, and their pair sums, group sums and update clock gates. E2 holds the same for T0 and T1, the rest
+# of the equalizer and datapath, the front end, the symbol buffer's ports and the decision output.
+# Everything else, the burst queue and header decoder among them, belongs in E3. Synthesis flattens the
+# design, so a register's band comes from its name, and a gate takes the bands of the registers and
+# macro inputs that its output reaches, its area split evenly between them.
+E1_MACROS = range(2, 6)
+
+
+def band_of_register(name):
+    # Macro index of the taps that a register serves: tap k, pair p and group g use macros k/2, p and
+    # 2g and up; the lane clock gate g drives taps 4g to 4g+3.
+    served = {"tap": 2, "g_macro": 1, "pair_sums": 1, "group_sums": 0.5, "lane": 0.5}
+    for part, per_macro in served.items():
+        found = re.search(rf"u_(?:equalizer|tap_store)\.{part}\\?\[(\d+)", name)
+        if found:
+            return "E1" if int(int(found.group(1)) / per_macro) in E1_MACROS else "E2"
+    if "u_equalizer.extension" in name:
+        return "E1"
+    if name.startswith(("u_front_end.", "u_datapath.", "u_burst_control.u_symbol_buffer.",
+                        "u_burst_control.u_decision_output.")):
+        return "E2"
+    return "E3"
+
+
+macro_band = {**{taps[index].getId(): ("E1" if index in E1_MACROS else "E2") for index in taps},
+              **{bank.getId(): "E2" for bank in banks.values()}, states[0].getId(): "E3"}
+
+# Signal nets as numbers: each gate's input nets and each net's driving gate.
+cell_area, inputs, driver, owner, starts = {}, {}, {}, {}, {"E1": [], "E2": [], "E3": []}
+for inst in block.getInsts():
+    master = inst.getMaster()
+    nets = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        if iterm.isInputSignal():
+            nets.append(net.getId())
+        elif iterm.isOutputSignal() and not master.isBlock():
+            driver[net.getId()] = inst.getId()
+    if master.isBlock():
+        starts[macro_band[inst.getId()]] += nets
+        continue
+    cell_area[inst.getId()] = master.getWidth() * master.getHeight() / dbu ** 2
+    inputs[inst.getId()] = nets
+    if inst.findITerm("CLK") is not None or inst.findITerm("GATE") is not None:
+        band = band_of_register(inst.getName())
+        owner[inst.getId()] = {band}
+        starts[band] += nets
+
+# Each band's cones, backwards from its register and macro inputs up to the next register.
+registers = set(owner)
+for band, front in starts.items():
+    seen = set()
+    while front:
+        gate = driver.get(front.pop())
+        if gate is None or gate in registers or gate in seen:
+            continue
+        seen.add(gate)
+        owner.setdefault(gate, set()).add(band)
+        front += inputs[gate]
+band_area = {"E1": 0.0, "E2": 0.0, "E3": 0.0}
+for cell, area in cell_area.items():
+    bands = owner.get(cell, band_area.keys())
+    for band in bands:
+        band_area[band] += area / len(bands)
+band_share = {band: area / sum(band_area.values()) for band, area in band_area.items()}
+print("cell area by band: " + ", ".join(f"{band} {area:.0f} um2 ({100 * band_share[band]:.1f} %)" for band, area in band_area.items()))
+
+# E1 holds its own cells at the density of the whole core, with row A's spine and half of row B's.
+# Row B is crossed only in its spine and edge channels, and spare room in E1 drew tap 3 below the row
+# (run R34b). E3 keeps its minimum for the state store's hold strip and the north pins, so burst control
+# sits in the top of E2 beside the datapath that its lookups feed (run R35).
 e3_min = 90.0
 free_height = core_height - row_a - row_b - row_c - row_d
-row_d_free = (east_x - SIDE_HALO) * row_d
-free_area = free_height * core_width + row_d_free
-e1 = snap_down(band_share["E1"] * free_area / core_width, ROW_HEIGHT)
-e3 = snap_up(max(e3_min, (band_share["E3"] * free_area - row_d_free) / core_width), ROW_HEIGHT)
+spine_area = (spine_right - spine_left) * (row_a + row_b / 2)
+placeable = free_height * core_width + (spine_right - spine_left) * (row_a + row_b) \
+    + (core_width - 2 * bank_width) * row_c + (east_x - SIDE_HALO) * row_d
+e1 = round((band_share["E1"] * placeable - spine_area) / core_width / ROW_HEIGHT) * ROW_HEIGHT
+e3 = snap_up(e3_min, ROW_HEIGHT)
 e2 = free_height - e1 - e3
 
 e1_y = row_a
