@@ -214,6 +214,27 @@ if placed_cells:
 else:
     print("INFO  keep-outs              no placed cells yet")
 
+# TAP SIDES
+# Row B's only crossings are its spine and edge channels, so every tap stays in the band that its macro
+# faces: taps 0 to 3 above the row, taps 4 to 11 below it. A tap's registers carry its name.
+TAP_SIDE_LIMIT = 0.05
+if placed_cells:
+    row_b_bottom, row_b_top = boxes["T2"][1], boxes["T0"][3]
+    registers = {}
+    for inst in block.getInsts():
+        tap = re.search(r"u_equalizer\.tap\\?\[(\d+)", inst.getName())
+        if tap and inst.isPlaced():
+            y = (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 / dbu
+            wrong = y < row_b_bottom if int(tap.group(1)) < 4 else y > row_b_top
+            counts = registers.setdefault(int(tap.group(1)), [0, 0])
+            counts[0] += wrong
+            counts[1] += 1
+    shares = {tap: wrong / total for tap, (wrong, total) in sorted(registers.items())}
+    across = [f"tap {tap} {100 * share:.1f} %" for tap, share in shares.items() if share > TAP_SIDE_LIMIT]
+    report(len(shares) == 12 and not across, "taps/sides",
+           f"{len(shares)} taps, worst {max(shares.values(), default=0) * 100:.1f} % of a tap's registers across row B"
+           f" (at most {100 * TAP_SIDE_LIMIT:.0f} %)" + (f"; {some(across)}" if across else ""))
+
 # PINS
 pin_rows = {}
 side_misses, layer_misses, unplaced_pins, zone_misses = [], [], [], []
