@@ -91,19 +91,20 @@ state_y = snap_down(core_height - tap_height, ROW_HEIGHT)
 row_d = core_height - state_y + snap_up(PIN_HALO, ROW_HEIGHT)
 
 # Share of the cell area in each band, measured on this netlist. E1 holds the tap cells of T2 to T5 and
-# the logic that serves them alone: their tap memory registers, the regressor positions past the last
-# tap, and their pair sums, group sums and update clock gates. E2 holds the same for T0 and T1, the rest
-# of the equalizer and datapath, the front end, the symbol buffer's ports and the decision output.
-# Everything else, the burst queue and header decoder among them, belongs in E3. Synthesis flattens the
-# design, so a register's band comes from its name, and a gate takes the bands of the registers and
-# macro inputs that its output reaches, its area split evenly between them.
+# the logic that serves them alone: their tap memory registers and stored words, the regressor
+# positions past the last tap, and their pair sums, group sums and update clock gates. E2 holds the same
+# for T0 and T1, the rest of the equalizer and datapath, the front end, the symbol buffer's ports and the
+# decision output. Everything else, the burst queue and header decoder among them, belongs in E3.
+# Synthesis flattens the design, so a register's band comes from its name, and a gate takes the bands of
+# the registers and macro inputs that its output reaches, its area split evenly between them.
 E1_MACROS = range(2, 6)
 
 
 def band_of_register(name):
     # Macro index of the taps that a register serves: tap k, pair p and group g use macros k/2, p and
-    # 2g and up; the lane clock gate g drives taps 4g to 4g+3.
-    served = {"tap": 2, "g_macro": 1, "pair_sums": 1, "group_sums": 0.5, "lane": 0.5}
+    # 2g and up, the lane clock gate g drives taps 4g to 4g+3, and bit b of the stored words goes to
+    # macro b/64.
+    served = {"tap": 2, "g_macro": 1, "stored_word_q": 64, "pair_sums": 1, "group_sums": 0.5, "lane": 0.5}
     for part, per_macro in served.items():
         found = re.search(rf"u_(?:equalizer|tap_store)\.{part}\\?\[(\d+)", name)
         if found:
@@ -163,8 +164,10 @@ print("cell area by band: " + ", ".join(f"{band} {area:.0f} um2 ({100 * band_sha
 
 # E1 holds its own cells at the density of the whole core, with row A's spine and half of row B's.
 # Row B is crossed only in its spine and edge channels, and spare room in E1 drew tap 3 below the row
-# (run R34b). E3 keeps its minimum for the state store's hold strip and the north pins, so burst control
-# sits in the top of E2 beside the datapath that its lookups feed (run R35).
+# (run R34b), while too little pushed E1's taps up into the spine. E3 keeps its minimum for the state
+# store's hold strip and the north pins, so burst control sits in the top of E2 beside the datapath
+# that its lookups feed: at its own share E3 took them apart, and setup after the clock tree fell from
+# -0.32 to -0.83 ns (run R35).
 e3_min = 90.0
 free_height = core_height - row_a - row_b - row_c - row_d
 spine_area = (spine_right - spine_left) * (row_a + row_b / 2)
