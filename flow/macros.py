@@ -162,18 +162,18 @@ for cell, area in cell_area.items():
 band_share = {band: area / sum(band_area.values()) for band, area in band_area.items()}
 print("cell area by band: " + ", ".join(f"{band} {area:.0f} um2 ({100 * band_share[band]:.1f} %)" for band, area in band_area.items()))
 
-# E1 holds its own cells at the density of the whole core, with row A's spine and half of row B's.
-# Row B is crossed only in its spine and edge channels, and spare room in E1 drew tap 3 below the row
-# (run R34b), while too little pushed E1's taps up into the spine. E3 keeps its minimum for the state
-# store's hold strip and the north pins, so burst control sits in the top of E2 beside the datapath
-# that its lookups feed: at its own share E3 took them apart, and setup after the clock tree fell from
-# -0.32 to -0.83 ns (run R35).
+# E1 holds its own cells at the density of the whole core, with row A's spine and half of row B's,
+# rounded up to the row grid. Row B is crossed only in its spine and edge channels. Spare room in E1
+# drew tap 3 below the row (run R34b), but one row too few already pushed E1's taps up into the spine,
+# so the rounding goes up. E3 keeps its minimum for the state store's hold strip and the north pins, and
+# burst control sits in the top of E2 beside the datapath that its lookups feed: at its own share E3
+# took them apart, and setup after the clock tree fell from -0.32 to -0.83 ns (run R35).
 e3_min = 90.0
 free_height = core_height - row_a - row_b - row_c - row_d
 spine_area = (spine_right - spine_left) * (row_a + row_b / 2)
 placeable = free_height * core_width + (spine_right - spine_left) * (row_a + row_b) \
     + (core_width - 2 * bank_width) * row_c + (east_x - SIDE_HALO) * row_d
-e1 = round((band_share["E1"] * placeable - spine_area) / core_width / ROW_HEIGHT) * ROW_HEIGHT
+e1 = snap_up((band_share["E1"] * placeable - spine_area) / core_width, ROW_HEIGHT)
 e3 = snap_up(e3_min, ROW_HEIGHT)
 e2 = free_height - e1 - e3
 
