@@ -808,8 +808,8 @@ edges global routing overflowed at the west end of Row B (run R6, ``runs/global_
 puts the macros on the core edges; this is the one departure, and it keeps S flush with the north
 edge. Every row includes its halos
 and is rounded up to the 3.78 um cell row grid. The floorplan script computes the bands from the macro
-sizes and the core, and the figures below are its output for the trial-synthesis outline, in core
-coordinates (the die adds 11.34 um to y).
+sizes, the core and the netlist, and the figures below are its output for this RTL on the frozen
+outline (run R36b), in core coordinates (the die adds 11.34 um to y).
 
 .. list-table::
    :header-rows: 1
@@ -821,31 +821,31 @@ coordinates (the die adds 11.34 um to y).
      - Contents
    * - Row D
      - 79.38
-     - 1,277.64 to 1,357.02
+     - 1,292.76 to 1,372.14
      - S 20 um from the east core edge, pins down (R0), against the north edge on the row grid, 10 um
        halo below
    * - E3
      - 90.72
-     - 1,186.92 to 1,277.64
-     - burst control, map FIFO, AHB slave, register bank, state store, header decoder, north pins from
-       x 20 um to the spine, extended into Row D west of S
+     - 1,202.04 to 1,292.76
+     - AHB slave, register bank, state store, north pins from x 20 um to the spine, extended into Row D
+       west of S; burst control, map FIFO and header decoder reach down into the top of E2
    * - Row C
      - 136.08
-     - 1,050.84 to 1,186.92
+     - 1,065.96 to 1,202.04
      - B0 west of the spine, B1 east of it, pins down (R0), 10 um below and 5 um above
    * - E2
-     - 532.98
-     - 517.86 to 1,050.84
+     - 578.34
+     - 487.62 to 1,065.96
      - front end (west, ``smp_*``), buffer write and read at Row C's pins, tap cells 0 to 3 along the
        bottom facing T0 and T1, carrier loop, slicer and output (east, ``dec_*``), clock root
    * - Row B
      - 158.76
-     - 359.10 to 517.86
+     - 328.86 to 487.62
      - back to back, T2 and T3 pins down (R0) with T0 and T1 above them pins up (MX), 10 um halos on
        the pin edges and at least 5 um between the macros
    * - E1
-     - 283.50
-     - 75.60 to 359.10
+     - 253.26
+     - 75.60 to 328.86
      - tap cells 4 to 11 in two strips, the upper (4 to 7) fed by T2 and T3, the lower (8 to 11) by T4
        and T5
    * - Row A
@@ -853,10 +853,18 @@ coordinates (the die adds 11.34 um to y).
      - 0 to 75.60
      - T4 and T5 at the south edge, pins up (MX), 10 um halo above
 
-The macro rows take 449.82 um, which leaves 907.20 um for the logic bands. The logic area is shared out
-by the plan's shares of the cells, 30 % for E1, 57 % for E2 and 13 % for E3, with the free west part of
-Row D counted for E3. E3 is held at its floor of 90 um for the hold strip of S and the north pins, so
-E2 takes the rest. The shares have not yet been rebalanced from the unit areas of the trial synthesis.
+The macro rows take 449.82 um, which leaves 922.32 um for the logic bands. E1 is sized from the
+netlist: ``flow/macros.py`` gives each register a band by its name (the tap cells, stored tap words,
+pair and group sums and lane clock gates of T2 to T5 to E1, the rest of the datapath, the front end,
+the symbol buffer's ports and the decision output to E2, everything else to E3), gives each gate the
+bands of the registers and macro inputs its output reaches, and makes E1 just tall enough to hold its
+own cells at the core's density, rounded up to the row grid. On this RTL E1's cells are 26.3 % of the
+cell area, E2's 40.1 % and E3's 33.6 %. The placer does not keep to the bands, so spare room in E1
+draws E2's taps below Row B and their nets across it (runs R34b and R35, ``runs/layout_r35.rst``); the
+floorplan check's ``taps/sides`` item fails when more than 5 % of a tap's registers lie across Row B
+from its macro's pins. E3 is held at its floor of 90 um for the hold strip of S and the north pins,
+since a taller E3 spread burst control and cost setup, and E2 takes the rest. The side pins move with
+E1's height, so ``doc/pin_order.csv`` is generated again whenever it changes.
 Row C leaves about 188 um at each end, where the front end (west) and the decision output (east)
 continue from E2.
 

@@ -39,7 +39,7 @@ that name commit `687edc2` or this RTL were measured on this RTL.
 | Clock insertion delay | at most 2.7 ns | R33: 2.605 ns on the core tree in func_a, 2.611 ns in func_b, 1.184 ns on the AHB tree | run R33, `make skew` (`doc/clock_skew.rst`) |
 | Clock skew per functional mode | at most 0.6 ns | R33: 0.285 ns on the core tree in func_a, 0.268 ns in func_b, 0.075 ns on the AHB tree | run R33, `make skew` |
 | Clock slew | at most 150 ps at typical | R33: 69.4 ps at worst | sign-off run R33 |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 65.2 % on this RTL (open, `signoff/pending`); R33: 59.2 % at the floorplan, 73.9 % routed | runs R31, R33 and R34b |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 65.7 % on this RTL (open, `signoff/pending`); R33: 59.2 % at the floorplan, 73.9 % routed | runs R31, R33 and R36b |
 | Routing layers | signals Metal1 to Metal5, TopMetal2 unused | R33: Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | sign-off run R33 |
 | Static IR drop | at most 3 % per rail | R33: 0.132 % at worst (1.578 mV) at 112.5 mW on the workload run | sign-off run R33 |
 | Bench | every run passes | this RTL: 18 of 18 sign-off items (the twelve runs), and the 22 runs of the extra bench pass; R33: gate-level simulation 24 of 24 | function checks on commit `687edc2`; sign-off run R33 |
@@ -138,7 +138,7 @@ Open items:
   is reached within the bound of Throughput and guard. `slow_release` judges by `CORE_STATUS[15:8]`,
   which is the peak of both banks, so a burst aborted in a bank with room passes when the other bank
   reached 235 in an overlapping window.
-- The floorplan utilization of this RTL is 65.2 % on the outline of RTL freeze, against 56 +- 2 %
+- The floorplan utilization of this RTL is 65.7 % on the outline of RTL freeze, against 56 +- 2 %
   (`signoff/pending`, printed OPEN by the floorplan check).
 - carrier_phase holds the stored step to within 2 of the true one. With the offset, 256-QAM and
   1024-QAM store -3 against -5, at the edge of that band, because their slow loops do not finish
