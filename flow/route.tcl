@@ -13,10 +13,12 @@ global_connect
 detailed_route -droute_end_iter 64 \
   -output_drc $build/reports/route_drc.rpt -verbose 1
 
-# Diodes against what the router left, then the changed nets are routed again.
+# Diodes against what the router left, then the changed nets are routed again. On a detailed route the
+# repair takes one iteration a round (GRT-0121): with five, run R36b's incremental global route stopped
+# with GRT-0183 (heap underflow in the maze router) after 26 diodes.
 for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/antenna_$round.rpt]} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
