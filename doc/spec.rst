@@ -1123,8 +1123,8 @@ slack at slow, whose own paths keep 1.0 ns at slow and whose inputs keep 0.15 ns
 its clock from a new buffer on its leaf net, as long as its clock arrival stays 0.05 ns under the
 2.7 ns insertion limit. Run R33, on the RTL of commit ``d8305ec``, is the last routed layout, at
 +0.033 ns of setup at slow in func_a after that stage (``runs/signoff_r33.rst``). The current RTL, with
-the 32-record burst queue, has no routed layout: its global route does not converge (runs R34a and R34b,
-``runs/runs.rst``).
+the 32-record burst queue, routes with the band heights from the netlist (runs R36a and R36b,
+``runs/layout_r36.rst``) but has not been through the ECO stages, so it has no sign-off.
 
 
 SRAM hold strip

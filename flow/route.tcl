@@ -14,8 +14,9 @@ detailed_route -droute_end_iter 64 \
   -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # Diodes against what the router left, then the changed nets are routed again. On a detailed route the
-# repair takes one iteration a round (GRT-0121): with five, run R36b's incremental global route stopped
-# with GRT-0183 (heap underflow in the maze router) after 26 diodes.
+# repair takes one iteration a round, as OpenROAD asks (GRT-0121). Run R36b's incremental global route
+# after the repair stops with GRT-0183 (heap underflow in the maze router) after 26 diodes, with one
+# iteration as with five; that is open (runs/layout_r36.rst).
 for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/antenna_$round.rpt]} {incr round} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10

@@ -232,5 +232,8 @@ Open
 - The side pins follow the bands, so the committed pin order no longer matches the database and the
   floorplan check fails on ``pins/order_file``. A pin order written by ``scripts/pin_order.py`` from
   R35's placed database passes it.
-- The specification's macro rows section still gives the plan's shares and the old band heights.
+- The specification's macro rows section still gave the plan's shares and the old band heights.
 - Detailed routing was not run. Floorplan utilization stays open at 65.2 %.
+
+Commit ``16ec9fc`` writes the pin order again from run R36b's pins database and brings the
+specification's band table to this RTL's figures (``runs/layout_r36.rst``).

@@ -748,3 +748,33 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 
      - 1,541,093
      - layout_r34
+   * - R35
+     - ``56d850d`` (R34b's RTL) with the band heights from the netlist (``63109dd``), macro stage on at 8 threads
+     - global route: placement -1.288 ns (TNS -163.5 ns), -0.301 ns (TNS -3.9 ns) after the tree; E1 257.04 um, no tap register across Row B; the flow's global route of the clock-tree database ends with no overflow after 13 extra iterations (7.46 m of wire), -1.879 ns (TNS -1,197.7 ns) at the end of the stage
+     - -0.301
+     - -3.9
+     - 0.054
+     - 0
+     - 
+     - 
+     - layout_r35
+   * - R36a
+     - ``687edc2`` (the mend of issue 36) with the first band sizing (``3c6402a``); every stage from synthesis at 8 threads
+     - detailed route: placement -0.773 ns, -1.058 ns after the tree (the NCO accumulation), global route with no overflow at -2.664 ns (TNS -1,627.4 ns), detailed route clean in 3,103 s; E1 a row short, ``taps/sides`` fails at 16.5 %; ECO stages not run
+     - -2.294
+     - -679.7
+     - -0.052
+     - 0
+     - 0
+     - 1,682,702
+     - layout_r36
+   * - R36b
+     - ``2f8cfc1`` (the committed band sizing, pin order of ``16ec9fc``) on the RTL of ``687edc2``; every stage from synthesis at 8 threads
+     - route stage, stopped: placement -0.991 ns (TNS -180.7 ns), -0.529 ns (TNS -31.3 ns) after the tree, global route with no overflow (7.71 m) at -2.590 ns (TNS -1,578.8 ns); detailed routing to 0 violations, then the antenna repair's incremental global route stopped with GRT-0183 (heap underflow), with five repair iterations and with one (``f430ad6``); ``taps/sides`` 2.8 %
+     - -0.529
+     - -31.3
+     - 0.000
+     - 0
+     - 
+     - 1,681,760
+     - layout_r36

@@ -10,9 +10,8 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the final database of run R33, the last routed layout, which is of the RTL before
-the mends of the burst queue and of FL-20 to FL-22 (commit `d8305ec`). It is drawn by
-`scripts/layout_picture.py --odb build/kholm_demod/final.odb`: macros blue with their pin edge dark,
+The picture shows the routed database of run R36a (the RTL of commit `687edc2`, before the ECO stages;
+`runs/layout_r36.rst`). It is drawn by `scripts/layout_picture.py --odb build/kholm_demod/9_route.odb`: macros blue with their pin edge dark,
 registers coloured by unit (equalizer green, carrier loop and slicer blue, front end orange, header
 decoder violet, burst control red, AHB side olive), other gates grey. The white strips beside the macro
 rows at the west and east edges are the 20 um routing channels.
@@ -20,16 +19,16 @@ rows at the west and east edges are the 20 um routing channels.
 ## Targets and results
 
 The RTL of this commit has no routed layout yet. It mends the defects of Release 1.0 (design review,
-RD-1 to RD-6), the fault-look findings FL-20 to FL-22 and the short-burst queue limits QR-1 and QR-2. Builds
-R34a and R34b (`runs/layout_r34.rst`), of the RTL before the mend of QR-2 (commit `56d850d`), reach the
-clock tree, at -0.229 ns after the tree in R34b, but global routing does not converge (open items). Rows
-that name R34b give that RTL's figures. Rows that name R33 give the figures of the last routed layout,
+RD-1 to RD-6), the fault-look findings FL-20 to FL-22 and the short-burst queue limits QR-1 and QR-2. Runs
+R36a and R36b (`runs/layout_r36.rst`) route it with no overflow and no routing violation but stop
+before the ECO stages, so it has no sign-off (open items). Rows that name R34b give the figures of the
+RTL before the mend of QR-2 (commit `56d850d`). Rows that name R33 give the figures of the last routed layout,
 of commit `d8305ec`, and are not those of this RTL. Rows that name R31 give Release 1.0's figures. Rows
 that name commit `687edc2` or this RTL were measured on this RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | this RTL: -0.229 ns after the clock tree, not routed. R33: met, setup +0.033 ns in func_a after `eco_skew`; plan B +1.005 ns, shift +2.792 ns | run R34b; sign-off run R33 |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | this RTL: -0.529 ns after the clock tree; R36a, routed before the ECO stages: -2.294 ns (TNS -679.7 ns). R33: met, setup +0.033 ns in func_a after `eco_skew`; plan B +1.005 ns, shift +2.792 ns | runs R36b and R36a; sign-off run R33 |
 | Hold, every corner | 0 ns or more | R33: met in every mode and corner, +0.054 ns at worst (fast, func_a, func_b and shift), +0.204 ns at slow | sign-off run R33 |
 | Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload` on this RTL (function checks on commit `687edc2`) |
 | Lost payload symbols | 0 | 0 | bench run `workload` on this RTL |
@@ -71,7 +70,7 @@ that name commit `687edc2` or this RTL were measured on this RTL.
 - Each waiting entry carries its own mark of a start passed while the queue was full (FL-21, FL-22).
 - The synthesis maps register arrays to flops before its memory passes, so the register comparison of
   rtl pairs the header decoder's registers (the cause of R33's open rtl item; rtl passes 7 of 7 on
-  R34b's clock-tree database).
+  R36a's routed database).
 - The write side's load of the front-end state takes a lookup and compare registered a clock earlier,
   which cuts the path that `eco_skew` mends in R33.
 
@@ -80,17 +79,15 @@ The twelve runs and the 22 runs of the extra bench pass on this RTL, as do cover
 simulation, the mutant proofs (4 of 4) and the macro input check. Bench run `reset_in_tap_write`, kept
 outside both benches, fails as before (FL-23).
 
-**Layout of this RTL.** R34a stopped after the clock tree, when its placement read -2.164 ns on the
-read side's trail compare; the queue and the read side were then retimed (one-hot head and tail). R34b
-reads -0.594 ns after placement and -0.229 ns after the tree, but its global route does not converge:
-1,238 overflows after three rounds and 330 after eight, with 7.73 m of wire against 6.04 m in trial N1
-of the RTL with 16 records. The 32 records take the floorplan from 59.9 % to 65.2 %, and the placer
-then puts part of equalizer taps 1 to 3 below Row B, while their tap macro T1 has its pins on the upper
-side, so those nets cross the row at its east end, over the macros on Metal4 and through the 20 um east
-channel (`runs/layout_r34.rst`). Lower reserves on Metal2 and Metal3 (0.45 and 0.4) left 244 overflows, and
-a placement density of 0.78 left taps 2 and 3 at 15 % and 14 % in their boxes. Edge channels of 40 um
-changed nothing, since on the placed database the overflow lies along the whole of Row B. No routed
-layout, and so no sign-off, exists for this RTL.
+**Layout of this RTL.** The floorplan sizes band E1 from the netlist's own E1 cells, so that the
+placer has no spare room there to draw equalizer taps 2 and 3 below Row B (`runs/layout_r35.rst`); on
+R34b's RTL that took the global route from 330 overflows to none. Run R36b, the committed flow on this
+RTL, reads -0.991 ns after placement and -0.529 ns after the clock tree, routes globally with no
+overflow (7.71 m of wire), and its detailed routing reaches 0 violations, but the antenna repair that
+follows stops the global router with GRT-0183, so the route stage does not finish (`runs/layout_r36.rst`). Run R36a, with a first form of the
+band sizing, routed in detail with no violation and no antenna violation in 52 minutes, at -2.294 ns
+(TNS -679.7 ns) before the ECO stages. The worst path is the carrier loop's NCO accumulation. Neither
+run went through the ECO stages, which took about 3.2 hours in R33, so this RTL has no sign-off yet.
 
 **Run R33** is the layout of the RTL of commit `d8305ec` through `eco_skew` (`runs/signoff_r33.rst`).
 The sign-off command read **SIGNOFF OPEN** on it with 28 checks passed, only rtl's register comparison
@@ -117,12 +114,13 @@ after freeze). Both runs are in the extra bench and pass, as does `reset_first_b
 
 Open items:
 
-- This RTL has no routed layout and no sign-off. Global routing of R34b does not converge (Status), so
-  the layout needs either room for equalizer taps 0 to 3 above Row B, where their macros' pins are, or
-  more crossings of Row B at its east end, before the ECO stages can close timing. The integration
-  notes and the clock-switch document give Release 1.0's figures until then. The sign-off command's
-  rtl check alone passes 7 of 7 items on R34b's clock-tree database (10,300 of 10,390 registers'
-  next states proved, the rest equal over 64 random runs of 20,000 cycles), not yet on a routed one.
+- This RTL has no sign-off. R36a routes it and R36b's route stage stops in antenna repair
+  (GRT-0183). Neither is through the ECO stages, and both
+  start them about 0.6 ns and 650 ns of TNS further out than N1 did (`runs/layout_r36.rst`). The
+  integration notes and the clock-switch document give Release 1.0's figures until then. The side
+  pins move with E1's height, which follows the netlist, so `doc/pin_order.csv` is generated again
+  with each change of E1. The sign-off command's rtl check alone passes 7 of 7 items on R36a's
+  routed database (90 of 33,751 compare points rest on 20,000 random cycles, the rest proved).
 - The record count holds up to 1,000 entries in a row closed with code 7 (Interface, Throughput and
   guard). Past that, which needs a read side held by `dec_ready` for thousands of clocks, each further
   1,023 closing words behind one record take one more record.
