@@ -13,10 +13,20 @@ global_connect
 detailed_route -droute_end_iter 64 \
   -output_drc $build/reports/route_drc.rpt -verbose 1
 
+# The detailed route before any diode, kept so that the antenna rounds can be tried again without it.
+write_db $build/9_droute.odb
+
 # Diodes against what the router left, then the changed nets are routed again. On a detailed route the
-# repair takes one iteration a round, as OpenROAD asks (GRT-0121). Run R36b's incremental global route
-# after the repair stops with GRT-0183 (heap underflow in the maze router) after 26 diodes, with one
-# iteration as with five; that is open (runs/layout_r36.rst).
+# repair takes one iteration a round, as OpenROAD asks (GRT-0121). The clock trunks' non-default rule comes
+# off first: with it on, the repair's incremental global route gave the rule up on one trunk to relieve
+# congestion and then stopped with GRT-0183 (heap underflow in the maze router), with one iteration as
+# with five (run R36b, runs/layout_r36.rst). The trunks keep the wires the detailed router drew under
+# the rule; a trunk net that gets a diode is routed again under the default rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/antenna_$round.rpt]} {incr round} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
