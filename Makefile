@@ -78,32 +78,32 @@ route: grt
 
 # The routed database's last setup and hold misses are repaired by an ECO on its extracted parasitics.
 eco: route
-	$(call stage,eco,$(FLOW_COMMON) flow/extract.tcl flow/eco.tcl $(FLOW_SDC) $(BUILD)/9_route.odb,9_eco.odb,\
+	$(call stage,eco,$(FLOW_COMMON) flow/legalize.tcl flow/extract.tcl flow/eco.tcl $(FLOW_SDC) $(BUILD)/9_route.odb,9_eco.odb,\
 	  $(OPENROAD) flow/extract.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco.tcl)
 
 # Nets across a macro row that repair_design cannot buffer get one strong buffer each, then a second ECO.
 eco_nets: eco
-	$(call stage,eco_nets,$(FLOW_COMMON) flow/extract_nets.tcl flow/eco_nets.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco.odb,9_eco_nets.odb,\
+	$(call stage,eco_nets,$(FLOW_COMMON) flow/legalize.tcl flow/extract_nets.tcl flow/eco_nets.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco.odb,9_eco_nets.odb,\
 	  $(OPENROAD) flow/extract_nets.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_nets.tcl)
 
 # The last antenna and hold misses after the long-net ECO's reroute are repaired on its database.
 eco_fix: eco_nets
-	$(call stage,eco_fix,$(FLOW_COMMON) flow/extract_fix.tcl flow/eco_fix.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_nets.odb,9_eco_fix.odb,\
+	$(call stage,eco_fix,$(FLOW_COMMON) flow/legalize.tcl flow/extract_fix.tcl flow/eco_fix.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_nets.odb,9_eco_fix.odb,\
 	  $(OPENROAD) flow/extract_fix.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_fix.tcl)
 
 # The clk_a and clk_b wires to the clock switch get a repeater halfway on the routed database.
 eco_clock: eco_fix
-	$(call stage,eco_clock,$(FLOW_COMMON) flow/eco_clock.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_fix.odb,9_eco_clock.odb,\
+	$(call stage,eco_clock,$(FLOW_COMMON) flow/legalize.tcl flow/eco_clock.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_fix.odb,9_eco_clock.odb,\
 	  $(OPENROAD) flow/eco_clock.tcl)
 
 # Buffer trees on the paths that still miss setup and cross a macro row are built again by band.
 eco_paths: eco_clock
-	$(call stage,eco_paths,$(FLOW_COMMON) flow/crossings.tcl flow/extract_paths.tcl flow/eco_paths.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_clock.odb,9_eco_paths.odb,\
+	$(call stage,eco_paths,$(FLOW_COMMON) flow/crossings.tcl flow/legalize.tcl flow/extract_paths.tcl flow/eco_paths.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_clock.odb,9_eco_paths.odb,\
 	  $(OPENROAD) flow/extract_paths.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_paths.tcl)
 
 # The gates on the paths that still miss setup are buffered, sized and unbuffered once more on extracted
 # parasitics, in two passes, each on the parasitics of its own input.
-setup_pass = $(call stage,$(1),$(FLOW_COMMON) flow/extract_setup.tcl flow/eco_setup.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/$(2),9_$(1).odb,\
+setup_pass = $(call stage,$(1),$(FLOW_COMMON) flow/legalize.tcl flow/extract_setup.tcl flow/eco_setup.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/$(2),9_$(1).odb,\
 	  export SETUP_STAGE=$(1) SETUP_INPUT=$(2) && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_setup.tcl)
 
 eco_setup: eco_paths
@@ -114,13 +114,13 @@ eco_setup2: eco_setup
 
 # The last register paths that miss setup get gates sized only, each move tried on the timing graph (flow/eco_last.tcl).
 eco_last: eco_setup2
-	$(call stage,eco_last,$(FLOW_COMMON) flow/extract_setup.tcl flow/eco_last.tcl flow/eco_last_sizing.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup2.odb,9_eco_last.odb,\
+	$(call stage,eco_last,$(FLOW_COMMON) flow/legalize.tcl flow/extract_setup.tcl flow/eco_last.tcl flow/eco_last_sizing.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup2.odb,9_eco_last.odb,\
 	  export SETUP_STAGE=eco_last SETUP_INPUT=9_eco_setup2.odb && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_last.tcl)
 
 # Registers that still miss setup, with room on their own paths, take a later clock from a new leaf
 # buffer (flow/eco_skew.tcl).
 eco_skew: eco_last
-	$(call stage,eco_skew,$(FLOW_COMMON) flow/extract_setup.tcl flow/eco_skew.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_last.odb,9_eco_skew.odb,\
+	$(call stage,eco_skew,$(FLOW_COMMON) flow/legalize.tcl flow/extract_setup.tcl flow/eco_skew.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_last.odb,9_eco_skew.odb,\
 	  export SETUP_STAGE=eco_skew SETUP_INPUT=9_eco_last.odb && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_skew.tcl)
 
 final: eco_skew

@@ -2,6 +2,7 @@
 # Slew and capacitance, then setup and hold, are repaired at slow, typical and fast together on the
 # extracted parasitics of the routed database. Only new and resized cells move, and only the nets on them are routed again.
 source flow/common.tcl
+source flow/legalize.tcl
 load_stage 9_route.odb 1
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -33,7 +34,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+eco_legalize $block
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -5,6 +5,7 @@
 # buf_16 halfway, on the double rule like the wire itself, and only these nets and the other nets on
 # the double rule are routed again.
 source flow/common.tcl
+source flow/legalize.tcl
 load_stage 9_eco_fix.odb 1
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -62,7 +63,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+eco_legalize $block
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -4,6 +4,7 @@
 # at fast read -0.026 ns. Here every gate input on a net that the checker flags gets a diode beside it,
 # hold is repaired once more on the extracted parasitics, and only the changed nets are routed again.
 source flow/common.tcl
+source flow/legalize.tcl
 load_stage 9_eco_nets.odb 1
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -61,7 +62,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+eco_legalize $block
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -7,6 +7,7 @@
 # parasitics extracted from its input, and routes again only the nets of changed cells and the nets on a
 # non-default rule, which an incremental detailed route would leave in pieces (eco_nets.tcl).
 source flow/common.tcl
+source flow/legalize.tcl
 load_stage 9_eco_setup2.odb 1
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -108,7 +109,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+eco_legalize $block
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

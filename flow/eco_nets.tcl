@@ -5,6 +5,7 @@
 # such net with a weak driver gets one strong buffer beside that driver, to drive the long wire.
 # Setup and hold are then repaired again as in the ECO stage, and the changed nets are routed again.
 source flow/common.tcl
+source flow/legalize.tcl
 load_stage 9_eco.odb 1
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -178,7 +179,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+eco_legalize $block
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -26,6 +26,7 @@
 # the new and moved cells move in legalization, and only their nets and the nets on the double rule are
 # routed again.
 source flow/common.tcl
+source flow/legalize.tcl
 source flow/crossings.tcl
 load_stage 9_eco_clock.odb 1
 set block [ord::get_db_block]
@@ -493,7 +494,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+eco_legalize $block
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -12,6 +12,7 @@
 # pins on its estimates (+0.100 ns), and its reroute of 117 nets made the AGC's accumulator paths slower
 # by 0.04 ns, to -0.049 ns, so the stage stops after pass 2. SETUP_STAGE names the stage, SETUP_INPUT its input.
 source flow/common.tcl
+source flow/legalize.tcl
 set setup_stage $::env(SETUP_STAGE)
 load_stage $::env(SETUP_INPUT) 1
 set block [ord::get_db_block]
@@ -241,7 +242,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+eco_legalize $block
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

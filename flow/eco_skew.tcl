@@ -10,6 +10,7 @@
 # error when a register with a miss cannot be moved or a miss remains on the new timing graph.
 # Only the changed leaf nets, the new nets and the nets on a non-default rule are routed again.
 source flow/common.tcl
+source flow/legalize.tcl
 load_stage 9_eco_last.odb 1
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -188,7 +189,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+eco_legalize $block
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
