@@ -944,7 +944,10 @@ Clock tree
 The clock tree script places the clock switch, both test muxes and every clock gate at the sink
 centroid of their tree, so that each gate adds one level near the root rather than a subtree. A strong
 buffer beside them drives the ungated branch, leaf clusters stay at 8 (the Liberty fanout limit), and
-trunk nets get double width and double spacing. The SRAM clock pins join the nearest ungated leaf
+trunk nets get double width and double spacing. The detailed router draws them on that rule; the route
+stage then takes the rule off before its antenna repair, since the repair's incremental global route
+stops with GRT-0183 while the rule is on, so the trunks keep the wires drawn on it and a trunk that an
+ECO stage routes again takes the default rule. The SRAM clock pins join the nearest ungated leaf
 buffer, because a shallow tree of their own clocked the SRAMs about 0.9 ns before the flops.
 
 The clk_a and clk_b pins drive the switch through two buf_16 each, on the double rule, without a tree
