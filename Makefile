@@ -37,6 +37,16 @@ define stage
 	fi
 endef
 
+# ECO STAGES IN USE
+# flow/eco_stages.txt names the ECO stages after `eco` that run. A stage not named there passes its input
+# database through unchanged, so the chain, its file names and the scripts stay as they are. Each of
+# these stages takes the file as an input, so a change to it runs them again.
+ifeq ($(wildcard flow/eco_stages.txt),)
+$(error flow/eco_stages.txt is missing: it names the ECO stages that run)
+endif
+ECO_STAGES := $(shell cat flow/eco_stages.txt | sed 's/\#.*//')
+eco_step = $(if $(filter $(1),$(ECO_STAGES)),$(2),echo "$(1) is not in flow/eco_stages.txt: $(4) is its input $(3)" && cp $(BUILD)/$(3) $(BUILD)/$(4))
+
 .PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths eco_setup eco_setup2 eco_last eco_skew final gds views skew ci-flow signoff clean
 
 all: gds views skew
@@ -83,28 +93,28 @@ eco: route
 
 # Nets across a macro row that repair_design cannot buffer get one strong buffer each, then a second ECO.
 eco_nets: eco
-	$(call stage,eco_nets,$(FLOW_COMMON) flow/legalize.tcl flow/extract_nets.tcl flow/eco_nets.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco.odb,9_eco_nets.odb,\
-	  $(OPENROAD) flow/extract_nets.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_nets.tcl)
+	$(call stage,eco_nets,$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/extract_nets.tcl flow/eco_nets.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco.odb,9_eco_nets.odb,\
+	  $(call eco_step,eco_nets,$(OPENROAD) flow/extract_nets.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_nets.tcl,9_eco.odb,9_eco_nets.odb))
 
 # The last antenna and hold misses after the long-net ECO's reroute are repaired on its database.
 eco_fix: eco_nets
-	$(call stage,eco_fix,$(FLOW_COMMON) flow/legalize.tcl flow/extract_fix.tcl flow/eco_fix.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_nets.odb,9_eco_fix.odb,\
-	  $(OPENROAD) flow/extract_fix.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_fix.tcl)
+	$(call stage,eco_fix,$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/extract_fix.tcl flow/eco_fix.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_nets.odb,9_eco_fix.odb,\
+	  $(call eco_step,eco_fix,$(OPENROAD) flow/extract_fix.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_fix.tcl,9_eco_nets.odb,9_eco_fix.odb))
 
 # The clk_a and clk_b wires to the clock switch get a repeater halfway on the routed database.
 eco_clock: eco_fix
-	$(call stage,eco_clock,$(FLOW_COMMON) flow/legalize.tcl flow/eco_clock.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_fix.odb,9_eco_clock.odb,\
-	  $(OPENROAD) flow/eco_clock.tcl)
+	$(call stage,eco_clock,$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/eco_clock.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_fix.odb,9_eco_clock.odb,\
+	  $(call eco_step,eco_clock,$(OPENROAD) flow/eco_clock.tcl,9_eco_fix.odb,9_eco_clock.odb))
 
 # Buffer trees on the paths that still miss setup and cross a macro row are built again by band.
 eco_paths: eco_clock
-	$(call stage,eco_paths,$(FLOW_COMMON) flow/crossings.tcl flow/legalize.tcl flow/extract_paths.tcl flow/eco_paths.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_clock.odb,9_eco_paths.odb,\
-	  $(OPENROAD) flow/extract_paths.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_paths.tcl)
+	$(call stage,eco_paths,$(FLOW_COMMON) flow/eco_stages.txt flow/crossings.tcl flow/legalize.tcl flow/extract_paths.tcl flow/eco_paths.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_clock.odb,9_eco_paths.odb,\
+	  $(call eco_step,eco_paths,$(OPENROAD) flow/extract_paths.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_paths.tcl,9_eco_clock.odb,9_eco_paths.odb))
 
 # The gates on the paths that still miss setup are buffered, sized and unbuffered once more on extracted
 # parasitics, in two passes, each on the parasitics of its own input.
-setup_pass = $(call stage,$(1),$(FLOW_COMMON) flow/legalize.tcl flow/extract_setup.tcl flow/eco_setup.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/$(2),9_$(1).odb,\
-	  export SETUP_STAGE=$(1) SETUP_INPUT=$(2) && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_setup.tcl)
+setup_pass = $(call stage,$(1),$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/extract_setup.tcl flow/eco_setup.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/$(2),9_$(1).odb,\
+	  $(call eco_step,$(1),export SETUP_STAGE=$(1) SETUP_INPUT=$(2) && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_setup.tcl,$(2),9_$(1).odb))
 
 eco_setup: eco_paths
 	$(call setup_pass,eco_setup,9_eco_paths.odb)
@@ -114,14 +124,14 @@ eco_setup2: eco_setup
 
 # The last register paths that miss setup get gates sized only, each move tried on the timing graph (flow/eco_last.tcl).
 eco_last: eco_setup2
-	$(call stage,eco_last,$(FLOW_COMMON) flow/legalize.tcl flow/extract_setup.tcl flow/eco_last.tcl flow/eco_last_sizing.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup2.odb,9_eco_last.odb,\
-	  export SETUP_STAGE=eco_last SETUP_INPUT=9_eco_setup2.odb && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_last.tcl)
+	$(call stage,eco_last,$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/extract_setup.tcl flow/eco_last.tcl flow/eco_last_sizing.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup2.odb,9_eco_last.odb,\
+	  $(call eco_step,eco_last,export SETUP_STAGE=eco_last SETUP_INPUT=9_eco_setup2.odb && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_last.tcl,9_eco_setup2.odb,9_eco_last.odb))
 
 # Registers that still miss setup, with room on their own paths, take a later clock from a new leaf
 # buffer (flow/eco_skew.tcl).
 eco_skew: eco_last
-	$(call stage,eco_skew,$(FLOW_COMMON) flow/legalize.tcl flow/extract_setup.tcl flow/eco_skew.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_last.odb,9_eco_skew.odb,\
-	  export SETUP_STAGE=eco_skew SETUP_INPUT=9_eco_last.odb && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_skew.tcl)
+	$(call stage,eco_skew,$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/extract_setup.tcl flow/eco_skew.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_last.odb,9_eco_skew.odb,\
+	  $(call eco_step,eco_skew,export SETUP_STAGE=eco_skew SETUP_INPUT=9_eco_last.odb && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_skew.tcl,9_eco_last.odb,9_eco_skew.odb))
 
 final: eco_skew
 	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_skew.odb,final.odb,$(OPENROAD) flow/finish.tcl)
