@@ -98,7 +98,7 @@ eco_nets: eco
 
 # The last antenna and hold misses after the long-net ECO's reroute are repaired on its database.
 eco_fix: eco_nets
-	$(call stage,eco_fix,$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/extract_fix.tcl flow/eco_fix.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_nets.odb,9_eco_fix.odb,\
+	$(call stage,eco_fix,$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/trunks.tcl flow/extract_fix.tcl flow/eco_fix.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_nets.odb,9_eco_fix.odb,\
 	  $(call eco_step,eco_fix,$(OPENROAD) flow/extract_fix.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_fix.tcl,9_eco_nets.odb,9_eco_fix.odb))
 
 # The clk_a and clk_b wires to the clock switch get a repeater halfway on the routed database.

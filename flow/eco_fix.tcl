@@ -5,6 +5,7 @@
 # hold is repaired once more on the extracted parasitics, and only the changed nets are routed again.
 source flow/common.tcl
 source flow/legalize.tcl
+source flow/trunks.tcl
 load_stage 9_eco_nets.odb 1
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -67,12 +68,16 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets on changed cells are routed again, with every net on a non-default rule, as in the long-net ECO.
+# Nets on changed cells are routed again, with every net on a non-default rule, as in the long-net ECO,
+# and the clock trunks, which the eco stage can leave in pieces (flow/trunks.tcl).
 set dirty [dict create]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     dict set dirty [$net getName] $net
   }
+}
+foreach net [clock_trunk_nets $block] {
+  dict set dirty [$net getName] $net
 }
 set changed 0
 foreach inst [$block getInsts] {
