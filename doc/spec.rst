@@ -946,14 +946,16 @@ centroid of their tree, so that each gate adds one level near the root rather th
 buffer beside them drives the ungated branch, leaf clusters stay at 8 (the Liberty fanout limit), and
 trunk nets get double width and double spacing. The detailed router draws them on that rule; the route
 stage then takes the rule off before its antenna repair, since the repair's incremental global route
-stops with GRT-0183 while the rule is on, so the trunks keep the wires drawn on it and a trunk that an
-ECO stage routes again takes the default rule. The SRAM clock pins join the nearest ungated leaf
+stops with GRT-0183 while the rule is on. ``eco_fix`` finds the 56 trunks again by the same criteria
+(``flow/trunks.tcl``) and routes them again from their guides under the default rule, because the ECO
+stage before it leaves some of them in pieces (run R37). The SRAM clock pins join the nearest ungated leaf
 buffer, because a shallow tree of their own clocked the SRAMs about 0.9 ns before the flops.
 
 The clk_a and clk_b pins drive the switch through two buf_16 each, on the double rule, without a tree
 of their own: the port buffer at the pin and a repeater halfway up the spine, which the clock ECO puts
 in on the routed database (one buffer over the whole 760 um gave 154.25 ps of clock-pin slew at the
-switch's clk_b synchronizer in run R12a, against 150 ps). The tree builder's trunk starts at the root buffer, and its branch buffers stand in the
+switch's clk_b synchronizer in run R12a, against 150 ps). In run R37 the clock ECO stopped with
+GRT-0232, and the wires have the port buffer alone. The tree builder's trunk starts at the root buffer, and its branch buffers stand in the
 band of the sinks they drive: a branch buffer that the builder legalized across a macro row from its
 loads is moved to their centroid, so that only the trunk and branch nets above it cross a macro row.
 
@@ -1127,7 +1129,9 @@ its clock from a new buffer on its leaf net, as long as its clock arrival stays 
 2.7 ns insertion limit. Run R33, on the RTL of commit ``d8305ec``, is the last routed layout, at
 +0.033 ns of setup at slow in func_a after that stage (``runs/signoff_r33.rst``). The current RTL, with
 the 32-record burst queue, routes with the band heights from the netlist (runs R36a and R36b,
-``runs/layout_r36.rst``) but has not been through the ECO stages, so it has no sign-off.
+``runs/layout_r36.rst``). Run R37 takes it through the ECO stage and ``eco_fix`` alone
+(``flow/eco_stages.txt``), and misses setup by 1.551 ns at slow in func_a on the NCO accumulation
+(``runs/signoff_r37.rst``), so it has no sign-off.
 
 
 SRAM hold strip

@@ -778,3 +778,33 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 
      - 1,681,760
      - layout_r36
+   * - R36c
+     - ``eb0d20a``'s ECO stages on R36a's build folder (flow of ``3c6402a``), at 8 threads beside R37
+     - ``eco``: the first try stopped in legalization with DPL-0036 on one resized scan flop of equalizer tap 11; with ``flow/legalize.tcl`` the stage freed 35 locked cells round it and went on (711 cells changed, 1,594 nets routed again, -1.934 ns extracted before it); stopped after an hour in detailed routing to leave the cores to R37
+     - -1.934
+     - -924.1
+     - 
+     - 
+     - 
+     - 
+     - signoff_r37
+   * - R37
+     - ``499ce3a`` on the RTL of ``687edc2``; R36b's build folder through ``grt``, then ``route`` (trunk rule off before the antenna repair), ``eco``, ``eco_fix`` (the 56 clock trunks routed again) and no other ECO stage, ``final``, ``views`` and ``skew`` at 8 threads
+     - sign-off: SIGNOFF FAIL, 27 checks passed; slack (-1.551 ns in func_a, ``hrdata`` -0.338 ns in func_a and func_b) and electrical (321.8 fF on ``place35012``) failed (``runs/signoff_r37.rst``)
+     - -1.551
+     - -113.9
+     - +0.048
+     - 0
+     - 0 (router), 0 antenna
+     - 1,684,645
+     - signoff_r37
+   * - R37f
+     - R37's build folder after ``eco`` through R33's nine ECO stages, at the lowest priority beside R37
+     - ``eco_nets`` stopped with DRT-0206 (checkConnectivity) on two clock trunks that ``eco`` had left in pieces
+     - -1.549
+     - -106.8
+     - 
+     - 
+     - 
+     - 
+     - signoff_r37

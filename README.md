@@ -10,41 +10,43 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the routed database of run R36a (the RTL of commit `687edc2`, before the ECO stages;
-`runs/layout_r36.rst`). It is drawn by `scripts/layout_picture.py --odb build/kholm_demod/9_route.odb`: macros blue with their pin edge dark,
+The picture shows the final database of run R37 (the RTL of commit `687edc2`; `runs/signoff_r37.rst`).
+It is drawn by `scripts/layout_picture.py`: macros blue with their pin edge dark,
 registers coloured by unit (equalizer green, carrier loop and slicer blue, front end orange, header
 decoder violet, burst control red, AHB side olive), other gates grey. The white strips beside the macro
 rows at the west and east edges are the 20 um routing channels.
 
 ## Targets and results
 
-The RTL of this commit has no routed layout yet. It mends the defects of Release 1.0 (design review,
-RD-1 to RD-6), the fault-look findings FL-20 to FL-22 and the short-burst queue limits QR-1 and QR-2. Runs
-R36a and R36b (`runs/layout_r36.rst`) route it with no overflow and no routing violation but stop
-before the ECO stages, so it has no sign-off (open items). Rows that name R34b give the figures of the
-RTL before the mend of QR-2 (commit `56d850d`). Rows that name R33 give the figures of the last routed layout,
-of commit `d8305ec`, and are not those of this RTL. Rows that name R31 give Release 1.0's figures. Rows
-that name commit `687edc2` or this RTL were measured on this RTL.
+The RTL of this commit mends the defects of Release 1.0 (design review, RD-1 to RD-6), the fault-look
+findings FL-20 to FL-22 and the short-burst queue limits QR-1 and QR-2. Run R37 lays it out with the
+flow of this commit, and the sign-off command reads **SIGNOFF FAIL** on it: setup misses by 1.551 ns
+at slow in func_a, the AHB read data misses its output budget by 0.338 ns in func_a and func_b, and one
+placement buffer drives 321.8 fF against 300 fF (`runs/signoff_r37.rst`, open items). So this RTL is
+not signed off. Rows that name R37 give that layout's figures. Rows that name R33 give the figures of
+the layout before it, of commit `d8305ec` (SIGNOFF OPEN), and are not those of this RTL. Rows that
+name R31 give Release 1.0's figures. Rows that name commit `687edc2` or this RTL were measured on this
+RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | this RTL: -0.529 ns after the clock tree; R36a, routed before the ECO stages: -2.294 ns (TNS -679.7 ns). R33: met, setup +0.033 ns in func_a after `eco_skew`; plan B +1.005 ns, shift +2.792 ns | runs R36b and R36a; sign-off run R33 |
-| Hold, every corner | 0 ns or more | R33: met in every mode and corner, +0.054 ns at worst (fast, func_a, func_b and shift), +0.204 ns at slow | sign-off run R33 |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | R37: **missed**, setup -1.551 ns at slow in func_a on the NCO accumulation, 538 of 21,937 endpoints (TNS -112.5 ns); AHB read data to `hrdata` -0.338 ns against its output delay in func_a and func_b; plan B register paths +0.213 ns at slow, `hrdata` -0.338 ns, shift +2.647 ns. R33: met, +0.033 ns in func_a | sign-off run R37; sign-off run R33 |
+| Hold, every corner | 0 ns or more | R37: met, +0.048 ns at worst (fast, shift, from `map_data[22]`), +0.050 ns at fast in func_a and func_b, +0.157 ns at slow | sign-off run R37 |
 | Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload` on this RTL (function checks on commit `687edc2`) |
 | Lost payload symbols | 0 | 0 | bench run `workload` on this RTL |
 | Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` on this RTL |
-| Switch output pulse, high and low | at least 3.3 ns | R33: 3.593 ns (low, at a band's first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.631 ns at the switch output) | `scripts/clock_switch_timed_sim.py` among the own checks on R33 (`doc/clock_switch.rst` for the method, run R19) |
-| Longest clock switch | at most 8 `clk_b` cycles | R33: 4.412 at slow, 4.081 at fast | `scripts/clock_switch_timed_sim.py` among the own checks on R33 |
-| Clock insertion delay | at most 2.7 ns | R33: 2.605 ns on the core tree in func_a, 2.611 ns in func_b, 1.184 ns on the AHB tree | run R33, `make skew` (`doc/clock_skew.rst`) |
-| Clock skew per functional mode | at most 0.6 ns | R33: 0.285 ns on the core tree in func_a, 0.268 ns in func_b, 0.075 ns on the AHB tree | run R33, `make skew` |
-| Clock slew | at most 150 ps at typical | R33: 69.4 ps at worst | sign-off run R33 |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 65.7 % on this RTL (open, `signoff/pending`); R33: 59.2 % at the floorplan, 73.9 % routed | runs R31, R33 and R36b |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | R33: Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | sign-off run R33 |
-| Static IR drop | at most 3 % per rail | R33: 0.132 % at worst (1.578 mV) at 112.5 mW on the workload run | sign-off run R33 |
-| Bench | every run passes | this RTL: 18 of 18 sign-off items (the twelve runs), and the 22 runs of the extra bench pass; R33: gate-level simulation 24 of 24 | function checks on commit `687edc2`; sign-off run R33 |
-| Coverage | 90 % of lines and branches | 96.7 % lines, 94.2 % branches by the twelve runs; 99.1 % and 97.4 % with the extra bench | function checks on commit `687edc2` |
-| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 15 of 20 by the twelve runs; 26 of 30 and 18 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`); 2, 96 and 101 are argued, not proved (specification, Verification) | function checks on commit `687edc2` |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | this RTL: 89,076 synthesized (R34b's RTL: 88,109). R33: 78,156 synthesized, 101,122 in the final database | `flow/synth.tcl` on commit `687edc2`; runs R34b and R33 (R31: 73,529 and 93,921) |
+| Switch output pulse, high and low | at least 3.3 ns | R37: 3.571 ns (low, at a band root and its first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.621 ns at the switch output) | `scripts/clock_switch_timed_sim.py` among the own checks on R37 (`doc/clock_switch.rst` for the method, run R19) |
+| Longest clock switch | at most 8 `clk_b` cycles | R37: 4.315 at slow, 4.184 at fast | `scripts/clock_switch_timed_sim.py` among the own checks on R37 |
+| Clock insertion delay | at most 2.7 ns | R37: 2.622 ns on the core tree in func_a, 2.588 ns in func_b, 1.215 ns on the AHB tree | run R37, `make skew` |
+| Clock skew per functional mode | at most 0.6 ns | R37: 0.316 ns on the core tree in func_a and in func_b, 0.072 ns on the AHB tree | run R37, `make skew` |
+| Clock slew | at most 150 ps at typical | R37: 141.7 ps at worst, at the switch's clk_a reset synchronizer, whose clock wire has no repeater | sign-off run R37 |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 65.7 % on this RTL (open, `signoff/pending`); R37: 82.8 % routed with the macros (78.8 % of the core less the macros) | runs R31 and R37 |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | R37: Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | sign-off run R37 |
+| Static IR drop | at most 3 % per rail | R37: 0.150 % at worst (1.80 mV on VSS) at 132.6 mW on the workload run | sign-off run R37 |
+| Bench | every run passes | this RTL: 18 of 18 sign-off items (the twelve runs), and the 22 runs of the extra bench pass; R37: gate-level simulation 24 of 24 | sign-off run R37; function checks on commit `687edc2` |
+| Coverage | 90 % of lines and branches | 99.07 % lines, 97.41 % branches; 96.7 % and 94.2 % by the twelve runs | sign-off run R37 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 15 of 20 by the twelve runs; 26 of 30 and 18 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`); 2, 96 and 101 are argued, not proved (specification, Verification) | sign-off run R37; function checks on commit `687edc2` |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | this RTL: 89,076 synthesized, 115,559 in R37's final database (flow report). R33: 78,156 synthesized, 101,122 in the final database | `flow/synth.tcl` on commit `687edc2`; runs R37 and R33 |
 
 ## Status
 
@@ -79,15 +81,18 @@ The twelve runs and the 22 runs of the extra bench pass on this RTL, as do cover
 simulation, the mutant proofs (4 of 4) and the macro input check. Bench run `reset_in_tap_write`, kept
 outside both benches, fails as before (FL-23).
 
-**Layout of this RTL.** The floorplan sizes band E1 from the netlist's own E1 cells, so that the
-placer has no spare room there to draw equalizer taps 2 and 3 below Row B (`runs/layout_r35.rst`); on
-R34b's RTL that took the global route from 330 overflows to none. Run R36b, the committed flow on this
-RTL, reads -0.991 ns after placement and -0.529 ns after the clock tree, routes globally with no
-overflow (7.71 m of wire), and its detailed routing reaches 0 violations, but the antenna repair that
-follows stops the global router with GRT-0183, so the route stage does not finish (`runs/layout_r36.rst`). Run R36a, with a first form of the
-band sizing, routed in detail with no violation and no antenna violation in 52 minutes, at -2.294 ns
-(TNS -679.7 ns) before the ECO stages. The worst path is the carrier loop's NCO accumulation. Neither
-run went through the ECO stages, which took about 3.2 hours in R33, so this RTL has no sign-off yet.
+**Layout of this RTL.** Run R37 (`runs/signoff_r37.rst`) is the committed flow on this RTL, at 8
+threads, from R36b's build folder through global route. The floorplan sizes band E1 from the netlist's
+own E1 cells (`runs/layout_r35.rst`). The route stage takes the clock trunks' non-default rule off
+before its antenna repair, whose incremental global route stopped with GRT-0183 in R36b while the rule
+was on; detailed routing ends with 0 violations and 0 antenna violations in 3,827 s. The ECO stage
+(5,055 s) takes setup from -2.530 ns on the extracted routed database to -1.549 ns. Of the ECO stages
+after it, only `eco_fix` runs (`flow/eco_stages.txt`): it routes the 56 clock trunks again, three of
+which the ECO stage had left in pieces. `eco_clock` stopped with GRT-0232 and `eco_nets` with DRT-0206,
+so the layout has no clock repeater and none of R33's setup passes. The sign-off command reads
+**SIGNOFF FAIL** on R37: slack and electrical fail, and the other 27 checks pass, among them drc (0
+markers), lvs (11 of 11), gatesim (24 of 24), rtl (7 of 7), routing, antenna, parasitics, clocks, power
+and ir. The own checks pass, the floorplan check with its utilization item open.
 
 **Run R33** is the layout of the RTL of commit `d8305ec` through `eco_skew` (`runs/signoff_r33.rst`).
 The sign-off command read **SIGNOFF OPEN** on it with 28 checks passed, only rtl's register comparison
@@ -114,13 +119,28 @@ after freeze). Both runs are in the extra bench and pass, as does `reset_first_b
 
 Open items:
 
-- This RTL has no sign-off. R36a routes it and R36b's route stage stops in antenna repair
-  (GRT-0183). Neither is through the ECO stages, and both
-  start them about 0.6 ns and 650 ns of TNS further out than N1 did (`runs/layout_r36.rst`). The
-  integration notes and the clock-switch document give Release 1.0's figures until then. The side
-  pins move with E1's height, which follows the netlist, so `doc/pin_order.csv` is generated again
-  with each change of E1. The sign-off command's rtl check alone passes 7 of 7 items on R36a's
-  routed database (90 of 33,751 compare points rest on 20,000 random cycles, the rest proved).
+- This RTL is not signed off. On R37 (`runs/signoff_r37.rst`):
+  - Setup at slow in func_a misses by 1.551 ns on 538 endpoints. The worst path is the carrier loop's
+    NCO accumulation, `accumulate_delayed` to `u_nco.phase[23]`, about 45 gates of the three-operand
+    24-bit adder, where repair_timing could not buffer one net (RSZ-0075). Next come
+    tap store macro 0's write data behind `host_grant_q`, whose drivers (a nand2_1 on 0.136 pF, a
+    buf_1 on 0.289 pF) drive nets that the ECO routed again longer than it estimated, and the state
+    store's write data. Register paths in func_b and shift meet setup.
+  - The AHB read data misses its output delay by 0.338 ns in func_a and func_b, from
+    `u_ahb_slave.address_q` through the read multiplexer to `hrdata`.
+  - The placement buffer `place35012` drives 321.8 fF at slow, against 300 fF.
+  - Of R33's ECO stages after `eco`, `eco_clock` stopped with GRT-0232 (congestion too high once its
+    repeater nets lost the double rule) and `eco_nets` and a first `eco_fix` with DRT-0206 on three
+    clock trunks that the ECO stage had left in pieces. Since `eco_fix` routes the trunks again, no
+    further stage has been tried, so whether R33's setup passes close this layout is not known.
+  - The clk_a and clk_b wires to the switch have no repeater, and the clock slew at the switch's clk_a
+    reset synchronizer reads 141.7 ps against 150 ps. The trunks run on the default rule
+    after `eco_fix`, and the core tree's branch level takes 0.806 ns of the 2.588 ns insertion in
+    func_b.
+
+  The integration notes and the clock-switch document give Release 1.0's figures. The side pins move
+  with E1's height, which follows the netlist, so `doc/pin_order.csv` is generated again with each
+  change of E1.
 - The record count holds up to 1,000 entries in a row closed with code 7 (Interface, Throughput and
   guard). Past that, which needs a read side held by `dec_ready` for thousands of clocks, each further
   1,023 closing words behind one record take one more record.
@@ -146,11 +166,14 @@ Open items:
 - Routed setup in func_a is 1.8 ns below the clock-tree stage's figure (0.000 ns after the tree,
   -1.845 ns after routing in R30). The placement and global-route estimates do not see the detours
   across Row B, so eight ECO stages, 2.4 h of the 3.5 h flow in run R31, carry the closure.
-- The long-net ECO (`flow/eco_nets.tcl`) puts a macro driver's buffer at the macro's origin, and
+- `eco_nets`, `eco_clock`, `eco_paths`, `eco_setup`, `eco_setup2`, `eco_last` and `eco_skew` stay in
+  the tree and in the Makefile's chain, but pass their input database through while
+  `flow/eco_stages.txt` does not name them. They last ran in run R33, on the flow of commit `af75ec8`.
+  The long-net ECO (`flow/eco_nets.tcl`) puts a macro driver's buffer at the macro's origin, and
   `eco_last` repairs the result. `eco_skew` mends the last setup misses of R33 with a later clock on
-  nine registers. This RTL cuts that path, so whether a layout of it still needs `eco_skew` is not yet
-  known, and the stage stays in the flow. Every ECO pass routes all non-default-rule nets again, and the
-  lock, legalize and reroute block is repeated in several ECO scripts.
+  nine registers, a path that this RTL cuts. The trunks are found again by the clock tree script's
+  criteria, copied into `flow/trunks.tcl`, and only `eco_fix` routes them again; the lock, legalize and
+  reroute block is repeated in several ECO scripts.
 - The block holds 6,430 tie cells and about 8,400 placement buffers in 93,921 cells
   (`runs/cell_count.rst`, run R10).
 - The worst path of R33 runs from `prep_terminal` of the write side through the live-terminal compare
@@ -214,7 +237,7 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the own checks with their failing cases, the flow through global placement and sign-off's early check on the placed database; independent checks run side by side (`CHECK_THREADS` for the sign-off command's cores) |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make eco_fix`, `make eco_clock`, `make eco_paths`, `make eco_setup`, `make eco_setup2`, `make eco_last`, `make eco_skew`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `make BUILD=build/NAME ...` builds in another folder |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make eco_fix`, `make eco_clock`, `make eco_paths`, `make eco_setup`, `make eco_setup2`, `make eco_last`, `make eco_skew`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `flow/eco_stages.txt` names the ECO stages after `eco` that run; the others pass their input database through. `make BUILD=build/NAME ...` builds in another folder |
 | `make views` | Hand-off views: GDS, LEF, Liberty for each mode at each corner (nine files), netlist, SPEF per corner, SDC per mode; `make check-views` reads each back with the tool that uses it |
 | `make skew` | Per-mode clock skew and insertion table over every sink of the routed database |
 | `make signoff` | Every stage from a clean checkout, the own checks and the skew table, then `signoff run signoff/kholm_demod.toml --record` on that build (`SIGNOFF_OUT=folder` for a run beside another, `SIGNOFF_THREADS` for its cores) |
