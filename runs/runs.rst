@@ -810,7 +810,7 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - signoff_r37
    * - R37s
      - ``ae0fac8`` (branch ``trial-setup``: ``eco_setup`` added to the list) on a copy of R37's build folder, at 8 threads
-     - ``eco_setup`` before its reroute: -1.708 ns on its input's parasitics (the flow's report read -1.551 ns), -0.904 ns in repair_timing's own view after 140 drivers buffered, 226 buffers sized up, 354 gates sized and 266 pins swapped, the NCO's ``phase[23]`` still the worst; 696 cells changed and 1,896 nets to route again; its detailed route was not finished when the record was written
+     - ``eco_setup`` before its reroute: -1.551 ns on its input, -1.708 ns after the stage's own buffer edits, -0.904 ns in repair_timing's own view after 140 drivers buffered, 226 buffers sized up, 354 gates sized and 266 pins swapped, the NCO's ``phase[23]`` still the worst; 696 cells changed and 1,896 nets to route again; its detailed route was not finished when the record was written
      - -0.904
      - -17.4
      - 

@@ -55,7 +55,8 @@ Trials beside it:
 - R37s (branch ``trial-setup``, commit ``ae0fac8``, which adds ``eco_setup`` to the list): a copy of
   R37's build folder after its sign-off. The changed list ran ``eco_fix`` again, then ``eco_setup``
   on parasitics extracted from it: 140 drivers buffered, 226 buffers sized up and 31 removed, then
-  repair_timing sized 354 gates and swapped 266 pins, from -1.708 ns to -0.904 ns in its own view with
+  repair_timing sized 354 gates and swapped 266 pins, from -1.708 ns (after those edits; -1.551 ns
+  before them) to -0.904 ns in its own view with
   the NCO's ``phase[23]`` still the worst endpoint. 696 cells changed and 1,896 nets were to be routed
   again. Its detailed route was still running when this record was written, so its routed figure is
   not known. Even in its own view the setup pass leaves the NCO path 0.9 ns short.
