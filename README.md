@@ -131,8 +131,10 @@ Open items:
   - The placement buffer `place35012` drives 321.8 fF at slow, against 300 fF.
   - Of R33's ECO stages after `eco`, `eco_clock` stopped with GRT-0232 (congestion too high once its
     repeater nets lost the double rule) and `eco_nets` and a first `eco_fix` with DRT-0206 on three
-    clock trunks that the ECO stage had left in pieces. Since `eco_fix` routes the trunks again, no
-    further stage has been tried, so whether R33's setup passes close this layout is not known.
+    clock trunks that the ECO stage had left in pieces. Since `eco_fix` routes the trunks again, only a
+    trial of `eco_setup` has run (R37s): -0.904 ns in its own view before its reroute, which did not
+    finish, with the NCO path still the worst. So R33's setup passes alone are not expected to close
+    this layout.
   - The clk_a and clk_b wires to the switch have no repeater, and the clock slew at the switch's clk_a
     reset synchronizer reads 141.7 ps against 150 ps. The trunks run on the default rule
     after `eco_fix`, and the core tree's branch level takes 0.806 ns of the 2.588 ns insertion in
