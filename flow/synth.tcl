@@ -44,8 +44,13 @@ memory_collect
 memory_map
 
 # COARSE SYNTHESIS
-synth -flatten -booth -top $top -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# The fine pass runs without its own ABC step, whose fast mapping to generic gates turned the carry
+# trees back into ripple chains: a 24-bit accumulator mapped 24 gates and 2.59 ns deep at slow that way.
+# Logic is mapped once, below. Carries use Yosys's own Brent-Kung tree (15 gates and 1.69 ns for that
+# accumulator): the Kogge-Stone tree (11 gates, 1.34 ns) added 1.25 % of cell area, and the global route
+# of that netlist had not converged after 30 minutes of extra iterations.
+synth -flatten -booth -top $top -run :fine
+synth -noabc -top $top -run fine:
 chformal -remove
 delete t:\$print
 renames -wire
@@ -66,6 +71,17 @@ close $handle
 set handle [open $build/abc.constr w]
 puts $handle "set_driving_cell sg13g2_buf_4\nset_load 6.0"
 close $handle
+# ABC maps against one required time, the arrival of its deepest path, and recovers area on every
+# shorter path up to that depth. Mapped with the rest of the flat design, the NCO's phase accumulation
+# (the carrier loop's one register loop through a three-operand 24-bit adder) became a chain of 36 gates
+# and 5.55 ns at slow with no wire. Its input cone, from the phase registers' D pins back to the
+# registers, is therefore mapped first on its own, against its own deepest path.
+select -set nco_phase t:sg13g2_dfrbpq_1 c:u_datapath.u_carrier_loop.u_nco.phase* %i
+select -assert-count 24 @nco_phase
+set gates {$_AND_,$_NAND_,$_OR_,$_NOR_,$_XOR_,$_XNOR_,$_ANDNOT_,$_ORNOT_,$_NOT_,$_BUF_,$_MUX_,$_NMUX_,$_AOI3_,$_OAI3_,$_AOI4_,$_OAI4_}
+select -set nco_cone @nco_phase %ci1:+sg13g2_dfrbpq_1\[D\] %ci*:+$gates
+tee -o $build/reports/synth_nco_cone.txt select -count @nco_cone
+abc -script $abc_script -liberty $stdcell_lib {*}$dont_use -constr $build/abc.constr -D 7270 @nco_cone
 abc -script $abc_script -liberty $stdcell_lib {*}$dont_use -constr $build/abc.constr -D 7270
 tee -o $build/reports/synth_with_buffers.txt stat {*}$stat_libs
 
