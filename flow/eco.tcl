@@ -18,8 +18,13 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# The capacitance limit is 5 % under sign-off's 300 fF, as in the long-net ECO (eco_nets.tcl). On run
+# R37 a placement buffer drove 321.8 fF at sign-off after this stage, and the setup repair's sizing can
+# add load behind a driver that the first repair passed, so the electrical repair runs again after it.
+set_max_capacitance 0.285 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 95
+repair_design -slew_margin 10 -cap_margin 10
 # Hold gets 0.05 ns of margin: the reroute after the long-net ECO took up to 0.05 ns from 0.02 (run R11,
 # six scan inputs at -0.031 ns at fast).
 repair_timing -hold -hold_margin 0.05 -max_utilization 95

@@ -2,7 +2,8 @@
 # After the long-net ECO's reroute, run R12 kept one antenna net that the flow's checker flags at one
 # gate and the sign-off deck at another (net27659: Metal3 at 282.7 against 200 at _103109_/A1), and hold
 # at fast read -0.026 ns. Here every gate input on a net that the checker flags gets a diode beside it,
-# hold is repaired once more on the extracted parasitics, and only the changed nets are routed again.
+# slew, capacitance, setup and hold are repaired once more on the extracted parasitics, and only the
+# changed nets are routed again.
 source flow/common.tcl
 source flow/legalize.tcl
 source flow/trunks.tcl
@@ -52,6 +53,15 @@ foreach name [lsort -unique $antenna_nets] {
 }
 puts "last-violation ECO: [llength [lsort -unique $antenna_nets]] antenna nets, $diodes diodes"
 
+# The reroute of the eco stage changes wire lengths after its repairs, so slew and capacitance (to 5 %
+# under sign-off's 300 fF, as in eco.tcl) and then setup are repaired once more here on the extracted
+# parasitics, before hold. Where nothing misses, these change nothing. The setup margin of 0.08 ns
+# covers the port budgets: sign-off times each corner alone and takes its ports from a register whose
+# clock arrives up to 0.078 ns later than the flow's reference register (clk_a; 0.058 ns for hclk, on
+# run R38's global route), and on run R37 the AHB read data missed by 0.338 ns after the eco stage.
+set_max_capacitance 0.285 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.08 -repair_tns 100 -max_utilization 95
 repair_timing -hold -hold_margin 0.05 -max_utilization 95
 
 set locked {}
