@@ -39,13 +39,16 @@ endef
 
 # ECO STAGES IN USE
 # flow/eco_stages.txt names the ECO stages after `eco` that run. A stage not named there passes its input
-# database through unchanged, so the chain, its file names and the scripts stay as they are. Each of
-# these stages takes the file as an input, so a change to it runs them again.
+# database through unchanged, so the chain and its file names stay as they are. Each of these stages
+# takes the file as an input, so a change to it runs them again. The scripts of the stages that this
+# layout does not run lie in flow/unused/ and are inputs of their stage only while the file names it
+# (eco_inputs), so they are no part of the build.
 ifeq ($(wildcard flow/eco_stages.txt),)
 $(error flow/eco_stages.txt is missing: it names the ECO stages that run)
 endif
 ECO_STAGES := $(shell cat flow/eco_stages.txt | sed 's/\#.*//')
 eco_step = $(if $(filter $(1),$(ECO_STAGES)),$(2),echo "$(1) is not in flow/eco_stages.txt: $(4) is its input $(3)" && cp $(BUILD)/$(3) $(BUILD)/$(4))
+eco_inputs = $(if $(filter $(1),$(ECO_STAGES)),$(2))
 
 .PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths eco_setup eco_setup2 eco_last eco_skew final gds views skew ci-flow signoff clean
 
@@ -93,8 +96,8 @@ eco: route
 
 # Nets across a macro row that repair_design cannot buffer get one strong buffer each, then a second ECO.
 eco_nets: eco
-	$(call stage,eco_nets,$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/extract_nets.tcl flow/eco_nets.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco.odb,9_eco_nets.odb,\
-	  $(call eco_step,eco_nets,$(OPENROAD) flow/extract_nets.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_nets.tcl,9_eco.odb,9_eco_nets.odb))
+	$(call stage,eco_nets,flow/eco_stages.txt $(call eco_inputs,eco_nets,$(FLOW_COMMON) flow/legalize.tcl flow/unused/extract_nets.tcl flow/unused/eco_nets.tcl flow/route_notch.tcl $(FLOW_SDC)) $(BUILD)/9_eco.odb,9_eco_nets.odb,\
+	  $(call eco_step,eco_nets,$(OPENROAD) flow/unused/extract_nets.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/unused/eco_nets.tcl,9_eco.odb,9_eco_nets.odb))
 
 # The last antenna and hold misses after the long-net ECO's reroute are repaired on its database.
 eco_fix: eco_nets
@@ -103,18 +106,18 @@ eco_fix: eco_nets
 
 # The clk_a and clk_b wires to the clock switch get a repeater halfway on the routed database.
 eco_clock: eco_fix
-	$(call stage,eco_clock,$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/eco_clock.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_fix.odb,9_eco_clock.odb,\
-	  $(call eco_step,eco_clock,$(OPENROAD) flow/eco_clock.tcl,9_eco_fix.odb,9_eco_clock.odb))
+	$(call stage,eco_clock,flow/eco_stages.txt $(call eco_inputs,eco_clock,$(FLOW_COMMON) flow/legalize.tcl flow/unused/eco_clock.tcl flow/route_notch.tcl $(FLOW_SDC)) $(BUILD)/9_eco_fix.odb,9_eco_clock.odb,\
+	  $(call eco_step,eco_clock,$(OPENROAD) flow/unused/eco_clock.tcl,9_eco_fix.odb,9_eco_clock.odb))
 
 # Buffer trees on the paths that still miss setup and cross a macro row are built again by band.
 eco_paths: eco_clock
-	$(call stage,eco_paths,$(FLOW_COMMON) flow/eco_stages.txt flow/crossings.tcl flow/legalize.tcl flow/extract_paths.tcl flow/eco_paths.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_clock.odb,9_eco_paths.odb,\
-	  $(call eco_step,eco_paths,$(OPENROAD) flow/extract_paths.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_paths.tcl,9_eco_clock.odb,9_eco_paths.odb))
+	$(call stage,eco_paths,flow/eco_stages.txt $(call eco_inputs,eco_paths,$(FLOW_COMMON) flow/crossings.tcl flow/legalize.tcl flow/unused/extract_paths.tcl flow/unused/eco_paths.tcl flow/route_notch.tcl $(FLOW_SDC)) $(BUILD)/9_eco_clock.odb,9_eco_paths.odb,\
+	  $(call eco_step,eco_paths,$(OPENROAD) flow/unused/extract_paths.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/unused/eco_paths.tcl,9_eco_clock.odb,9_eco_paths.odb))
 
 # The gates on the paths that still miss setup are buffered, sized and unbuffered once more on extracted
 # parasitics, in two passes, each on the parasitics of its own input.
-setup_pass = $(call stage,$(1),$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/extract_setup.tcl flow/eco_setup.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/$(2),9_$(1).odb,\
-	  $(call eco_step,$(1),export SETUP_STAGE=$(1) SETUP_INPUT=$(2) && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_setup.tcl,$(2),9_$(1).odb))
+setup_pass = $(call stage,$(1),flow/eco_stages.txt $(call eco_inputs,$(1),$(FLOW_COMMON) flow/legalize.tcl flow/unused/extract_setup.tcl flow/unused/eco_setup.tcl flow/route_notch.tcl $(FLOW_SDC)) $(BUILD)/$(2),9_$(1).odb,\
+	  $(call eco_step,$(1),export SETUP_STAGE=$(1) SETUP_INPUT=$(2) && $(OPENROAD) flow/unused/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/unused/eco_setup.tcl,$(2),9_$(1).odb))
 
 eco_setup: eco_paths
 	$(call setup_pass,eco_setup,9_eco_paths.odb)
@@ -122,16 +125,16 @@ eco_setup: eco_paths
 eco_setup2: eco_setup
 	$(call setup_pass,eco_setup2,9_eco_setup.odb)
 
-# The last register paths that miss setup get gates sized only, each move tried on the timing graph (flow/eco_last.tcl).
+# The last register paths that miss setup get gates sized only, each move tried on the timing graph (flow/unused/eco_last.tcl).
 eco_last: eco_setup2
-	$(call stage,eco_last,$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/extract_setup.tcl flow/eco_last.tcl flow/eco_last_sizing.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_setup2.odb,9_eco_last.odb,\
-	  $(call eco_step,eco_last,export SETUP_STAGE=eco_last SETUP_INPUT=9_eco_setup2.odb && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_last.tcl,9_eco_setup2.odb,9_eco_last.odb))
+	$(call stage,eco_last,flow/eco_stages.txt $(call eco_inputs,eco_last,$(FLOW_COMMON) flow/legalize.tcl flow/unused/extract_setup.tcl flow/unused/eco_last.tcl flow/unused/eco_last_sizing.tcl flow/route_notch.tcl $(FLOW_SDC)) $(BUILD)/9_eco_setup2.odb,9_eco_last.odb,\
+	  $(call eco_step,eco_last,export SETUP_STAGE=eco_last SETUP_INPUT=9_eco_setup2.odb && $(OPENROAD) flow/unused/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/unused/eco_last.tcl,9_eco_setup2.odb,9_eco_last.odb))
 
 # Registers that still miss setup, with room on their own paths, take a later clock from a new leaf
-# buffer (flow/eco_skew.tcl).
+# buffer (flow/unused/eco_skew.tcl).
 eco_skew: eco_last
-	$(call stage,eco_skew,$(FLOW_COMMON) flow/eco_stages.txt flow/legalize.tcl flow/extract_setup.tcl flow/eco_skew.tcl flow/route_notch.tcl $(FLOW_SDC) $(BUILD)/9_eco_last.odb,9_eco_skew.odb,\
-	  $(call eco_step,eco_skew,export SETUP_STAGE=eco_skew SETUP_INPUT=9_eco_last.odb && $(OPENROAD) flow/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/eco_skew.tcl,9_eco_last.odb,9_eco_skew.odb))
+	$(call stage,eco_skew,flow/eco_stages.txt $(call eco_inputs,eco_skew,$(FLOW_COMMON) flow/legalize.tcl flow/unused/extract_setup.tcl flow/unused/eco_skew.tcl flow/route_notch.tcl $(FLOW_SDC)) $(BUILD)/9_eco_last.odb,9_eco_skew.odb,\
+	  $(call eco_step,eco_skew,export SETUP_STAGE=eco_skew SETUP_INPUT=9_eco_last.odb && $(OPENROAD) flow/unused/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/unused/eco_skew.tcl,9_eco_last.odb,9_eco_skew.odb))
 
 final: eco_skew
 	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_skew.odb,final.odb,$(OPENROAD) flow/finish.tcl)

@@ -95,7 +95,7 @@ foreach net [electrical_misses] {
 # repair_timing with "sizeup,swap" and a margin of 0.05 ns swapped pins on 18 cells of R30's database and
 # sized none, and the rerouted database read -0.025 ns on five interpolator endpoints, so the moves are
 # chosen here one by one on the timing graph (eco_last_sizing.tcl), in rounds until a round keeps none.
-source flow/eco_last_sizing.tcl
+source flow/unused/eco_last_sizing.tcl
 for {set round 0} {$round < 6 && [llength [last_sizing 0.08]] > 0} {incr round} {}
 repair_timing -hold -hold_margin 0.05 -max_utilization 95
 
