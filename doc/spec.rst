@@ -1129,9 +1129,13 @@ its clock from a new buffer on its leaf net, as long as its clock arrival stays 
 2.7 ns insertion limit. Run R33, on the RTL of commit ``d8305ec``, is the last routed layout, at
 +0.033 ns of setup at slow in func_a after that stage (``runs/signoff_r33.rst``). The current RTL, with
 the 32-record burst queue, routes with the band heights from the netlist (runs R36a and R36b,
-``runs/layout_r36.rst``). Run R37 takes it through the ECO stage and ``eco_fix`` alone
-(``flow/eco_stages.txt``), and misses setup by 1.551 ns at slow in func_a on the NCO accumulation
-(``runs/signoff_r37.rst``), so it has no sign-off.
+``runs/layout_r36.rst``). The synthesis maps the NCO accumulation's input cone in an ABC run of its
+own, since ABC recovers area on every path shorter than the design's deepest one and, mapped with the
+rest, made the accumulation a chain of 36 gates (20 on its own). Run R37, the flow before that change,
+misses setup by 1.551 ns at slow in func_a on the NCO accumulation (``runs/signoff_r37.rst``). Run R38,
+with it, has the NCO path outside its 60 worst endpoints from global route on, and misses setup at slow in func_a
+on the equalizer's error broadcast into tap 0, through buffers of drive 1 that the ECO repairs put in
+and that drive 0.32 to 0.37 pF once routed (``runs/signoff_r38.rst``). Neither layout has a sign-off.
 
 
 SRAM hold strip

@@ -818,3 +818,43 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 
      - 
      - signoff_r37
+   * - R38n
+     - branch ``nco-step`` (not adopted): the NCO's operands summed a clock earlier into a phase step register; synthesis as R38k; every stage from synthesis at 8 threads
+     - clock tree stage, stopped: placement -1.297 ns (TNS -318.0 ns); function checks: bench 18 of 18, coverage passed, mutants 25 of 30 (survivor 21 on the step's load case, which a load while idle never reaches), so the RTL stays as it is
+     - -1.297
+     - -318.0
+     - -0.698
+     - 
+     - 
+     - 
+     - signoff_r38
+   * - R38k
+     - synthesis without the fine pass's ABC step, Kogge-Stone carries (91,636 cells, 1,749,264 um2), on the RTL of ``687edc2``; every stage from synthesis at 8 threads
+     - global route, stopped: placement -2.108 ns (TNS -875.9 ns), -0.593 ns (TNS -136.2 ns) after the tree; global route ended with overflow 11 (2 on Metal3, 9 on Metal5) after about 35 minutes of extra iterations
+     - -0.593
+     - -136.2
+     - 0.000
+     - 11
+     - 
+     - 
+     - signoff_r38
+   * - R38b
+     - as R38k with Brent-Kung carries (88,973 cells, 1,734,160 um2)
+     - global route: placement -1.180 ns (TNS -159.8 ns), -1.513 ns (TNS -231.3 ns) after the tree, global route with no overflow at -3.317 ns (TNS -2,438.0 ns), the NCO accumulation the worst (36 gates); not routed
+     - -3.317
+     - -2,438.0
+     - 0.000
+     - 0
+     - 
+     - 1,691,955
+     - signoff_r38
+   * - R38
+     - this commit's flow (synthesis with the NCO's cone mapped first, ``eco`` and ``eco_fix`` with the second electrical and setup repair) on the RTL of ``687edc2``; every stage from an empty build folder at 8 threads
+     - final: placement -0.675 ns (TNS -79.9 ns), -0.545 ns after the tree, global route with no overflow at -1.607 ns (TNS -1,073.6 ns), detailed route clean in 2,704 s, -1.675 ns extracted before ``eco``, -2.506 ns after it, -1.849 ns final; sign-off command's slack and electrical checks fail (``hrdata`` -0.537 ns, 2 slew and 5 capacitance pins); core-tree insertion 2.724 ns in func_a
+     - -1.849
+     - -359.6
+     - +0.044
+     - 0
+     - 0 (router), 0 antenna
+     - 1,691,173
+     - signoff_r38

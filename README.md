@@ -10,7 +10,8 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the final database of run R37 (the RTL of commit `687edc2`; `runs/signoff_r37.rst`).
+The picture shows the final database of run R38 (the flow of this commit on the RTL of commit `687edc2`;
+`runs/signoff_r38.rst`).
 It is drawn by `scripts/layout_picture.py`: macros blue with their pin edge dark,
 registers coloured by unit (equalizer green, carrier loop and slicer blue, front end orange, header
 decoder violet, burst control red, AHB side olive), other gates grey. The white strips beside the macro
@@ -19,34 +20,36 @@ rows at the west and east edges are the 20 um routing channels.
 ## Targets and results
 
 The RTL of this commit mends the defects of Release 1.0 (design review, RD-1 to RD-6), the fault-look
-findings FL-20 to FL-22 and the short-burst queue limits QR-1 and QR-2. Run R37 lays it out with the
-flow of this commit, and the sign-off command reads **SIGNOFF FAIL** on it: setup misses by 1.551 ns
-at slow in func_a, the AHB read data misses its output budget by 0.338 ns in func_a and func_b, and one
-placement buffer drives 321.8 fF against 300 fF (`runs/signoff_r37.rst`, open items). So this RTL is
-not signed off. Rows that name R37 give that layout's figures. Rows that name R33 give the figures of
-the layout before it, of commit `d8305ec` (SIGNOFF OPEN), and are not those of this RTL. Rows that
-name R31 give Release 1.0's figures. Rows that name commit `687edc2` or this RTL were measured on this
-RTL.
+findings FL-20 to FL-22 and the short-burst queue limits QR-1 and QR-2. **This RTL is not signed off.**
+The last signed-off layout is Release 1.0, commit `d21edf9` (run R31). Run R38 lays this RTL out with
+the flow of this commit, and the sign-off command's slack and electrical checks fail on it: setup
+misses by 1.849 ns at slow in func_a and by 0.085 ns in func_b on the equalizer's error broadcast, the
+AHB read data misses its output budget by 0.537 ns in func_a and 0.263 ns in func_b, and two pins break
+the slew limit and five the capacitance limit (`runs/signoff_r38.rst`, open items). The best routed
+database of this RTL is still that of run R37 (flow of commit `499ce3a`), with setup -1.551 ns in
+func_a and the other 27 checks passed (`runs/signoff_r37.rst`). Rows that name R38 give that layout's
+figures, rows that name R37 the figures of that layout, rows that name R31 Release 1.0's, and rows that
+name commit `687edc2` or this RTL were measured on this RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | R37: **missed**, setup -1.551 ns at slow in func_a on the NCO accumulation, 538 of 21,937 endpoints (TNS -112.5 ns); AHB read data to `hrdata` -0.338 ns against its output delay in func_a and func_b; plan B register paths +0.213 ns at slow, `hrdata` -0.338 ns, shift +2.647 ns. R33: met, +0.033 ns in func_a | sign-off run R37; sign-off run R33 |
-| Hold, every corner | 0 ns or more | R37: met, +0.048 ns at worst (fast, shift, from `map_data[22]`), +0.050 ns at fast in func_a and func_b, +0.157 ns at slow | sign-off run R37 |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | R38: **missed**, setup -1.849 ns at slow in func_a on the equalizer's error broadcast into tap 0's products, 535 of 21,949 endpoints (TNS -357.2 ns); `hrdata` -0.537 ns against its output delay in func_a (11 of 62 outputs) and -0.263 ns in func_b; plan B register paths -0.085 ns (5 endpoints). R37: missed, -1.551 ns in func_a on the NCO accumulation, `hrdata` -0.338 ns, plan B +0.213 ns, shift +2.647 ns. R33: met, +0.033 ns in func_a | sign-off command's slack check on R38; sign-off runs R37 and R33 |
+| Hold, every corner | 0 ns or more | R38: met, +0.044 ns at worst. R37: met, +0.048 ns at worst (fast, shift, from `map_data[22]`) | sign-off command's slack check on R38; sign-off run R37 |
 | Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload` on this RTL (function checks on commit `687edc2`) |
 | Lost payload symbols | 0 | 0 | bench run `workload` on this RTL |
 | Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` on this RTL |
-| Switch output pulse, high and low | at least 3.3 ns | R37: 3.571 ns (low, at a band root and its first tree buffer at slow), 400 switches at random phase on the routed switch with SDF delays (3.621 ns at the switch output) | `scripts/clock_switch_timed_sim.py` among the own checks on R37 (`doc/clock_switch.rst` for the method, run R19) |
-| Longest clock switch | at most 8 `clk_b` cycles | R37: 4.315 at slow, 4.184 at fast | `scripts/clock_switch_timed_sim.py` among the own checks on R37 |
-| Clock insertion delay | at most 2.7 ns | R37: 2.622 ns on the core tree in func_a, 2.588 ns in func_b, 1.215 ns on the AHB tree | run R37, `make skew` |
-| Clock skew per functional mode | at most 0.6 ns | R37: 0.316 ns on the core tree in func_a and in func_b, 0.072 ns on the AHB tree | run R37, `make skew` |
-| Clock slew | at most 150 ps at typical | R37: 141.7 ps at worst, at the switch's clk_a reset synchronizer, whose clock wire has no repeater | sign-off run R37 |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 65.7 % on this RTL (open, `signoff/pending`); R37: 82.8 % routed with the macros (78.8 % of the core less the macros) | runs R31 and R37 |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | R37: Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | sign-off run R37 |
-| Static IR drop | at most 3 % per rail | R37: 0.150 % at worst (1.80 mV on VSS) at 132.6 mW on the workload run | sign-off run R37 |
+| Switch output pulse, high and low | at least 3.3 ns | R38: 3.563 ns (low, at the core tree's first buffer `clkbuf_0_net49788` at slow), 400 switches at random phase on the routed switch with SDF delays (3.622 ns at the switch output). R37: 3.571 ns | `scripts/clock_switch_timed_sim.py` among the own checks on R38 and R37 (`doc/clock_switch.rst` for the method, run R19) |
+| Longest clock switch | at most 8 `clk_b` cycles | R38: 4.535 at slow, 4.210 at fast. R37: 4.315 and 4.184 | `scripts/clock_switch_timed_sim.py` among the own checks on R38 and R37 |
+| Clock insertion delay | at most 2.7 ns | R38: **missed**, 2.724 ns on the core tree in func_a (latest sink in the burst queue, 0.974 ns in its branch level), 2.657 ns in func_b, 1.269 ns on the AHB tree. R37: met, 2.622 and 2.588 ns | runs R38 and R37, `make skew` |
+| Clock skew per functional mode | at most 0.6 ns | R38: 0.423 ns on the core tree in func_a and in func_b, 0.101 ns on the AHB tree. R37: 0.316 and 0.072 ns | runs R38 and R37, `make skew` |
+| Clock slew | at most 150 ps at typical | R37: 141.7 ps at worst, at the switch's clk_a reset synchronizer, whose clock wire has no repeater; not measured on R38 | sign-off run R37 |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 65.9 % on this RTL with the synthesis of this commit (open, `signoff/pending`); R38: 83.1 % routed with the macros (79.1 % of the core less the macros) | runs R31 and R38 |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | R38: Metal2 to Metal5, 0 router and 0 antenna violations in the flow. R37: routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | flow reports of R38; sign-off run R37 |
+| Static IR drop | at most 3 % per rail | R37: 0.150 % at worst (1.80 mV on VSS) at 132.6 mW on the workload run; not measured on R38 | sign-off run R37 |
 | Bench | every run passes | this RTL: 18 of 18 sign-off items (the twelve runs), and the 22 runs of the extra bench pass; R37: gate-level simulation 24 of 24 | sign-off run R37; function checks on commit `687edc2` |
 | Coverage | 90 % of lines and branches | 99.07 % lines, 97.41 % branches; 96.7 % and 94.2 % by the twelve runs | sign-off run R37 |
 | Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 15 of 20 by the twelve runs; 26 of 30 and 18 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`); 2, 96 and 101 are argued, not proved (specification, Verification) | sign-off run R37; function checks on commit `687edc2` |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | this RTL: 89,076 synthesized, 115,559 in R37's final database (flow report). R33: 78,156 synthesized, 101,122 in the final database | `flow/synth.tcl` on commit `687edc2`; runs R37 and R33 |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | this RTL: 88,941 synthesized, 114,884 in R38's final database (flow report). R33: 78,156 synthesized, 101,122 in the final database | `flow/synth.tcl` of this commit; runs R38 and R33 |
 
 ## Status
 
@@ -81,18 +84,27 @@ The twelve runs and the 22 runs of the extra bench pass on this RTL, as do cover
 simulation, the mutant proofs (4 of 4) and the macro input check. Bench run `reset_in_tap_write`, kept
 outside both benches, fails as before (FL-23).
 
-**Layout of this RTL.** Run R37 (`runs/signoff_r37.rst`) is the committed flow on this RTL, at 8
-threads, from R36b's build folder through global route. The floorplan sizes band E1 from the netlist's
-own E1 cells (`runs/layout_r35.rst`). The route stage takes the clock trunks' non-default rule off
-before its antenna repair, whose incremental global route stopped with GRT-0183 in R36b while the rule
-was on; detailed routing ends with 0 violations and 0 antenna violations in 3,827 s. The ECO stage
-(5,055 s) takes setup from -2.530 ns on the extracted routed database to -1.549 ns. Of the ECO stages
-after it, only `eco_fix` runs (`flow/eco_stages.txt`): it routes the 56 clock trunks again, three of
-which the ECO stage had left in pieces. `eco_clock` stopped with GRT-0232 and `eco_nets` with DRT-0206,
-so the layout has no clock repeater and none of R33's setup passes. The sign-off command reads
-**SIGNOFF FAIL** on R37: slack and electrical fail, and the other 27 checks pass, among them drc (0
-markers), lvs (11 of 11), gatesim (24 of 24), rtl (7 of 7), routing, antenna, parasitics, clocks, power
-and ir. The own checks pass, the floorplan check with its utilization item open.
+**Layout of this RTL.** Run R38 (`runs/signoff_r38.rst`) is the flow of this commit on this RTL, every
+stage from an empty build folder at 8 threads. The synthesis maps the NCO accumulation's input cone in
+an ABC run of its own, ahead of the rest, and the fine pass of Yosys's `synth` no longer runs its own
+ABC mapping, which turned carry trees back into ripple chains: the accumulation maps 20 gates deep in
+place of 45, and the NCO path is not among the 60 worst endpoints at global route, on the extracted
+routed database or in the final database. Setup reads -0.675 ns
+after placement, -0.545 ns after the tree and -1.607 ns at global route (R36b: -0.991, -0.529 and
+-2.590 ns); detailed routing ends with 0 violations and 0 antenna violations. The ECO stage repairs
+on the extracted routed database (-1.675 ns), and `eco_fix`, the one ECO stage after it
+(`flow/eco_stages.txt`), routes the clock trunks again and repairs slew, capacitance, setup and hold
+once more. The buffers of drive 1 that both stages' electrical repairs put in drive 0.32 to 0.37 pF
+once routed, so the final database misses setup by 1.849 ns at slow in func_a on the equalizer's error
+broadcast into tap 0's products (sign-off command's slack and electrical checks; the other checks were
+not run on R38). The core tree's insertion reads 2.724 ns in func_a, over the 2.7 ns limit (`make
+skew`).
+
+**Run R37** (`runs/signoff_r37.rst`), the flow of commit `499ce3a` on this RTL, is the best routed
+database of this RTL. The sign-off command reads **SIGNOFF FAIL** on it: slack (-1.551 ns at slow in
+func_a on the NCO accumulation, `hrdata` -0.338 ns) and electrical (321.8 fF on one placement buffer)
+fail, and the other 27 checks pass, among them drc (0 markers), lvs (11 of 11), gatesim (24 of 24), rtl
+(7 of 7), routing, antenna, parasitics, clocks, power and ir.
 
 **Run R33** is the layout of the RTL of commit `d8305ec` through `eco_skew` (`runs/signoff_r33.rst`).
 The sign-off command read **SIGNOFF OPEN** on it with 28 checks passed, only rtl's register comparison
@@ -119,30 +131,29 @@ after freeze). Both runs are in the extra bench and pass, as does `reset_first_b
 
 Open items:
 
-- This RTL is not signed off. On R37 (`runs/signoff_r37.rst`):
-  - Setup at slow in func_a misses by 1.551 ns on 538 endpoints. The worst path is the carrier loop's
-    NCO accumulation, `accumulate_delayed` to `u_nco.phase[23]`, about 45 gates of the three-operand
-    24-bit adder, where repair_timing could not buffer one net (RSZ-0075). Next come
-    tap store macro 0's write data behind `host_grant_q`, whose drivers (a nand2_1 on 0.136 pF, a
-    buf_1 on 0.289 pF) drive nets that the ECO routed again longer than it estimated, and the state
-    store's write data. Register paths in func_b and shift meet setup.
-  - The AHB read data misses its output delay by 0.338 ns in func_a and func_b, from
-    `u_ahb_slave.address_q` through the read multiplexer to `hrdata`.
-  - The placement buffer `place35012` drives 321.8 fF at slow, against 300 fF.
-  - Of R33's ECO stages after `eco`, `eco_clock` stopped with GRT-0232 (congestion too high once its
-    repeater nets lost the double rule) and `eco_nets` and a first `eco_fix` with DRT-0206 on three
-    clock trunks that the ECO stage had left in pieces. Since `eco_fix` routes the trunks again, only a
-    trial of `eco_setup` has run (R37s): -0.904 ns in its own view before its reroute, which did not
-    finish, with the NCO path still the worst. So R33's setup passes alone are not expected to close
-    this layout.
-  - The clk_a and clk_b wires to the switch have no repeater, and the clock slew at the switch's clk_a
-    reset synchronizer reads 141.7 ps against 150 ps. The trunks run on the default rule
-    after `eco_fix`, and the core tree's branch level takes 0.806 ns of the 2.588 ns insertion in
-    func_b.
+- This RTL is not signed off; the last signed-off layout is Release 1.0 (commit `d21edf9`, run R31).
+  On R38 (`runs/signoff_r38.rst`), each miss stands in `signoff/pending` with its figure:
+  - Setup at slow misses by 1.849 ns in func_a on 535 endpoints (TNS -357.2 ns) and by 0.085 ns in
+    func_b on 5. The worst paths run from the equalizer's `error_second` into tap 0's product
+    registers through `fanout51621`, a buf_1 of `eco_fix`'s fanout repair that drives 0.319 pF after
+    the reroute (1.56 ns). After the ECO stage the same broadcast ran through `max_cap51571`, a buf_1
+    of its capacitance repair, on 0.368 pF: repair_design sizes the buffers on the nets it makes by
+    estimates that the incremental detailed route then exceeds. No ECO stage of the flow keeps drive 1
+    and 2 out of those repairs; a trial of that on R38's database is in its run record.
+  - The AHB read data misses its output delay by 0.537 ns in func_a (from `u_cdc_handshake.rdata_hold`)
+    and 0.263 ns in func_b (from `u_ahb_slave.address_q`).
+  - Two pins break the slew limit (2.672 ns against 2.507 ns at `_116370_/B1`) and five the capacitance
+    limit (324.6 fF at `place35630`, 319.2 fF at `fanout51621`, against 300 fF), in every mode.
+  - The core tree's insertion delay is 2.724 ns at slow in func_a, over the limit of 2.7 ns (`make skew`;
+    func_b 2.657 ns). R38's clock, drc, lvs, gatesim, rtl and power figures were not measured: the
+    sign-off command ran its slack and electrical checks only. The clk_a and clk_b wires to the switch
+    have no repeater, and the trunks run on the default rule after `eco_fix`.
+  - The carrier loop's registers sit east of the equalizer and burst control's over the whole of E2
+    and into the rows under Row B (`doc/layout.png`).
 
-  The integration notes and the clock-switch document give Release 1.0's figures. The side pins move
-  with E1's height, which follows the netlist, so `doc/pin_order.csv` is generated again with each
-  change of E1.
+  The integration notes and the clock-switch document give Release 1.0's figures, since no layout of
+  this RTL is signed off. The side pins move with E1's height, which follows the netlist, so
+  `doc/pin_order.csv` is generated again with each change of E1; R38's pins equal it.
 - The record count holds up to 1,000 entries in a row closed with code 7 (Interface, Throughput and
   guard). Past that, which needs a read side held by `dec_ready` for thousands of clocks, each further
   1,023 closing words behind one record take one more record.
@@ -158,7 +169,7 @@ Open items:
   is reached within the bound of Throughput and guard. `slow_release` judges by `CORE_STATUS[15:8]`,
   which is the peak of both banks, so a burst aborted in a bank with room passes when the other bank
   reached 235 in an overlapping window.
-- The floorplan utilization of this RTL is 65.7 % on the outline of RTL freeze, against 56 +- 2 %
+- The floorplan utilization of this RTL is 65.9 % on the outline of RTL freeze, against 56 +- 2 %
   (`signoff/pending`, printed OPEN by the floorplan check).
 - carrier_phase holds the stored step to within 2 of the true one. With the offset, 256-QAM and
   1024-QAM store -3 against -5, at the edge of that band, because their slow loops do not finish
@@ -169,13 +180,13 @@ Open items:
   -1.845 ns after routing in R30). The placement and global-route estimates do not see the detours
   across Row B, so eight ECO stages, 2.4 h of the 3.5 h flow in run R31, carry the closure.
 - `eco_nets`, `eco_clock`, `eco_paths`, `eco_setup`, `eco_setup2`, `eco_last` and `eco_skew` stay in
-  the tree and in the Makefile's chain, but pass their input database through while
-  `flow/eco_stages.txt` does not name them. They last ran in run R33, on the flow of commit `af75ec8`.
-  The long-net ECO (`flow/eco_nets.tcl`) puts a macro driver's buffer at the macro's origin, and
-  `eco_last` repairs the result. `eco_skew` mends the last setup misses of R33 with a later clock on
-  nine registers, a path that this RTL cuts. The trunks are found again by the clock tree script's
-  criteria, copied into `flow/trunks.tcl`, and only `eco_fix` routes them again; the lock, legalize and
-  reroute block is repeated in several ECO scripts.
+  the Makefile's chain and pass their input database through, since `flow/eco_stages.txt` does not
+  name them. Their scripts lie in `flow/unused/`, which no stage reads while the list leaves them out,
+  and they run as they are at commit `af75ec8` (run R33, the last run of them). The long-net ECO puts a
+  macro driver's buffer at the macro's origin, and `eco_last` repairs the result. `eco_skew` mends the
+  last setup misses of R33 with a later clock on nine registers, a path that this RTL cuts. The trunks
+  are found again by the clock tree script's criteria, copied into `flow/trunks.tcl`, and only
+  `eco_fix` routes them again; the lock, legalize and reroute block is repeated in several ECO scripts.
 - The block holds 6,430 tie cells and about 8,400 placement buffers in 93,921 cells
   (`runs/cell_count.rst`, run R10).
 - The worst path of R33 runs from `prep_terminal` of the write side through the live-terminal compare
@@ -239,7 +250,7 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the own checks with their failing cases, the flow through global placement and sign-off's early check on the placed database; independent checks run side by side (`CHECK_THREADS` for the sign-off command's cores) |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make eco_fix`, `make eco_clock`, `make eco_paths`, `make eco_setup`, `make eco_setup2`, `make eco_last`, `make eco_skew`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `flow/eco_stages.txt` names the ECO stages after `eco` that run; the others pass their input database through. `make BUILD=build/NAME ...` builds in another folder |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make eco_fix`, `make eco_clock`, `make eco_paths`, `make eco_setup`, `make eco_setup2`, `make eco_last`, `make eco_skew`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `flow/eco_stages.txt` names the ECO stages after `eco` that run; the others pass their input database through, and their scripts in `flow/unused/` are no input of the build. `make BUILD=build/NAME ...` builds in another folder |
 | `make views` | Hand-off views: GDS, LEF, Liberty for each mode at each corner (nine files), netlist, SPEF per corner, SDC per mode; `make check-views` reads each back with the tool that uses it |
 | `make skew` | Per-mode clock skew and insertion table over every sink of the routed database |
 | `make signoff` | Every stage from a clean checkout, the own checks and the skew table, then `signoff run signoff/kholm_demod.toml --record` on that build (`SIGNOFF_OUT=folder` for a run beside another, `SIGNOFF_THREADS` for its cores) |
@@ -261,7 +272,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD 
 | `tb/` | Self-checking top-level testbench: twelve runs in the sign-off bench, 21 more in its extra bench, which counts for the mutant and coverage checks only |
 | `model/` | Python reference model and the generator of `tests/cases/channel_*.hex` |
 | `constraints/` | SDC for `func_a`, `func_b`, `shift` and the flow |
-| `flow/` | OpenROAD and Yosys stages, floorplan, macro and pin placement, grid, scan stitching, clock tree, routing, views |
+| `flow/` | OpenROAD and Yosys stages, floorplan, macro and pin placement, grid, scan stitching, clock tree, routing, ECO, views; `flow/unused/` holds the scripts of the ECO stages that this layout does not run |
 | `scripts/` | Own checks: clock-switch simulation (zero-delay and timed), four-state reset run, equivalence proofs of surviving mutants, carrier-loop latency, SRAM macro inputs, scan shift, floorplan and scan rules, views read-back; the layout picture, pin order, skew document, cell count and wire RC comparison |
 | `tests/` | Unit benches, the benches of the own checks, the mutant proofs (`tests/proofs/`), CI runner and test inputs (`tests/cases/`) |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
