@@ -175,6 +175,7 @@ The own checks on R38's build folder:
 - ``make skew``: core-tree insertion 2.724 ns in func_a, over the 2.7 ns limit, and 2.657 ns in func_b,
   with 0.423 ns of skew; the latest sink is in the burst queue, and its branch level takes 0.974 ns. AHB
   tree 1.269 ns with 0.101 ns.
+- The views' read-back passes (0 errors; 0 loaded nets without parasitics).
 - The side pins (``3_pins.odb``) equal ``doc/pin_order.csv``.
 
 Figures
