@@ -151,8 +151,8 @@ Open items:
   - The carrier loop's registers sit east of the equalizer and burst control's over the whole of E2
     and into the rows under Row B (`doc/layout.png`).
 
-  The integration notes and the clock-switch document give Release 1.0's figures, since no layout of
-  this RTL is signed off. The side pins move with E1's height, which follows the netlist, so
+  The integration notes and the clock-switch document give Release 1.0's figures, and the skew
+  document (`doc/clock_skew.rst`) R33's, since no layout of this RTL is signed off. The side pins move with E1's height, which follows the netlist, so
   `doc/pin_order.csv` is generated again with each change of E1; R38's pins equal it.
 - The record count holds up to 1,000 entries in a row closed with code 7 (Interface, Throughput and
   guard). Past that, which needs a read side held by `dec_ready` for thousands of clocks, each further
