@@ -194,6 +194,9 @@ R38t runs ``flow/eco_fix.tcl`` once more on a copy of R38's final database and i
 parasitics, at 4 threads, with ``set_dont_use {sg13g2_buf_1 sg13g2_buf_2}`` after the capacitance limit,
 so that its repairs put in no buffer of drive 1 or 2. repair_design put in 12 buffers on 141 nets, and
 repair_timing resized 210 gates and swapped 228 pins, from -1.849 ns to -0.537 ns in its own view (50
-endpoints, ``hrdata[2]`` the worst); 199 cells changed and 511 nets were to be routed again. Its
-detailed route had not finished when this record was written, so its routed figure is not known.
-
+endpoints, ``hrdata[2]`` the worst); 199 cells changed and 511 nets were routed again (0 router and 0
+antenna violations, 18 diodes). Extracted afterwards, setup read -2.005 ns at slow (TNS -366.3 ns), worse
+than before it, on the same error broadcast: repair_design had taken a delay cell
+(``sg13g2_dlygate4sd2_1``, which the flow leaves free for hold repair) as the weakest buffer left, and it
+drove 0.312 pF once routed (1.68 ns). A repair that is to keep weak drivers off these nets has to bar the
+delay cells too, outside hold repair.

@@ -138,8 +138,9 @@ Open items:
     registers through `fanout51621`, a buf_1 of `eco_fix`'s fanout repair that drives 0.319 pF after
     the reroute (1.56 ns). After the ECO stage the same broadcast ran through `max_cap51571`, a buf_1
     of its capacitance repair, on 0.368 pF: repair_design sizes the buffers on the nets it makes by
-    estimates that the incremental detailed route then exceeds. No ECO stage of the flow keeps drive 1
-    and 2 out of those repairs; a trial of that on R38's database is in its run record.
+    estimates that the incremental detailed route then exceeds. Barring buf_1 and buf_2 from those
+    repairs (trial R38t) made it worse, -2.005 ns: repair_design took a delay cell, which the flow leaves
+    free for hold repair, and it drove 0.312 pF once routed.
   - The AHB read data misses its output delay by 0.537 ns in func_a (from `u_cdc_handshake.rdata_hold`)
     and 0.263 ns in func_b (from `u_ahb_slave.address_q`).
   - Two pins break the slew limit (2.672 ns against 2.507 ns at `_116370_/B1`) and five the capacitance
