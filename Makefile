@@ -50,7 +50,7 @@ ECO_STAGES := $(shell cat flow/eco_stages.txt | sed 's/\#.*//')
 eco_step = $(if $(filter $(1),$(ECO_STAGES)),$(2),echo "$(1) is not in flow/eco_stages.txt: $(4) is its input $(3)" && cp $(BUILD)/$(3) $(BUILD)/$(4))
 eco_inputs = $(if $(filter $(1),$(ECO_STAGES)),$(2))
 
-.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths eco_setup eco_setup2 eco_last eco_skew final gds views skew ci-flow signoff clean
+.PHONY: all synth floorplan macros pins scan pdn place cts grt route eco eco_nets eco_fix eco_clock eco_paths eco_setup eco_setup2 eco_last eco_skew eco_clock_slew final gds views skew ci-flow signoff clean
 
 all: gds views skew
 
@@ -136,8 +136,13 @@ eco_skew: eco_last
 	$(call stage,eco_skew,flow/eco_stages.txt $(call eco_inputs,eco_skew,$(FLOW_COMMON) flow/legalize.tcl flow/unused/extract_setup.tcl flow/unused/eco_skew.tcl flow/route_notch.tcl $(FLOW_SDC)) $(BUILD)/9_eco_last.odb,9_eco_skew.odb,\
 	  $(call eco_step,eco_skew,export SETUP_STAGE=eco_skew SETUP_INPUT=9_eco_last.odb && $(OPENROAD) flow/unused/extract_setup.tcl && FLOW_CORNERS="slow typ fast" $(OPENROAD) flow/unused/eco_skew.tcl,9_eco_last.odb,9_eco_skew.odb))
 
-final: eco_skew
-	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_skew.odb,final.odb,$(OPENROAD) flow/finish.tcl)
+# Register and macro clock pins over 135 ps at typical move to the nearest leaf buffer of their clock (flow/eco_clock_slew.tcl).
+eco_clock_slew: eco_skew
+	$(call stage,eco_clock_slew,flow/eco_stages.txt $(call eco_inputs,eco_clock_slew,$(FLOW_COMMON) flow/trunks.tcl flow/extract_clock_slew.tcl flow/eco_clock_slew.tcl flow/route_notch.tcl $(FLOW_SDC)) $(BUILD)/9_eco_skew.odb,9_eco_clock_slew.odb,\
+	  $(call eco_step,eco_clock_slew,$(OPENROAD) flow/extract_clock_slew.tcl && FLOW_CORNERS=typ $(OPENROAD) flow/eco_clock_slew.tcl,9_eco_skew.odb,9_eco_clock_slew.odb))
+
+final: eco_clock_slew
+	$(call stage,final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_SDC) $(BUILD)/9_eco_clock_slew.odb,final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: final
 	$(call stage,gds,flow/gds.py $(BUILD)/final.def,final.gds,$(PYTHON_EXE) flow/gds.py)

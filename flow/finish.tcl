@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage 9_eco_skew.odb 1
+load_stage 9_eco_clock_slew.odb 1
 set block [ord::get_db_block]
 
 # DATABASE, DEF AND NETLIST
