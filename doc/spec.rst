@@ -949,7 +949,12 @@ stage then takes the rule off before its antenna repair, since the repair's incr
 stops with GRT-0183 while the rule is on. ``eco_fix`` finds the 56 trunks again by the same criteria
 (``flow/trunks.tcl``) and routes them again from their guides under the default rule, because the ECO
 stage before it leaves some of them in pieces (run R37). The SRAM clock pins join the nearest ungated leaf
-buffer, because a shallow tree of their own clocked the SRAMs about 0.9 ns before the flops.
+buffer, because a shallow tree of their own clocked the SRAMs about 0.9 ns before the flops. The ECO
+stages' legalization can put a resized register far from its leaf buffer, so the last ECO stage,
+``eco_clock_slew``, moves each register or macro clock pin over 135 ps at typical to the nearest leaf
+buffer with the same clock source, as many clock buffers from it and room under the fanout limit, and
+routes the leaf nets again (run R39: tap 7's ``product[0]``, 313.7 um from its leaf after ``eco``, from
+162.1 ps to 27.1 ps).
 
 The clk_a and clk_b pins drive the switch through two buf_16 each, on the double rule, without a tree
 of their own: the port buffer at the pin and a repeater halfway up the spine, which the clock ECO puts
@@ -1135,7 +1140,10 @@ rest, made the accumulation a chain of 36 gates (20 on its own). Run R37, the fl
 misses setup by 1.551 ns at slow in func_a on the NCO accumulation (``runs/signoff_r37.rst``). Run R38,
 with it, has the NCO path outside its 60 worst endpoints from global route on, and misses setup at slow in func_a
 on the equalizer's error broadcast into tap 0, through buffers of drive 1 that the ECO repairs put in
-and that drive 0.32 to 0.37 pF once routed (``runs/signoff_r38.rst``). Neither layout has a sign-off.
+and that drive 0.32 to 0.37 pF once routed (``runs/signoff_r38.rst``). Run R39 is R38's flow with the
+clock-pin slew stage last; its clock-pin slew is 116.9 ps at worst, and the sign-off command reads
+SIGNOFF OPEN on it, with setup (-1.848 ns at slow in func_a), the AHB read data's output delay and seven
+slew and capacitance pins open (``runs/signoff_r39.rst``). None of these layouts has a sign-off.
 
 
 SRAM hold strip

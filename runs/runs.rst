@@ -849,7 +849,7 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 1,691,955
      - signoff_r38
    * - R38
-     - this commit's flow (synthesis with the NCO's cone mapped first, ``eco`` and ``eco_fix`` with the second electrical and setup repair) on the RTL of ``687edc2``; every stage from an empty build folder at 8 threads
+     - the flow of commit ``dcc105f`` (synthesis with the NCO's cone mapped first, ``eco`` and ``eco_fix`` with the second electrical and setup repair) on the RTL of ``687edc2``; every stage from an empty build folder at 8 threads
      - final: placement -0.675 ns (TNS -79.9 ns), -0.545 ns after the tree, global route with no overflow at -1.607 ns (TNS -1,073.6 ns), detailed route clean in 2,704 s, -1.675 ns extracted before ``eco``, -2.506 ns after it, -1.849 ns final; sign-off command's slack and electrical checks fail (``hrdata`` -0.537 ns, 2 slew and 5 capacitance pins); core-tree insertion 2.724 ns in func_a
      - -1.849
      - -359.6
@@ -858,3 +858,13 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 0 antenna
      - 1,691,173
      - signoff_r38
+   * - R39
+     - this commit's flow (R38's with ``eco_clock_slew`` last) on the RTL of ``687edc2``; every stage from an empty build folder at 8 threads
+     - final, as R38 up to ``eco_fix``; ``eco_clock_slew`` moves tap 7's ``product[0]`` clock pin (162.1 ps at typical, 313.7 um from its leaf after ``eco``) to a leaf 85.2 um away; ``make signoff``: SIGNOFF OPEN, 27 checks passed, clocks among them (116.9 ps at worst), slack and electrical open on ``signoff/pending`` (setup -1.848 ns in func_a, ``hrdata`` -0.537 ns, 2 slew and 5 capacitance pins)
+     - -1.848
+     - -357.5
+     - +0.044
+     - 0
+     - 0 (router), 0 antenna, 0 DRC
+     - 1,691,173
+     - signoff_r39

@@ -10,8 +10,8 @@ the symbol banks and each terminal's taps and loop state. The core clock is 137.
 
 ![Layout of kholm_demod](doc/layout.png)
 
-The picture shows the final database of run R38 (the flow of this commit on the RTL of commit `687edc2`;
-`runs/signoff_r38.rst`).
+The picture shows the final database of run R39 (the flow of this commit on the RTL of commit `687edc2`;
+`runs/signoff_r39.rst`).
 It is drawn by `scripts/layout_picture.py`: macros blue with their pin edge dark,
 registers coloured by unit (equalizer green, carrier loop and slicer blue, front end orange, header
 decoder violet, burst control red, AHB side olive), other gates grey. The white strips beside the macro
@@ -21,35 +21,36 @@ rows at the west and east edges are the 20 um routing channels.
 
 The RTL of this commit mends the defects of Release 1.0 (design review, RD-1 to RD-6), the fault-look
 findings FL-20 to FL-22 and the short-burst queue limits QR-1 and QR-2. **This RTL is not signed off.**
-The last signed-off layout is Release 1.0, commit `d21edf9` (run R31). Run R38 lays this RTL out with
-the flow of this commit, and the sign-off command's slack and electrical checks fail on it: setup
-misses by 1.849 ns at slow in func_a and by 0.085 ns in func_b on the equalizer's error broadcast, the
-AHB read data misses its output budget by 0.537 ns in func_a and 0.263 ns in func_b, and two pins break
-the slew limit and five the capacitance limit (`runs/signoff_r38.rst`, open items). The best routed
-database of this RTL is still that of run R37 (flow of commit `499ce3a`), with setup -1.551 ns in
-func_a and the other 27 checks passed (`runs/signoff_r37.rst`). Rows that name R38 give that layout's
-figures, rows that name R37 the figures of that layout, rows that name R31 Release 1.0's, and rows that
-name commit `687edc2` or this RTL were measured on this RTL.
+The last signed-off layout is Release 1.0, commit `d21edf9` (run R31). Run R39 lays this RTL out with
+the flow of this commit, and `make signoff` reads **SIGNOFF OPEN** on it: 27 checks pass, clocks among
+them, and slack and electrical fail on items of `signoff/pending`. Setup misses by 1.848 ns at slow in
+func_a and by 0.084 ns in func_b on the equalizer's error broadcast, the AHB read data misses its output
+budget by 0.537 ns in func_a and 0.263 ns in func_b, and two pins break the slew limit and five the
+capacitance limit (`runs/signoff_r39.rst`, open items). The best routed database of this RTL by setup is
+still that of run R37 (flow of commit `499ce3a`), with setup -1.551 ns in func_a and the other 27
+checks passed (`runs/signoff_r37.rst`). Rows that name R39 give that layout's figures, rows that name
+R38 or R37 the figures of those layouts, rows that name R31 Release 1.0's, and rows that name commit
+`687edc2` or this RTL were measured on this RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | R38: **missed**, setup -1.849 ns at slow in func_a on the equalizer's error broadcast into tap 0's products, 535 of 21,949 endpoints (TNS -357.2 ns); `hrdata` -0.537 ns against its output delay in func_a (11 of 62 outputs) and -0.263 ns in func_b; plan B register paths -0.085 ns (5 endpoints). R37: missed, -1.551 ns in func_a on the NCO accumulation, `hrdata` -0.338 ns, plan B +0.213 ns, shift +2.647 ns. R33: met, +0.033 ns in func_a | sign-off command's slack check on R38; sign-off runs R37 and R33 |
-| Hold, every corner | 0 ns or more | R38: met, +0.044 ns at worst. R37: met, +0.048 ns at worst (fast, shift, from `map_data[22]`) | sign-off command's slack check on R38; sign-off run R37 |
+| Core clock, plan A | 7.2727 ns at slow, 1.08 V, 125 C, 5 % OCV | R39: **missed**, setup -1.848 ns at slow in func_a on the equalizer's error broadcast into tap 0's products, 535 of 21,949 endpoints (TNS -357.5 ns); `hrdata` -0.537 ns against its output delay in func_a (11 of 62 outputs) and -0.263 ns in func_b; plan B register paths -0.084 ns (5 endpoints). R38: -1.849 ns on the same paths. R37: missed, -1.551 ns in func_a on the NCO accumulation, `hrdata` -0.338 ns, plan B +0.213 ns, shift +2.647 ns. R33: met, +0.033 ns in func_a | sign-off run R39; slack check on R38; sign-off runs R37 and R33 |
+| Hold, every corner | 0 ns or more | R39: met, +0.044 ns at worst, as R38. R37: met, +0.048 ns at worst (fast, shift, from `map_data[22]`) | sign-off run R39; slack check on R38; sign-off run R37 |
 | Throughput | at most 4.0 clocks per symbol | 4.000 | bench run `workload` on this RTL (function checks on commit `687edc2`) |
 | Lost payload symbols | 0 | 0 | bench run `workload` on this RTL |
 | Carrier loop, rotator input to corrected rotation | at most 14 clocks | 12 | `scripts/carrier_loop_latency.py` on this RTL |
-| Switch output pulse, high and low | at least 3.3 ns | R38: 3.563 ns (low, at the core tree's first buffer `clkbuf_0_net49788` at slow), 400 switches at random phase on the routed switch with SDF delays (3.622 ns at the switch output). R37: 3.571 ns | `scripts/clock_switch_timed_sim.py` among the own checks on R38 and R37 (`doc/clock_switch.rst` for the method, run R19) |
-| Longest clock switch | at most 8 `clk_b` cycles | R38: 4.535 at slow, 4.210 at fast. R37: 4.315 and 4.184 | `scripts/clock_switch_timed_sim.py` among the own checks on R38 and R37 |
-| Clock insertion delay | at most 2.7 ns | R38: **missed**, 2.724 ns on the core tree in func_a (latest sink in the burst queue, 0.974 ns in its branch level), 2.657 ns in func_b, 1.269 ns on the AHB tree. R37: met, 2.622 and 2.588 ns | runs R38 and R37, `make skew` |
-| Clock skew per functional mode | at most 0.6 ns | R38: 0.423 ns on the core tree in func_a and in func_b, 0.101 ns on the AHB tree. R37: 0.316 and 0.072 ns | runs R38 and R37, `make skew` |
-| Clock slew | at most 150 ps at typical | R37: 141.7 ps at worst, at the switch's clk_a reset synchronizer, whose clock wire has no repeater; not measured on R38 | sign-off run R37 |
-| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 65.9 % on this RTL with the synthesis of this commit (open, `signoff/pending`); R38: 83.1 % routed with the macros (79.1 % of the core less the macros) | runs R31 and R38 |
-| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | R38: Metal2 to Metal5, 0 router and 0 antenna violations in the flow. R37: routing, antenna, LVS and DRC (the kit's deck with its extra rules, 0 markers) pass | flow reports of R38; sign-off run R37 |
-| Static IR drop | at most 3 % per rail | R37: 0.150 % at worst (1.80 mV on VSS) at 132.6 mW on the workload run; not measured on R38 | sign-off run R37 |
-| Bench | every run passes | this RTL: 18 of 18 sign-off items (the twelve runs), and the 22 runs of the extra bench pass; R37: gate-level simulation 24 of 24 | sign-off run R37; function checks on commit `687edc2` |
-| Coverage | 90 % of lines and branches | 99.07 % lines, 97.41 % branches; 96.7 % and 94.2 % by the twelve runs | sign-off run R37 |
-| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 15 of 20 by the twelve runs; 26 of 30 and 18 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`); 2, 96 and 101 are argued, not proved (specification, Verification) | sign-off run R37; function checks on commit `687edc2` |
-| Cells | 64,000 planned (at most 1.5 times synthesized) | this RTL: 88,941 synthesized, 114,884 in R38's final database (flow report). R33: 78,156 synthesized, 101,122 in the final database | `flow/synth.tcl` of this commit; runs R38 and R33 |
+| Switch output pulse, high and low | at least 3.3 ns | R39: 3.563 ns (low, at the core tree's first buffer `clkbuf_0_net49788` at slow), 400 switches at random phase on the routed switch with SDF delays (3.622 ns at the switch output), as R38. R37: 3.571 ns | `scripts/clock_switch_timed_sim.py` among the own checks on R39, R38 and R37 (`doc/clock_switch.rst` for the method, run R19) |
+| Longest clock switch | at most 8 `clk_b` cycles | R39: 4.535 at slow, 4.210 at fast, as R38. R37: 4.315 and 4.184 | `scripts/clock_switch_timed_sim.py` among the own checks on R39, R38 and R37 |
+| Clock insertion delay | at most 2.7 ns | R39: **missed**, 2.724 ns on the core tree in func_a (latest sink in the burst queue, 0.976 ns in its branch level), 2.658 ns in func_b, 1.269 ns on the AHB tree. R38: 2.724 and 2.657 ns. R37: met, 2.622 and 2.588 ns | runs R39, R38 and R37, `make skew` |
+| Clock skew per functional mode | at most 0.6 ns | R39: 0.425 ns on the core tree in func_a and in func_b, 0.101 ns on the AHB tree. R38: 0.423 ns. R37: 0.316 and 0.072 ns | runs R39, R38 and R37, `make skew` |
+| Clock slew | at most 150 ps at typical | R39: met, 116.9 ps at worst, at the switch's clk_a synchronizer (`u_clock_switch.meta_a`), whose clock wire has no repeater; 0 of 10,439 pins over in every mode. R38: missed, 162.12 ps at tap 7's `product[0]` register, which the ECO stage had put 313.7 um from its leaf buffer. R37: 141.7 ps | sign-off command's clocks check on R39 and R38; sign-off run R37 |
+| Outline | rectangle 1.4:1, 56 % starting utilization | die 1,938.24 x 1,394.82 um (2,703,496 um2), core 1,918.08 x 1,372.14 um; 56.2 % at the floorplan on the frozen netlist, 65.9 % on this RTL with the synthesis of this commit (open, `signoff/pending`); R39: 83.1 % routed with the macros (79.1 % of the core less the macros) | runs R31 and R39 |
+| Routing layers | signals Metal1 to Metal5, TopMetal2 unused | R39: Metal2 to Metal5; routing, antenna, LVS and DRC (the kit's deck, 862 rules) pass. R37: the same checks pass | sign-off runs R39 and R37 |
+| Static IR drop | at most 3 % per rail | R39: 0.150 % at worst (1.80 mV on VDD) at 131.9 mW on the workload run. R37: 0.150 % (1.80 mV on VSS) at 132.6 mW | sign-off runs R39 and R37 |
+| Bench | every run passes | this RTL: 18 of 18 sign-off items (the twelve runs), and the 22 runs of the extra bench pass; R39: gate-level simulation 24 of 24 | sign-off run R39; function checks on commit `687edc2` |
+| Coverage | 90 % of lines and branches | 99.07 % lines, 97.41 % branches; 96.7 % and 94.2 % by the twelve runs | sign-off run R39 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 26 of 30 and 15 of 20 by the twelve runs; 26 of 30 and 18 of 20 with the extra bench. Survivors 11, 14 and 20 are proved unable to change an output (`scripts/mutant_proofs.py`); 2, 96 and 101 are argued, not proved (specification, Verification) | sign-off run R39; function checks on commit `687edc2` |
+| Cells | 64,000 planned (at most 1.5 times synthesized) | this RTL: 88,941 synthesized, 114,884 in R39's final database (flow report). R33: 78,156 synthesized, 101,122 in the final database | `flow/synth.tcl` of this commit; runs R39 and R33 |
 
 ## Status
 
@@ -84,21 +85,25 @@ The twelve runs and the 22 runs of the extra bench pass on this RTL, as do cover
 simulation, the mutant proofs (4 of 4) and the macro input check. Bench run `reset_in_tap_write`, kept
 outside both benches, fails as before (FL-23).
 
-**Layout of this RTL.** Run R38 (`runs/signoff_r38.rst`) is the flow of this commit on this RTL, every
-stage from an empty build folder at 8 threads. The synthesis maps the NCO accumulation's input cone in
-an ABC run of its own, ahead of the rest, and the fine pass of Yosys's `synth` no longer runs its own
-ABC mapping, which turned carry trees back into ripple chains: the accumulation maps 20 gates deep in
-place of 45, and the NCO path is not among the 60 worst endpoints at global route, on the extracted
-routed database or in the final database. Setup reads -0.675 ns
-after placement, -0.545 ns after the tree and -1.607 ns at global route (R36b: -0.991, -0.529 and
--2.590 ns); detailed routing ends with 0 violations and 0 antenna violations. The ECO stage repairs
-on the extracted routed database (-1.675 ns), and `eco_fix`, the one ECO stage after it
-(`flow/eco_stages.txt`), routes the clock trunks again and repairs slew, capacitance, setup and hold
-once more. The buffers of drive 1 that both stages' electrical repairs put in drive 0.32 to 0.37 pF
-once routed, so the final database misses setup by 1.849 ns at slow in func_a on the equalizer's error
-broadcast into tap 0's products (sign-off command's slack and electrical checks; the other checks were
-not run on R38). The core tree's insertion reads 2.724 ns in func_a, over the 2.7 ns limit (`make
-skew`).
+**Layout of this RTL.** Run R39 (`runs/signoff_r39.rst`) is the flow of this commit on this RTL, every
+stage from an empty build folder at 8 threads; up to `eco_fix` it repeats run R38
+(`runs/signoff_r38.rst`). The synthesis maps the NCO accumulation's input cone in an ABC run of its
+own, ahead of the rest, and the fine pass of Yosys's `synth` no longer runs its own ABC mapping, which
+turned carry trees back into ripple chains: the accumulation maps 20 gates deep in place of 45, and the
+NCO path is not among the 60 worst endpoints at global route, on the extracted routed database or in
+the final database. Setup reads -0.675 ns after placement, -0.545 ns after the tree and -1.607 ns at
+global route (R36b: -0.991, -0.529 and -2.590 ns); detailed routing ends with 0 violations and 0
+antenna violations. The ECO stage repairs on the extracted routed database (-1.675 ns); `eco_fix`
+routes the clock trunks again and repairs slew, capacitance, setup and hold once more; and
+`eco_clock_slew`, the last ECO stage (`flow/eco_stages.txt`), moves each register or macro clock pin
+over 135 ps at typical to the nearest leaf buffer of its clock with room, since the ECO stage's
+legalization can put a resized register far from its leaf buffer (on R38 tap 7's `product[0]`, 313.7 um
+away, at 162.12 ps). The buffers of drive 1 that the first two stages' electrical repairs put in drive
+0.32 to 0.37 pF once routed, so the final database misses setup by 1.848 ns at slow in func_a on the
+equalizer's error broadcast into tap 0's products. `make signoff` reads **SIGNOFF OPEN** on R39: 27
+checks pass, among them clocks (116.9 ps of clock-pin slew at worst), drc, lvs, gatesim and rtl, and
+slack and electrical fail on items of `signoff/pending`. The core tree's insertion reads 2.724 ns in
+func_a, over the 2.7 ns limit (`make skew`).
 
 **Run R37** (`runs/signoff_r37.rst`), the flow of commit `499ce3a` on this RTL, is the best routed
 database of this RTL. The sign-off command reads **SIGNOFF FAIL** on it: slack (-1.551 ns at slow in
@@ -132,8 +137,8 @@ after freeze). Both runs are in the extra bench and pass, as does `reset_first_b
 Open items:
 
 - This RTL is not signed off; the last signed-off layout is Release 1.0 (commit `d21edf9`, run R31).
-  On R38 (`runs/signoff_r38.rst`), each miss stands in `signoff/pending` with its figure:
-  - Setup at slow misses by 1.849 ns in func_a on 535 endpoints (TNS -357.2 ns) and by 0.085 ns in
+  On R39 (`runs/signoff_r39.rst`), each miss stands in `signoff/pending` with its figure:
+  - Setup at slow misses by 1.848 ns in func_a on 535 endpoints (TNS -357.5 ns) and by 0.084 ns in
     func_b on 5. The worst paths run from the equalizer's `error_second` into tap 0's product
     registers through `fanout51621`, a buf_1 of `eco_fix`'s fanout repair that drives 0.319 pF after
     the reroute (1.56 ns). After the ECO stage the same broadcast ran through `max_cap51571`, a buf_1
@@ -146,15 +151,18 @@ Open items:
   - Two pins break the slew limit (2.672 ns against 2.507 ns at `_116370_/B1`) and five the capacitance
     limit (324.6 fF at `place35630`, 319.2 fF at `fanout51621`, against 300 fF), in every mode.
   - The core tree's insertion delay is 2.724 ns at slow in func_a, over the limit of 2.7 ns (`make skew`;
-    func_b 2.657 ns). R38's clock, drc, lvs, gatesim, rtl and power figures were not measured: the
-    sign-off command ran its slack and electrical checks only. The clk_a and clk_b wires to the switch
-    have no repeater, and the trunks run on the default rule after `eco_fix`.
+    func_b 2.658 ns). The clk_a and clk_b wires to the switch have no repeater, and their
+    synchronizers have the worst clock-pin slew, 116.9 ps; the trunks run on the default rule after
+    `eco_fix`.
+  - The clock-pin slew stage moves a pin to another leaf buffer of the same clock source and level,
+    and checks neither that leaf's clock arrival nor the paths of the moved register; the sign-off
+    command's slack and clocks checks judge them afterwards. On R39 one pin moved.
   - The carrier loop's registers sit east of the equalizer and burst control's over the whole of E2
     and into the rows under Row B (`doc/layout.png`).
 
   The integration notes and the clock-switch document give Release 1.0's figures, and the skew
   document (`doc/clock_skew.rst`) R33's, since no layout of this RTL is signed off. The side pins move with E1's height, which follows the netlist, so
-  `doc/pin_order.csv` is generated again with each change of E1; R38's pins equal it.
+  `doc/pin_order.csv` is generated again with each change of E1; R39's pins equal it.
 - The record count holds up to 1,000 entries in a row closed with code 7 (Interface, Throughput and
   guard). Past that, which needs a read side held by `dec_ready` for thousands of clocks, each further
   1,023 closing words behind one record take one more record.
@@ -251,7 +259,7 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the own checks with their failing cases, the flow through global placement and sign-off's early check on the placed database; independent checks run side by side (`CHECK_THREADS` for the sign-off command's cores) |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make eco_fix`, `make eco_clock`, `make eco_paths`, `make eco_setup`, `make eco_setup2`, `make eco_last`, `make eco_skew`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `flow/eco_stages.txt` names the ECO stages after `eco` that run; the others pass their input database through, and their scripts in `flow/unused/` are no input of the build. `make BUILD=build/NAME ...` builds in another folder |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_nets`, `make eco_fix`, `make eco_clock`, `make eco_paths`, `make eco_setup`, `make eco_setup2`, `make eco_last`, `make eco_skew`, `make eco_clock_slew`, `make final`, `make gds` | The flow, stage by stage; every stage saves its database in `build/kholm_demod` and reruns only when the content of its inputs changes. `flow/eco_stages.txt` names the ECO stages after `eco` that run; the others pass their input database through, and their scripts in `flow/unused/` are no input of the build. `make BUILD=build/NAME ...` builds in another folder |
 | `make views` | Hand-off views: GDS, LEF, Liberty for each mode at each corner (nine files), netlist, SPEF per corner, SDC per mode; `make check-views` reads each back with the tool that uses it |
 | `make skew` | Per-mode clock skew and insertion table over every sink of the routed database |
 | `make signoff` | Every stage from a clean checkout, the own checks and the skew table, then `signoff run signoff/kholm_demod.toml --record` on that build (`SIGNOFF_OUT=folder` for a run beside another, `SIGNOFF_THREADS` for its cores) |
