@@ -1150,8 +1150,10 @@ buffers for wires that were not there. ``eco`` and ``eco_fix`` therefore make th
 before they read the extracted parasitics, so that each net that a repair changes is estimated again,
 with a quarter more signal capacitance than ``flow/rc.tcl`` gives, which fits the extraction of run
 R40's detailed route (``runs/layout_r40.rst``); their electrical and setup repairs take no buf_1 and no
-delay cell, and their setup repairs remove no buffer. None of these layouts has a sign-off, and no
-final database has been built with these ECO stages.
+delay cell, and their setup repairs remove no buffer. With them, run R40's final database misses setup
+by 1.605 ns at slow in func_a on the burst queue's head select into the write side's restore word,
+about 30 cells that the ECO repairs do not close, and meets it in func_b (``runs/layout_r40.rst``).
+None of these layouts has a sign-off.
 
 
 SRAM hold strip

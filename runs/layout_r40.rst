@@ -4,8 +4,10 @@ Run R40: the ECO repairs on estimated wires
 Run R40 builds the RTL of commit ``687edc2`` from an empty build folder at 8 threads to find why the
 ECO stages of runs R38 and R39 end worse than they start, and to try their mend. Up to ``route`` its
 flow is that of R39 (commit ``89677a4``): the flow files of those stages did not change, and every stage
-figure below equals R38's. The ``eco`` stage runs with the flow of commit ``69880b8``. This RTL is
-still not signed off; R40 reaches no final database (Not done).
+figure below equals R38's. From ``eco`` on it runs the ECO stages of commit ``69880b8``, whose flow
+files later commits leave as they are, up to the final database. This RTL is still not signed off:
+the sign-off command's slack, electrical and antenna checks fail on R40's final database (Sign-off
+reading).
 
 The machine
 -----------
@@ -182,13 +184,134 @@ come out of the reroute far slower than the repair's view of them: the nor4_2 pa
 were not the worst in that view (-0.333 ns). Where the cells on them lay and how their nets were routed
 again was not traced.
 
+The ``eco_fix`` stage
+---------------------
+
+R40's build folder kept its databases on the same machine. The ``eco`` stage's stamp was written by hand
+from the stage's inputs, the same sha256 that ``make`` computes, since its database had been made by hand
+from those inputs; ``make PYTHON_EXE=$PYTHON_EXE final`` then ran every later stage at 8 threads.
+
+``eco_fix`` (6,831 s) starts from the extracted ``eco`` database at -1.614 ns (TNS -83.1 ns, hold
+-0.001 ns at fast, as above):
+
+- ``repair_design`` put in 22 buffers on 125 nets (6 slew, 6 fanout and 113 capacitance misses within
+  its 10 % margins).
+- ``repair_timing`` started with 506 endpoints under its 0.08 ns margin, resized 523 gates, put in 182
+  buffers and swapped pins on 155, and ended at -0.878 ns in its own view, 136 endpoints short (TNS
+  -57.8 ns), the worst at ``u_burst_control.u_burst_writer.restore_word[26]``.
+- The second ``repair_design`` put in 9 buffers on 100 nets, and hold repair 32 buffers (-0.002 ns
+  before, +0.051 ns after, at fast).
+- Legalization stopped once with DPL-0036 (15 cells overlapping) and passed with 265 locked cells
+  freed, at most 85.3 um of displacement; 781 cells changed and 1,504 nets were routed again. Three
+  antenna rounds put in diodes, and one net stayed over the antenna rule; one Metal2 notch stayed
+  unpatched.
+
+Timed at slow on its extraction (the next stage's, ``eco_clock_slew_slow.spef``), the stage's database
+reads -1.604 ns, with 209 endpoints under 0 ns. The worst paths run from the burst queue's
+``head_hot[27]`` into the write side's ``restore_word`` and the queue's ``touched`` bits, about 30
+gates. Two effects of the stage sit on them:
+
+- ``head_hot[27]``'s output now drives 0.217 pF (0.764 ns) into ``rebuffer52138``, a buf_16 that the
+  setup repair put in at (543.8, 1220.9) um, and that buffer drives loads at (651, 839) and (1144,
+  869) um, 0.277 pF once routed. So the repair still placed a buffer where both its nets are long,
+  and the route made them longer than the estimate.
+- The path ends in a string of six buffers (``place28689`` to ``place28683``, about 1.2 ns), some of
+  placement's and some of the ECO repairs'.
+
+Before the stage the same paths started at ``head_hot[7]`` and missed by 0.72 to 0.85 ns: from the
+launching clock pin to ``restore_word[26]`` the path took 7.48 ns at slow through about 30 cells, where
+the period less setup time and uncertainty leaves about 6.7 ns. The sizing and buffering of the two ECO
+stages have not closed these paths.
+
+``eco_clock_slew`` and ``final``
+--------------------------------
+
+``eco_clock_slew`` (4,932 s) found one clock pin over 135 ps at typical, tap 7's ``product[0]`` at 145.1
+ps, 345.9 um from its leaf buffer, and moved it to a leaf 85.2 um away, as on R39. Its three antenna
+rounds left the same net over the rule, and 0 router violations. ``final`` (182 s) reads, with the flow
+constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Final database (flow constraints)
+     - WNS (ns)
+     - TNS (ns)
+   * - setup at slow
+     - -1.605
+     - -147.258
+   * - hold at slow / fast
+     - +0.172 / +0.046
+     -
+
+115,385 cells, 1,703,221 um2 of cells, 79.7 % of the core less the macros and 83.5 % with them. The
+final database's SHA-256 is ``40bf499d0c2a4ddb51bb25d90514c6160a03bbc5a66e4a2da9d2141f12378fce``.
+
+Sign-off reading
+----------------
+
+``signoff run signoff/kholm_demod.toml -D build=build/kholm_demod -j 6 --only
+slack,electrical,clocks,antenna,routing,parasitics`` on R40's final database, with ``signoff/pending``
+holding R39's rows:
+
+- slack, 60 of 64 items: setup at slow in func_a -1.605 ns on 197 of 21,947 endpoints (TNS -144.9
+  ns), from ``head_hot[27]`` to ``restore_word[9]`` (R39: -1.848 ns on 535, TNS -357.5 ns). Setup in
+  func_b is met, so that item fails only because its pending row has nothing left to excuse.
+  ``hrdata`` misses its output delay by 0.439 ns in func_a (13 of 62 outputs) and by 0.086 ns in
+  func_b (R39: 0.537 and 0.263 ns).
+- electrical, 22 of 28 items: in every mode 4 pins over the slew limit (2.717 ns at
+  ``prep_terminal[2]``'s D pin, at most 2.507 ns) and 2 over the capacitance limit (326.6 fF at
+  ``place35630``, at most 300 fF). R39: 2 and 5 pins.
+- antenna fails: ``net51956`` on Metal3 at ``place36883/A``, ratio 222.41 against 200 (R39: none).
+- parasitics passes.
+- clocks, 21 of 21 items: clock-pin slew at typical 108.56 ps at worst, at
+  ``u_clock_switch.meta_a`` (R39: 116.9 ps), 0 of 10,439 pins over; port skew at most 0.120 ns
+  against 0.5 ns in func_a.
+- routing, 6 of 6 items, passes. Hold is met at every corner (+0.041 ns at worst, the run's figure).
+- The verdict line reads SIGNOFF FAIL, since with ``--only`` the failed antenna check and the pending
+  row of func_b's setup, which has nothing left to excuse on R40, are not on the pending list; the
+  other checks were not run.
+
+``make skew`` on the final database: the core tree's insertion is 2.754 ns at slow in func_a, over the
+2.7 ns limit, and 2.681 ns in func_b, with 0.432 ns of skew; the AHB tree 1.253 ns with 0.089 ns
+(R39: 2.724, 2.658 and 1.269 ns). The latest sink is the burst queue's ``state[749]``, whose branch
+level takes 0.988 ns.
+
+So R40 is better than R39 in setup (both modes) and in the AHB read data, and worse in slew, insertion
+and the antenna rule. R37 (setup -1.551 ns, ``hrdata`` -0.338 ns, one pin at 321.8 fF, insertion 2.622
+ns) is still the best routed database of this RTL. The hand-off views stay those of R39.
+
+Causes left
+-----------
+
+- Setup: the paths from the burst queue's head select into the write side's restore word and the
+  queue's touched bits take about 7.5 ns at slow through about 30 cells, against about 6.7 ns, and
+  the head select's nets run 400 to 700 um to their loads. They are the worst paths from placement on:
+  timed with the flow constraints and the placement estimate at slow, ``head_hot[23]`` to
+  ``restore_word[24]`` misses by 0.67 ns on ``6_place.odb``, and ``head_hot[27]`` to
+  ``restore_word[20]`` by 0.51 ns on ``7_cts.odb`` (the worst register path there; ``hrdata[2]``,
+  -0.15 ns, is the worst port). By the RTL, the head's one-hot select reaches the restore word
+  through the queue's 32-slot head view and the commit bypass in ``burst_writer`` (the head's
+  terminal compared with the prepared one), whose select drives all 32 bits of the word; the gates
+  of the path were not mapped back to those statements one by one. The ECO stages have not closed them; the next
+  attempt is a change before placement (this select in the RTL, or the queue's placement).
+- The ECO repairs still misjudge some new nets: a buffer put in at the driver's place, far from its
+  loads, and strings of buffers on one path.
+- ``hrdata[2]``: its output buffer stands at (529.0, 1277.6) um, its driver, an o21ai_1, at (611.0,
+  1349.5) um, and the pin at (619.5, 1393.8) um, so the path runs about 200 um away from the pin and
+  back. Placement put the buffer there; no stage moves output buffers to their pins.
+- Insertion: the core tree's latest sink gets 0.988 ns in its branch level after routing, where the
+  clock tree stage's estimate gave its latest sink 0.223 ns; the tree is built on the placement
+  estimate, which reads less wire than extraction.
+- The antenna net was left over the rule after three diode rounds in each of the last two stages.
+
 Not done
 --------
 
-- ``eco_fix``, ``eco_clock_slew``, ``final``, the views, ``make skew`` and ``make signoff`` were not
-  run on R40: at its machine's rate they take about five more hours.
+- The views, the own checks and the other sign-off checks (drc, lvs, gatesim, rtl, power, ir and the
+  function checks) were not run on R40's final database, since its slack, electrical and antenna
+  checks already fail.
 - ``flow/rc.tcl`` is not fitted again for placement and the clock tree stage, and the global-route
   estimate was not compared with extraction.
-- The ``hrdata`` paths, the core tree's insertion delay (2.724 ns on R39, 2.600 ns at the clock tree
-  stage of R40 with the placement estimate, ``make skew``'s table on ``7_cts.odb``) and the slew and
-  capacitance misses of R39 have no mend of their own beyond the ECO stages'.
+- No mend of the causes above has been laid out.

@@ -869,12 +869,12 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 1,691,173
      - signoff_r39
    * - R40
-     - the flow of ``89677a4`` up to ``route`` and ``eco`` of ``69880b8`` (the placement estimate for the nets the repairs change, with a quarter more signal capacitance; no buf_1 or delay cell outside hold repair; no buffer removal) on the RTL of ``687edc2``; every stage from an empty build folder at 8 threads, ``eco`` by hand on its own extraction
-     - ``eco``: as R38 up to the extracted route (-1.675 ns, TNS -546.5 ns); the setup repair ends at -0.333 ns in its own view (58 endpoints), 59 + 232 + 16 buffers and 574 resized gates, 1,627 nets routed again; extracted after the stage -1.614 ns (R38: -2.506 ns, TNS -1,486.0 ns), worst a nor4_2 on 0.168 pF into ``lookup_select[3]``, ``hrdata[2]`` -0.613 ns, hold -0.001 ns at fast, 6 slew and 3 capacitance pins; two earlier tries stopped with EST-0104 and GRT-0703; stage times 2.4 to 2.8 times R39's on its machine
-     - -1.614
-     - -83.1
-     - -0.001
+     - the flow of ``89677a4`` up to ``route`` and the ECO stages of ``69880b8`` (the placement estimate for the nets the repairs change, with a quarter more signal capacitance; no buf_1 or delay cell outside hold repair; no buffer removal) on the RTL of ``687edc2``; every stage from an empty build folder at 8 threads, ``eco`` by hand on its own extraction and its stamp written from its inputs, then ``make final``, ``skew`` and ``gds``
+     - final: as R38 up to the extracted route (-1.675 ns, TNS -546.5 ns); extracted after ``eco`` -1.614 ns (R38: -2.506 ns, TNS -1,486.0 ns); ``eco_fix``'s setup repair from -1.614 to -0.878 ns in its own view, -1.604 ns extracted after it; final -1.605 ns (TNS -147.3 ns) from the burst queue's ``head_hot`` into the write side's ``restore_word``, the worst register paths from placement on (-0.67 ns); sign-off command with ``--only`` slack, electrical, clocks, antenna, routing, parasitics: setup -1.605 ns in func_a (197 endpoints, TNS -144.9 ns), met in func_b, ``hrdata`` -0.439 and -0.086 ns, 4 slew and 2 capacitance pins, 1 antenna net (ratio 222.41), clocks and routing pass (clock-pin slew 108.56 ps); core-tree insertion 2.754 ns in func_a
+     - -1.605
+     - -144.9
+     - +0.041
      - 0
-     - 0 (router), 0 antenna
-     - 1,695,359
+     - 0 (router), 1 antenna
+     - 1,703,221
      - layout_r40

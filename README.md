@@ -106,17 +106,20 @@ slack and electrical fail on items of `signoff/pending`. The core tree's inserti
 func_a, over the 2.7 ns limit (`make skew`).
 
 **Run R40** (`runs/layout_r40.rst`) builds this RTL again from an empty build folder at 8 threads, with
-the flow of R39 up to `route`, whose figures it repeats, and the ECO stage of this commit. It finds the
-cause of R38's and R39's weak buffers: on the extracted parasitics alone the ECO repairs saw no wire on
-the nets they made. The ECO stages now estimate those nets, with a quarter more signal capacitance than
-`flow/rc.tcl`, whose estimate on R40's detailed route reads 4.244 pF of wire on the worst paths where
-extraction reads 5.500 pF. With them, the ECO stage's setup repair ends at -0.333 ns in its own view,
-from -1.675 ns on the extracted route, and its routed database reads -1.614 ns (TNS -83.1 ns) once
-extracted, where R38's read -2.506 ns (TNS -1,486.0 ns); the error broadcast is no longer among the 20
-worst endpoints. The worst is one net that the reroute left far slower than the repair saw it (a nor4_2
-on 0.168 pF into the queue's `lookup_select`), and `hrdata[2]` misses by 0.613 ns. R40 reaches no final
-database: on its machine every stage takes 2.4 to 2.8 times as long as on R39's, about nine hours to the
-final database and two and a half more for `make signoff`.
+the flow of R39 up to `route`, whose figures it repeats, and the ECO stages of commit `69880b8`. It
+finds the cause of R38's and R39's weak buffers: on the extracted parasitics alone the ECO repairs saw
+no wire on the nets they made. The ECO stages now estimate those nets, with a quarter more signal
+capacitance than `flow/rc.tcl`, whose estimate on R40's detailed route reads 4.244 pF of wire on the
+worst paths where extraction reads 5.500 pF. After the ECO stage the extracted database reads -1.614 ns
+(TNS -83.1 ns), where R38's read -2.506 ns (TNS -1,486.0 ns). The final database reads setup -1.605 ns
+at slow in func_a on 197 endpoints (TNS -144.9 ns) and met in func_b, from the burst queue's head select
+into the write side's restore word, about 30 cells that took 7.5 ns after the ECO stage where the period
+leaves 6.7 ns. `hrdata` misses by 0.439 ns in func_a and 0.086 ns in func_b. Four pins break the slew
+limit (2.717 ns) and two the capacitance limit (326.6 fF), one net the antenna rule (ratio 222.41),
+clocks and routing pass (clock-pin slew 108.56 ps), and the core tree's insertion reads 2.754 ns in
+func_a (sign-off command with `--only` on the slack, electrical, clocks, antenna, routing and parasitics
+checks; `make skew`). So R40 is better than R39 in setup and the AHB read data and worse in slew,
+insertion and the antenna rule; the hand-off views stay R39's.
 
 **Run R37** (`runs/signoff_r37.rst`), the flow of commit `499ce3a` on this RTL, is the best routed
 database of this RTL. The sign-off command reads **SIGNOFF FAIL** on it: slack (-1.551 ns at slow in
@@ -150,9 +153,14 @@ after freeze). Both runs are in the extra bench and pass, as does `reset_first_b
 Open items:
 
 - This RTL is not signed off; the last signed-off layout is Release 1.0 (commit `d21edf9`, run R31).
-  The ECO stages of this commit have no final database (run R40, `runs/layout_r40.rst`), and on R40's
-  machine (2.0 GHz cores) a build from an empty folder and `make signoff` together take about eleven and
-  a half hours.
+  Three layouts of this RTL with different ECO stages have missed setup: R37 (-1.551 ns, the best
+  figure), R38 and R39 (-1.848 ns) and R40 (-1.605 ns, `runs/layout_r40.rst`). On R40 the misses are
+  the burst queue's head select into the write side's restore word and the queue's touched bits, about
+  30 cells that took 7.5 ns at slow after the ECO stage where the period leaves 6.7 ns, with nets of
+  400 to 700 um. They are the worst register paths from placement on (-0.67 ns there); the ECO stages
+  have not closed them, and the next attempt is a change before placement (the head select in the
+  RTL, or the queue's placement). On R40's machine (2.0 GHz cores) a build from an empty folder and
+  `make signoff` together take about eleven and a half hours.
   On the worst paths of R40's detailed route, extraction finds 30 % more wire capacitance than the
   placement estimate that placement and the clock tree stage repair on, so their repairs size for less
   wire than the route lays. `flow/rc.tcl` is not fitted again, since that change acts on every stage
@@ -168,7 +176,7 @@ Open items:
     (trial R38t) made it worse, -2.005 ns: repair_design took a delay cell, which the flow leaves free
     for hold repair, and it drove 0.312 pF once routed. The flow of this commit makes the placement
     estimate for the nets that the ECO repairs change, and bars buf_1 and the delay cells from their
-    electrical and setup repairs; no final database has been built with it yet.
+    electrical and setup repairs; on R40 the error broadcast is no longer among the misses.
   - The AHB read data misses its output delay by 0.537 ns in func_a (from `u_cdc_handshake.rdata_hold`)
     and 0.263 ns in func_b (from `u_ahb_slave.address_q`).
   - Two pins break the slew limit (2.672 ns against 2.507 ns at `_116370_/B1`) and five the capacitance
