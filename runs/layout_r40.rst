@@ -288,10 +288,13 @@ Causes left
 - Setup: the paths from the burst queue's head select into the write side's restore word and the
   queue's touched bits take about 7.5 ns at slow through about 30 cells, against about 6.7 ns, and
   the head select's nets run 400 to 700 um to their loads. They are the worst paths from placement on:
-  timed with the flow constraints and the placement estimate at slow, ``head_hot[23]`` to
-  ``restore_word[24]`` misses by 0.67 ns on ``6_place.odb``, and ``head_hot[27]`` to
-  ``restore_word[20]`` by 0.51 ns on ``7_cts.odb`` (the worst register path there; ``hrdata[2]``,
-  -0.15 ns, is the worst port). By the RTL, the head's one-hot select reaches the restore word
+  timed with the flow constraints and the placement estimate at slow (``scripts/stage_paths.tcl``),
+  ``head_hot[23]`` to ``restore_word[24]`` misses by 0.675 ns on ``6_place.odb``, and ``head_hot[27]``
+  to ``restore_word[20]`` by 0.511 ns on ``7_cts.odb`` (the worst register path there; ``hrdata[2]``,
+  -0.15 ns, is the worst port). On ``6_place.odb`` the path leaves the register through three buf_1
+  (``fanout49756``, ``place38501`` and ``place38497``, 1.39 ns together), and its cells spread over
+  x = 678 to 1,133 um and y = 832 to 1,270 um; ``restore_word[24]`` stands 291 um east and 367 um
+  north of ``head_hot[23]``. By the RTL, the head's one-hot select reaches the restore word
   through the queue's 32-slot head view and the commit bypass in ``burst_writer`` (the head's
   terminal compared with the prepared one), whose select drives all 32 bits of the word; the gates
   of the path were not mapped back to those statements one by one. The ECO stages have not closed them; the next
