@@ -309,6 +309,47 @@ Causes left
   estimate, which reads less wire than extraction.
 - The antenna net was left over the rule after three diode rounds in each of the last two stages.
 
+Trial R41: no buf_1 before routing
+----------------------------------
+
+Branch ``trial-place-buf1`` (not adopted) bars buf_1 and the delay cells from placement's
+timing-driven buffering and electrical repair, from the clock tree stage's setup and electrical repair
+and (commit ``69bebff``) from the global-route stage's electrical repair; hold repair may still take
+them. It starts from R40's ``5_pdn.odb`` at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage (slow, func_a, flow constraints)
+     - R40 WNS / TNS (ns)
+     - R41 WNS / TNS (ns)
+     - R41b WNS / TNS (ns)
+   * - placement
+     - -0.675 / -79.9
+     - -0.666 / -19.9
+     -
+   * - clock tree
+     - -0.545 / -27.9
+     - -0.384 / -7.5
+     -
+   * - global route, before its repair
+     - -2.933 / -1,208.2
+     - -2.930 / -690.6
+     - -2.930 / -690.6
+   * - global route
+     - -1.607 / -1,073.6
+     - -2.130 / -695.0
+     - -2.130 / -753.8
+
+At placement 160 endpoints miss (R40: 345, ``scripts/stage_paths.tcl``), the worst still the head
+select's path, into ``touched[28]`` (-0.67 ns). Cell area grows by 0.9 % at the clock tree stage. R41b
+(commit ``691aa61``) allows buf_1 again at global route on R41's clock tree database and reads the same
+-2.130 ns, so the bar at that stage is not what costs the 0.52 ns against R40 there. Which path is
+worst at global route was not read, and R41 was not routed: its worst slack at global route is worse
+than R40's, its total negative slack a third smaller, so it is not adopted before a routed and
+extracted comparison.
+
 Not done
 --------
 

@@ -878,3 +878,23 @@ Hold is the worse of slow and fast. The records beside this table give causes an
      - 0 (router), 1 antenna
      - 1,703,221
      - layout_r40
+   * - R41
+     - branch ``trial-place-buf1`` (not adopted), commit ``69bebff``: no buf_1 or delay cell in placement's timing-driven buffering and electrical repair, in the clock tree stage's setup and electrical repair, and in the global-route stage's electrical repair (hold repair may take them); R40's synthesis, floorplan and power grid, 8 threads
+     - global route: placement -0.666 ns (TNS -19.9 ns; R40: -0.675 ns, TNS -79.9 ns), -0.384 ns (TNS -7.5 ns) after the tree (R40: -0.545 ns, TNS -27.9 ns), core-tree insertion 2.586 ns on the placement estimate (R40: 2.600 ns); global route with no overflow, -2.930 ns before its repair (TNS -690.6 ns; R40: -2.933 ns, TNS -1,208.2 ns) and -2.130 ns after it (TNS -695.0 ns; R40: -1.607 ns, TNS -1,073.6 ns); not routed
+     - -2.130
+     - -695.0
+     - +0.044
+     - 0
+     - 
+     - 1,699,891
+     - layout_r40
+   * - R41b
+     - branch ``trial-place-buf1``, commit ``691aa61``: as R41 with buf_1 and the delay cells allowed again in the global-route stage's electrical repair, on R41's clock tree database
+     - global route: -2.930 ns before its repair (TNS -690.6 ns), -2.130 ns after it (TNS -753.8 ns), so the bar at that stage does not cause R41's loss against R40 at global route; not routed
+     - -2.130
+     - -753.8
+     - +0.035
+     - 0
+     - 
+     - 1,699,639
+     - layout_r40

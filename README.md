@@ -159,7 +159,9 @@ Open items:
   30 cells that took 7.5 ns at slow after the ECO stage where the period leaves 6.7 ns, with nets of
   400 to 700 um. They are the worst register paths from placement on (-0.67 ns there); the ECO stages
   have not closed them, and the next attempt is a change before placement (the head select in the
-  RTL, or the queue's placement). On R40's machine (2.0 GHz cores) a build from an empty folder and
+  RTL, or the queue's placement). Trial R41 (branch `trial-place-buf1`, not adopted), without buf_1
+  in the buffering before routing, reads a third less TNS at global route but 0.52 ns more WNS
+  (-2.130 ns against -1.607 ns) and was not routed (`runs/layout_r40.rst`). On R40's machine (2.0 GHz cores) a build from an empty folder and
   `make signoff` together take about eleven and a half hours.
   On the worst paths of R40's detailed route, extraction finds 30 % more wire capacitance than the
   placement estimate that placement and the clock tree stage repair on, so their repairs size for less
