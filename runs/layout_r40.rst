@@ -345,10 +345,16 @@ them. It starts from R40's ``5_pdn.odb`` at 8 threads:
 At placement 160 endpoints miss (R40: 345, ``scripts/stage_paths.tcl``), the worst still the head
 select's path, into ``touched[28]`` (-0.67 ns). Cell area grows by 0.9 % at the clock tree stage. R41b
 (commit ``691aa61``) allows buf_1 again at global route on R41's clock tree database and reads the same
--2.130 ns, so the bar at that stage is not what costs the 0.52 ns against R40 there. Which path is
-worst at global route was not read, and R41 was not routed: its worst slack at global route is worse
-than R40's, its total negative slack a third smaller, so it is not adopted before a routed and
-extracted comparison.
+-2.130 ns, so the bar at that stage is not what costs the 0.52 ns against R40 there.
+
+``scripts/stage_paths.tcl`` with ``PROBE_STAGE=grt`` runs ``flow/grt.tcl`` again on each clock tree
+database at 4 threads and repeats both stage figures (-1.607 ns, TNS -1,073.6 ns for R40; -2.130 ns,
+TNS -753.8 ns for R41b). On R40 the worst endpoints at global route are the equalizer's error
+broadcast into the tap products (-1.61 ns, ``error_second[2]`` to tap 4). On R41 the worst is one path,
+the queue's ``lookup_select[0]`` into the write side's ``fe_load_state[27]`` (-2.13 ns); the error
+broadcast follows at -1.74 ns (``error_second[4]`` to tap 7). R41 was not routed: its worst slack at
+global route is worse than R40's and its total negative slack about a third smaller, so it is not
+adopted before a routed and extracted comparison.
 
 Not done
 --------

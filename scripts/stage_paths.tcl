@@ -4,21 +4,29 @@
 # setup endpoints with their startpoints, then the cells of the worst path into one endpoint with each
 # cell's master, place and arrival. runs/layout_r40.rst quotes it on run R40's 6_place.odb and 7_cts.odb.
 #
-# Environment: FLOW_BUILD, FLOW_THREADS, FLOW_CORNERS (one corner, e.g. slow),
-#   PROBE_STAGE     the database, e.g. 6_place.odb
+# Environment: FLOW_BUILD, FLOW_THREADS, FLOW_CORNERS (one corner, e.g. slow; unset for grt),
+#   PROBE_STAGE     the database, e.g. 6_place.odb; or grt, which runs flow/grt.tcl in this session on
+#                   the folder's 7_cts.odb (writing its 8_grt.odb and reports there, so give a folder
+#                   of its own) and times on its global-route parasitics
 #   PROBE_TREE      1 once the clock tree is built (propagated clocks), else 0
 #   PROBE_SPEF      optional: a SPEF of that database to read in place of the placement estimate
 #   PROBE_COUNT     how many failing endpoints to list (default 40)
 #   PROBE_ENDPOINT  optional: a pin whose worst path is listed cell by cell
-source flow/common.tcl
-if {[llength $corners] != 1} {
-  error "stage paths: give one corner (FLOW_CORNERS), not $corners"
-}
-load_stage $::env(PROBE_STAGE) $::env(PROBE_TREE)
-if {[info exists ::env(PROBE_SPEF)]} {
-  read_spef -corner $corners $::env(PROBE_SPEF)
+if {$::env(PROBE_STAGE) eq "grt"} {
+  # flow/grt.tcl reads flow/common.tcl itself, with the stage's own corners (FLOW_CORNERS unset: slow
+  # and fast), so that its repairs are the stage's.
+  source flow/grt.tcl
 } else {
-  estimate_parasitics -placement
+  source flow/common.tcl
+  if {[llength $corners] != 1} {
+    error "stage paths: give one corner (FLOW_CORNERS), not $corners"
+  }
+  load_stage $::env(PROBE_STAGE) $::env(PROBE_TREE)
+  if {[info exists ::env(PROBE_SPEF)]} {
+    read_spef -corner $corners $::env(PROBE_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
 }
 set count 40
 if {[info exists ::env(PROBE_COUNT)]} {
